@@ -1,0 +1,121 @@
+.. ==========================================================================
+.. design_review.rst
+.. Review findings of the sqs plan and their cover
+.. ==========================================================================
+
+=============================
+SQS design review record
+=============================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it, recomputed
+its budgets and reported only faults they could show. Each fault, its fix in
+the specification and the test or run that covers it are given in the
+following table.
+
+==== ======================================== ======== ====================================== ========================================
+Id   Failing case                             Severity Fix                                    Covered by
+==== ======================================== ======== ====================================== ========================================
+R1   After an enable, descriptors D0 and D1   high     Slot allocation in stage S1 counts     ``+test=order`` (gaps 0 to 4), pipeline
+     of queue 5 arrive in consecutive cycles,          every descriptor of the same queue in  Murphi model
+     both get slot 0, and D1 overwrites D0.            stage S2 or the write buffer.
+R2   Completions of queue 9 two cycles apart  high     Forward from the writing stage and     ``+test=forward``, pipeline Murphi model
+     read the old head, because a read on the          from the write made at the edge
+     edge of a write returns the old word,             before, in both the head and the tail
+     and the second returns 4 credits too              bank.
+     many. Alternating picks of two queues
+     lose tail increments the same way.
+R3   A registered ``dsp_tready`` loses a beat high     Ready inputs drive the load enable of  ``+test=handshake``
+     when ready falls and sends one twice              the output register directly. Ready
+     when it rises. ``ka_ready`` does the              outputs are registered and the logic
+     same.                                             absorbs the beats in flight.
+R4   Under full-rate completions a register   high     ``cpl_tready`` falls for one cycle,    ``+test=regs`` (head bank writes,
+     access to the head bank never gets a              asked for a cycle ahead, and the       response bound)
+     port cycle, so it hangs AXI4-Lite or              access uses that bubble's C1 and C3
+     steals a head write and over-returns              slots.
+     credits.
+R5   Writing queue 6's controller overwrites  high     A map write reads the word in one pick ``+test=regs`` (map word neighbour)
+     the entry of live queue 7 in the same             bubble and writes the merged word in a
+     map word, because the map has no write            second.
+     mask.
+R6   Mapping each tile value to a bit pair    high     Eight passes, with the high bit of the ``scripts/check_bist_backgrounds.py``,
+     over four passes leaves 14,304 of 32,640          tile value in passes 1 to 4 and the    ``+test=bist``
+     adjacent word pairs and 8,064 of 32,512           low bit in passes 5 to 8.
+     adjacent bit pairs of a staging bank
+     without all four value pairs.
+R7   The bank map (q[8:6] + slot) mod 8       medium   Bank (q div 64 + slot) mod ``NB``. The ``scripts/check_queue_counts.sh``
+     addresses missing banks at 384 and 448            accepted counts are 384, 448 and 512.
+     queues, and at 576 queues it folds onto
+     queue 0 and overflows the context banks.
+R8   A four-entry write buffer drops          high     Eight entries. ``stg_tready`` falls    ``+test=workload``
+     ``stg_tready`` at every bank conflict,            only when the free entries no longer   (``dispatch_per_kcycle``),
+     so staging sustains about 890                     cover the four descriptors that can    ``+test=order`` (long collisions)
+     descriptors per 1000 cycles and dispatch          still arrive.
+     misses one per cycle.
+R9   The pick loop with four class pickers,   high     Class chosen first from registered     Placed and routed timing at SS,
+     the class choice and the counter update           flags, one two-level picker, winner    ``+test=limits`` (last credit or command
+     inside misses 900 MHz at SS by 37 to 150          updates a cycle later with the         never wins twice), pipeline Murphi model
+     ps.                                               previous winner masked, and no clock
+                                                       gate on queue state.
+R10  The estimate of 80 cells a queue cannot  medium   One picker, about 17,000 cells fewer.  Trial synthesis cell count by unit in
+     hold the named structures, which need             The trial synthesis recounts by unit,  runs/
+     about 129 a queue and 80,000 cells in             sets ``QUEUES`` and fixes the outline.
+     all with four pickers.
+R11  Staging bank inputs formed in A1 from    high     Bank, row and per-bank selects are     Placed and routed timing of the bank
+     the winner, through the conflict compare          registered at the end of A1 and the    input paths in ``func``, ``capture`` and
+     and the BIST muxes, miss setup by about           banks read at the end of A2. Latency   ``bist``
+     77 ps with skew.                                  and FIFO room grow by one.
+==== ======================================== ======== ====================================== ========================================
+
+Clock insertion delay was noted but is not a fault. It is estimated at about
+300 ps from the south-centre root to the far corners, against 350 ps. It is
+measured at the first clock tree, and a trunk from the die centre is the
+fallback.
+
+2 Review of the extended plan
+=============================
+
+The plan was reviewed again with its pipelines worked out cycle by cycle. The
+cases found, the decisions that fixed them and the runs that cover them are
+given in the following table.
+
+==== ======================================== ======== ====================================== ========================================
+Id   Failing case                             Severity Fix                                    Covered by
+==== ======================================== ======== ====================================== ========================================
+S1   Descriptor D1 of a queue is buffered for high     Stage S2 also sends a descriptor to    ``+test=order`` (buffered overtake)
+     a bank conflict while D2 of the same              the buffer when the buffer holds an
+     queue writes its bank directly and is             entry of its queue, and entries of one
+     counted first, so the staged count                queue leave in slot order.
+     covers slot 2 with slot 1 unwritten and
+     a pick reads a stale descriptor.
+S2   The tiled backgrounds repeat every 16    high     A March C- runs on every macro after   ``+test=bist`` (address faults)
+     words, so an address fault joining words          the tiled passes, as fail steps 9 to
+     that differ only in bits 4 to 7 reads             14.
+     back the expected data and passes.
+S3   A keep-alive sent outside the queue      high     A keep-alive is a pick of the          ``+test=keepalive`` (admin queue credit)
+     accounting uses an SQ entry that no               controller's admin queue that takes a
+     credit covers, so the admin queue can             credit and advances the tail, uses no
+     overrun its depth and its entry indices           staged slot, and is alone in flight.
+     drift from the controller's.
+S4   With class counts a cycle old, a         medium   Per-class any and exactly-one flags    ``+test=wrr`` (half-rate urgent)
+     half-rate urgent queue whose only                 from the previous pickable vector. A
+     command was just taken still wins the             class whose only queue was the masked
+     class choice, the search finds nothing,           previous winner is treated as empty,
+     and half the pick slots are lost.                 and weight is charged only on a
+                                                       winning pick.
+S5   A queue disabled and enabled again while high     Busy status in ``Q_CTRL`` bit 8.       ``+test=regs`` (busy refusals)
+     its command still waits in the output             Enable and context writes are refused
+     FIFO gets full credits back, so when              with SLVERR while the queue is enabled
+     that command leaves the outstanding               or busy.
+     commands exceed the limit by one.
+S6   ``rst_n`` alone clears a bridge response high     The bridge keeps presented responses,  ``+test=reset``
+     already presented on ``clk_csr``, which           answers SLVERR to an access that the
+     AXI4-Lite forbids, and leaves an                  core reset caught, and takes no
+     accepted access unanswered.                       address while the core is in reset.
+                                                       ``rst_csr_n`` alone drops responses
+                                                       and the core finishes its access
+                                                       unanswered.
+==== ======================================== ======== ====================================== ========================================

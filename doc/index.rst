@@ -1,0 +1,15 @@
+.. ==========================================================================
+.. index.rst
+.. Contents of the sqs documents
+.. ==========================================================================
+
+=====================================
+SQS submission queue scheduler
+=====================================
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   design_review
