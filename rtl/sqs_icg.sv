@@ -1,0 +1,20 @@
+// -----------------------------------------------------------------------------
+// sqs_icg.sv
+// Integrated clock gate wrapper
+// -----------------------------------------------------------------------------
+
+module sqs_icg (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
