@@ -1,0 +1,368 @@
+// -----------------------------------------------------------------------------
+// sqs_ka.sv
+// Keep-alive timer, scanner and requests
+// -----------------------------------------------------------------------------
+
+module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_en,
+  input  logic [15:0]                prescale,
+  output logic [27:0]                time_now,
+  input  logic                       tx_valid,
+  input  logic [5:0]                 tx_ctrl,
+  input  logic                       ka_busy,
+  output logic                       ka_req,
+  output logic [QI-1:0]              ka_qid,
+  input  logic                       ka_ack,
+  output logic                       ka_event,
+  input  logic                       ki_req,
+  input  logic                       ki_write,
+  input  logic [5:0]                 ki_ctrl,
+  input  logic [27:0]                ki_wdata,
+  output logic                       ki_ack,
+  output logic [27:0]                ki_rdata,
+  input  logic                       adm_valid,
+  input  logic [5:0]                 adm_ctrl,
+  input  logic                       adm_enable,
+  input  logic [QI-1:0]              adm_qid,
+  output logic [63:0]                adm_enable_q,
+  output logic [63:0][QI-1:0]        adm_qid_q,
+  output logic [63:0][27:0]          last_tx,
+  input  logic                       bist_mode,
+  input  logic                       bist_rd,
+  input  logic                       bist_wr,
+  input  logic [7:0]                 bist_addr,
+  input  logic [1:0]                 bist_bg,
+  output logic                       bist_fail
+);
+
+  // The arbiter acknowledges a keep-alive in A1 and the dispatch reports
+  // its transmit in A4, three cycles later, and that transmit lands in
+  // last_tx one cycle after. The hold-off keeps the scanner stopped until
+  // then, whatever the delay of ka_busy.
+  localparam logic [2:0] HOLD_CYCLES = 3'd7;
+
+  // ---------------------------------------------------------------------------
+  // Tick and time
+  // ---------------------------------------------------------------------------
+
+  logic [15:0]          prescale_count;
+  logic [15:0]          prescale_seen;
+  logic                 prescale_end;
+  logic                 restart;
+  logic                 tick;
+
+  // a new prescale value restarts the count and cancels a tick in flight
+  assign prescale_end = (prescale_count == prescale_seen);
+  assign restart      = (prescale != prescale_seen);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescale_count <= '0;
+      prescale_seen  <= '0;
+      tick           <= 1'b0;
+      time_now       <= '0;
+    end else begin
+      prescale_seen <= prescale;
+      tick          <= prescale_end & !restart;
+
+      if (prescale_end | restart)
+        prescale_count <= '0;
+      else
+        prescale_count <= prescale_count + 16'd1;
+
+      if (tick & !restart)
+        time_now <= time_now + 28'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Last transmit times, one clock gate per controller
+  // ---------------------------------------------------------------------------
+
+  logic                 tx_seen;
+  logic [5:0]           tx_seen_ctrl;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_seen      <= 1'b0;
+      tx_seen_ctrl <= '0;
+    end else begin
+      tx_seen      <= tx_valid;
+      tx_seen_ctrl <= tx_ctrl;
+    end
+  end
+
+  // The gates open during reset so that the synchronous reset can act.
+  for (genvar ctrl = 0; ctrl < 64; ctrl++) begin : g_last
+    logic        load;
+    logic        gclk;
+    logic [27:0] stamp;
+
+    assign load = (tx_seen & (tx_seen_ctrl == 6'(ctrl))) | !rst_n;
+
+    sqs_icg u_icg (
+      .clk     (clk),
+      .en      (load),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n)
+        stamp <= '0;
+      else
+        stamp <= time_now;
+    end
+
+    assign last_tx[ctrl] = stamp;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Admin queue table, one clock gate per eight controllers
+  // ---------------------------------------------------------------------------
+
+  for (genvar group = 0; group < 8; group++) begin : g_admin
+    logic                 load;
+    logic                 gclk;
+    logic [7:0]           valid;
+    logic [7:0][QI-1:0]   qid;
+
+    assign load = (adm_valid & (adm_ctrl[5:3] == 3'(group))) | !rst_n;
+
+    sqs_icg u_icg (
+      .clk     (clk),
+      .en      (load),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        valid <= '0;
+        qid   <= '0;
+      end else begin
+        valid[adm_ctrl[2:0]] <= adm_enable;
+        qid[adm_ctrl[2:0]]   <= adm_qid;
+      end
+    end
+
+    assign adm_enable_q[group*8 +: 8] = valid;
+    assign adm_qid_q[group*8 +: 8]    = qid;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Interval macro port
+  // ---------------------------------------------------------------------------
+
+  logic                 mem_ce;
+  logic                 mem_we;
+  logic [5:0]           mem_addr;
+  logic [27:0]          mem_wdata;
+  logic [27:0]          mem_rdata;
+  logic [5:0]           scan_ptr;
+  logic [2:0]           hold_count;
+  logic                 scan_run;
+  logic                 scan_go;
+  logic                 ki_start;
+  logic                 ki_issue;
+  logic                 ki_return;
+  logic                 ki_busy;
+
+  assign ki_busy  = ki_issue | ki_return | ki_ack;
+  assign ki_start = ki_req & !ki_busy;
+  assign scan_run = !ka_req & (hold_count == 3'd0) & !ka_busy & !bist_mode;
+  assign scan_go  = scan_run & !ki_start;
+
+  // The scanner stops while a keep-alive is pending or in flight, and for
+  // the one cycle that a register access takes the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_ce    <= 1'b0;
+      mem_we    <= 1'b0;
+      mem_addr  <= '0;
+      mem_wdata <= '0;
+      scan_ptr  <= '0;
+      ki_issue  <= 1'b0;
+      ki_return <= 1'b0;
+      ki_ack    <= 1'b0;
+      ki_rdata  <= '0;
+    end else begin
+      mem_ce    <= ki_start | scan_go;
+      mem_we    <= ki_start & ki_write;
+      ki_issue  <= ki_start;
+      ki_return <= ki_issue;
+      ki_ack    <= ki_return;
+
+      if (ki_start) begin
+        mem_addr  <= ki_ctrl;
+        mem_wdata <= ki_wdata;
+      end else begin
+        mem_addr  <= scan_ptr;
+      end
+
+      if (scan_go)
+        scan_ptr <= scan_ptr + 6'd1;
+
+      if (ki_return)
+        ki_rdata <= mem_rdata;
+    end
+  end
+
+  sqs_sram_ka u_interval (
+    .clk       (clk),
+    .ce        (mem_ce),
+    .we        (mem_we),
+    .addr      (mem_addr),
+    .wdata     (mem_wdata),
+    .rdata     (mem_rdata),
+    .bist_mode (bist_mode),
+    .bist_rd   (bist_rd),
+    .bist_wr   (bist_wr),
+    .bist_addr (bist_addr),
+    .bist_bg   (bist_bg),
+    .bist_fail (bist_fail)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Scanner pipeline
+  // ---------------------------------------------------------------------------
+
+  // A candidate is dropped when its controller transmits, since the time it
+  // read is then stale, and every candidate is dropped when an interval or
+  // admin entry is written under it.
+  logic                 flush;
+  logic                 tx_hit_1;
+  logic                 tx_hit_2;
+  logic                 tx_hit_3;
+  logic                 tx_hit_4;
+  logic                 tx_hit_5;
+
+  logic                 visit_0;
+  logic                 visit_1;
+  logic [5:0]           ctrl_1;
+  logic [63:0]          line_1;
+  logic                 visit_2;
+  logic [5:0]           ctrl_2;
+  logic [27:0]          interval_2;
+  logic [27:0]          last_2;
+  logic                 admin_2;
+  logic [QI-1:0]        qid_2;
+  logic                 visit_3;
+  logic [5:0]           ctrl_3;
+  logic [14:0]          low_3;
+  logic [13:0]          high_3;
+  logic [26:0]          half_3;
+  logic [QI-1:0]        qid_3;
+  logic                 visit_4;
+  logic [5:0]           ctrl_4;
+  logic [27:0]          elapsed_4;
+  logic [26:0]          half_4;
+  logic [QI-1:0]        qid_4;
+  logic                 due_5;
+  logic [5:0]           ctrl_5;
+  logic [QI-1:0]        qid_5;
+
+  logic [27:0]          last_pick;
+  logic                 admin_pick;
+  logic [QI-1:0]        qid_pick;
+
+  assign flush    = (mem_ce & mem_we) | adm_valid;
+  assign tx_hit_1 = tx_seen & (tx_seen_ctrl == ctrl_1);
+  assign tx_hit_2 = tx_seen & (tx_seen_ctrl == ctrl_2);
+  assign tx_hit_3 = tx_seen & (tx_seen_ctrl == ctrl_3);
+  assign tx_hit_4 = tx_seen & (tx_seen_ctrl == ctrl_4);
+  assign tx_hit_5 = tx_seen & (tx_seen_ctrl == ctrl_5);
+
+  always_comb begin
+    last_pick  = '0;
+    admin_pick = 1'b0;
+    qid_pick   = '0;
+    for (int ctrl = 0; ctrl < 64; ctrl++) begin
+      last_pick  |= last_tx[ctrl] & {28{line_1[ctrl]}};
+      admin_pick |= adm_enable_q[ctrl] & line_1[ctrl];
+      qid_pick   |= adm_qid_q[ctrl] & {QI{line_1[ctrl]}};
+    end
+  end
+
+  // valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit_0 <= 1'b0;
+      visit_1 <= 1'b0;
+      visit_2 <= 1'b0;
+      visit_3 <= 1'b0;
+      visit_4 <= 1'b0;
+      due_5   <= 1'b0;
+    end else begin
+      visit_0 <= scan_go;
+      visit_1 <= visit_0;
+      visit_2 <= visit_1 & !tx_hit_1 & !flush;
+      visit_3 <= visit_2 & !tx_hit_2 & !flush & admin_2 & (interval_2 != 28'd0);
+      visit_4 <= visit_3 & !tx_hit_3 & !flush;
+      due_5   <= visit_4 & !tx_hit_4 & !flush & (elapsed_4 >= {1'b0, half_4});
+    end
+  end
+
+  // The elapsed time is formed in two halves over two cycles to keep the
+  // borrow chain short.
+  always_ff @(posedge clk) begin
+    ctrl_1 <= mem_addr;
+    for (int ctrl = 0; ctrl < 64; ctrl++)
+      line_1[ctrl] <= (mem_addr == 6'(ctrl));
+
+    ctrl_2     <= ctrl_1;
+    interval_2 <= mem_rdata;
+    last_2     <= last_pick;
+    admin_2    <= admin_pick;
+    qid_2      <= qid_pick;
+
+    ctrl_3     <= ctrl_2;
+    low_3      <= {1'b0, time_now[13:0]} - {1'b0, last_2[13:0]};
+    high_3     <= time_now[27:14] - last_2[27:14];
+    half_3     <= interval_2[27:1];
+    qid_3      <= qid_2;
+
+    ctrl_4     <= ctrl_3;
+    elapsed_4  <= {high_3 - {13'd0, low_3[14]}, low_3[13:0]};
+    half_4     <= half_3;
+    qid_4      <= qid_3;
+
+    ctrl_5     <= ctrl_4;
+    qid_5      <= qid_4;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request
+  // ---------------------------------------------------------------------------
+
+  logic                 raise;
+
+  assign raise = due_5 & !tx_hit_5 & !flush & !ka_req & (hold_count == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ka_req     <= 1'b0;
+      ka_qid     <= '0;
+      ka_event   <= 1'b0;
+      hold_count <= '0;
+    end else begin
+      ka_event <= ka_ack;
+
+      if (ka_ack)
+        ka_req <= 1'b0;
+      else if (raise)
+        ka_req <= 1'b1;
+
+      if (raise)
+        ka_qid <= qid_5;
+
+      if (ka_ack)
+        hold_count <= HOLD_CYCLES;
+      else if (hold_count != 3'd0)
+        hold_count <= hold_count - 3'd1;
+    end
+  end
+
+endmodule
