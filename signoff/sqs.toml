@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------------------
+# sqs.toml
+# Sign-off configuration of the flat sqs block
+# ------------------------------------------------------------------------------
+
+include = "signoff/sqs.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/sqs/base/1_synth.v"
+odb   = "build/flow/results/asap7/sqs/base/6_final.odb"
+gds   = "build/flow/results/asap7/sqs/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/sqs_sram_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/sqs_sram_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/sqs_sram_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/models/sqs_sram_fault_pkg.sv", "tb/models/fakeram7_64x28.sv"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sqs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sqs_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/sqs_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/sqs_bist.sdc"]

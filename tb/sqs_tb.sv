@@ -1,0 +1,3103 @@
+// ============================================================================
+// sqs_tb.sv
+// Self-checking testbench of the queue scheduler
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module sqs_tb;
+
+  import sqs_ref::*;
+
+  // ==========================================================================
+  // Bench limits
+  // ==========================================================================
+
+  localparam int RESET_CORE_CYCLES  = 16;
+  localparam int RESET_CSR_CYCLES   = 4;
+  localparam int RESET_TAP_CYCLES   = 2;
+  localparam int RESET_TAKES        = 5;    // edges sampling rst_n low, the first included, until ports are quiet
+  localparam int RESET_LEAVES       = 4;    // edges sampling rst_n high that still see reset values
+  localparam int READY_AFTER_RESET  = 8;
+  localparam int CSR_RESPONSE_BOUND = 16;
+  localparam int CSR_READY_BOUND    = 16;
+  localparam int CREDIT_BOUND       = 6;
+  localparam int PICK_TO_PORT       = 5;    // winner in A0 to dsp_tvalid: A1 to A4 and the port register
+  localparam int BIST_BOUND         = 20000;
+  localparam int CSR_TIMEOUT        = 2000;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real      period_ns = 1.111;
+  realtime  clk_low   = 0.555;
+  realtime  clk_high  = 0.556;
+  logic     clk       = 1'b0;
+  logic     clk_csr   = 1'b0;
+  logic     tck       = 1'b0;
+  longint   cycle     = 0;
+  longint   tck_cycle = 0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_high = period_ns / 2.0;
+      clk_low  = period_ns - clk_high;
+    end
+    forever begin
+      #(clk_low);
+      clk     = 1'b1;
+      clk_csr = ~clk_csr;
+      #(clk_high);
+      clk     = 1'b0;
+    end
+  end
+
+  // The TAP clock starts at an odd phase, so its edges drift across clk.
+  initial begin
+    #(7.3);
+    forever begin
+      #(20.0);
+      tck = ~tck;
+      if (tck)
+        tck_cycle++;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         rst_n       = 1'b0;
+  logic         rst_csr_n   = 1'b0;
+  logic         trst_n      = 1'b1;
+  logic         tms         = 1'b1;
+  logic         tdi         = 1'b0;
+  logic         tdo;
+  logic         stg_tvalid  = 1'b0;
+  logic         stg_tready;
+  logic [127:0] stg_tdata   = '0;
+  logic [9:0]   stg_tuser   = '0;
+  logic         rf_valid;
+  logic [9:0]   rf_qid;
+  logic         dsp_tvalid;
+  logic         dsp_tready  = 1'b0;
+  logic [127:0] dsp_tdata;
+  logic [25:0]  dsp_tuser;
+  logic         ka_valid;
+  logic         ka_ready    = 1'b0;
+  logic [5:0]   ka_ctrl;
+  logic [9:0]   ka_qid;
+  logic [7:0]   ka_tail;
+  logic         cpl_tvalid  = 1'b0;
+  logic         cpl_tready;
+  logic [127:0] cpl_tdata   = '0;
+  logic         csr_awvalid = 1'b0;
+  logic         csr_awready;
+  logic [15:0]  csr_awaddr  = '0;
+  logic         csr_wvalid  = 1'b0;
+  logic         csr_wready;
+  logic [31:0]  csr_wdata   = '0;
+  logic [3:0]   csr_wstrb   = '0;
+  logic         csr_bvalid;
+  logic         csr_bready  = 1'b0;
+  logic [1:0]   csr_bresp;
+  logic         csr_arvalid = 1'b0;
+  logic         csr_arready;
+  logic [15:0]  csr_araddr  = '0;
+  logic         csr_rvalid;
+  logic         csr_rready  = 1'b0;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+  logic         scan_en     = 1'b0;
+  logic [15:0]  scan_in     = '0;
+  logic [15:0]  scan_out;
+
+  sqs dut (
+    .clk         (clk),
+    .clk_csr     (clk_csr),
+    .tck         (tck),
+    .rst_n       (rst_n),
+    .rst_csr_n   (rst_csr_n),
+    .trst_n      (trst_n),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .stg_tvalid  (stg_tvalid),
+    .stg_tready  (stg_tready),
+    .stg_tdata   (stg_tdata),
+    .stg_tuser   (stg_tuser),
+    .rf_valid    (rf_valid),
+    .rf_qid      (rf_qid),
+    .dsp_tvalid  (dsp_tvalid),
+    .dsp_tready  (dsp_tready),
+    .dsp_tdata   (dsp_tdata),
+    .dsp_tuser   (dsp_tuser),
+    .ka_valid    (ka_valid),
+    .ka_ready    (ka_ready),
+    .ka_ctrl     (ka_ctrl),
+    .ka_qid      (ka_qid),
+    .ka_tail     (ka_tail),
+    .cpl_tvalid  (cpl_tvalid),
+    .cpl_tready  (cpl_tready),
+    .cpl_tdata   (cpl_tdata),
+    .csr_awvalid (csr_awvalid),
+    .csr_awready (csr_awready),
+    .csr_awaddr  (csr_awaddr),
+    .csr_wvalid  (csr_wvalid),
+    .csr_wready  (csr_wready),
+    .csr_wdata   (csr_wdata),
+    .csr_wstrb   (csr_wstrb),
+    .csr_bvalid  (csr_bvalid),
+    .csr_bready  (csr_bready),
+    .csr_bresp   (csr_bresp),
+    .csr_arvalid (csr_arvalid),
+    .csr_arready (csr_arready),
+    .csr_araddr  (csr_araddr),
+    .csr_rvalid  (csr_rvalid),
+    .csr_rready  (csr_rready),
+    .csr_rdata   (csr_rdata),
+    .csr_rresp   (csr_rresp),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef struct {
+    int qid;
+    int gap;
+  } stage_item_t;
+
+  typedef struct {
+    longint       due;
+    logic [127:0] entry;
+  } cpl_item_t;
+
+  sqs_model     model;
+  string        test_name   = "";
+  int           seed        = 1;
+  int           queues      = 512;
+  bit           checks_on   = 1'b0;
+
+  // staging master
+  int           stage_mode     = 0;     // 0 idle, 1 list, 2 automatic
+  stage_item_t  stage_list[$];
+  int           stage_queues[$];
+  int           stage_rate     = 1000;  // per mille of cycles offered
+  int           stage_index    = 0;
+  int           stage_bad_rate = 0;     // per mille of descriptors sent to a queue that must drop or may drop
+  int           stage_priority = -1;    // queue served every stage_period cycles first
+  int           stage_period   = 2;
+  int           stage_gap      = 0;
+  bit           stage_taken    = 1'b0;
+  longint       stage_sequence = 0;
+
+  // remote controller and completion master
+  bit           remote_on       = 1'b0;
+  int           remote_delay    = 16;
+  int           remote_jitter   = 0;
+  int           remote_coalesce = 0;    // per mille of completions folded into the next
+  int           remote_bad_rate = 0;    // per mille of extra completions that must drop
+  int           remote_hold[$];         // queues whose completions are held back
+  int           remote_last_head[int];
+  bit           remote_open[int];
+  longint       remote_open_since[int];
+  cpl_item_t    cpl_list[$];
+  longint       cpl_last_due   = 0;
+  bit           cpl_taken      = 1'b0;
+
+  // slave readies
+  int           dsp_ready_rate = 1000;
+  int           ka_ready_rate  = 1000;
+  bit           ka_ready_hold  = 1'b0;
+
+  // observations
+  longint       dsp_beats      = 0;
+  longint       cpl_beats      = 0;
+  longint       ka_beats       = 0;
+  longint       stg_beats      = 0;
+  longint       stg_stalls     = 0;
+  longint       cpl_stalls     = 0;
+  longint       last_activity  = 0;
+  int           dsp_order[$];           // queue of each dispatch while recording
+  bit           record_order   = 1'b0;
+  longint       dsp_last_cycle[int];
+  longint       ka_rise_cycle[$];
+  int           ka_rise_ctrl[$];
+  longint       cpl_taken_cycle[$];
+  int           cpl_taken_qid[$];
+  longint       dsp_first_valid[int];   // first cycle dsp_tvalid showed a queue, per wait
+
+  // port history for the handshake rules
+  logic         dsp_hold       = 1'b0;
+  logic [127:0] dsp_data_hold;
+  logic [25:0]  dsp_user_hold;
+  logic         ka_hold        = 1'b0;
+  logic [23:0]  ka_value_hold;
+  logic         b_hold         = 1'b0;
+  logic [1:0]   b_resp_hold;
+  logic         r_hold         = 1'b0;
+  logic [33:0]  r_value_hold;
+  logic         dsp_valid_last = 1'b0;
+  logic         ka_valid_last  = 1'b0;
+  logic         ka_taken_last  = 1'b0;
+  logic [9:0]   dsp_queue_last = '0;
+
+  // reset tracking
+  int           core_low_edges  = 0;
+  int           core_high_edges = 100;
+  int           csr_low_edges   = 0;
+  int           csr_high_edges  = 100;
+  bit           core_blank      = 1'b1;
+  bit           csr_abort       = 1'b0;
+  bit           csr_busy        = 1'b0;
+  int           csr_ready_delay = 0;
+  int           csr_fixed_delay = -1;
+  bit           csr_bound_check = 1'b1;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  // Messages go through one class method, because Verilator copies every
+  // task and function body into each caller and the bench has many callers.
+  class bench_log;
+    static int errors = 0;
+
+    static function void fail(string message, longint now);
+      errors++;
+      if (errors <= 30)
+        $display("ERROR cycle %0d: %s", now, message);
+    endfunction
+  endclass
+
+  function automatic void fail(string message);
+    bench_log::fail(message, cycle);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_log::errors + ((model != null) ? model.errors : 0);
+  endfunction
+
+  function automatic bit chance(int per_mille);
+    return ($urandom_range(999, 0) < per_mille);
+  endfunction
+
+  // ==========================================================================
+  // Descriptors and completion entries
+  // ==========================================================================
+
+  function automatic logic [127:0] make_descriptor(int qid);
+    logic [127:0] data;
+    data[31:0]   = 32'(stage_sequence);
+    data[41:32]  = 10'(qid);
+    data[63:42]  = 22'($urandom);
+    data[95:64]  = $urandom;
+    data[127:96] = $urandom;
+    stage_sequence++;
+    return data;
+  endfunction
+
+  function automatic logic [127:0] make_completion(int sqid, int head);
+    logic [127:0] entry;
+    entry[31:0]   = $urandom;
+    entry[63:32]  = 32'h0;
+    entry[79:64]  = 16'(head);
+    entry[95:80]  = 16'(sqid);
+    entry[111:96] = 16'($urandom);
+    entry[127:112] = 16'h0001;
+    return entry;
+  endfunction
+
+  function automatic void push_completion(int sqid, int head, int delay);
+    cpl_item_t item;
+    item.due = cycle + delay;
+    if (item.due < cpl_last_due)
+      item.due = cpl_last_due;
+    cpl_last_due = item.due;
+    item.entry = make_completion(sqid, head);
+    cpl_list.push_back(item);
+  endfunction
+
+  // A remote controller fetches in order and reports the head after the
+  // command it finished, sometimes folding several commands into one entry.
+  function automatic void remote_command(int qid, int entry);
+    int size;
+    int head;
+    if (!remote_on || qid >= queues)
+      return;
+    // The head covers only entries received without a gap.
+    size = model.queue[qid].head_limit + 1;
+    head = model.queue[qid].tail_known ? model.queue[qid].tail % size : (entry + 1) % size;
+    remote_last_head[qid] = head;
+    remote_open[qid] = 1'b1;
+    foreach (remote_hold[i])
+      if (remote_hold[i] == qid)
+        return;
+    if (chance(remote_coalesce)) begin
+      if (!remote_open_since.exists(qid) || !remote_open[qid])
+        remote_open_since[qid] = cycle;
+      return;
+    end
+    push_completion(qid, head, remote_delay + ((remote_jitter > 0) ? $urandom_range(remote_jitter, 0) : 0));
+    remote_open[qid] = 1'b0;
+    remote_open_since[qid] = cycle;
+  endfunction
+
+  function automatic void remote_flush(int qid);
+    if (remote_open.exists(qid) && remote_open[qid]) begin
+      push_completion(qid, remote_last_head[qid], 1);
+      remote_open[qid] = 1'b0;
+    end
+  endfunction
+
+  function automatic void remote_flush_all();
+    foreach (remote_open[qid])
+      remote_flush(qid);
+  endfunction
+
+  // A controller folds completions only for a while, so a queue whose
+  // credits ran out still gets its head back.
+  function automatic void remote_flush_stale();
+    bit held;
+    foreach (remote_open[qid])
+      if (remote_open[qid] && cycle - remote_open_since[qid] > 64) begin
+        held = 1'b0;
+        foreach (remote_hold[i])
+          if (remote_hold[i] == qid)
+            held = 1'b1;
+        if (!held)
+          remote_flush(qid);
+      end
+  endfunction
+
+  function automatic void remote_release(int qid);
+    foreach (remote_hold[i])
+      if (remote_hold[i] == qid) begin
+        remote_hold.delete(i);
+        break;
+      end
+    remote_flush(qid);
+  endfunction
+
+  // Entries waiting for a queue that is being disabled are withdrawn, except
+  // the beat already presented.
+  function automatic void remote_purge(int qid);
+    cpl_item_t kept[$];
+    foreach (cpl_list[i])
+      if (int'(cpl_list[i].entry[95:80]) != qid)
+        kept.push_back(cpl_list[i]);
+    cpl_list = kept;
+    remote_open[qid] = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Port monitor
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    cycle++;
+    if (model != null)
+      model.now = cycle;
+
+    // reset windows
+    if (!rst_n) begin
+      if (core_high_edges > 0)
+        core_low_edges = 0;
+      core_low_edges++;
+      core_high_edges = 0;
+    end else
+      core_high_edges++;
+    core_blank = !rst_n || core_high_edges <= RESET_LEAVES;
+    check_core_reset_ports();
+
+    // handshakes
+    if (checks_on && !core_blank && model != null) begin
+      if (rf_valid)
+        model.refill(int'(rf_qid));
+      if (dsp_tvalid && dsp_tready)
+        take_dispatch();
+      if (ka_valid && ka_ready)
+        take_keepalive();
+      if (stg_tvalid && stg_tready) begin
+        model.stage(int'(stg_tuser), stg_tdata);
+        stg_beats++;
+        last_activity = cycle;
+      end
+      if (stg_tvalid && !stg_tready)
+        stg_stalls++;
+      if (cpl_tvalid && cpl_tready) begin
+        void'(model.completion(cpl_tdata));
+        cpl_beats++;
+        cpl_taken_cycle.push_back(cycle);
+        cpl_taken_qid.push_back(int'(cpl_tdata[95:80]));
+        last_activity = cycle;
+      end
+      if (!cpl_tready)
+        cpl_stalls++;
+      if (dsp_tvalid && (!dsp_valid_last || dsp_queue_last != dsp_tuser[9:0]))
+        if (!dsp_first_valid.exists(int'(dsp_tuser[9:0])))
+          dsp_first_valid[int'(dsp_tuser[9:0])] = cycle;
+      if (ka_valid && (!ka_valid_last || ka_taken_last)) begin
+        ka_rise_cycle.push_back(cycle);
+        ka_rise_ctrl.push_back(int'(ka_ctrl));
+      end
+    end
+    ka_valid_last = ka_valid;
+    ka_taken_last = ka_valid && ka_ready;
+    stage_taken = stg_tvalid && stg_tready;
+    cpl_taken   = cpl_tvalid && cpl_tready;
+    check_stream_rules();
+    dsp_valid_last = dsp_tvalid;
+    dsp_queue_last = dsp_tuser[9:0];
+
+    // bridge side on the coincident clk_csr edge
+    if (clk_csr)
+      check_csr_ports();
+  end
+
+  task automatic take_dispatch();
+    int qid;
+    int slot;
+    int entry;
+    qid   = int'(dsp_tuser[9:0]);
+    slot  = int'(dsp_tuser[17:16]);
+    entry = int'(dsp_tuser[25:18]);
+    model.dispatch(qid, int'(dsp_tuser[15:10]), slot, entry, dsp_tdata);
+    dsp_beats++;
+    dsp_last_cycle[qid] = cycle;
+    last_activity = cycle;
+    if (record_order)
+      dsp_order.push_back(qid);
+    remote_command(qid, entry);
+  endtask
+
+  task automatic take_keepalive();
+    model.keepalive(int'(ka_ctrl), int'(ka_qid), int'(ka_tail));
+    ka_beats++;
+    last_activity = cycle;
+    remote_command(int'(ka_qid), int'(ka_tail));
+  endtask
+
+  // valid and data held while ready is low
+  task automatic check_stream_rules();
+    if (checks_on && !core_blank) begin
+      if (dsp_hold) begin
+        if (!dsp_tvalid)
+          fail("dsp_tvalid fell before its beat was taken");
+        else if (dsp_tdata !== dsp_data_hold || dsp_tuser !== dsp_user_hold)
+          fail("dsp_ beat changed while dsp_tready was low");
+      end
+      if (ka_hold) begin
+        if (!ka_valid)
+          fail("ka_valid fell before its request was taken");
+        else if ({ka_ctrl, ka_qid, ka_tail} !== ka_value_hold)
+          fail("ka_ request changed while ka_ready was low");
+      end
+      if (dsp_tvalid && $isunknown({dsp_tdata, dsp_tuser}))
+        fail("dsp_ beat has unknown bits");
+      if (ka_valid && $isunknown({ka_ctrl, ka_qid, ka_tail}))
+        fail("ka_ request has unknown bits");
+      if (rf_valid && $isunknown(rf_qid))
+        fail("rf_qid unknown");
+    end
+    dsp_hold      = dsp_tvalid && !dsp_tready && !core_blank;
+    dsp_data_hold = dsp_tdata;
+    dsp_user_hold = dsp_tuser;
+    ka_hold       = ka_valid && !ka_ready && !core_blank;
+    ka_value_hold = {ka_ctrl, ka_qid, ka_tail};
+  endtask
+
+  // Nothing is accepted or driven from RESET_TAKES edges after rst_n is
+  // sampled low until RESET_LEAVES edges after it is sampled high.
+  task automatic check_core_reset_ports();
+    bit in_reset;
+    in_reset = (!rst_n && core_low_edges >= RESET_TAKES) ||
+               (rst_n && core_high_edges <= RESET_LEAVES && core_low_edges >= RESET_TAKES);
+    if (in_reset) begin
+      if (stg_tready !== 1'b0)
+        fail("stg_tready not low while the core is in reset");
+      if (cpl_tready !== 1'b0)
+        fail("cpl_tready not low while the core is in reset");
+      if (dsp_tvalid !== 1'b0)
+        fail("dsp_tvalid not low while the core is in reset");
+      if (ka_valid !== 1'b0)
+        fail("ka_valid not low while the core is in reset");
+      if (rf_valid !== 1'b0)
+        fail("rf_valid not low while the core is in reset");
+    end
+    if (rst_n && core_high_edges == READY_AFTER_RESET + 2 && core_low_edges >= RESET_TAKES) begin
+      if (stg_tready !== 1'b1)
+        fail($sformatf("stg_tready not high %0d cycles after reset", READY_AFTER_RESET));
+      if (cpl_tready !== 1'b1)
+        fail($sformatf("cpl_tready not high %0d cycles after reset", READY_AFTER_RESET));
+    end
+  endtask
+
+  task automatic check_csr_ports();
+    bit core_in_reset;
+    if (!rst_csr_n) begin
+      if (csr_high_edges > 0)
+        csr_low_edges = 0;
+      csr_low_edges++;
+      csr_high_edges = 0;
+    end else
+      csr_high_edges++;
+
+    // core reset seen at the bridge a clk_csr edge late
+    core_in_reset = (!rst_n && core_low_edges >= RESET_TAKES + 2) ||
+                    (rst_n && core_high_edges <= RESET_LEAVES && core_low_edges >= RESET_TAKES + 2);
+    if (core_in_reset) begin
+      if (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0)
+        fail("an AXI4-Lite ready is high while the core is in reset");
+    end
+    if (!rst_csr_n && csr_low_edges >= 2) begin
+      if (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0)
+        fail("an AXI4-Lite ready is high while the bridge is in reset");
+      if (csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0)
+        fail("an AXI4-Lite response is valid while the bridge is in reset");
+    end
+    if (checks_on && rst_csr_n && csr_high_edges > 1) begin
+      if (csr_bvalid && csr_rvalid)
+        fail("csr_bvalid and csr_rvalid are high together");
+      if (b_hold && (!csr_bvalid || csr_bresp !== b_resp_hold))
+        fail("write response changed before csr_bready");
+      if (r_hold && (!csr_rvalid || {csr_rresp, csr_rdata} !== r_value_hold))
+        fail("read response changed before csr_rready");
+      if (csr_bvalid && $isunknown(csr_bresp))
+        fail("csr_bresp unknown while csr_bvalid is high");
+      if (csr_rvalid && $isunknown({csr_rresp, csr_rdata}))
+        fail("read response unknown while csr_rvalid is high");
+    end
+    b_hold       = csr_bvalid && !csr_bready && rst_csr_n;
+    b_resp_hold  = csr_bresp;
+    r_hold       = csr_rvalid && !csr_rready && rst_csr_n;
+    r_value_hold = {csr_rresp, csr_rdata};
+  endtask
+
+  // ==========================================================================
+  // Stream masters and slaves
+  // ==========================================================================
+
+  function automatic int next_stage_queue();
+    int count;
+    int qid;
+    count = stage_queues.size();
+    if (stage_priority >= 0 && (cycle % stage_period) == 0 && model.can_stage(stage_priority))
+      return stage_priority;
+    for (int step = 0; step < count; step++) begin
+      stage_index = (stage_index + 1) % count;
+      qid = stage_queues[stage_index];
+      if (qid == stage_priority)
+        continue;
+      if (model.can_stage(qid))
+        return qid;
+    end
+    return -1;
+  endfunction
+
+  // A bad descriptor names an absent queue, a disabled one or a full one.
+  function automatic int bad_stage_queue();
+    int pick;
+    pick = $urandom_range(2, 0);
+    if (pick == 0)
+      return queues + $urandom_range(1023 - queues, 0);
+    if (pick == 1)
+      return $urandom_range(queues - 1, 0);
+    if (stage_queues.size() == 0)
+      return queues;
+    return stage_queues[$urandom_range(stage_queues.size() - 1, 0)];
+  endfunction
+
+  always @(negedge clk) begin
+    int qid;
+    if (!rst_n) begin
+      stg_tvalid = 1'b0;
+      cpl_tvalid = 1'b0;
+    end else begin
+
+      // staging
+      if (stage_taken)
+        stg_tvalid = 1'b0;
+      stage_taken = 1'b0;
+      if (!stg_tvalid && model != null) begin
+        qid = -1;
+        if (stage_mode == 1 && stage_list.size() > 0) begin
+          if (stage_gap < stage_list[0].gap)
+            stage_gap++;
+          else begin
+            qid = stage_list[0].qid;
+            stage_list.pop_front();
+            stage_gap = 0;
+          end
+        end else if (stage_mode == 2 && chance(stage_rate)) begin
+          if (stage_bad_rate > 0 && chance(stage_bad_rate))
+            qid = bad_stage_queue();
+          else
+            qid = next_stage_queue();
+        end
+        if (qid >= 0) begin
+          stg_tvalid = 1'b1;
+          stg_tuser  = 10'(qid);
+          stg_tdata  = make_descriptor(qid);
+        end
+      end
+
+      // completions
+      if (remote_coalesce > 0 && cycle % 16 == 0)
+        remote_flush_stale();
+      if (cpl_taken)
+        cpl_tvalid = 1'b0;
+      cpl_taken = 1'b0;
+      if (!cpl_tvalid && cpl_list.size() > 0 && cpl_list[0].due <= cycle) begin
+        cpl_tvalid = 1'b1;
+        cpl_tdata  = cpl_list[0].entry;
+        cpl_list.pop_front();
+      end
+      if (!cpl_tvalid && remote_bad_rate > 0 && chance(remote_bad_rate))
+        inject_bad_completion();
+    end
+
+    // readies
+    dsp_tready = chance(dsp_ready_rate);
+    ka_ready   = !ka_ready_hold && chance(ka_ready_rate);
+  end
+
+  // Only entries that must drop are injected, so the model stays exact.
+  task automatic inject_bad_completion();
+    int pick;
+    int qid;
+    pick = $urandom_range(2, 0);
+    qid = $urandom_range(queues - 1, 0);
+    if (pick == 0) begin
+      cpl_tvalid = 1'b1;
+      cpl_tdata  = make_completion(queues + $urandom_range(65535 - queues, 0), 0);
+    end else if (pick == 1 && !model.queue[qid].enabled && !model.queue[qid].in_write &&
+                 cycle - model.queue[qid].last_disable > 4) begin
+      cpl_tvalid = 1'b1;
+      cpl_tdata  = make_completion(qid, 0);
+    end else if (model.queue[qid].enabled && model.queue[qid].head_known && model.queue[qid].head_limit < 255) begin
+      cpl_tvalid = 1'b1;
+      cpl_tdata  = make_completion(qid, model.queue[qid].head_limit + 1 + $urandom_range(100, 0));
+    end
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  // Inputs change at a clk falling edge inside the low phase of clk_csr, half
+  // a clk cycle before the clk_csr edge that samples them.
+  task automatic csr_drive_point();
+    do
+      @(negedge clk);
+    while (clk_csr);
+  endtask
+
+  task automatic csr_lock();
+    while (csr_busy)
+      @(posedge clk_csr);
+    csr_busy = 1'b1;
+  endtask
+
+  task automatic csr_unlock();
+    csr_busy = 1'b0;
+  endtask
+
+  // resp is -1 when the bridge was reset before it answered
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           output int resp);
+    bit aw_done;
+    bit w_done;
+    int waited;
+    int delay;
+    resp = -1;
+    csr_drive_point();
+    csr_awvalid = 1'b1;
+    csr_awaddr  = address;
+    csr_wvalid  = 1'b1;
+    csr_wdata   = data;
+    csr_wstrb   = strobes;
+    csr_bready  = 1'b0;
+    aw_done = 1'b0;
+    w_done  = 1'b0;
+    waited  = 0;
+    while (!(aw_done && w_done)) begin
+      @(posedge clk_csr);
+      if (csr_awvalid && csr_awready)
+        aw_done = 1'b1;
+      if (csr_wvalid && csr_wready)
+        w_done = 1'b1;
+      csr_drive_point();
+      if (aw_done)
+        csr_awvalid = 1'b0;
+      if (w_done)
+        csr_wvalid = 1'b0;
+      if (csr_abort) begin
+        csr_awvalid = 1'b0;
+        csr_wvalid  = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > CSR_TIMEOUT) begin
+        fail($sformatf("write 0x%04x not accepted", address));
+        csr_awvalid = 1'b0;
+        csr_wvalid  = 1'b0;
+        return;
+      end
+    end
+
+    // response
+    delay = (csr_ready_delay > 0) ? $urandom_range(csr_ready_delay, 0) : 0;
+    if (csr_fixed_delay >= 0)
+      delay = csr_fixed_delay;
+    waited = 0;
+    forever begin
+      if (delay == 0)
+        csr_bready = 1'b1;
+      @(posedge clk_csr);
+      waited++;
+      if (csr_bvalid && csr_bready)
+        break;
+      if (csr_bvalid && delay > 0)
+        delay--;
+      if (!csr_bvalid && waited == CSR_RESPONSE_BOUND + 1 && !csr_abort && csr_bound_check)
+        fail($sformatf("write 0x%04x not answered within %0d clk_csr cycles", address, CSR_RESPONSE_BOUND));
+      csr_drive_point();
+      if (csr_abort || waited > CSR_TIMEOUT) begin
+        csr_bready = 1'b0;
+        if (!csr_abort)
+          fail($sformatf("write 0x%04x never answered", address));
+        return;
+      end
+    end
+    resp = int'(csr_bresp);
+    csr_drive_point();
+    csr_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output int resp);
+    int waited;
+    int delay;
+    resp = -1;
+    data = '0;
+    csr_drive_point();
+    csr_arvalid = 1'b1;
+    csr_araddr  = address;
+    csr_rready  = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge clk_csr);
+      if (csr_arvalid && csr_arready)
+        break;
+      csr_drive_point();
+      waited++;
+      if (csr_abort || waited > CSR_TIMEOUT) begin
+        csr_arvalid = 1'b0;
+        if (!csr_abort)
+          fail($sformatf("read 0x%04x not accepted", address));
+        return;
+      end
+    end
+    csr_drive_point();
+    csr_arvalid = 1'b0;
+
+    // response
+    delay = (csr_ready_delay > 0) ? $urandom_range(csr_ready_delay, 0) : 0;
+    if (csr_fixed_delay >= 0)
+      delay = csr_fixed_delay;
+    waited = 1;
+    forever begin
+      if (delay == 0)
+        csr_rready = 1'b1;
+      @(posedge clk_csr);
+      waited++;
+      if (csr_rvalid && csr_rready)
+        break;
+      if (csr_rvalid && delay > 0)
+        delay--;
+      if (!csr_rvalid && waited == CSR_RESPONSE_BOUND + 1 && !csr_abort && csr_bound_check)
+        fail($sformatf("read 0x%04x not answered within %0d clk_csr cycles", address, CSR_RESPONSE_BOUND));
+      csr_drive_point();
+      if (csr_abort || waited > CSR_TIMEOUT) begin
+        csr_rready = 1'b0;
+        if (!csr_abort)
+          fail($sformatf("read 0x%04x never answered", address));
+        return;
+      end
+    end
+    resp = int'(csr_rresp);
+    data = csr_rdata;
+    csr_drive_point();
+    csr_rready = 1'b0;
+  endtask
+
+  // One process runs every register access, with its model update, so
+  // that its code exists once in the compiled bench.
+  typedef struct {
+    bit          read;
+    bit          checked;
+    bit          exact;
+    int          address;
+    logic [31:0] data;
+    logic [3:0]  strobes;
+  } csr_request_t;
+
+  csr_request_t csr_requests[$];
+  longint       csr_posted     = 0;
+  longint       csr_served     = 0;
+  logic [31:0]  csr_reply_data = '0;
+  int           csr_reply_resp = 0;
+
+  initial begin : csr_server
+    csr_request_t request;
+    reg_decode_t  d;
+    logic [31:0]  data;
+    int           resp;
+    forever begin
+      while (csr_requests.size() == 0)
+        @(posedge clk);
+      request = csr_requests.pop_front();
+      csr_lock();
+      data = '0;
+      if (request.read) begin
+        if (request.checked)
+          model.read_begin(request.address);
+        axi_read(16'(request.address), data, resp);
+        if (request.checked)
+          model.read_check(request.address, data, resp, request.exact);
+      end else begin
+        if (request.checked) begin
+          d = model.decode(request.address);
+          if (d.kind == REG_QUEUE && d.field == Q_CTRL)
+            remote_purge(d.index);
+          model.write_begin(request.address);
+        end
+        axi_write(16'(request.address), request.data, request.strobes, resp);
+        if (request.checked)
+          model.write_apply(request.address, request.data, request.strobes, resp);
+      end
+      csr_unlock();
+      csr_reply_data = data;
+      csr_reply_resp = resp;
+      csr_served++;
+    end
+  end
+
+  task automatic csr_request(input bit read, input bit checked, input bit exact, input int address,
+                             input logic [31:0] data, input logic [3:0] strobes,
+                             output logic [31:0] reply, output int resp);
+    csr_request_t request;
+    longint       ticket;
+    request.read    = read;
+    request.checked = checked;
+    request.exact   = exact;
+    request.address = address;
+    request.data    = data;
+    request.strobes = strobes;
+    csr_posted++;
+    ticket = csr_posted;
+    csr_requests.push_back(request);
+    while (csr_served < ticket)
+      @(posedge clk);
+    reply = csr_reply_data;
+    resp  = csr_reply_resp;
+  endtask
+
+  task automatic csr_access(input bit read, input int address, input logic [31:0] data, input logic [3:0] strobes,
+                            output logic [31:0] reply, output int resp);
+    csr_request(read, 1'b0, 1'b0, address, data, strobes, reply, resp);
+  endtask
+
+  // checked accesses
+  task automatic reg_write_strobes(input int address, input logic [31:0] data, input logic [3:0] strobes,
+                                   output int resp);
+    logic [31:0] reply;
+    csr_request(1'b0, 1'b1, 1'b0, address, data, strobes, reply, resp);
+  endtask
+
+  task automatic reg_write(input int address, input logic [31:0] data);
+    int resp;
+    reg_write_strobes(address, data, 4'b1111, resp);
+  endtask
+
+  task automatic reg_write_resp(input int address, input logic [31:0] data, output int resp);
+    reg_write_strobes(address, data, 4'b1111, resp);
+  endtask
+
+  task automatic reg_read(input int address, input bit exact, output logic [31:0] data);
+    int resp;
+    csr_request(1'b1, 1'b1, exact, address, 32'h0, 4'h0, data, resp);
+  endtask
+
+  task automatic reg_check(input int address, input bit exact);
+    logic [31:0] data;
+    reg_read(address, exact, data);
+  endtask
+
+  function automatic int queue_reg(int qid, int field);
+    return ADDR_QUEUE_BASE + 16 * qid + 4 * field;
+  endfunction
+
+  function automatic int ctrl_reg(int ctrl, int field);
+    return ADDR_CTRL_BASE + 16 * ctrl + 4 * field;
+  endfunction
+
+  // ==========================================================================
+  // Test access port
+  // ==========================================================================
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle_step(input bit tms_value, input string where);
+    bit value;
+    tap_step(tms_value, 1'b0, value);
+    if (value !== 1'b0)
+      fail($sformatf("tdo is %b outside a shift state (%s)", value, where));
+  endtask
+
+  task automatic tap_tms_reset();
+    repeat (5)
+      tap_idle_step(1'b1, "Test-Logic-Reset");
+    tap_idle_step(1'b0, "Run-Test/Idle");
+  endtask
+
+  // From Run-Test/Idle through Shift and Update back to Run-Test/Idle. The
+  // cycle of the capture edge is kept for the BIST time bound.
+  task automatic tap_shift_steps(input bit ir, input int length, input logic [63:0] value,
+                                 output logic [63:0] captured);
+    bit bit_out;
+    captured = '0;
+    tap_idle_step(1'b1, "Select-DR");
+    if (ir)
+      tap_idle_step(1'b1, "Select-IR");
+    tap_idle_step(1'b0, "Capture");
+    tap_idle_step(1'b0, "Shift entry");
+    tap_capture_cycle = cycle;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, value[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_idle_step(1'b1, "Exit1");
+    tap_idle_step(1'b0, "Update");
+  endtask
+
+  // TAP requests run in one process, as the register accesses do.
+  typedef struct {
+    int          kind;      // 0 shift, 1 TMS reset, 2 single step
+    bit          ir;
+    int          length;
+    logic [63:0] value;
+  } tap_request_t;
+
+  tap_request_t tap_requests[$];
+  longint       tap_posted        = 0;
+  longint       tap_served        = 0;
+  logic [63:0]  tap_reply         = '0;
+  longint       tap_capture_cycle = 0;
+
+  initial begin : tap_server
+    tap_request_t request;
+    logic [63:0]  captured;
+    forever begin
+      while (tap_requests.size() == 0)
+        @(posedge tck);
+      request = tap_requests.pop_front();
+      captured = '0;
+      case (request.kind)
+        0: tap_shift_steps(request.ir, request.length, request.value, captured);
+        1: tap_tms_reset();
+        default: tap_idle_step(request.value[0], "Run-Test/Idle or Test-Logic-Reset");
+      endcase
+      tap_reply = captured;
+      tap_served++;
+    end
+  end
+
+  task automatic tap_request(input int kind, input bit ir, input int length, input logic [63:0] value,
+                             output logic [63:0] captured);
+    tap_request_t request;
+    longint       ticket;
+    request.kind   = kind;
+    request.ir     = ir;
+    request.length = length;
+    request.value  = value;
+    tap_posted++;
+    ticket = tap_posted;
+    tap_requests.push_back(request);
+    while (tap_served < ticket)
+      @(posedge tck);
+    captured = tap_reply;
+  endtask
+
+  task automatic tap_shift(input bit ir, input int length, input logic [63:0] value, output logic [63:0] captured);
+    tap_request(0, ir, length, value, captured);
+  endtask
+
+  task automatic tap_reset_tms();
+    logic [63:0] captured;
+    tap_request(1, 1'b0, 0, 64'h0, captured);
+  endtask
+
+  task automatic tap_tick(input bit tms_value);
+    logic [63:0] captured;
+    tap_request(2, 1'b0, 0, 64'(tms_value), captured);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    logic [63:0] captured;
+    tap_shift(1'b1, 4, 64'(code), captured);
+    if (captured[3:0] !== 4'b0101)
+      fail($sformatf("Capture-IR gave %b, expected 0101", captured[3:0]));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] value, output logic [63:0] captured);
+    tap_shift(1'b0, length, value, captured);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_begin();
+    @(negedge clk);
+    rst_n = 1'b0;
+    if (model != null)
+      model.core_reset();
+    stage_list.delete();
+    cpl_list.delete();
+    remote_open.delete();
+    remote_last_head.delete();
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    core_reset_begin();
+    repeat (length)
+      @(posedge clk);
+    core_reset_end();
+  endtask
+
+  task automatic csr_reset_pulse(input int length);
+    csr_drive_point();
+    rst_csr_n = 1'b0;
+    csr_abort = 1'b1;
+    repeat (length)
+      @(posedge clk_csr);
+    csr_drive_point();
+    rst_csr_n = 1'b1;
+    csr_abort = 1'b0;
+    csr_awvalid = 1'b0;
+    csr_wvalid  = 1'b0;
+    csr_arvalid = 1'b0;
+    csr_bready  = 1'b0;
+    csr_rready  = 1'b0;
+  endtask
+
+  task automatic tap_reset_pulse(input int length);
+    @(negedge tck);
+    #(3.1);
+    trst_n = 1'b0;
+    repeat (length)
+      @(posedge tck);
+    @(negedge tck);
+    #(3.1);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    int resp;
+    int tries;
+    tries = 0;
+    do begin
+      csr_access(1'b1, ADDR_STATUS, 32'h0, 4'h0, data, resp);
+      tries++;
+    end while (resp != -1 && (resp != RESP_OKAY || data[0] != 1'b1) && tries < 20);
+    if (resp != RESP_OKAY || data !== 32'h1)
+      fail($sformatf("STATUS reads 0x%08x response %0d after reset", data, resp));
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic init_block();
+    logic [31:0] data;
+    int resp;
+    // trst_n falls after time 0, so that its asynchronous reset sees an edge.
+    rst_n     = 1'b0;
+    rst_csr_n = 1'b0;
+    #(1.0);
+    trst_n    = 1'b0;
+    repeat (3)
+      @(posedge tck);
+    wait_cycles(RESET_CORE_CYCLES);
+    @(negedge clk);
+    rst_n     = 1'b1;
+    rst_csr_n = 1'b1;
+    @(negedge tck);
+    trst_n    = 1'b1;
+    wait_cycles(RESET_LEAVES + 2);
+    checks_on = 1'b1;
+    wait_core_ready();
+    if (bench_log::errors > 0) begin
+      fail("the block does not answer after reset");
+      finish_run();
+    end
+    csr_access(1'b1, ADDR_CONFIG, 32'h0, 4'h0, data, resp);
+    if (resp != RESP_OKAY || data[15:0] < 64 || data[15:0] > 1024) begin
+      fail($sformatf("CONFIG reads 0x%08x response %0d", data, resp));
+      queues = 512;
+    end else
+      queues = int'(data[15:0]);
+    model = new(queues);
+    model.now = cycle;
+    reg_check(ADDR_CONFIG, 1'b1);
+    reg_check(ADDR_ID, 1'b1);
+  endtask
+
+  task automatic setup_queue(input int qid, input int klass, input int limit, input int ctrl, input int start);
+    reg_write(queue_reg(qid, Q_TAIL), {16'h0, 8'(limit), 8'(start)});
+    reg_write(queue_reg(qid, Q_HEAD), {16'h0, 8'(limit), 8'(start)});
+    reg_write(queue_reg(qid, Q_CTRLR), 32'(ctrl));
+    reg_write(queue_reg(qid, Q_CTRL), {29'h0, 2'(klass), 1'b1});
+  endtask
+
+  task automatic disable_queue(input int qid);
+    reg_write(queue_reg(qid, Q_CTRL), 32'h0);
+  endtask
+
+  task automatic set_admin(input int ctrl, input int qid, input bit valid);
+    reg_write(ctrl_reg(ctrl, KA_ADMIN), {valid, 21'h0, 10'(qid)});
+  endtask
+
+  // Stops new staging and waits until every beat has left, every completion
+  // has been taken and the ports have been idle for a while.
+  task automatic drain(input int timeout);
+    longint start;
+    stage_mode = 0;
+    stage_list.delete();
+    dsp_ready_rate = 1000;
+    ka_ready_rate = 1000;
+    ka_ready_hold = 1'b0;
+    remote_bad_rate = 0;
+    start = cycle;
+    forever begin
+      wait_cycles(16);
+      remote_flush_all();
+      if (!stg_tvalid && !cpl_tvalid && cpl_list.size() == 0 && cycle - last_activity > 80)
+        break;
+      if (cycle - start > timeout) begin
+        fail($sformatf("traffic did not drain in %0d cycles", timeout));
+        break;
+      end
+    end
+    model.drained_check();
+  endtask
+
+  // Every completion taken is either counted or dropped.
+  task automatic check_counters();
+    logic [31:0] dropped;
+    logic [31:0] counted;
+    reg_check(ADDR_STG_DROP, 1'b1);
+    reg_read(ADDR_CPL_DROP, 1'b1, dropped);
+    reg_check(ADDR_DSP_COUNT, 1'b1);
+    reg_read(ADDR_CPL_COUNT, 1'b1, counted);
+    reg_check(ADDR_KA_COUNT, 1'b1);
+    if (longint'(dropped) + longint'(counted) != model.cpl_drop + model.cpl_count + model.cpl_open)
+      fail($sformatf("CPL_DROP %0d and CPL_COUNT %0d do not add up to the %0d completions taken",
+                     dropped, counted, model.cpl_drop + model.cpl_count + model.cpl_open));
+  endtask
+
+  task automatic check_queue_state(input int qid);
+    reg_check(queue_reg(qid, Q_CTRL), 1'b1);
+    reg_check(queue_reg(qid, Q_TAIL), 1'b1);
+    reg_check(queue_reg(qid, Q_HEAD), 1'b1);
+    reg_check(queue_reg(qid, Q_CTRLR), 1'b1);
+  endtask
+
+  function automatic int spread_queue(int index);
+    return (index * 37 + 5) % queues;
+  endfunction
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint window_start;
+    longint dsp_start;
+    longint cpl_start;
+    longint stall_start;
+    int     window;
+    int     dispatch_rate;
+    int     completion_rate;
+    longint class_start[4];
+
+    reg_write(ADDR_WRR_WEIGHT, 32'h0000_0102);
+
+    // fill every queue while the output is held
+    dsp_ready_rate = 0;
+    stage_queues.delete();
+    for (int q = 0; q < queues; q++)
+      stage_queues.push_back(q);
+    stage_rate = 1000;
+    stage_mode = 2;
+    remote_on = 1'b1;
+    remote_delay = 24;
+    for (int q = 0; q < queues; q++)
+      setup_queue(q, 1 + (q % 3), 63, q % CONTROLLERS, (q * 7) % 64);
+    while (model.pending_total() < 4 * queues - 16)
+      wait_cycles(16);
+
+    // steady window
+    dsp_ready_rate = 1000;
+    wait_cycles(400);
+    window = 2400;
+    window_start = cycle;
+    dsp_start = dsp_beats;
+    cpl_start = cpl_beats;
+    stall_start = stg_stalls;
+    foreach (class_start[k])
+      class_start[k] = model.class_picks[k];
+    wait_cycles(window);
+    dispatch_rate = int'(((dsp_beats - dsp_start) * 1000) / window);
+    completion_rate = int'(((cpl_beats - cpl_start) * 1000) / window);
+    $display("workload: %0d dispatches and %0d completions in %0d cycles from cycle %0d, %0d staging stalls",
+             dsp_beats - dsp_start, cpl_beats - cpl_start, window, window_start, stg_stalls - stall_start);
+    $display("workload: class picks high %0d medium %0d low %0d",
+             model.class_picks[1] - class_start[1], model.class_picks[2] - class_start[2],
+             model.class_picks[3] - class_start[3]);
+    $display("FIGURE dispatch_per_kcycle %0d", dispatch_rate);
+    $display("FIGURE completion_per_kcycle %0d", completion_rate);
+
+    drain(20000);
+    check_counters();
+    for (int i = 0; i < 8; i++)
+      check_queue_state(spread_queue(i * 11));
+  endtask
+
+  // ==========================================================================
+  // Run: reset
+  // ==========================================================================
+
+  task automatic start_traffic(input int count, input int limit);
+    stage_queues.delete();
+    for (int i = 0; i < count; i++) begin
+      setup_queue(spread_queue(i), i % 4, limit, i % CONTROLLERS, $urandom_range(limit, 0));
+      stage_queues.push_back(spread_queue(i));
+    end
+    stage_rate = 700;
+    stage_mode = 2;
+    remote_on = 1'b1;
+    remote_delay = 12;
+    remote_jitter = 8;
+    dsp_ready_rate = 800;
+  endtask
+
+  task automatic stop_traffic();
+    stage_mode = 0;
+    remote_on = 1'b0;
+    cpl_list.delete();
+  endtask
+
+  task automatic check_reset_values();
+    reg_check(ADDR_WRR_WEIGHT, 1'b1);
+    reg_check(ADDR_KA_PRESCALE, 1'b1);
+    check_counters();
+    for (int i = 0; i < 4; i++)
+      reg_check(queue_reg(spread_queue(i), Q_CTRL), 1'b1);
+    reg_check(ctrl_reg(1, KA_ADMIN), 1'b1);
+  endtask
+
+  // An access presented in the first clk_csr cycle after a reset ends must
+  // wait for the ready and then complete normally.
+  task automatic first_access_after(input string which);
+    logic [31:0] data;
+    int resp;
+    csr_access(1'b1, ADDR_ID, 32'h0, 4'h0, data, resp);
+    if (resp != RESP_OKAY || data !== ID_VALUE)
+      fail($sformatf("first read after %s gave 0x%08x response %0d", which, data, resp));
+  endtask
+
+  task automatic run_reset();
+    logic [31:0] data;
+    logic [63:0] captured;
+    int          resp;
+    int          latency;
+    longint      start;
+
+    // rst_n alone in mid-traffic
+    start_traffic(12, 15);
+    reg_write(ADDR_WRR_WEIGHT, 32'h0003_0201);
+    reg_write(ADDR_KA_PRESCALE, 32'd77);
+    wait_cycles(200 + $urandom_range(100, 0));
+    core_reset_pulse(RESET_CORE_CYCLES);
+    first_access_after("rst_n");
+    wait_core_ready();
+    check_reset_values();
+    start_traffic(12, 15);
+    wait_cycles(300);
+
+    // rst_csr_n alone in mid-traffic, with a write in flight
+    csr_reset_during_write(3, 32'h0000_0203, 32'h0001_0101);
+    wait_cycles(200);
+
+    // trst_n alone in mid-traffic
+    tap_reset_tms();
+    tap_ir(4'b0010);
+    tap_reset_pulse(RESET_TAP_CYCLES);
+    tap_tick(1'b0);
+    tap_dr(32, 64'h0, captured);
+    if (captured[31:0] !== 32'h1535_1001)
+      fail($sformatf("IDCODE after trst_n is 0x%08x", captured[31:0]));
+    wait_cycles(200);
+    drain(4000);
+    check_counters();
+
+    // all three together
+    start_traffic(12, 15);
+    wait_cycles(150 + $urandom_range(100, 0));
+    fork
+      core_reset_pulse(RESET_CORE_CYCLES);
+      csr_reset_pulse(RESET_CSR_CYCLES);
+      tap_reset_pulse(RESET_TAP_CYCLES);
+    join
+    tap_tick(1'b0);
+    tap_dr(32, 64'h0, captured);
+    if (captured[31:0] !== 32'h1535_1001)
+      fail($sformatf("IDCODE after all resets is 0x%08x", captured[31:0]));
+    first_access_after("all resets");
+    check_reset_values();
+
+    // rst_n in each cycle of a write and of a read
+    stop_traffic();
+    start = cycle;
+    csr_access(1'b0, ADDR_WRR_WEIGHT, 32'h0000_0505, 4'b1111, data, resp);
+    latency = int'((cycle - start) / 2) + 2;
+    model.weight_high = 5;
+    model.weight_medium = 5;
+    model.weight_low = 0;
+    for (int offset = 0; offset <= latency; offset++) begin
+      reset_during_access(1'b1, offset, 1'b0);
+      reset_during_access(1'b1, offset, 1'b1);
+    end
+
+    // rst_csr_n in each cycle of a write
+    for (int offset = 0; offset <= latency; offset++)
+      csr_reset_during_write(offset, 32'h0000_0100 + offset, 32'h0000_0200 + offset);
+
+    // traffic still right after all of it
+    core_reset_pulse(RESET_CORE_CYCLES);
+    wait_core_ready();
+    start_traffic(12, 15);
+    wait_cycles(400);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // The bridge is reset offset clk_csr cycles after a write is presented. An
+  // answer taken before the reset means the write landed, and otherwise the
+  // register holds either value. No stale answer may follow the reset, and
+  // an access in the first cycle after it must complete.
+  task automatic csr_reset_during_write(input int offset, input logic [31:0] old_value, input logic [31:0] new_value);
+    logic [31:0] data;
+    int          resp;
+    int          read_resp;
+    bit          stale;
+    bit          ready_seen;
+    reg_write(ADDR_WRR_WEIGHT, old_value);
+    fork
+      begin
+        csr_lock();
+        axi_write(16'(ADDR_WRR_WEIGHT), new_value, 4'b1111, resp);
+        csr_unlock();
+      end
+      begin
+        repeat (offset)
+          @(posedge clk_csr);
+        csr_reset_pulse(RESET_CSR_CYCLES);
+      end
+    join
+    stale = 1'b0;
+    ready_seen = 1'b0;
+    fork
+      begin
+        csr_lock();
+        axi_read(16'(ADDR_WRR_WEIGHT), data, read_resp);
+        csr_unlock();
+      end
+      begin
+        for (int i = 0; i < CSR_READY_BOUND; i++) begin
+          @(posedge clk_csr);
+          if (csr_bvalid)
+            stale = 1'b1;
+          if (csr_arready && csr_awready && csr_wready)
+            ready_seen = 1'b1;
+        end
+      end
+    join
+    if (stale)
+      fail($sformatf("a write response appeared after a bridge reset at offset %0d", offset));
+    if (!ready_seen)
+      fail($sformatf("bridge readies not all high within %0d cycles of its reset", CSR_READY_BOUND));
+    if (read_resp != RESP_OKAY)
+      fail($sformatf("first read after a bridge reset at offset %0d answered %0d", offset, read_resp));
+    else if (resp == RESP_OKAY && data !== new_value)
+      fail($sformatf("WRR_WEIGHT reads 0x%08x after its write was answered, expected 0x%08x", data, new_value));
+    else if (data !== old_value && data !== new_value)
+      fail($sformatf("WRR_WEIGHT reads 0x%08x after a bridge reset at offset %0d", data, offset));
+    model.weight_high   = int'(data[7:0]);
+    model.weight_medium = int'(data[15:8]);
+    model.weight_low    = int'(data[23:16]);
+  endtask
+
+  // A core reset lands offset clk_csr cycles after the access is presented.
+  // A response presented before the reset keeps its value, and one that was
+  // still owed is answered SLVERR with read data 0.
+  task automatic reset_during_access(input bit core, input int offset, input bit read);
+    logic [31:0] data;
+    int          resp;
+    bit          presented;
+    presented = 1'b0;
+    csr_fixed_delay = 2 * RESET_CORE_CYCLES;
+    fork
+      begin
+        csr_lock();
+        if (read)
+          axi_read(16'(ADDR_ID), data, resp);
+        else
+          axi_write(16'(ADDR_WRR_WEIGHT), 32'h0000_0707, 4'b1111, resp);
+        csr_unlock();
+      end
+      begin
+        repeat (offset)
+          @(posedge clk_csr);
+        presented = read ? csr_rvalid : csr_bvalid;
+        core_reset_pulse(RESET_CORE_CYCLES);
+      end
+    join
+    csr_fixed_delay = -1;
+    if (read) begin
+      if (!(resp == RESP_OKAY && data === ID_VALUE) && !(resp == RESP_SLVERR && data === 32'h0))
+        fail($sformatf("read through rst_n at offset %0d gave 0x%08x response %0d", offset, data, resp));
+      if (presented && resp != RESP_OKAY)
+        fail($sformatf("read response presented before rst_n was changed to %0d", resp));
+    end else begin
+      if (resp != RESP_OKAY && resp != RESP_SLVERR)
+        fail($sformatf("write through rst_n at offset %0d answered %0d", offset, resp));
+      if (presented && resp != RESP_OKAY)
+        fail($sformatf("write response presented before rst_n was changed to %0d", resp));
+    end
+    wait_core_ready();
+    reg_check(ADDR_WRR_WEIGHT, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Run: limits
+  // ==========================================================================
+
+  task automatic stage_burst(input int qid, input int count, input int gap);
+    stage_item_t item;
+    item.qid = qid;
+    item.gap = gap;
+    for (int i = 0; i < count; i++)
+      stage_list.push_back(item);
+    stage_mode = 1;
+  endtask
+
+  task automatic wait_stage_list();
+    longint start;
+    start = cycle;
+    while ((stage_list.size() > 0 || stg_tvalid) && cycle - start < 20000)
+      @(posedge clk);
+    wait_cycles(40);
+  endtask
+
+  task automatic wait_idle(input int quiet);
+    longint start;
+    start = cycle;
+    while (cycle - last_activity < quiet && cycle - start < 50000)
+      @(posedge clk);
+  endtask
+
+  task automatic run_limits();
+    int     never;
+    int     pair_queue;
+    int     wide_queue;
+    int     last_credit;
+    int     last_command;
+    int     other;
+    longint taken;
+    longint seen;
+    int     latency;
+    int     worst;
+
+    never        = spread_queue(1);
+    pair_queue        = spread_queue(2);
+    wide_queue        = spread_queue(3);
+    last_credit  = spread_queue(4);
+    last_command = spread_queue(5);
+    other        = spread_queue(6);
+    dsp_ready_rate = 1000;
+
+    // limit 0: four staged, the rest dropped, nothing dispatched
+    setup_queue(never, 2, 0, 3, 0);
+    stage_burst(never, 7, 0);
+    wait_stage_list();
+    check_queue_state(never);
+    if (model.queue[never].dispatches != 0)
+      fail("a queue with limit 0 dispatched");
+    reg_check(ADDR_STG_DROP, 1'b1);
+
+    // absent and disabled queues
+    stage_burst(queues, 2, 1);
+    stage_burst(1023, 1, 0);
+    stage_burst(other, 3, 2);
+    wait_stage_list();
+    reg_check(ADDR_STG_DROP, 1'b1);
+
+    // size 2 wraps its tail
+    remote_on = 1'b1;
+    remote_delay = 6;
+    setup_queue(pair_queue, 1, 1, 4, 1);
+    stage_queues.delete();
+    stage_queues.push_back(pair_queue);
+    stage_mode = 2;
+    stage_rate = 1000;
+    wait_cycles(600);
+    stage_mode = 0;
+    wait_idle(60);
+    if (model.queue[pair_queue].dispatches < 20)
+      fail($sformatf("size-2 queue dispatched only %0d commands", model.queue[pair_queue].dispatches));
+    check_queue_state(pair_queue);
+
+    // size 256 fills to 255 outstanding and no further
+    remote_hold.push_back(wide_queue);
+    setup_queue(wide_queue, 3, 255, 5, 250);
+    stage_queues.delete();
+    stage_queues.push_back(wide_queue);
+    stage_mode = 2;
+    while (model.queue[wide_queue].dispatches < 255 && cycle < 400000)
+      wait_cycles(32);
+    wait_cycles(200);
+    if (model.queue[wide_queue].dispatches != 255)
+      fail($sformatf("size-256 queue dispatched %0d commands with no completion, expected 255",
+                     model.queue[wide_queue].dispatches));
+    stage_mode = 0;
+    wait_stage_list();
+    check_queue_state(wide_queue);
+    remote_release(wide_queue);
+    stage_mode = 2;
+    wait_cycles(400);
+    stage_mode = 0;
+    wait_idle(80);
+    check_queue_state(wide_queue);
+
+    // last credit: limit 3 and no completions gives exactly three dispatches
+    remote_hold.push_back(last_credit);
+    setup_queue(last_credit, 0, 3, 6, 2);
+    stage_burst(last_credit, 8, 0);
+    wait_stage_list();
+    wait_cycles(60);
+    if (model.queue[last_credit].dispatches != 3)
+      fail($sformatf("queue with 3 credits dispatched %0d times", model.queue[last_credit].dispatches));
+    check_queue_state(last_credit);
+
+    // returned credit counts within the bound
+    worst = 0;
+    for (int round = 0; round < 6; round++) begin
+      seen = dsp_beats;
+      dsp_first_valid.delete();
+      push_completion(last_credit, (model.queue[last_credit].head + 1) % 4, 0);
+      while (cpl_list.size() > 0 || cpl_tvalid)
+        @(posedge clk);
+      taken = cpl_taken_cycle[$];
+      while (!dsp_first_valid.exists(last_credit) && cycle - taken < 100)
+        @(posedge clk);
+      if (!dsp_first_valid.exists(last_credit))
+        fail("a returned credit never led to a dispatch");
+      else begin
+        latency = int'(dsp_first_valid[last_credit] - taken);
+        if (latency > worst)
+          worst = latency;
+      end
+      wait_cycles(20 + round);
+      stage_burst(last_credit, 1, 0);
+      wait_stage_list();
+    end
+    $display("limits: completion to dispatch at most %0d cycles (bound %0d)", worst, CREDIT_BOUND + PICK_TO_PORT + 1);
+    if (worst > CREDIT_BOUND + PICK_TO_PORT + 1)
+      fail($sformatf("a returned credit took %0d cycles to reach dsp_, bound %0d", worst,
+                     CREDIT_BOUND + PICK_TO_PORT + 1));
+    remote_release(last_credit);
+    wait_idle(60);
+
+    // last command: one staged, many credits, exactly one dispatch each time
+    setup_queue(last_command, 1, 200, 7, 100);
+    for (int gap = 0; gap < 6; gap++) begin
+      stage_burst(last_command, 1, 0);
+      wait_stage_list();
+      wait_cycles(gap * 3);
+    end
+    wait_idle(40);
+    if (model.queue[last_command].dispatches != 6)
+      fail($sformatf("queue with single commands dispatched %0d times, expected 6",
+                     model.queue[last_command].dispatches));
+
+    // completions that must drop, and ones that must be accepted
+    wait_idle(80);
+    remote_on = 1'b0;
+    check_bad_completions(pair_queue, wide_queue, last_command);
+    check_counters();
+    check_queue_state(pair_queue);
+    check_queue_state(wide_queue);
+    check_queue_state(last_command);
+
+    // full queue with credits in hand keeps its four and drops the rest
+    remote_hold.push_back(last_command);
+    remote_on = 1'b1;
+    dsp_ready_rate = 0;
+    stage_burst(last_command, 12, 0);
+    wait_stage_list();
+    wait_cycles(100);
+    dsp_ready_rate = 1000;
+    wait_idle(80);
+    remote_release(last_command);
+    drain(4000);
+    check_counters();
+  endtask
+
+  task automatic send_completion_now(input int sqid, input int head);
+    push_completion(sqid, head, 0);
+    while (cpl_list.size() > 0 || cpl_tvalid)
+      @(posedge clk);
+    wait_cycles(8);
+  endtask
+
+  task automatic check_bad_completions(input int pair_queue, input int wide_queue, input int busy);
+    int head;
+    int size;
+    int outstanding;
+
+    send_completion_now(queues, 0);
+    send_completion_now(16'hFFFF, 0);
+    send_completion_now(spread_queue(20), 0);
+    send_completion_now(pair_queue, 2);
+    send_completion_now(wide_queue, model.queue[wide_queue].head);
+
+    // outstanding commands held back, then over-advanced and stale heads
+    remote_hold.push_back(busy);
+    remote_on = 1'b1;
+    stage_burst(busy, 3, 2);
+    wait_stage_list();
+    wait_idle(40);
+    remote_on = 1'b0;
+    size = model.queue[busy].head_limit + 1;
+    outstanding = model.queue[busy].outstanding();
+    if (outstanding != 3)
+      fail($sformatf("queue %0d has %0d outstanding commands, expected 3", busy, outstanding));
+    head = model.queue[busy].head;
+    send_completion_now(busy, (head + outstanding + 1) % size);
+    send_completion_now(busy, (head + size - 1) % size);
+    send_completion_now(busy, size + 3);
+    send_completion_now(busy, head);
+    send_completion_now(busy, (head + 1) % size);
+    send_completion_now(busy, (head + 1) % size);
+    send_completion_now(busy, (head + 3) % size);
+    send_completion_now(busy, (head + 4) % size);
+    remote_hold.delete();
+  endtask
+
+  // ==========================================================================
+  // Run: weighted round robin
+  // ==========================================================================
+
+  // Is the class sequence one evolution of the round robin of section 5 from
+  // some count and pointer state, with every class non-empty throughout?
+  function automatic bit wrr_sequence_fits(int picks[$], int weight_high, int weight_medium, int weight_low);
+    int weight[3];
+    int count[3];
+    int pointer;
+    int chosen;
+    bit fits;
+    weight[0] = weight_high;
+    weight[1] = weight_medium;
+    weight[2] = weight_low;
+    for (int c0 = 0; c0 <= weight_high + 1; c0++)
+      for (int c1 = 0; c1 <= weight_medium + 1; c1++)
+        for (int c2 = 0; c2 <= weight_low + 1; c2++)
+          for (int p = 0; p < 3; p++) begin
+            count[0] = c0;
+            count[1] = c1;
+            count[2] = c2;
+            pointer = p;
+            fits = 1'b1;
+            foreach (picks[i]) begin
+              if (count[0] == 0 && count[1] == 0 && count[2] == 0)
+                for (int k = 0; k < 3; k++)
+                  count[k] = weight[k] + 1;
+              chosen = -1;
+              for (int k = 0; k < 3; k++)
+                if (chosen < 0 && count[(pointer + k) % 3] > 0)
+                  chosen = (pointer + k) % 3;
+              if (chosen + 1 != picks[i]) begin
+                fits = 1'b0;
+                break;
+              end
+              count[chosen]--;
+              pointer = (chosen + 1) % 3;
+            end
+            if (fits)
+              return 1'b1;
+          end
+    return 1'b0;
+  endfunction
+
+  task automatic measure_classes(input int window, input int weight_high, input int weight_medium, input int weight_low,
+                                 input string label, input int urgent_share);
+    int picks[$];
+    int counts[4];
+    int share;
+    int total;
+    longint start_beats;
+    dsp_order.delete();
+    record_order = 1'b1;
+    start_beats = dsp_beats;
+    wait_cycles(window);
+    record_order = 1'b0;
+    foreach (counts[k])
+      counts[k] = 0;
+    foreach (dsp_order[i]) begin
+      counts[model.queue[dsp_order[i]].klass]++;
+      if (model.queue[dsp_order[i]].klass != 0)
+        picks.push_back(model.queue[dsp_order[i]].klass);
+    end
+    total = counts[1] + counts[2] + counts[3];
+    $display("wrr %s: %0d cycles, urgent %0d high %0d medium %0d low %0d", label, window,
+             counts[0], counts[1], counts[2], counts[3]);
+    if (dsp_beats - start_beats < window - 8)
+      fail($sformatf("wrr %s: %0d dispatches in %0d cycles", label, dsp_beats - start_beats, window));
+    if (urgent_share >= 0) begin
+      share = (1000 * counts[0]) / (counts[0] + total);
+      if (share < urgent_share - 20 || share > urgent_share + 20)
+        fail($sformatf("wrr %s: urgent share %0d per mille, expected %0d", label, share, urgent_share));
+    end
+    if (total > 0) begin
+      model.weight_high = weight_high;
+      model.weight_medium = weight_medium;
+      model.weight_low = weight_low;
+      for (int k = 1; k <= 3; k++) begin
+        share = (1000 * counts[k]) / total;
+        if (share < model.wrr_share(k) - 15 || share > model.wrr_share(k) + 15)
+          fail($sformatf("wrr %s: class %0d share %0d per mille, expected %0d", label, k, share,
+                         model.wrr_share(k)));
+      end
+      if (picks.size() > 2) begin
+        picks.pop_front();
+        if (!wrr_sequence_fits(picks, weight_high, weight_medium, weight_low))
+          fail($sformatf("wrr %s: class order does not follow the round robin", label));
+      end
+    end
+  endtask
+
+  // Within a class every queue is picked in turn, ascending and wrapping.
+  task automatic check_round_robin(input int members[$], input string label);
+    int last;
+    int expected;
+    int position;
+    int faults;
+    faults = 0;
+    last = -1;
+    foreach (dsp_order[i]) begin
+      position = -1;
+      foreach (members[k])
+        if (members[k] == dsp_order[i])
+          position = k;
+      if (position < 0)
+        continue;
+      if (last >= 0) begin
+        expected = (last + 1) % members.size();
+        if (position != expected)
+          faults++;
+      end
+      last = position;
+    end
+    if (faults > 0)
+      fail($sformatf("wrr %s: %0d picks out of round-robin turn", label, faults));
+  endtask
+
+  task automatic run_wrr();
+    int high_queues[$];
+    int medium_queues[$];
+    int low_queues[$];
+    int urgent_queues[$];
+    int members[$];
+    int half;
+
+    for (int i = 0; i < 4; i++) begin
+      high_queues.push_back(spread_queue(4 * i));
+      medium_queues.push_back(spread_queue(4 * i + 1));
+      low_queues.push_back(spread_queue(4 * i + 2));
+    end
+    for (int i = 0; i < 4; i++)
+      urgent_queues.push_back(spread_queue(30 + i));
+    half = spread_queue(34);
+    high_queues.sort();
+    medium_queues.sort();
+    low_queues.sort();
+
+    reg_write(ADDR_WRR_WEIGHT, 32'h0000_0103);
+    remote_on = 1'b1;
+    remote_delay = 10;
+    dsp_ready_rate = 0;
+    stage_queues.delete();
+    foreach (high_queues[i]) begin
+      setup_queue(high_queues[i], 1, 63, 1, 0);
+      setup_queue(medium_queues[i], 2, 63, 2, 0);
+      setup_queue(low_queues[i], 3, 63, 3, 0);
+      stage_queues.push_back(high_queues[i]);
+      stage_queues.push_back(medium_queues[i]);
+      stage_queues.push_back(low_queues[i]);
+    end
+    stage_rate = 1000;
+    stage_mode = 2;
+    wait_cycles(100);
+    dsp_ready_rate = 1000;
+    wait_cycles(100);
+
+    // weights 3, 1, 0
+    measure_classes(1400, 3, 1, 0, "weights 3 1 0", -1);
+    check_round_robin(high_queues, "high");
+    check_round_robin(medium_queues, "medium");
+    check_round_robin(low_queues, "low");
+
+    // new weights apply from the next round
+    reg_write(ADDR_WRR_WEIGHT, 32'h0002_0000);
+    wait_cycles(50);
+    measure_classes(1200, 0, 0, 2, "weights 0 0 2", -1);
+    reg_write(ADDR_WRR_WEIGHT, 32'h0000_0000);
+    wait_cycles(50);
+    measure_classes(900, 0, 0, 0, "weights 0 0 0", -1);
+
+    // urgent queues always pickable take every pick
+    foreach (urgent_queues[i]) begin
+      setup_queue(urgent_queues[i], 0, 63, 4, 0);
+      stage_queues.push_back(urgent_queues[i]);
+    end
+    wait_cycles(100);
+    measure_classes(800, 0, 0, 0, "urgent", 1000);
+    members = urgent_queues;
+    members.sort();
+    check_round_robin(members, "urgent");
+
+    // An urgent queue fed every third cycle wins every time it holds a
+    // command, and the masked cycle after each win goes to the other classes.
+    // One queue cannot be fed faster, because a slot returns about ten
+    // cycles after it was used.
+    foreach (urgent_queues[i])
+      disable_queue(urgent_queues[i]);
+    foreach (urgent_queues[i])
+      stage_queues.pop_back();
+    reg_write(ADDR_WRR_WEIGHT, 32'h0000_0103);
+    setup_queue(half, 0, 63, 4, 0);
+    stage_priority = half;
+    stage_period = 3;
+    wait_cycles(100);
+    measure_classes(1400, 3, 1, 0, "third-rate urgent", 333);
+    stage_priority = -1;
+
+    drain(4000);
+    check_counters();
+    check_queue_state(high_queues[0]);
+    check_queue_state(half);
+  endtask
+
+  // ==========================================================================
+  // Run: keep-alive
+  // ==========================================================================
+
+  task automatic ka_spacing(input int ctrl, input int interval, input int prescale, input longint from,
+                            input int slack, output int count);
+    longint previous;
+    longint spacing;
+    longint low_bound;
+    longint high_bound;
+    low_bound  = longint'(interval / 2 - 1) * (prescale + 1);
+    high_bound = longint'(interval / 2 + 1) * (prescale + 1) + 2 * CONTROLLERS + slack;
+    previous = -1;
+    count = 0;
+    foreach (ka_rise_cycle[i]) begin
+      if (ka_rise_ctrl[i] != ctrl || ka_rise_cycle[i] < from)
+        continue;
+      count++;
+      if (previous >= 0) begin
+        spacing = ka_rise_cycle[i] - previous;
+        if (spacing < low_bound || spacing > high_bound)
+          fail($sformatf("keep-alives of controller %0d %0d cycles apart, expected %0d to %0d",
+                         ctrl, spacing, low_bound, high_bound));
+      end
+      previous = ka_rise_cycle[i];
+    end
+  endtask
+
+  function automatic int ka_count_since(int ctrl, longint from);
+    int count;
+    count = 0;
+    foreach (ka_rise_cycle[i])
+      if ((ctrl < 0 || ka_rise_ctrl[i] == ctrl) && ka_rise_cycle[i] >= from)
+        count++;
+    return count;
+  endfunction
+
+  task automatic run_keepalive();
+    int     prescale;
+    int     admin1;
+    int     admin2;
+    int     admin3;
+    int     refreshed;
+    int     count;
+    longint start;
+    longint last_dispatch;
+    longint held;
+    logic [31:0] data;
+    logic [31:0] time_value;
+    int     resp;
+
+    prescale = 3;
+    admin1 = spread_queue(40);
+    admin2 = spread_queue(41);
+    admin3 = spread_queue(42);
+    refreshed = spread_queue(43);
+    reg_write(ADDR_KA_PRESCALE, prescale);
+    remote_on = 1'b1;
+    remote_delay = 8;
+    dsp_ready_rate = 1000;
+
+    // controller 1 idle: a keep-alive every half interval
+    setup_queue(admin1, 1, 7, 1, 3);
+    reg_write(ctrl_reg(1, KA_INTERVAL), 60);
+    set_admin(1, admin1, 1'b1);
+    reg_check(ctrl_reg(1, KA_INTERVAL), 1'b1);
+    reg_check(ctrl_reg(1, KA_ADMIN), 1'b1);
+
+    // controller 4 interval 0 and controller 5 admin invalid never send
+    setup_queue(spread_queue(44), 1, 7, 4, 0);
+    reg_write(ctrl_reg(4, KA_INTERVAL), 0);
+    set_admin(4, spread_queue(44), 1'b1);
+    reg_write(ctrl_reg(5, KA_INTERVAL), 20);
+    set_admin(5, spread_queue(44), 1'b0);
+
+    // controller 3 refreshed by dispatches every 25 ticks, interval 80
+    setup_queue(admin3, 2, 7, 3, 0);
+    setup_queue(refreshed, 2, 31, 3, 0);
+    reg_write(ctrl_reg(3, KA_INTERVAL), 80);
+    set_admin(3, admin3, 1'b1);
+    start = cycle;
+    for (int i = 0; i < 12; i++) begin
+      stage_burst(refreshed, 1, 0);
+      wait_cycles(25 * (prescale + 1));
+    end
+    last_dispatch = dsp_last_cycle[refreshed];
+    ka_spacing(1, 60, prescale, start, 40, count);
+    if (count < 7)
+      fail($sformatf("controller 1 sent %0d keep-alives, expected at least 7", count));
+    if (ka_count_since(3, start + 80 * (prescale + 1)) != 0)
+      fail("controller 3 sent a keep-alive although dispatches kept it fresh");
+    if (ka_count_since(4, 0) != 0 || ka_count_since(5, 0) != 0)
+      fail("a controller with interval 0 or no valid admin queue sent a keep-alive");
+
+    // once dispatches stop, controller 3 is due after half its interval
+    wait_cycles(100 * (prescale + 1));
+    count = 0;
+    foreach (ka_rise_cycle[i])
+      if (ka_rise_ctrl[i] == 3 && ka_rise_cycle[i] > last_dispatch) begin
+        if (count == 0 && (ka_rise_cycle[i] - last_dispatch < (40 - 1) * (prescale + 1) - 8 ||
+                           ka_rise_cycle[i] - last_dispatch > (40 + 1) * (prescale + 1) + 2 * CONTROLLERS + 40))
+          fail($sformatf("controller 3 keep-alive %0d cycles after its last dispatch",
+                         ka_rise_cycle[i] - last_dispatch));
+        count++;
+      end
+    if (count == 0)
+      fail("controller 3 sent no keep-alive after its dispatches stopped");
+
+    // KA_LAST follows KA_TIME
+    reg_read(ctrl_reg(1, KA_LAST), 1'b0, data);
+    reg_read(ADDR_KA_TIME, 1'b0, time_value);
+    if (data > time_value || time_value - data > 64)
+      fail($sformatf("KA_LAST of controller 1 is %0d at time %0d", data, time_value));
+
+    // ka_ready low holds the request and every other keep-alive
+    ka_ready_hold = 1'b1;
+    start = cycle;
+    while (!ka_valid && cycle - start < 1000)
+      @(posedge clk);
+    held = ka_beats;
+    wait_cycles(400);
+    if (ka_beats != held)
+      fail("a keep-alive was taken while ka_ready was low");
+    if (ka_count_since(-1, start) > 1)
+      fail("a second keep-alive was requested while one was pending");
+    ka_ready_hold = 1'b0;
+    wait_cycles(4);
+    if (ka_beats != held + 1)
+      fail($sformatf("%0d keep-alives taken when ka_ready rose, expected 1", ka_beats - held));
+
+    // an admin queue without credit holds every keep-alive back
+    remote_hold.push_back(admin2);
+    setup_queue(admin2, 3, 1, 2, 1);
+    reg_write(ctrl_reg(2, KA_INTERVAL), 40);
+    set_admin(2, admin2, 1'b1);
+    start = cycle;
+    while (model.queue[admin2].keepalives < 1 && cycle - start < 2000)
+      @(posedge clk);
+    if (model.queue[admin2].keepalives != 1)
+      fail("controller 2 sent no keep-alive");
+    held = cycle;
+    wait_cycles(600);
+    if (ka_count_since(2, held + 1) != 0)
+      fail("controller 2 sent a keep-alive without a credit on its admin queue");
+    if (ka_count_since(-1, held + 20 * (prescale + 1) + 2 * CONTROLLERS + 40) != 0)
+      fail("a keep-alive was sent while another waited for a credit");
+    remote_release(admin2);
+    start = cycle;
+    while (model.queue[admin2].keepalives < 2 && cycle - start < 200)
+      @(posedge clk);
+    if (model.queue[admin2].keepalives != 2)
+      fail("controller 2 keep-alive did not follow the returned credit");
+    else if (cycle - start > CREDIT_BOUND + PICK_TO_PORT + 24)
+      fail($sformatf("controller 2 keep-alive took %0d cycles after its credit", cycle - start));
+    wait_cycles(200);
+
+    // admin commands share the tail with keep-alives
+    for (int i = 0; i < 6; i++) begin
+      stage_burst(admin1, 2, 0);
+      wait_cycles(40);
+    end
+    wait_cycles(200);
+
+    // a keep-alive admin queue must name a present queue
+    reg_write_resp(ctrl_reg(6, KA_ADMIN), {1'b1, 21'h0, 10'(queues)}, resp);
+    reg_check(ctrl_reg(6, KA_ADMIN), 1'b1);
+    reg_check(ctrl_reg(6, KA_LAST), 1'b0);
+
+    // clear every admin queue and drain
+    for (int c = 1; c <= 5; c++)
+      set_admin(c, 0, 1'b0);
+    wait_cycles(2 * CONTROLLERS + 40);
+    drain(4000);
+    check_counters();
+    check_queue_state(admin1);
+    check_queue_state(admin2);
+    check_queue_state(admin3);
+  endtask
+
+  // ==========================================================================
+  // Run: TAP
+  // ==========================================================================
+
+  task automatic run_tap();
+    logic [63:0] captured;
+    logic [3:0]  unlisted[4];
+
+    // IDCODE after trst_n, straight from Run-Test/Idle
+    tap_tick(1'b0);
+    tap_dr(32, 64'hFFFF_FFFF, captured);
+    if (captured[31:0] !== 32'h1535_1001)
+      fail($sformatf("IDCODE after trst_n is 0x%08x", captured[31:0]));
+
+    // instruction register length and capture value
+    tap_shift(1'b1, 8, 64'hF2, captured);
+    if (captured[7:0] !== 8'h25)
+      fail($sformatf("IR shift of 8 bits gave 0x%02x, expected 0x25", captured[7:0]));
+    tap_ir(4'b0001);
+    tap_dr(32, 64'h0, captured);
+    if (captured[31:0] !== 32'h1535_1001)
+      fail($sformatf("IDCODE instruction gives 0x%08x", captured[31:0]));
+
+    // BYPASS is one bit and captures 0
+    tap_ir(4'b1111);
+    tap_dr(8, 64'hA5, captured);
+    if (captured[7:0] !== 8'h4A)
+      fail($sformatf("BYPASS shift gave 0x%02x, expected 0x4a", captured[7:0]));
+    unlisted[0] = 4'b0000;
+    unlisted[1] = 4'b0101;
+    unlisted[2] = 4'b1010;
+    unlisted[3] = 4'b1110;
+    foreach (unlisted[i]) begin
+      tap_ir(unlisted[i]);
+      tap_dr(6, 64'h2D, captured);
+      if (captured[5:0] !== 6'h1A)
+        fail($sformatf("code %b shift gave 0x%02x, expected bypass 0x1a", unlisted[i], captured[5:0]));
+    end
+
+    // MODE captures the mode it holds
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h1, captured);
+    if (captured[1:0] !== 2'd0)
+      fail($sformatf("MODE after reset reads %0d", captured[1:0]));
+    tap_dr(2, 64'h3, captured);
+    if (captured[1:0] !== 2'd1)
+      fail($sformatf("MODE reads %0d, expected 1", captured[1:0]));
+    tap_dr(2, 64'h2, captured);
+    if (captured[1:0] !== 2'd3)
+      fail($sformatf("MODE reads %0d, expected 3", captured[1:0]));
+    tap_dr(2, 64'h0, captured);
+    if (captured[1:0] !== 2'd2)
+      fail($sformatf("MODE reads %0d, expected 2", captured[1:0]));
+    tap_dr(2, 64'h0, captured);
+    if (captured[1:0] !== 2'd0)
+      fail($sformatf("MODE reads %0d, expected 0", captured[1:0]));
+
+    // BIST_CTRL holds its bit, BIST_STATUS reads 0 before any run
+    tap_ir(4'b0011);
+    tap_dr(1, 64'h1, captured);
+    if (captured[0] !== 1'b0)
+      fail("BIST_CTRL after reset reads 1");
+    tap_dr(1, 64'h0, captured);
+    if (captured[0] !== 1'b1)
+      fail("BIST_CTRL does not hold its bit");
+    tap_ir(4'b0100);
+    tap_dr(19, 64'h0, captured);
+    if (captured[18:0] !== 19'h0)
+      fail($sformatf("BIST_STATUS before a run reads 0x%05x", captured[18:0]));
+
+    // trst_n resets the instruction and the mode
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h2, captured);
+    tap_reset_pulse(RESET_TAP_CYCLES);
+    tap_tick(1'b0);
+    tap_dr(32, 64'h0, captured);
+    if (captured[31:0] !== 32'h1535_1001)
+      fail($sformatf("IDCODE after trst_n is 0x%08x", captured[31:0]));
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h1, captured);
+    if (captured[1:0] !== 2'd0)
+      fail($sformatf("MODE after trst_n reads %0d", captured[1:0]));
+
+    // five TCK cycles with TMS high do the same
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h1, captured);
+    tap_ir(4'b0011);
+    tap_dr(1, 64'h1, captured);
+    tap_reset_tms();
+    tap_dr(32, 64'h0, captured);
+    if (captured[31:0] !== 32'h1535_1001)
+      fail($sformatf("IDCODE after the TMS reset is 0x%08x", captured[31:0]));
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h0, captured);
+    if (captured[1:0] !== 2'd0)
+      fail($sformatf("MODE after the TMS reset reads %0d", captured[1:0]));
+    tap_ir(4'b0011);
+    tap_dr(1, 64'h0, captured);
+    if (captured[0] !== 1'b0)
+      fail("BIST_CTRL after the TMS reset reads 1");
+
+    // the scan outputs stay 0 in functional mode, and the core works after its reset
+    if (scan_out !== 16'h0)
+      fail($sformatf("scan_out is 0x%04x in functional mode", scan_out));
+    core_reset_pulse(RESET_CORE_CYCLES);
+    wait_core_ready();
+    setup_queue(spread_queue(3), 1, 7, 1, 0);
+    remote_on = 1'b1;
+    dsp_ready_rate = 1000;
+    stage_burst(spread_queue(3), 6, 1);
+    wait_stage_list();
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: BIST
+  // ==========================================================================
+
+  function automatic int tile_value(int tile, int column, int row);
+    string even[4];
+    string odd[4];
+    string digits;
+    even[0] = "0321210332101032";
+    even[1] = "2103321010320321";
+    even[2] = "3210103203212103";
+    even[3] = "1032032121033210";
+    odd[0]  = "3012301230123012";
+    odd[1]  = "0123012301230123";
+    odd[2]  = "1230123012301230";
+    odd[3]  = "2301230123012301";
+    digits = (column == 0) ? even[tile] : odd[tile];
+    return int'(digits[row]) - int'("0");
+  endfunction
+
+  // background pair {odd bits, even bits} of a tiled pass (1 to 8)
+  function automatic logic [1:0] tiled_background(int pass, int address);
+    logic [1:0] pair;
+    int         tile;
+    int         value;
+    tile = (pass - 1) % 4;
+    for (int column = 0; column < 2; column++) begin
+      value = tile_value(tile, column, address % 16);
+      pair[column] = (pass <= 4) ? value[1] : value[0];
+    end
+    return pair;
+  endfunction
+
+  // Runs the BIST algorithm on one macro with one fault and gives the first
+  // failing step and address, or step 0.
+  function automatic void bist_expect(int depth, int width, bit address_fault, int fault_bit, bit fault_value,
+                                      int fault_address, output int step, output int address);
+    logic [1:0] memory[256];
+    logic [1:0] expected;
+    int         row;
+    int         element_order[6];
+    logic [1:0] reads[6];
+    logic [1:0] writes[6];
+    bit         has_read[6];
+    bit         has_write[6];
+    int         index;
+    step = 0;
+    address = 0;
+    foreach (memory[i])
+      memory[i] = 2'b00;
+    for (int pass = 1; pass <= 8; pass++) begin
+      for (int a = 0; a < depth; a++)
+        memory[fault_row(a, address_fault, fault_bit, fault_value)] = tiled_background(pass, a);
+      for (int a = 0; a < depth; a++) begin
+        expected = tiled_background(pass, a);
+        row = fault_row(a, address_fault, fault_bit, fault_value);
+        if (read_mismatch(memory[row], expected, row, width, address_fault, fault_bit, fault_value, fault_address)) begin
+          step = pass;
+          address = a;
+          return;
+        end
+      end
+    end
+
+    // March C-
+    element_order = '{1, 1, 1, 0, 0, 1};
+    has_read  = '{0, 1, 1, 1, 1, 1};
+    has_write = '{1, 1, 1, 1, 1, 0};
+    reads     = '{2'b00, 2'b00, 2'b11, 2'b00, 2'b11, 2'b00};
+    writes    = '{2'b00, 2'b11, 2'b00, 2'b11, 2'b00, 2'b00};
+    for (int element = 0; element < 6; element++) begin
+      for (int i = 0; i < 256; i++) begin
+        index = element_order[element] ? i : 255 - i;
+        if (index >= depth)
+          continue;
+        row = fault_row(index, address_fault, fault_bit, fault_value);
+        if (has_read[element] &&
+            read_mismatch(memory[row], reads[element], row, width, address_fault, fault_bit, fault_value, fault_address)) begin
+          step = 9 + element;
+          address = index;
+          return;
+        end
+        if (has_write[element])
+          memory[row] = writes[element];
+      end
+    end
+  endfunction
+
+  function automatic int fault_row(int address, bit address_fault, int fault_bit, bit fault_value);
+    int row;
+    row = address;
+    if (address_fault) begin
+      if (fault_value)
+        row = row | (1 << fault_bit);
+      else
+        row = row & ~(1 << fault_bit);
+    end
+    return row;
+  endfunction
+
+  function automatic bit read_mismatch(logic [1:0] stored, logic [1:0] expected, int row, int width,
+                                       bit address_fault, int fault_bit, bit fault_value, int fault_address);
+    if (address_fault)
+      return stored != expected;
+    if (row == fault_address && fault_bit < width)
+      return fault_value != expected[fault_bit % 2];
+    return 1'b0;
+  endfunction
+
+  task automatic bist_run(input string label, input int expect_macro, input int depth, input int width);
+    logic [63:0] captured;
+    longint      start;
+    longint      capture_time;
+    int          step;
+    int          address;
+    bit          done;
+    bit          address_fault;
+    int          fault_bit;
+    bit          fault_value;
+
+    address_fault = (sqs_sram_fault_pkg::fault_addr_instance != "");
+    fault_bit     = address_fault ? sqs_sram_fault_pkg::fault_addr_bit : sqs_sram_fault_pkg::fault_bit;
+    fault_value   = address_fault ? sqs_sram_fault_pkg::fault_addr_value : sqs_sram_fault_pkg::fault_value;
+    tap_ir(4'b0011);
+    tap_dr(1, 64'h0, captured);
+    tap_dr(1, 64'h1, captured);
+    start = cycle;
+    tap_ir(4'b0100);
+    done = 1'b0;
+    while (!done) begin
+      tap_dr(19, 64'h0, captured);
+      capture_time = tap_capture_cycle;
+      done = captured[0];
+      if (!done && captured[18:1] != 0)
+        fail($sformatf("BIST %s: status fields 0x%05x before done", label, captured[18:0]));
+      if (!done && capture_time - start > BIST_BOUND) begin
+        fail($sformatf("BIST %s: not done %0d cycles after start", label, capture_time - start));
+        break;
+      end
+    end
+    $display("bist %s: done by cycle %0d after start, status 0x%05x", label, capture_time - start, captured[18:0]);
+    if (captured[18] !== 1'b0)
+      fail($sformatf("BIST %s: spare status bit set", label));
+    if (expect_macro < 0) begin
+      if (captured[1] !== 1'b0)
+        fail($sformatf("BIST %s: failure reported on macro %0d address %0d step %0d", label,
+                       captured[5:2], captured[13:6], captured[17:14]));
+    end else begin
+      bist_expect(depth, width, address_fault, fault_bit, fault_value, sqs_sram_fault_pkg::fault_addr, step, address);
+      if (captured[1] !== 1'b1)
+        fail($sformatf("BIST %s: no failure reported", label));
+      else if (int'(captured[5:2]) != expect_macro || int'(captured[13:6]) != address ||
+               int'(captured[17:14]) != step)
+        fail($sformatf("BIST %s: reported macro %0d address %0d step %0d, expected macro %0d address %0d step %0d",
+                       label, captured[5:2], captured[13:6], captured[17:14], expect_macro, address, step));
+    end
+    tap_ir(4'b0011);
+    tap_dr(1, 64'h0, captured);
+  endtask
+
+  task automatic clear_faults();
+    sqs_sram_fault_pkg::fault_instance      = "";
+    sqs_sram_fault_pkg::fault_addr          = -1;
+    sqs_sram_fault_pkg::fault_bit           = -1;
+    sqs_sram_fault_pkg::fault_addr_instance = "";
+    sqs_sram_fault_pkg::fault_addr_bit      = -1;
+  endtask
+
+  task automatic cell_fault(input string where, input int address, input int position, input bit value);
+    clear_faults();
+    sqs_sram_fault_pkg::fault_instance = where;
+    sqs_sram_fault_pkg::fault_addr     = address;
+    sqs_sram_fault_pkg::fault_bit      = position;
+    sqs_sram_fault_pkg::fault_value    = value;
+  endtask
+
+  task automatic address_fault(input string where, input int position, input bit value);
+    clear_faults();
+    sqs_sram_fault_pkg::fault_addr_instance = where;
+    sqs_sram_fault_pkg::fault_addr_bit      = position;
+    sqs_sram_fault_pkg::fault_addr_value    = value;
+  endtask
+
+  task automatic run_bist();
+    logic [63:0] captured;
+    int          banks;
+    banks = queues / 64;
+    clear_faults();
+    tap_reset_tms();
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h2, captured);
+    bist_run("clean", -1, 0, 0);
+    cell_fault("g_bank[5]", 77, 45, 1'b1);
+    bist_run("g_bank[5] cell", 5, 256, 128);
+    cell_fault("u_head_bank", 100, 13, 1'b0);
+    bist_run("u_head_bank cell", 9, 128, 64);
+    address_fault("u_map", 6, 1'b0);
+    bist_run("u_map address bit 6", 10, 256, 32);
+    address_fault($sformatf("g_bank[%0d]", banks - 1), 5, 1'b1);
+    bist_run("last bank address bit 5", banks - 1, 256, 128);
+    clear_faults();
+
+    // back to functional use after a core reset
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h0, captured);
+    core_reset_pulse(RESET_CORE_CYCLES);
+    wait_core_ready();
+    setup_queue(spread_queue(9), 2, 15, 9, 4);
+    remote_on = 1'b1;
+    dsp_ready_rate = 1000;
+    stage_burst(spread_queue(9), 10, 0);
+    wait_stage_list();
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: staging order
+  // ==========================================================================
+
+  task automatic run_order();
+    int     probe;
+    int     probe_far;
+    int     lockstep[$];
+    longint start;
+    longint beats;
+    int     rate;
+    stage_item_t item;
+
+    probe = 5;
+    probe_far = spread_queue(8);
+    remote_on = 1'b1;
+    remote_delay = 6;
+    dsp_ready_rate = 1000;
+    setup_queue(probe, 1, 31, 5, 0);
+    setup_queue(probe_far, 1, 31, 6, 17);
+
+    // back-to-back descriptors of one queue at every gap
+    for (int gap = 0; gap <= 4; gap++) begin
+      stage_burst(probe, 4, gap);
+      wait_stage_list();
+      stage_burst(probe_far, 2, gap);
+      stage_burst(probe, 2, gap);
+      stage_burst(probe_far, 2, gap);
+      wait_stage_list();
+      wait_idle(30);
+    end
+
+    // gaps filled by another queue
+    for (int gap = 1; gap <= 4; gap++) begin
+      for (int i = 0; i < 4; i++) begin
+        item.qid = probe;
+        item.gap = 0;
+        stage_list.push_back(item);
+        for (int k = 0; k < gap; k++) begin
+          item.qid = probe_far;
+          stage_list.push_back(item);
+        end
+      end
+      stage_mode = 1;
+      wait_stage_list();
+      wait_idle(30);
+    end
+
+    // many queues of one group in lockstep: every refill meets a read
+    for (int q = 0; q < 64 && q < queues; q++)
+      if (q != probe) begin
+        setup_queue(q, 2, 63, q % CONTROLLERS, 0);
+        lockstep.push_back(q);
+      end
+    stage_queues = lockstep;
+    dsp_ready_rate = 0;
+    stage_rate = 1000;
+    stage_mode = 2;
+    while (model.pending_total() < 4 * lockstep.size() - 8 && cycle < 400000)
+      wait_cycles(16);
+    dsp_ready_rate = 1000;
+    wait_cycles(200);
+    start = cycle;
+    beats = dsp_beats;
+    wait_cycles(2000);
+    rate = int'(((dsp_beats - beats) * 1000) / (cycle - start));
+    $display("order: %0d dispatches per 1000 cycles with staging colliding, %0d staging stalls",
+             rate, stg_stalls);
+    if (rate < 1000)
+      fail($sformatf("staging collisions held dispatch at %0d per 1000 cycles", rate));
+
+    // probe bursts inside the collisions
+    stage_queues.push_back(probe);
+    for (int round = 0; round < 20; round++) begin
+      stage_priority = (round % 2 == 0) ? probe : probe_far;
+      stage_period = 1 + round % 3;
+      wait_cycles(37);
+    end
+    stage_priority = -1;
+
+    // random ready against the same pattern
+    dsp_ready_rate = 600;
+    wait_cycles(1500);
+    drain(6000);
+    check_counters();
+    check_queue_state(probe);
+    check_queue_state(probe_far);
+  endtask
+
+  // ==========================================================================
+  // Run: forwarding
+  // ==========================================================================
+
+  task automatic run_forward();
+    int target;
+    int first;
+    int second;
+    int third;
+    int size;
+    int head;
+
+    target = 9;
+    first  = 20;
+    second = 21;
+    third  = spread_queue(12);
+    dsp_ready_rate = 1000;
+    remote_on = 1'b1;
+    remote_delay = 4;
+
+    // completions of one queue 1, 2 and 3 cycles apart
+    remote_hold.push_back(target);
+    setup_queue(target, 1, 7, 9, 6);
+    size = 8;
+    stage_queues.delete();
+    stage_queues.push_back(target);
+    stage_rate = 1000;
+    stage_mode = 2;
+    for (int gap = 1; gap <= 3; gap++)
+      for (int advance = 1; advance <= 2; advance++) begin
+        wait_cycles(60);
+        if (model.queue[target].outstanding() != 7)
+          fail($sformatf("queue %0d has %0d outstanding commands before the completions, expected 7",
+                         target, model.queue[target].outstanding()));
+        head = model.queue[target].head;
+        for (int i = 1; i <= 3; i++)
+          push_completion(target, (head + i * advance) % size, (i - 1) * gap);
+      end
+    wait_cycles(60);
+    if (model.queue[target].outstanding() != 7)
+      fail($sformatf("queue %0d has %0d outstanding commands after the completions, expected 7",
+                     target, model.queue[target].outstanding()));
+    stage_mode = 0;
+    wait_idle(60);
+    check_queue_state(target);
+    remote_release(target);
+    wait_idle(60);
+
+    // alternating picks of two queues of one tail word, then of two words
+    setup_queue(first, 1, 15, 10, 11);
+    setup_queue(second, 1, 15, 11, 3);
+    setup_queue(third, 1, 15, 12, 250 % 16);
+    stage_queues.delete();
+    stage_queues.push_back(first);
+    stage_queues.push_back(second);
+    stage_mode = 2;
+    wait_cycles(800);
+    stage_queues.push_back(third);
+    wait_cycles(800);
+    stage_queues.delete();
+    stage_queues.push_back(first);
+    wait_cycles(400);
+
+    // completions racing picks of the same queue
+    remote_delay = 1;
+    stage_queues.push_back(second);
+    wait_cycles(800);
+    drain(4000);
+    check_counters();
+    check_queue_state(target);
+    check_queue_state(first);
+    check_queue_state(second);
+    check_queue_state(third);
+  endtask
+
+  // ==========================================================================
+  // Run: handshakes
+  // ==========================================================================
+
+  task automatic run_handshake();
+    int admin;
+    reg_write(ADDR_KA_PRESCALE, 1);
+    reg_write(ADDR_WRR_WEIGHT, 32'h0001_0200);
+    stage_queues.delete();
+    for (int i = 0; i < 16; i++) begin
+      setup_queue(spread_queue(i), i % 4, 3 + 4 * (i % 5), i % 8, i % (4 + 4 * (i % 5)));
+      stage_queues.push_back(spread_queue(i));
+    end
+    admin = spread_queue(16);
+    setup_queue(admin, 2, 7, 9, 0);
+    reg_write(ctrl_reg(9, KA_INTERVAL), 24);
+    set_admin(9, admin, 1'b1);
+    remote_on = 1'b1;
+    remote_delay = 10;
+    remote_jitter = 10;
+    remote_coalesce = 300;
+    stage_rate = 900;
+    stage_mode = 2;
+
+    // ready random every cycle
+    dsp_ready_rate = 500;
+    ka_ready_rate = 500;
+    wait_cycles(3000);
+
+    // mostly low, then mostly high
+    dsp_ready_rate = 100;
+    ka_ready_rate = 100;
+    wait_cycles(1000);
+    dsp_ready_rate = 900;
+    ka_ready_rate = 300;
+    wait_cycles(1000);
+
+    set_admin(9, admin, 1'b0);
+    wait_cycles(2 * CONTROLLERS + 40);
+    drain(6000);
+    if (ka_beats < 40)
+      fail($sformatf("only %0d keep-alives with random ka_ready", ka_beats));
+    check_counters();
+    for (int i = 0; i < 4; i++)
+      check_queue_state(spread_queue(i));
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic run_regs();
+    logic [31:0] data;
+    int          resp;
+    int          idle;
+    int          left;
+    int          right;
+    int          stalls;
+    longint      stall_start;
+    longint      time_first;
+    int          unmapped[$];
+    int          readonly[$];
+
+    // reset values
+    reg_check(ADDR_ID, 1'b1);
+    reg_check(ADDR_CONFIG, 1'b1);
+    reg_check(ADDR_STATUS, 1'b1);
+    reg_check(ADDR_WRR_WEIGHT, 1'b1);
+    reg_check(ADDR_KA_PRESCALE, 1'b1);
+    check_counters();
+    reg_check(ctrl_reg(0, KA_ADMIN), 1'b1);
+    reg_check(ctrl_reg(63, KA_ADMIN), 1'b1);
+    reg_read(ctrl_reg(63, KA_LAST), 1'b0, data);
+    if (data !== 32'h0)
+      fail($sformatf("KA_LAST of controller 63 after reset is %0d", data));
+    reg_check(queue_reg(0, Q_CTRL), 1'b1);
+    reg_check(queue_reg(queues - 1, Q_CTRL), 1'b1);
+
+    // unmapped addresses
+    unmapped.push_back('h000C);
+    unmapped.push_back('h001C);
+    unmapped.push_back('h0034);
+    unmapped.push_back('h03FC);
+    unmapped.push_back('h040C);
+    unmapped.push_back('h07FC);
+    unmapped.push_back('h0800);
+    unmapped.push_back('h3FFC);
+    unmapped.push_back(ADDR_QUEUE_BASE + 16 * queues);
+    unmapped.push_back('hFFFC);
+    foreach (unmapped[i]) begin
+      reg_check(unmapped[i], 1'b1);
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+    end
+
+    // read-only registers refuse writes and keep their value
+    readonly.push_back(ADDR_ID);
+    readonly.push_back(ADDR_CONFIG);
+    readonly.push_back(ADDR_STATUS);
+    readonly.push_back(ADDR_KA_TIME);
+    readonly.push_back(ADDR_STG_DROP);
+    readonly.push_back(ADDR_CPL_DROP);
+    readonly.push_back(ADDR_DSP_COUNT);
+    readonly.push_back(ADDR_CPL_COUNT);
+    readonly.push_back(ADDR_KA_COUNT);
+    readonly.push_back(ctrl_reg(2, KA_LAST));
+    foreach (readonly[i])
+      reg_write(readonly[i], 32'h0000_1234);
+    reg_check(ADDR_ID, 1'b1);
+    reg_check(ADDR_CONFIG, 1'b1);
+    check_counters();
+
+    // strobes, ignored address bits and unused bits
+    reg_write(ADDR_WRR_WEIGHT, 32'h0004_0302);
+    reg_write_strobes(ADDR_WRR_WEIGHT, 32'h0009_0909, 4'b0111, resp);
+    reg_write_strobes(ADDR_WRR_WEIGHT, 32'h0009_0909, 4'b0000, resp);
+    reg_check(ADDR_WRR_WEIGHT, 1'b1);
+    reg_write(ADDR_WRR_WEIGHT + 3, 32'hFF05_0403);
+    reg_check(ADDR_WRR_WEIGHT + 1, 1'b1);
+    reg_write(ADDR_KA_PRESCALE + 2, 32'hABCD_0063);
+    reg_check(ADDR_KA_PRESCALE, 1'b1);
+
+    // the prescaler restarts at a write
+    reg_read(ADDR_KA_TIME, 1'b0, data);
+    time_first = data;
+    stall_start = cycle;
+    wait_cycles(2000);
+    reg_read(ADDR_KA_TIME, 1'b0, data);
+    if (longint'(data) - time_first < (cycle - stall_start) / 100 - 2 ||
+        longint'(data) - time_first > (cycle - stall_start) / 100 + 2)
+      fail($sformatf("KA_TIME advanced %0d ticks in %0d cycles at prescale 99", longint'(data) - time_first,
+                     cycle - stall_start));
+    reg_write(ADDR_KA_PRESCALE, PRESCALE_RESET);
+
+    // controller registers
+    reg_write(ctrl_reg(7, KA_INTERVAL), 32'hFFFF_FFFF);
+    reg_check(ctrl_reg(7, KA_INTERVAL), 1'b1);
+    reg_write(ctrl_reg(7, KA_INTERVAL), 32'h0);
+    reg_write(ctrl_reg(7, KA_ADMIN), {1'b1, 21'h0, 10'(queues - 1)});
+    reg_write(ctrl_reg(7, KA_ADMIN), {1'b1, 21'h0, 10'(queues)});
+    reg_check(ctrl_reg(7, KA_ADMIN), 1'b1);
+    reg_write(ctrl_reg(7, KA_ADMIN), 32'h0);
+
+    // write rules of an enabled queue
+    left = 6;
+    right = 7;
+    idle = spread_queue(50);
+    remote_on = 1'b1;
+    remote_delay = 8;
+    dsp_ready_rate = 1000;
+    setup_queue(left, 2, 15, 21, 2);
+    reg_write(queue_reg(left, Q_TAIL), 32'h0000_0F05);
+    reg_write(queue_reg(left, Q_HEAD), 32'h0000_0F05);
+    reg_write(queue_reg(left, Q_CTRLR), 32'd9);
+    reg_write(queue_reg(left, Q_CTRL), 32'h0000_0005);
+    check_queue_state(left);
+    reg_write(queue_reg(left, Q_CTRL), 32'h0000_0006);
+    reg_check(queue_reg(left, Q_CTRL), 1'b1);
+    check_queue_state(left);
+
+    // map neighbour keeps its controller while the left queue is rewritten
+    setup_queue(right, 1, 31, 33, 0);
+    stage_queues.delete();
+    stage_queues.push_back(right);
+    stage_rate = 800;
+    stage_mode = 2;
+    for (int i = 0; i < 12; i++) begin
+      reg_write(queue_reg(left, Q_CTRLR), 32'(i * 5 + 1));
+      reg_check(queue_reg(left, Q_CTRLR), 1'b1);
+      reg_check(queue_reg(right, Q_CTRLR), 1'b1);
+      reg_write(queue_reg(left, Q_TAIL), {16'h0, 8'd15, 8'(i)});
+      reg_write(queue_reg(left, Q_HEAD), {16'h0, 8'd15, 8'(i)});
+      reg_check(queue_reg(left, Q_TAIL), 1'b1);
+    end
+    stage_mode = 0;
+    wait_idle(60);
+
+    // head bank accesses under full-rate completions
+    stage_queues.delete();
+    for (int i = 0; i < 32; i++) begin
+      setup_queue(spread_queue(100 + i), 1 + i % 3, 63, i, 0);
+      stage_queues.push_back(spread_queue(100 + i));
+    end
+    stage_queues.push_back(right);
+    dsp_ready_rate = 0;
+    stage_rate = 1000;
+    stage_mode = 2;
+    wait_cycles(200);
+    dsp_ready_rate = 1000;
+    remote_delay = 20;
+    wait_cycles(200);
+    stall_start = cpl_stalls;
+    for (int i = 0; i < 20; i++) begin
+      reg_write(queue_reg(idle, Q_HEAD), {16'h0, 8'd31, 8'(i)});
+      reg_check(queue_reg(idle, Q_HEAD), 1'b1);
+    end
+    stalls = int'(cpl_stalls - stall_start);
+    $display("regs: cpl_tready low %0d cycles for 40 head bank accesses", stalls);
+    if (stalls != 40)
+      fail($sformatf("cpl_tready fell for %0d cycles over 40 head bank accesses", stalls));
+
+    // busy refusal: a pick of a disabled queue still waits in the output FIFO
+    drain(6000);
+    dsp_ready_rate = 0;
+    stage_burst(right, 3, 0);
+    wait_stage_list();
+    if (!model.queue_busy_sure(right))
+      fail("no pick of the queue reached the output FIFO while dsp_tready was low");
+    disable_queue(right);
+    reg_read(queue_reg(right, Q_CTRL), 1'b0, data);
+    if (data[8] !== 1'b1)
+      fail("Q_CTRL busy is 0 while a pick of the queue waits at dsp_");
+    reg_write(queue_reg(right, Q_TAIL), 32'h0000_1F00);
+    reg_write(queue_reg(right, Q_HEAD), 32'h0000_1F00);
+    reg_write(queue_reg(right, Q_CTRLR), 32'd2);
+    reg_write(queue_reg(right, Q_CTRL), 32'h0000_0003);
+    reg_check(queue_reg(right, Q_CTRLR), 1'b0);
+    dsp_ready_rate = 1000;
+    drain(6000);
+    reg_check(queue_reg(right, Q_CTRL), 1'b1);
+    reg_write(queue_reg(right, Q_TAIL), 32'h0000_1F00);
+    reg_write(queue_reg(right, Q_HEAD), 32'h0000_1F00);
+    reg_write(queue_reg(right, Q_CTRL), 32'h0000_0003);
+    check_queue_state(right);
+
+    // a write and a read held together: the write goes first
+    write_then_read(ADDR_WRR_WEIGHT, 32'h0001_0203);
+    write_then_read(queue_reg(idle, Q_CTRLR), 32'd44);
+
+    check_counters();
+    check_queue_state(left);
+    check_queue_state(idle);
+  endtask
+
+  task automatic write_then_read(input int address, input logic [31:0] data);
+    int          write_resp;
+    int          read_resp;
+    logic [31:0] read_data;
+    csr_lock();
+    model.write_begin(address);
+    csr_bound_check = 1'b0;
+    fork
+      axi_write(16'(address), data, 4'b1111, write_resp);
+      axi_read(16'(address), read_data, read_resp);
+    join
+    csr_bound_check = 1'b1;
+    model.write_apply(address, data, 4'b1111, write_resp);
+    model.read_check(address, read_data, read_resp, 1'b1);
+    csr_unlock();
+  endtask
+
+  // ==========================================================================
+  // Run: random traffic
+  // ==========================================================================
+
+  task automatic wait_not_busy(input int qid);
+    logic [31:0] data;
+    int          tries;
+    tries = 0;
+    do begin
+      reg_read(queue_reg(qid, Q_CTRL), 1'b0, data);
+      tries++;
+    end while (data[8] && tries < 100);
+    if (data[8])
+      fail($sformatf("queue %0d stays busy after its disable", qid));
+    wait_cycles(BUSY_WINDOW);
+  endtask
+
+  task automatic run_random();
+    int active[$];
+    int admin[3];
+    int limits[6];
+    int qid;
+    int pick;
+    int ctrl;
+    int limit;
+
+    limits = '{1, 2, 3, 7, 63, 255};
+    remote_on = 1'b1;
+    reg_write(ADDR_WRR_WEIGHT, {8'h0, 8'($urandom_range(3, 0)), 8'($urandom_range(3, 0)), 8'($urandom_range(3, 0))});
+    reg_write(ADDR_KA_PRESCALE, $urandom_range(3, 0));
+    for (int i = 0; i < 24; i++) begin
+      qid = $urandom_range(queues - 1, 0);
+      while (model.queue[qid].enabled)
+        qid = (qid + 1) % queues;
+      limit = limits[$urandom_range(5, 0)];
+      setup_queue(qid, $urandom_range(3, 0), limit, $urandom_range(15, 0), $urandom_range(limit, 0));
+      active.push_back(qid);
+    end
+    for (int c = 0; c < 3; c++) begin
+      qid = $urandom_range(queues - 1, 0);
+      while (model.queue[qid].enabled)
+        qid = (qid + 1) % queues;
+      admin[c] = qid;
+      setup_queue(qid, $urandom_range(3, 0), limits[$urandom_range(5, 0)], 40 + c, 0);
+      reg_write(ctrl_reg(40 + c, KA_INTERVAL), $urandom_range(60, 8));
+      set_admin(40 + c, admin[c], 1'b1);
+    end
+    stage_queues = active;
+    stage_rate = 700;
+    stage_bad_rate = 40;
+    stage_mode = 2;
+    remote_on = 1'b1;
+    remote_delay = 4;
+    remote_jitter = 50;
+    remote_coalesce = 300;
+    remote_bad_rate = 10;
+    dsp_ready_rate = 700;
+    ka_ready_rate = 800;
+    csr_ready_delay = 3;
+
+    for (int round = 0; round < 24; round++) begin
+      wait_cycles($urandom_range(300, 50));
+      pick = $urandom_range(3, 0);
+      qid = active[$urandom_range(active.size() - 1, 0)];
+      if (pick == 0) begin
+        // reconfigure a queue
+        disable_queue(qid);
+        wait_not_busy(qid);
+        limit = limits[$urandom_range(5, 0)];
+        setup_queue(qid, $urandom_range(3, 0), limit, $urandom_range(15, 0), $urandom_range(limit, 0));
+      end else if (pick == 1) begin
+        reg_check(queue_reg(qid, Q_CTRL), 1'b0);
+        reg_check(queue_reg(qid, Q_CTRLR), 1'b0);
+      end else if (pick == 2) begin
+        reg_check(ADDR_STG_DROP, 1'b0);
+        reg_check(ADDR_DSP_COUNT, 1'b0);
+        reg_check(ADDR_KA_TIME, 1'b0);
+      end else
+        reg_write(ADDR_WRR_WEIGHT, {8'h0, 8'($urandom_range(7, 0)), 8'($urandom_range(7, 0)), 8'($urandom_range(7, 0))});
+    end
+
+    for (int c = 0; c < 3; c++)
+      set_admin(40 + c, admin[c], 1'b0);
+    wait_cycles(2 * CONTROLLERS + 40);
+    csr_ready_delay = 0;
+    drain(10000);
+    check_counters();
+    foreach (active[i])
+      reg_check(queue_reg(active[i], Q_CTRL), 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  bit init_done = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    init_block();
+    init_done = 1'b1;
+    case (test_name)
+      "workload", "reset", "limits", "wrr", "keepalive", "tap", "bist", "order", "forward", "handshake",
+      "regs", "random": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // Each run is its own process, which keeps every compiled routine small.
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "reset") begin
+      run_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "limits") begin
+      run_limits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "wrr") begin
+      run_wrr();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "keepalive") begin
+      run_keepalive();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "tap") begin
+      run_tap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "bist") begin
+      run_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "order") begin
+      run_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "forward") begin
+      run_forward();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "handshake") begin
+      run_handshake();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "regs") begin
+      run_regs();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "random") begin
+      run_random();
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    wait_cycles(10);
+    $display("bench %s: %0d cycles, %0d dispatches, %0d keep-alives, %0d completions, %0d descriptors",
+             test_name, cycle, dsp_beats, ka_beats, cpl_beats, stg_beats);
+    $display("FIGURE cycles %0d", cycle);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", total_errors());
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #(600_000.0);
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
