@@ -156,11 +156,13 @@ A completion is checked against its queue. It is dropped and counted in
 head is not below the queue size (limit + 1), or the advance
 (head - last head) mod size exceeds the queue's outstanding commands (limit -
 credits). A pick whose update lands at the edge at which the completion's
-credits load counts as outstanding. Otherwise the completion is accepted and
+credits load is not counted as outstanding, since its command has not left
+the block. Completions of one queue must arrive in the order the controller
+posted them. Otherwise the completion is accepted and
 counted in ``CPL_COUNT``, the head is stored as the queue's last head, and the
 advance is added to the credits. An advance of 0 is accepted and returns
 nothing. The outstanding commands of a queue therefore never exceed its limit,
-whatever the completions say. The returned credits count at arbitration no
+whatever heads in-order completions carry. The returned credits count at arbitration no
 later than six cycles after the completion's input register is loaded.
 
 6 AXI4-Lite behaviour

@@ -282,14 +282,23 @@ The last head is forwarded in C2 from the value being written in C3, and
 otherwise from the write made at the edge before. So completions of one queue
 one and two cycles apart each see the head left by the one before.
 
+Completions of one queue must reach the block in the order in which the
+controller posted them. A completion that is sent again with the last head is
+harmless (its advance is 0). An older completion whose head falls inside the
+outstanding window cannot be told from a new one, and would return credits
+for entries that the controller has not fetched. The credit protocol model
+shows this case, so ordering is a requirement on the receive path.
+
 C3 applies the completion checks of the interface document (section 5,
 Completions) with the enable and credits after every earlier edge. It
 corrects the values read in C2 for the strobes that landed at the edge ending
 C2 (a credit load, a pick or a disable of the same queue). The outstanding
-count is limit - credits + p, where p is 1 if a pick of the queue lands at the
-edge ending C3. An accepted completion loads ``crd_value`` =
-(credits + advance) mod 256, and the arbiter subtracts p, which restores the
-true count. The credits then count at arbitration in C4, four cycles after
+count is limit - credits. A pick that lands at the edge ending C3 is not
+counted, because its command is still inside the block and no genuine
+completion can report it, so a completion whose advance needs that pick is
+dropped. An accepted completion loads ``crd_value`` = (credits + advance)
+mod 256, and the arbiter subtracts 1 if a pick of the queue lands at the same
+edge, which restores the true count. The credits then count at arbitration in C4, four cycles after
 C0, within the six allowed.
 
 ``cpl_tready`` is a register, high whenever the core is out of reset, except

@@ -1,8 +1,8 @@
 #!/bin/sh
-# ============================================================================
+# -----------------------------------------------------------------------------
 # check_xprop.sh
 # Four-state check that no control output is unknown
-# ============================================================================
+# -----------------------------------------------------------------------------
 
 # The first argument names another RTL folder, used to show that the check
 # fails on a design with an undriven output.

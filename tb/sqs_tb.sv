@@ -1,7 +1,7 @@
-// ============================================================================
+// -----------------------------------------------------------------------------
 // sqs_tb.sv
 // Self-checking testbench of the queue scheduler
-// ============================================================================
+// -----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
 
@@ -16,7 +16,7 @@ module sqs_tb;
   localparam int RESET_CORE_CYCLES  = 16;
   localparam int RESET_CSR_CYCLES   = 4;
   localparam int RESET_TAP_CYCLES   = 2;
-  localparam int RESET_TAKES        = 5;    // edges sampling rst_n low, the first included, until ports are quiet
+  localparam int RESET_TAKES        = 4;    // edges sampling rst_n low, the first included, until ports are quiet
   localparam int RESET_LEAVES       = 4;    // edges sampling rst_n high that still see reset values
   localparam int READY_AFTER_RESET  = 8;
   localparam int CSR_RESPONSE_BOUND = 16;
@@ -37,7 +37,6 @@ module sqs_tb;
   logic     clk_csr   = 1'b0;
   logic     tck       = 1'b0;
   longint   cycle     = 0;
-  longint   tck_cycle = 0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -59,8 +58,6 @@ module sqs_tb;
     forever begin
       #(20.0);
       tck = ~tck;
-      if (tck)
-        tck_cycle++;
     end
   end
 
@@ -256,6 +253,7 @@ module sqs_tb;
   bit           csr_abort       = 1'b0;
   bit           csr_busy        = 1'b0;
   int           csr_ready_delay = 0;
+  int           sweep_outcome[string];
   int           csr_fixed_delay = -1;
   bit           csr_bound_check = 1'b1;
 
@@ -512,8 +510,9 @@ module sqs_tb;
     ka_value_hold = {ka_ctrl, ka_qid, ka_tail};
   endtask
 
-  // Nothing is accepted or driven from RESET_TAKES edges after rst_n is
-  // sampled low until RESET_LEAVES edges after it is sampled high.
+  // The core reset acts three cycles after rst_n is first sampled low, so no
+  // ready or valid may be seen high from the fourth such edge until the
+  // pipeline has cleared after rst_n rises.
   task automatic check_core_reset_ports();
     bit in_reset;
     in_reset = (!rst_n && core_low_edges >= RESET_TAKES) ||
@@ -1399,13 +1398,19 @@ module sqs_tb;
     model.weight_medium = 5;
     model.weight_low = 0;
     for (int offset = 0; offset <= latency; offset++) begin
-      reset_during_access(1'b1, offset, 1'b0);
-      reset_during_access(1'b1, offset, 1'b1);
+      reset_during_access(offset, 1'b0);
+      reset_during_access(offset, 1'b1);
     end
 
-    // rst_csr_n in each cycle of a write
-    for (int offset = 0; offset <= latency; offset++)
+    // rst_csr_n in each cycle of a write and of a read
+    for (int offset = 0; offset <= latency; offset++) begin
       csr_reset_during_write(offset, 32'h0000_0100 + offset, 32'h0000_0200 + offset);
+      csr_reset_during_read(offset);
+    end
+
+    $display("reset: sweeps over %0d clk_csr offsets", latency + 1);
+    foreach (sweep_outcome[key])
+      $display("reset:   %-32s %0d", key, sweep_outcome[key]);
 
     // traffic still right after all of it
     core_reset_pulse(RESET_CORE_CYCLES);
@@ -1457,6 +1462,7 @@ module sqs_tb;
         end
       end
     join
+    sweep_outcome[(resp == -1) ? "rst_csr_n write dropped" : "rst_csr_n write answered"]++;
     if (stale)
       fail($sformatf("a write response appeared after a bridge reset at offset %0d", offset));
     if (!ready_seen)
@@ -1472,13 +1478,51 @@ module sqs_tb;
     model.weight_low    = int'(data[23:16]);
   endtask
 
+  // The same for a read, whose answer, if taken, must be right.
+  task automatic csr_reset_during_read(input int offset);
+    logic [31:0] data;
+    logic [31:0] first;
+    int          resp;
+    int          first_resp;
+    bit          stale;
+    fork
+      begin
+        csr_lock();
+        axi_read(16'(ADDR_ID), data, resp);
+        csr_unlock();
+      end
+      begin
+        repeat (offset)
+          @(posedge clk_csr);
+        csr_reset_pulse(RESET_CSR_CYCLES);
+      end
+    join
+    sweep_outcome[(resp == -1) ? "rst_csr_n read dropped" : "rst_csr_n read answered"]++;
+    if (resp != -1 && (resp != RESP_OKAY || data !== ID_VALUE))
+      fail($sformatf("read answered 0x%08x response %0d through a bridge reset at offset %0d", data, resp, offset));
+    stale = 1'b0;
+    fork
+      csr_access(1'b1, ADDR_WRR_WEIGHT, 32'h0, 4'h0, first, first_resp);
+      for (int i = 0; i < 2; i++) begin
+        @(posedge clk_csr);
+        if (csr_rvalid)
+          stale = 1'b1;
+      end
+    join
+    if (stale)
+      fail($sformatf("a read response appeared right after a bridge reset at offset %0d", offset));
+    if (first_resp != RESP_OKAY || first !== {8'h0, 8'(model.weight_low), 8'(model.weight_medium), 8'(model.weight_high)})
+      fail($sformatf("first read after a bridge reset at offset %0d gave 0x%08x response %0d", offset, first, first_resp));
+  endtask
+
   // A core reset lands offset clk_csr cycles after the access is presented.
   // A response presented before the reset keeps its value, and one that was
   // still owed is answered SLVERR with read data 0.
-  task automatic reset_during_access(input bit core, input int offset, input bit read);
+  task automatic reset_during_access(input int offset, input bit read);
     logic [31:0] data;
     int          resp;
     bit          presented;
+    string       outcome;
     presented = 1'b0;
     csr_fixed_delay = 2 * RESET_CORE_CYCLES;
     fork
@@ -1498,6 +1542,8 @@ module sqs_tb;
       end
     join
     csr_fixed_delay = -1;
+    outcome = presented ? "presented" : (resp == RESP_OKAY) ? "answered OKAY" : "answered SLVERR";
+    sweep_outcome[{"rst_n ", read ? "read " : "write ", outcome}]++;
     if (read) begin
       if (!(resp == RESP_OKAY && data === ID_VALUE) && !(resp == RESP_SLVERR && data === 32'h0))
         fail($sformatf("read through rst_n at offset %0d gave 0x%08x response %0d", offset, data, resp));
@@ -1549,7 +1595,6 @@ module sqs_tb;
     int     last_command;
     int     other;
     longint taken;
-    longint seen;
     int     latency;
     int     worst;
 
@@ -1627,7 +1672,6 @@ module sqs_tb;
     // returned credit counts within the bound
     worst = 0;
     for (int round = 0; round < 6; round++) begin
-      seen = dsp_beats;
       dsp_first_valid.delete();
       push_completion(last_credit, (model.queue[last_credit].head + 1) % 4, 0);
       while (cpl_list.size() > 0 || cpl_tvalid)
@@ -2880,7 +2924,6 @@ module sqs_tb;
     int limits[6];
     int qid;
     int pick;
-    int ctrl;
     int limit;
 
     limits = '{1, 2, 3, 7, 63, 255};
