@@ -269,7 +269,7 @@ module sqs_dispatch #(parameter int QUEUES = 512, localparam int QI = $clog2(QUE
 
   assign tail_lane  = tail_rdata[16*a3_qid[1:0] +: 16];
   assign tail_limit = tail_lane[15:8];
-  assign map_ctrl   = map_rdata[16*a3_qid[0] +: 6];
+  assign map_ctrl   = a3_qid[0] ? map_rdata[21:16] : map_rdata[5:0];
 
   // queue size is limit + 1, so the tail wraps after the limit
   assign raw_advanced  = (tail_lane[7:0] >= tail_limit) ? 8'd0 : tail_lane[7:0] + 8'd1;
@@ -500,9 +500,9 @@ module sqs_dispatch #(parameter int QUEUES = 512, localparam int QI = $clog2(QUE
     if (token3 == ACCESS_TAIL)
       tb_rdata <= tail_rdata[16*tb_qid[1:0] +: 16];
     if (token3 == ACCESS_MAP_READ) begin
-      mp_rdata   <= map_rdata[16*mp_qid[0] +: 6];
-      map_merged <= map_rdata;
-      map_merged[16*mp_qid[0] +: 16] <= {10'd0, mp_wdata};
+      mp_rdata   <= mp_qid[0] ? map_rdata[21:16] : map_rdata[5:0];
+      map_merged[15:0]  <= mp_qid[0] ? map_rdata[15:0] : {10'd0, mp_wdata};
+      map_merged[31:16] <= mp_qid[0] ? {10'd0, mp_wdata} : map_rdata[31:16];
     end
   end
 
