@@ -17,7 +17,7 @@ edge. Configuration and status use an AXI4-Lite slave on the south edge, next
 to the IEEE 1149.1 TAP and the scan ports. This document gives what is seen at
 the ports and registers. The specification gives the pipelines behind them.
 
-Figures below are for ``QUEUES`` = 512. The accepted values of ``QUEUES`` are
+The block is built with ``QUEUES`` = 384, and figures below are given for 512. The accepted values of ``QUEUES`` are
 384, 448 and 512, and the number of staging banks ``NB`` is ``QUEUES / 64``.
 Every queue identifier on a port is 10 bits wide, and a value of ``QUEUES`` or
 more names an absent queue.

@@ -22,7 +22,8 @@ queue's outstanding commands exceed its depth.
 It is built flat in ASAP7 at 900 MHz as one level named ``sqs``, with about
 50,000 placed cells and 12 SRAM macros. The parameter ``QUEUES`` sets the
 queue count. It is 512 as planned, and 384, 448 or 512 are accepted. The
-trial synthesis sets it to the value nearest 50,000 placed cells. A count
+trial synthesis sets it to the value nearest 50,000 placed cells, which is
+384 (six staging banks and ten macros in all). A count
 above 512 needs larger context and map macros and a new review. There are
 ``NB`` = ``QUEUES / 64`` staging banks, and ``QI`` = 9 internal queue index
 bits. The ports and registers are given in the interface document.
@@ -582,15 +583,16 @@ Cells at 512 Structure
 
 The outline is a 3:2 landscape rectangle sized for 52% utilization at
 floorplan, macros included. With about 9,500 um2 of cells and 12,240 um2 of
-macros the core would be about 250 by 167 um. The values in the following
-table are fixed from the trial synthesis.
+macros the core would be about 250 by 167 um. The following table gives the
+estimate and the trial synthesis. The outline is not frozen yet, because the
+cell count is more than twice the estimate.
 
 =========================== ====================== ===============================
-Quantity                    Estimate               Fixed at trial synthesis
+Quantity                    Estimate               Trial synthesis
 =========================== ====================== ===============================
-``QUEUES``                  512                    (set by the flow from runs/)
-Cell area                   9,500 um2              (set by the flow from runs/)
-Core width by height        250 by 167 um          (set by the flow from runs/)
+``QUEUES``                  512                    384
+Cell area                   9,500 um2              14,970 um2
+Core width by height        250 by 167 um          272.16 by 181.44 um
 =========================== ====================== ===============================
 
 The staging banks (16.7 by 84 um, pins on one side on M4) stand in one row

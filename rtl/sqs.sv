@@ -3,7 +3,7 @@
 // Submission queue scheduler top level
 // -----------------------------------------------------------------------------
 
-module sqs #(parameter int QUEUES = 512) (
+module sqs #(parameter int QUEUES = 384) (
   input  logic         clk,
   input  logic         clk_csr,
   input  logic         tck,
