@@ -119,3 +119,13 @@ S6   ``rst_n`` alone clears a bridge response high     The bridge keeps presente
                                                        and the core finishes its access
                                                        unanswered.
 ==== ======================================== ======== ====================================== ========================================
+
+3 Status of the covering runs
+=============================
+
+Every bench run named above passes at ``QUEUES`` = 512. At the built count of
+384 every run passes except ``+test=wrr``, whose S4 case (an urgent queue fed
+every third cycle among medium queues) gives an urgent share of 312 per mille
+against 333. S4 is therefore open at 384. The placed and routed timing runs
+named for R9 and R11 have not been made: the trial netlist has been taken
+through global placement only, where the worst slack is -443 ps.
