@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------------------
+# sqs_shift.sdc
+# Scan shift mode timing constraints
+# ------------------------------------------------------------------------------
+
+# Both core clocks run at 100 MHz in shift, so clk_csr follows clk undivided.
+set sqs_period(clk)  10000.0
+set sqs_period(tck)  40000.0
+set sqs_csr_divide   1
+
+set sqs_constraints [file dirname [file normalize [info script]]]
+source [file join $sqs_constraints sqs_clocks.sdc]
+
+# ------------------------------------------------------------------------------
+# Test mode
+# ------------------------------------------------------------------------------
+
+# Shift mode: scan enable high, and the TAP mode register at 1 (scan), so
+# bit 0 is set and its inverted output is low.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [sqs_mode_register_pin 0]
+set_case_analysis 1 [sqs_mode_register_pin 1]
+
+source [file join $sqs_constraints sqs_ports.sdc]

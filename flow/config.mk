@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------------------
+# config.mk
+# ORFS settings for the flat sqs block
+# ------------------------------------------------------------------------------
+
+SQS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SQS_FLOW := $(SQS_ROOT)/flow
+SQS_KIT   = $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME     = sqs
+export DESIGN_NICKNAME = sqs
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+# Design sources and macros
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES ?= $(sort $(wildcard $(SQS_ROOT)/rtl/*.sv))
+export SDC_FILE       = $(SQS_ROOT)/constraints/sqs_flow.sdc
+
+# ORFS unsets SDC_FILE before the tree stage, which must read the SDC again
+export SQS_SDC        = $(SDC_FILE)
+
+SQS_MACROS = fakeram_256x128 fakeregfile_128x64 fakeram7_256x32 fakeram7_64x28
+
+export ADDITIONAL_LEFS = $(foreach m,$(SQS_MACROS),$(SQS_KIT)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SQS_MACROS),$(SQS_KIT)/lib/NLDM/$(m).lib)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# The first Vt named gives the flops, ties and clock buffers. The stock adder
+# map (FAx1, HAxp5) and the yosys abc pass are left out, so that ABC maps the
+# adders with the rest of the logic for delay.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export CORNER         = WC
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# DIE_AREA and CORE_AREA come from outline.tcl, which sizes the outline from
+# the synthesized netlist.
+-include $(WORK_HOME)/outline.mk
+
+export FOOTPRINT_TCL       = $(SQS_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(SQS_FLOW)/scan_swap.tcl
+export SQS_SCAN_ENABLE     = scan_en_int
+export SQS_SCAN_MODE       = scan_mode
+export MACRO_PLACEMENT_TCL = $(SQS_FLOW)/macros.tcl
+export PDN_TCL             = $(SQS_FLOW)/pdn.tcl
+
+# Keep-out around every macro, in rows cut by the tap step and in the grid
+export MACRO_PLACE_HALO  = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY                  = 0.60
+export POST_GLOBAL_PLACE_TCL          = $(SQS_FLOW)/scan_stitch.tcl
+export SQS_SCAN_CHAINS                = 16
+export SQS_CHAIN_FILE                 = $(WORK_HOME)/sqs_scan_chains.txt
+export POST_DETAIL_PLACE_TCL          = $(SQS_FLOW)/place_report.tcl
+
+# The stock metrics took about twenty minutes of the placement stages
+export SKIP_REPORT_METRICS            = 1
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# In ps. Flat sign-off reads fast-corner hold a few ps worse than the flow.
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------------------
+# flow.mk
+# Physical flow targets through detailed placement
+# ------------------------------------------------------------------------------
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+FLOW_STAMPS   = $(FLOW_WORK)/stamps
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/sqs/base
+
+# Runs repeat exactly only at a fixed thread count
+FLOW_CORES   := 8
+FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the command
+# line. DFFHQx4 has no scan twin and would otherwise take every flop.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_CORES) \
+  VERILOG_FILES="$(FLOW_VERILOG)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  SQS_CONSTRAINTS=$(FLOW_ROOT)/constraints
+
+OPENROAD_RUN = nice -n 10 openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+
+# Each stage is keyed on the content of its inputs and on the key of the stage
+# before it, so a stage reruns only when something that feeds it changed.
+# Synthesis reads only the design and synthesis lines of config.mk.
+flow_key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
+
+SYNTH_SETTINGS  := $(shell grep -E '^export (DESIGN|VERILOG|SYNTH|ABC|ASAP7|ADDER|CORNER |ADDITIONAL)' \
+                     $(FLOW_ROOT)/flow/config.mk | tr -s ' ' | sha256sum | cut -c1-16)
+SYNTH_INPUTS     = $(FLOW_VERILOG)
+FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/config.mk $(wildcard $(FLOW_ROOT)/constraints/*.sdc) \
+                   $(addprefix $(FLOW_ROOT)/flow/, \
+                   plan.tcl outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
+GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
+PLACE_INPUTS     = $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/place_report.tcl
+
+SYNTH_KEY     := $(call flow_key,$(FLOW_DONT_USE) $(SYNTH_SETTINGS),$(SYNTH_INPUTS))
+FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
+GPL_KEY       := $(call flow_key,$(FLOORPLAN_KEY),$(GPL_INPUTS))
+PLACE_KEY     := $(call flow_key,$(GPL_KEY),$(PLACE_INPUTS))
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan gpl place synth-units
+
+synth:     $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
+floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
+gpl:       $(FLOW_STAMPS)/gpl.$(GPL_KEY)
+place:     $(FLOW_STAMPS)/place.$(PLACE_KEY)
+
+# Synthesis
+$(FLOW_STAMPS)/synth.$(SYNTH_KEY):
+	@mkdir -p $(FLOW_STAMPS)
+	rm -f $(FLOW_STAMPS)/synth.* $(FLOW_RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# Outline, pins, scan flops, macros, taps and power grid
+$(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
+	rm -f $(FLOW_STAMPS)/floorplan.*
+	cp $(FLOW_ROOT)/constraints/sqs_flow.sdc $(FLOW_RESULTS)/1_synth.sdc
+	SQS_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb SQS_OUTLINE=$(FLOW_WORK)/outline.mk \
+	  $(OPENROAD_RUN) $(FLOW_ROOT)/flow/outline.tcl
+	$(ORFS) do-floorplan
+	touch $@
+
+# Global placement and scan stitching
+$(FLOW_STAMPS)/gpl.$(GPL_KEY): | $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	rm -f $(FLOW_STAMPS)/gpl.*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Repair and detailed placement
+$(FLOW_STAMPS)/place.$(PLACE_KEY): | $(FLOW_STAMPS)/gpl.$(GPL_KEY)
+	rm -f $(FLOW_STAMPS)/place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Cell count by unit, from a hierarchical synthesis of the same RTL
+synth-units:
+	$(ORFS) FLOW_VARIANT=units SYNTH_SCRIPT=$(FLOW_ROOT)/flow/synth_units.tcl \
+	  do-yosys-canonicalize do-yosys
+	@grep -A3 -E '^=== |design hierarchy' $(FLOW_WORK)/reports/asap7/sqs/units/synth_units.txt
+
+# Floorplan and scan targets on the placed database, global placement by default
+FLOW_CHECKED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: floorplan-check
+floorplan-check:
+	SQS_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb SQS_PLACED_ODB=$(FLOW_CHECKED_ODB) \
+	  SQS_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	  $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_floorplan.tcl
