@@ -11,10 +11,16 @@ Run                 QUEUES  Stage reached  WNS      TNS         Hold   Overflow 
 =================== ======= ============== ======== =========== ====== ========= ===== ============= ===========================
 trial-512           512     global place   -612     -1,964,591  n/a    n/a       n/a   18,379        trial_synthesis.rst
 trial-384           384     global place   -443     -1,008,155  n/a    n/a       n/a   14,970        trial_synthesis.rst
+centred-384         384     global place   n/a      n/a         n/a    n/a       n/a   14,970        this table
 =================== ======= ============== ======== =========== ====== ========= ===== ============= ===========================
 
 Hold, overflow and DRC are not available before clock tree synthesis and
-routing. The layout picture sqs_gpl_384.png shows the 384-queue run after
-global placement: macros in blue, standard cells in green. Cells still stand
+routing. The run centred-384 moved the staging row east so that the gap
+carrying the clock and reset pins stands at the middle of the south edge,
+which the floorplan check had failed in trial-384. It skipped the flow's
+timing metrics to save about twenty minutes, so it gives no WNS or TNS. Its
+floorplan check passed every item except the macro keep-outs (860 cells
+inside them, listed as open). The layout picture sqs_gpl_384.png shows that
+run after global placement: macros in blue, standard cells in green. Cells still stand
 over the staging banks at this stage, because global placement is not
 legalized.
