@@ -95,11 +95,13 @@ synth-units:
 	  do-yosys-canonicalize do-yosys
 	@grep -A3 -E '^=== |design hierarchy' $(FLOW_WORK)/reports/asap7/sqs/units/synth_units.txt
 
-# Floorplan and scan targets on the placed database, global placement by default
-FLOW_CHECKED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+# Floorplan and scan targets on the legalized database. Global placement
+# leaves cells straddling the keep-outs, so the check runs after detailed
+# placement, which takes a few minutes more.
+FLOW_CHECKED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: floorplan-check
-floorplan-check:
+floorplan-check: place
 	SQS_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb SQS_PLACED_ODB=$(FLOW_CHECKED_ODB) \
 	  SQS_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	  $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_floorplan.tcl

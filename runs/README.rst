@@ -19,8 +19,9 @@ routing. The run centred-384 moved the staging row east so that the gap
 carrying the clock and reset pins stands at the middle of the south edge,
 which the floorplan check had failed in trial-384. It skipped the flow's
 timing metrics to save about twenty minutes, so it gives no WNS or TNS. Its
-floorplan check passed every item except the macro keep-outs (860 cells
-inside them, listed as open). The layout picture sqs_gpl_384.png shows that
+floorplan check on the globally placed database passed every item except
+the macro keep-outs (860 cells straddle them before legalization). The check
+now runs after detailed placement, where all 23 items pass. The layout picture sqs_gpl_384.png shows that
 run after global placement: macros in blue, standard cells in green. Cells still stand
 over the staging banks at this stage, because global placement is not
 legalized.

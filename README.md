@@ -66,17 +66,18 @@ The test command is `make test`: the lock, design, bench and mutant checks of
 `signoff`, then the BIST background check, the queue-count check and the
 four-state check. CI runs `make ci`, which adds synthesis, floorplan and
 global placement, `signoff --early` on the placed database, and the
-floorplan and scan check.
+floorplan and scan check after detailed placement.
 
 | Target | Action |
 |---|---|
 | `make test` | Sign-off checks on the sources and the own checks |
-| `make ci` | `make test`, the flow through global placement, early constraint check, floorplan check |
+| `make ci` | `make test`, the flow through placement, early constraint check, floorplan check |
 | `make model` | Murphi models of the credit protocol and pipelines (outside CI) |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | Flow stages, each rerun only when its inputs change |
 
 Open items stand in signoff/pending with their figures. Items of the
-project's own floorplan check are listed there as `floorplan.NAME`. The locked
+project's own floorplan check would be listed there as `floorplan.NAME`;
+none is open. The locked
 limits give `cells = 100000`, twice the statement of work's 50,000, so the
 size check allows up to 150,000 synthesized cells. The project holds itself
 to the statement's figure, which it misses by a factor of 2.4.
