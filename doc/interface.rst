@@ -155,10 +155,10 @@ A completion is checked against its queue. It is dropped and counted in
 ``CPL_DROP`` when the SQ id is ``QUEUES`` or more, the queue is disabled, the
 head is not below the queue size (limit + 1), or the advance
 (head - last head) mod size exceeds the queue's outstanding commands (limit -
-credits). A pick whose update lands at the edge at which the completion's
-credits load is not counted as outstanding, since its command has not left
-the block. Completions of one queue must arrive in the order the controller
-posted them. Otherwise the completion is accepted and
+credits). Picks whose updates land at the edge at which the completion's
+credits load, or at the edge before, are not counted as outstanding, since
+their commands have not left the block. Completions of one queue must arrive
+in the order the controller posted them. Otherwise the completion is accepted and
 counted in ``CPL_COUNT``, the head is stored as the queue's last head, and the
 advance is added to the credits. An advance of 0 is accepted and returns
 nothing. The outstanding commands of a queue therefore never exceed its limit,
@@ -320,6 +320,7 @@ Access                           Yield of the functional path
 ``Q_CTRLR`` read                 One pick bubble
 ``Q_CTRLR`` write                Two pick bubbles (read word, write merged word)
 ``KA_INTERVAL`` read or write    The keep-alive scanner yields one cycle
+``KA_ADMIN`` or ``KA_LAST`` read The keep-alive scanner yields one cycle
 Any other access                 None
 ================================ =============================================
 
@@ -395,7 +396,8 @@ Register access and completion on the head bank   ``cpl_tready`` falls for one c
 Register access and pick on the controller map    A read takes one pick bubble, a write two (read the word,
                                                   write the merged word). The word neighbour's controller is
                                                   kept.
-Register access and scanner on the intervals      The scanner yields one cycle.
+Register access and keep-alive scanner            An interval access, or a read of ``KA_ADMIN`` or ``KA_LAST``,
+                                                  takes the scanner's port, and the scanner yields one cycle.
 Dispatch and keep-alive on one last transmit time Both set the time in the last dispatch stage, one per cycle,
                                                   so they never meet. A read of ``KA_LAST`` returns the value
                                                   after every earlier edge.

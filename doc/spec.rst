@@ -86,12 +86,12 @@ Reset         Scope                                        Minimum length
 
 The top registers ``rst_n`` in a pipeline of three flops, and the core reset
 takes effect three cycles after ``rst_n`` is sampled low. Every flop of the
-core has a synchronous reset or none. Every clock gate is enabled while the
-core is in reset, so that every flop behind it sees a reset edge. No port
-accepts a transfer while the logic behind it is in reset. The readies
-``stg_tready``, ``cpl_tready``, ``csr_awready``, ``csr_wready`` and
-``csr_arready`` are low, and ``dsp_tvalid``, ``ka_valid`` and ``rf_valid``
-are not driven, until the core reset pipeline has cleared.
+core has a synchronous reset or none. Every clock gate in front of flops with
+a reset is enabled while the core is in reset, so that those flops see a reset
+edge (section 2.4). No port accepts a transfer while the logic behind it is in
+reset. The readies ``stg_tready``, ``cpl_tready``, ``csr_awready``,
+``csr_wready`` and ``csr_arready`` are low, and ``dsp_tvalid``, ``ka_valid``
+and ``rf_valid`` are not driven, until the core reset pipeline has cleared.
 
 ``rst_n`` alone clears every queue, pipeline, counter and flop register of the
 core. Descriptors in staging, commands in the dispatch pipeline and output
@@ -129,6 +129,28 @@ must clear, with at least a factor of two in hand:
 * ``trst_n``: the TAP flops clear at once, and the synchronizer of the BIST
   done bit, which has a synchronous reset, needs one ``tck`` edge. That is 1
   cycle against 2.
+
+2.4 Clock gates
+---------------
+
+Registers that hold their value for many cycles are clocked through
+``sqs_icg`` gates, one gate per entry, as the following table shows. No other flop of the core has a clock
+gate, and the queue state in particular has none.
+
+================ ===== ========================================================
+Unit             Gates Flops behind each gate
+================ ===== ========================================================
+``sqs_stage``    8     One write buffer entry (queue, slot, bank, descriptor)
+``sqs_dispatch`` 7     One output FIFO entry behind the ``dsp_`` register
+``sqs_ka``       64    Last transmit time of one controller
+``sqs_ka``       64    Admin entry of one controller (queue and valid)
+Total            143
+================ ===== ========================================================
+
+The keep-alive gates are also enabled while the core is in reset, so that
+their flops see the synchronous reset. The write buffer and output FIFO
+entries have no reset, and their gates open only to load an entry. The test
+enable of every gate is the gated scan enable (section 7.1).
 
 3 Units
 =======
@@ -191,6 +213,10 @@ this order:
 
 1. A pending keep-alive (section 4.6) wins if its admin queue is enabled, has
    a credit and is not masked, and no keep-alive winner is being presented.
+   The arbiter registers ``ka_req`` and ``ka_qid`` and reads the admin queue's
+   enable and credits from the state flops in the next cycle, so a keep-alive
+   wins at the earliest in the second cycle of its request, and ``ka_qid``
+   must stay fixed while ``ka_req`` waits for ``ka_ack``.
 2. Otherwise the class is chosen (section 5) from per-class flags that are
    registered from the previous cycle's pickable vector. For each class the
    flags say whether any queue, and whether exactly one queue, was pickable.
@@ -264,7 +290,7 @@ only written slots.
 ``stg_tready`` is a register. It is set for the next cycle only when at least
 four buffer entries are free after the edge (section 8.2).
 
-4.5 Completions (C0 to C4)
+4.5 Completions (C0 to C5)
 --------------------------
 
 The completion pipeline has these stages:
@@ -275,13 +301,17 @@ The completion pipeline has these stages:
 * C2 selects the lane (limit and last head), computes the size
   (limit + 1) and the advance ((head - last head) mod size), and reads the
   queue's enable and credits.
-* C3 checks the completion and either drops it or loads the credits and
-  writes the new head into the head bank lane.
-* C4 is the first cycle in which the returned credits count at arbitration.
+* C3 checks the completion and either drops it or registers its credit load
+  and its head bank write.
+* C4 presents the credit load to the arbiter from flops (``crd_valid``,
+  ``crd_qid``, ``crd_value``). The credits load in the arbiter and the head is
+  written into the head bank lane at the edge ending C4.
+* C5 is the first cycle in which the returned credits count at arbitration.
 
-The last head is forwarded in C2 from the value being written in C3, and
-otherwise from the write made at the edge before. So completions of one queue
-one and two cycles apart each see the head left by the one before.
+The last head is forwarded in C2 from the completion checked in C3, from the
+write held in C4, and otherwise from the write made at the edge before. So
+completions of one queue one and two cycles apart each see the head left by
+the one before.
 
 Completions of one queue must reach the block in the order in which the
 controller posted them. A completion that is sent again with the last head is
@@ -293,13 +323,17 @@ shows this case, so ordering is a requirement on the receive path.
 C3 applies the completion checks of the interface document (section 5,
 Completions) with the enable and credits after every earlier edge. It
 corrects the values read in C2 for the strobes that landed at the edge ending
-C2 (a credit load, a pick or a disable of the same queue). The outstanding
-count is limit - credits. A pick that lands at the edge ending C3 is not
-counted, because its command is still inside the block and no genuine
-completion can report it, so a completion whose advance needs that pick is
-dropped. An accepted completion loads ``crd_value`` = (credits + advance)
-mod 256, and the arbiter subtracts 1 if a pick of the queue lands at the same
-edge, which restores the true count. The credits then count at arbitration in C4, four cycles after
+C2 (a credit load, a pick or a disable of the same queue). A credit load
+presented in C3 lands at the edge ending C3 and replaces the credits, so
+completions of one queue in consecutive cycles each see the credits left by
+the one before. The outstanding count is limit - credits. Picks that land at
+the edges ending C3 and C4 are not counted, because their commands are still
+inside the block and no genuine completion can report them, so a completion
+whose advance needs such a pick is dropped. An accepted completion registers
+``crd_value`` = (credits + advance - p) mod 256, where p is 1 if a pick of the
+queue lands at the edge ending C3. The arbiter loads it at the edge ending C4
+and subtracts 1 if a pick of the queue lands at the same edge, which restores
+the true count. The credits then count at arbitration in C5, five cycles after
 C0, within the six allowed.
 
 ``cpl_tready`` is a register, high whenever the core is out of reset, except
@@ -336,7 +370,8 @@ that dispatch reaches A4.
 
 The AXI4-Lite bridge on ``clk_csr`` passes one access at a time to the core
 side on ``clk`` by a request that it holds until the core answers. Accesses
-that reach a macro take port cycles in which the functional path yields:
+that reach a macro or the keep-alive scanner take port cycles in which the
+functional path yields:
 
 * Tail bank (``Q_TAIL``, and the limit read of an enable). The dispatch unit
   clears ``pick_allow`` for one cycle. The read uses the bubble's A2 slot and
@@ -346,7 +381,10 @@ that reach a macro take port cycles in which the functional path yields:
 * Controller map (``Q_CTRLR``). A read takes one pick bubble. The map has no
   write mask, so a write reads the word in one bubble and writes the merged
   word in a second, which keeps the word neighbour's controller.
-* Interval macro (``KA_INTERVAL``). The scanner yields one cycle.
+* Keep-alive unit (``KA_INTERVAL``, and reads of ``KA_ADMIN`` and
+  ``KA_LAST``). The scanner yields one cycle, in which it reads the addressed
+  controller's interval from the macro, and its admin entry and last transmit
+  time through its own line select.
 
 Context and controller entries of a queue are written only while the queue is
 disabled and not busy (``Q_CTRL`` bit 8). The busy bit is the OR of the
@@ -423,8 +461,10 @@ inverted) with a synchronous reset. The TAP flops are left out of the chains,
 because they hold the test mode during shift and capture. Sixteen chains are
 stitched in placement order after global placement, with lengths differing by
 at most one flop. A lockup latch (``DLLx1``) is inserted wherever a chain
-passes from one clock to another. Clock gates are ``ICGx1`` behind
-``sqs_icg``, with the test enable taken from the gated scan enable.
+passes from one clock to another. The 143 clock gates of section 2.4 are
+``ICGx1`` cells behind ``sqs_icg``. Their test enable is the gated scan
+enable, so every gated flop takes each shift edge, and in ``capture`` the
+gates follow their functional enables.
 
 Scan enable reaches the flops only while the TAP selects scan mode
 (``scan_en & (test_mode == 1)``), and the stitcher ends each chain in an AND
@@ -524,8 +564,12 @@ arriving descriptors for many cycles.
 8.3 Credit latency
 ------------------
 
-A completion's credits load at the edge ending C3 and count in A0 in C4, four
-cycles after the input register C0, against the six allowed.
+A completion's credits load at the edge ending C4 and count in A0 in C5, five
+cycles after the input register C0, against the six allowed. C1 to C3 read the
+head bank, form the advance and make the check. The credit load is then
+registered, so that it leaves the completion unit from flops in C4 and the
+check and the arbiter's decode of ``crd_qid`` to every queue fall in separate
+cycles. One cycle is left in hand.
 
 8.4 Loop and macro paths
 ------------------------

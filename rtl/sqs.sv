@@ -173,6 +173,8 @@ module sqs #(parameter int QUEUES = 384) (
   logic [63:0]            adm_enable_q;
   logic [63:0][QI-1:0]    adm_qid_q;
   logic [63:0][27:0]      last_tx;
+  logic [27:0]            ki_last;
+  logic [QI:0]            ki_admin;
   logic [15:0]            prescale;
   logic [27:0]            time_now;
 
@@ -257,7 +259,8 @@ module sqs #(parameter int QUEUES = 384) (
     .bist_wr       (bist_wr),
     .bist_addr     (bist_addr),
     .bist_bg       (bist_bg),
-    .bist_fail     (stage_bist_fail)
+    .bist_fail     (stage_bist_fail),
+    .test_en       (scan_en_int)
   );
 
   // ---------------------------------------------------------------------------
@@ -309,7 +312,8 @@ module sqs #(parameter int QUEUES = 384) (
     .bist_wr     (bist_wr),
     .bist_addr   (bist_addr),
     .bist_bg     (bist_bg),
-    .bist_fail   (dispatch_bist_fail)
+    .bist_fail   (dispatch_bist_fail),
+    .test_en     (scan_en_int)
   );
 
   // ---------------------------------------------------------------------------
@@ -380,7 +384,9 @@ module sqs #(parameter int QUEUES = 384) (
     .bist_wr      (bist_wr),
     .bist_addr    (bist_addr),
     .bist_bg      (bist_bg),
-    .bist_fail    (ka_bist_fail)
+    .bist_fail    (ka_bist_fail),
+    .ki_last      (ki_last),
+    .ki_admin     (ki_admin)
   );
 
   // ---------------------------------------------------------------------------
@@ -460,7 +466,9 @@ module sqs #(parameter int QUEUES = 384) (
     .cpl_drop      (cpl_drop),
     .cpl_event     (cpl_event),
     .dsp_event     (dsp_event),
-    .ka_event      (ka_event)
+    .ka_event      (ka_event),
+    .ki_last       (ki_last),
+    .ki_admin      (ki_admin)
   );
 
   // ---------------------------------------------------------------------------

@@ -75,9 +75,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [QUEUES-1:0]         cfg_load;
   logic [QUEUES-1:0]         crd_hit;
   logic [QUEUES-1:0]         admin_hit;
-  logic [QUEUES-1:0][1:0]    stg_count;
-  logic [QUEUES-1:0]         pick;
-  logic [QUEUES-1:0]         step;
+  logic [2:0][QUEUES-1:0]    stg_hit;
 
   assign cfg_lines    = predecode(cfg_valid, cfg_qid);
   assign crd_lines    = predecode(crd_valid, crd_qid);
@@ -103,16 +101,14 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       assign stg_field[2][k] = stg_lines[2][LINE];
     end
 
-    assign cfg_hit[q]   = &cfg_field;
-    assign cfg_load[q]  = cfg_hit[q] && cfg_enable;
-    assign crd_hit[q]   = &crd_field;
-    assign admin_hit[q] = &admin_field;
-    assign stg_count[q] = 2'(&stg_field[0]) + 2'(&stg_field[1]) + 2'(&stg_field[2]);
+    assign cfg_hit[q]    = &cfg_field;
+    assign cfg_load[q]   = cfg_hit[q] && cfg_enable;
+    assign crd_hit[q]    = &crd_field;
+    assign admin_hit[q]  = &admin_field;
+    assign stg_hit[0][q] = &stg_field[0];
+    assign stg_hit[1][q] = &stg_field[1];
+    assign stg_hit[2][q] = &stg_field[2];
   end
-
-  // win_onehot is zero whenever win_valid is low
-  assign pick = win_onehot;
-  assign step = win_ka ? '0 : win_onehot;
 
   // ---------------------------------------------------------------------------
   // Winner position
@@ -126,33 +122,65 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [SPAN-1:0]           win_group_wide;
   logic [15:0]               win_slot;
 
+  // Wide ORs are written as the reduction of one vector, which synthesis
+  // builds as a tree. An accumulating loop was kept as a chain.
   always_comb begin
-    win_slot = '0;
-    for (int g = 0; g < GROUPS; g++)
-      win_slot = win_slot | win_onehot[g*16 +: 16];
+    for (int i = 0; i < 16; i++) begin
+      logic [GROUPS-1:0] column;
+      for (int g = 0; g < GROUPS; g++)
+        column[g] = win_onehot[g*16+i];
+      win_slot[i] = |column;
+    end
   end
 
   assign win_group_wide = SPAN'(win_group);
 
+  // A keep-alive winner is also registered by group, so that no single flop
+  // reaches every queue.
+  logic [GROUPS-1:0]         ka_group;
+  logic [QUEUES-1:0]         pick;
+  logic [QUEUES-1:0]         step;
+
+  assign pick = win_onehot;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < 16; i++)
+        step[g*16+i] = win_onehot[g*16+i] && !ka_group[g];
+    end
+  end
+
   // ---------------------------------------------------------------------------
-  // Credit load value
+  // Credit update values
   // ---------------------------------------------------------------------------
 
-  // A credit load that meets a pick of its queue loses the picked credit.
-  // Only one queue is loaded, so the correction is made once here.
+  // Only one queue is picked, one loaded and one configured per cycle, so the
+  // new credit values and their flags are formed here once. Each queue only
+  // selects among them.
+  logic [7:0]                win_credits;
+  logic [7:0]                win_less;
+  logic                      win_less_one;
   logic                      crd_picked;
   logic [7:0]                crd_load;
-  logic                      crd_load_nonzero;
   logic                      crd_load_one;
-  logic                      cfg_credits_nonzero;
   logic                      cfg_credits_one;
 
-  assign crd_picked          = win_group_wide[crd_qid[QI-1:4]] && win_slot[crd_qid[3:0]];
-  assign crd_load            = crd_value - {7'd0, crd_picked};
-  assign crd_load_nonzero    = crd_picked ? (crd_value[7:1] != 7'd0) : (crd_value != 8'd0);
-  assign crd_load_one        = crd_picked ? (crd_value == 8'd2) : (crd_value == 8'd1);
-  assign cfg_credits_nonzero = (cfg_credits != 8'd0);
-  assign cfg_credits_one     = (cfg_credits == 8'd1);
+  for (genvar b = 0; b < 8; b++) begin : g_credit_bit
+    logic [QUEUES-1:0] column;
+    for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+      assign column[q] = win_onehot[q] && q_credits[q][b];
+    end
+    assign win_credits[b] = |column;
+  end
+
+  assign win_less     = win_credits - 8'd1;
+  assign win_less_one = (win_credits == 8'd2);
+
+  // A credit load that meets a pick of its queue loses the picked credit
+  assign crd_picked      = win_group_wide[crd_qid[QI-1:4]] && win_slot[crd_qid[3:0]];
+  assign crd_load        = crd_value - {7'd0, crd_picked};
+  assign crd_load_one    = crd_picked ? (crd_value == 8'd2) : (crd_value == 8'd1);
+  assign cfg_credits_one = (cfg_credits == 8'd1);
 
   // ---------------------------------------------------------------------------
   // Queue state next values
@@ -163,45 +191,61 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [QUEUES-1:0][1:0]    head_next;
   logic [QUEUES-1:0][2:0]    staged_next;
   logic [QUEUES-1:0][7:0]    credits_next;
-  logic [QUEUES-1:0]         credit_nonzero_next;
   logic [QUEUES-1:0]         credit_one_next;
-  logic [QUEUES-1:0]         eligible_next;
+  logic [QUEUES-1:0]         credit_nonzero;
+  logic [QUEUES-1:0]         credit_one;
   logic [QUEUES-1:0]         last_next;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      logic       credit_zero;
-      logic       credit_one;
-      logic       credit_two;
-      logic [2:0] staged_sum;
+      credit_nonzero[q] = (q_credits[q] != 8'd0);
+      credit_one[q]     = (q_credits[q] == 8'd1);
+    end
+  end
 
-      credit_zero = (q_credits[q] == 8'd0);
-      credit_one  = (q_credits[q] == 8'd1);
-      credit_two  = (q_credits[q] == 8'd2);
-      staged_sum  = q_staged[q] + {1'b0, stg_count[q]} - {2'b00, step[q]};
+  // The staged flags are formed from the registered count and the hit count
+  // directly, not from the sum, because they lead the path into only_last.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic       none_added;
+      logic       one_added;
+      logic       left_zero;
+      logic       left_one;
+      logic       staged_one;
+      logic [1:0] added;
+      logic       take_cfg;
+      logic       take_crd;
+      logic       take_pick;
+      logic       hold;
+
+      added      = 2'(stg_hit[0][q]) + 2'(stg_hit[1][q]) + 2'(stg_hit[2][q]);
+      none_added = !stg_hit[0][q] && !stg_hit[1][q] && !stg_hit[2][q];
+      one_added  = (added == 2'd1);
+      left_zero  = step[q] ? (q_staged[q] == 3'd1) : (q_staged[q] == 3'd0);
+      left_one   = step[q] ? (q_staged[q] == 3'd2) : (q_staged[q] == 3'd1);
 
       enable_next[q] = cfg_hit[q] ? cfg_enable : q_enable[q];
       class_next[q]  = cfg_load[q] ? cfg_class : q_class[q];
       head_next[q]   = cfg_load[q] ? 2'd0 : q_head_slot[q] + {1'b0, step[q]};
-      staged_next[q] = cfg_load[q] ? 3'd0 : staged_sum;
+      staged_next[q] = cfg_load[q] ? 3'd0 : q_staged[q] + {1'b0, added} - {2'b00, step[q]};
+      staged_one     = !cfg_load[q] && ((left_one && none_added) || (left_zero && one_added));
 
-      // credits
-      if (cfg_load[q]) begin
-        credits_next[q]        = cfg_credits;
-        credit_nonzero_next[q] = cfg_credits_nonzero;
-        credit_one_next[q]     = cfg_credits_one;
-      end else if (crd_hit[q]) begin
-        credits_next[q]        = crd_load;
-        credit_nonzero_next[q] = crd_load_nonzero;
-        credit_one_next[q]     = crd_load_one;
-      end else begin
-        credits_next[q]        = q_credits[q] - {7'd0, pick[q]};
-        credit_nonzero_next[q] = !credit_zero && !(credit_one && pick[q]);
-        credit_one_next[q]     = pick[q] ? credit_two : credit_one;
-      end
+      // credits, as an AND-OR of one-hot selects
+      take_cfg  = cfg_load[q];
+      take_crd  = crd_hit[q] && !cfg_load[q];
+      take_pick = pick[q] && !crd_hit[q] && !cfg_load[q];
+      hold      = !cfg_load[q] && !crd_hit[q] && !pick[q];
 
-      eligible_next[q] = enable_next[q] && (staged_next[q] != 3'd0) && credit_nonzero_next[q];
-      last_next[q]     = (staged_next[q] == 3'd1) || credit_one_next[q];
+      credits_next[q] = ({8{take_cfg}} & cfg_credits)
+                      | ({8{take_crd}} & crd_load)
+                      | ({8{take_pick}} & win_less)
+                      | ({8{hold}} & q_credits[q]);
+      credit_one_next[q] = (take_cfg && cfg_credits_one)
+                        || (take_crd && crd_load_one)
+                        || (take_pick && win_less_one)
+                        || (hold && credit_one[q]);
+
+      last_next[q] = staged_one || credit_one_next[q];
     end
   end
 
@@ -216,7 +260,6 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [QUEUES-1:0][1:0]    head_inverted;
   logic [QUEUES-1:0][2:0]    staged_inverted;
   logic [QUEUES-1:0][7:0]    credits_inverted;
-  logic [QUEUES-1:0]         eligible;
   logic [QUEUES-1:0]         last;
 
   always_ff @(posedge clk) begin
@@ -226,7 +269,6 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       head_inverted    <= '1;
       staged_inverted  <= '1;
       credits_inverted <= '1;
-      eligible         <= '0;
       last             <= '0;
     end else begin
       enable_inverted  <= ~enable_next;
@@ -234,7 +276,6 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       head_inverted    <= ~head_next;
       staged_inverted  <= ~staged_next;
       credits_inverted <= ~credits_next;
-      eligible         <= eligible_next;
       last             <= last_next;
     end
   end
@@ -249,35 +290,64 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // Keep-alive admission
   // ---------------------------------------------------------------------------
 
-  // The admin queue's enable and credit after the coming edge are registered
-  // here, so the keep-alive decision in the next cycle needs only the check
-  // against the winner being presented then.
+  // The admin queue's enable and credit are read from the state flops one
+  // cycle after the request, which gives the state after the edge that the
+  // request saw without a lookup of next-state values. This holds because
+  // ka_qid does not change while ka_req is high and not yet acknowledged.
+  logic                      ka_req_before;
+  logic [QI-1:0]             ka_qid_before;
+  logic                      win_ka_before;
   logic [(1 << QI)-1:0]      admin_ok_wide;
   logic [(1 << QI)-1:0]      admin_one_wide;
   logic                      admin_ready;
   logic                      admin_last;
   logic                      admin_won;
   logic                      ka_fire;
-
-  assign admin_ok_wide  = (1 << QI)'(enable_next & credit_nonzero_next);
-  assign admin_one_wide = (1 << QI)'(credit_one_next);
+  logic [GROUPS-1:0]         admin_group;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      admin_ready <= 1'b0;
-      admin_last  <= 1'b0;
+      ka_req_before <= 1'b0;
+      ka_qid_before <= '0;
+      win_ka_before <= 1'b0;
     end else begin
-      admin_ready <= ka_req && !win_ka && admin_ok_wide[ka_qid];
-      admin_last  <= admin_one_wide[ka_qid];
+      ka_req_before <= ka_req;
+      ka_qid_before <= ka_qid;
+      win_ka_before <= win_ka;
     end
   end
 
-  assign admin_won = win_group_wide[ka_qid[QI-1:4]] && win_slot[ka_qid[3:0]];
-  assign ka_fire   = pick_allow && ka_req && admin_ready && !win_ka && !(admin_last && admin_won);
+  assign admin_ok_wide  = (1 << QI)'(q_enable & credit_nonzero);
+  assign admin_one_wide = (1 << QI)'(credit_one);
+  assign admin_ready    = ka_req_before && !win_ka_before && admin_ok_wide[ka_qid_before];
+  assign admin_last     = admin_one_wide[ka_qid_before];
+  assign admin_won      = win_group_wide[ka_qid[QI-1:4]] && win_slot[ka_qid[3:0]];
+  assign ka_fire        = pick_allow && ka_req && admin_ready && !win_ka && !(admin_last && admin_won);
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++)
+      admin_group[g] = ka_fire && (ka_qid[QI-1:4] == (QI-4)'(g));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ka_group <= '0;
+    else
+      ka_group <= admin_group;
+  end
 
   // ---------------------------------------------------------------------------
   // Pickable vector and class flags
   // ---------------------------------------------------------------------------
+
+  // Eligibility is decoded from the state flops. It is not on the critical
+  // part of the loop, which starts at the class choice.
+  logic [QUEUES-1:0]         eligible;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++)
+      eligible[q] = q_enable[q] && (q_staged[q] != 3'd0) && credit_nonzero[q];
+  end
 
   // The winner being presented is removed from the search when its update,
   // still to land, takes its last command or credit. A keep-alive winner
@@ -287,8 +357,12 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [3:0]                class_any;
 
   always_comb begin
-    for (int q = 0; q < QUEUES; q++)
-      pickable[q] = eligible[q] && !(win_onehot[q] && (win_ka ? admin_last : last[q]));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < 16; i++) begin
+        pickable[g*16+i] = eligible[g*16+i]
+                        && !(win_onehot[g*16+i] && (ka_group[g] ? credit_one[g*16+i] : last[g*16+i]));
+      end
+    end
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_class
@@ -316,6 +390,9 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [3:0]                chosen;
   logic                      reload;
   logic                      same;
+  logic [3:0]                plain_next;
+  logic                      correct_next;
+  logic [GROUPS-1:0][3:0]    group_chosen;
 
   assign correct = only_pick && only_last;
   assign chosen  = correct ? chosen_fixed : chosen_plain;
@@ -327,24 +404,35 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // ---------------------------------------------------------------------------
 
   // Each class keeps a group thermometer (groups at or after the start) and a
-  // slot thermometer (slots at or after the start in the start group). The
-  // search starts just after the class's previous winner, so each pickable
-  // queue of a class is picked within as many picks of that class as the
-  // class has pickable queues. The stored start lags one pick; while the
-  // class of the presented winner is chosen again, the start comes from the
-  // winner register instead.
+  // slot thermometer (slots after the start in the start group). The search
+  // starts just after the class's previous winner, so each pickable queue of
+  // a class is picked within as many picks of that class as the class has
+  // pickable queues. The stored start lags one pick; while the class of the
+  // presented winner is chosen again, the start comes from the winner
+  // register instead.
   logic [3:0][GROUPS-1:0]    group_from;
   logic [3:0][15:0]          slot_from;
   logic [3:0]                win_class;
 
+  logic [GROUPS-1:0]         win_group_from;
+  logic [15:0]               win_slot_from;
   logic [GROUPS-1:0]         chosen_group_from;
   logic [15:0]               chosen_slot_from;
-  logic [GROUPS-1:0]         win_group_after;
-  logic [QUEUES-1:0]         win_slot_after;
-  logic [QUEUES-1:0]         after_start;
+  logic [GROUPS-1:0]         start_from;
+  logic [GROUPS-1:0]         start_after;
+  logic [GROUPS-1:0]         start_group;
+  logic [15:0]               start_slots;
 
   always_comb begin
     logic seen;
+
+    win_group_from = group_prefix(win_group);
+
+    seen = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      win_slot_from[i] = seen;
+      seen = seen || win_slot[i];
+    end
 
     chosen_group_from = '0;
     chosen_slot_from  = '0;
@@ -352,36 +440,20 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       chosen_group_from = chosen_group_from | ({GROUPS{chosen[c]}} & group_from[c]);
       chosen_slot_from  = chosen_slot_from | ({16{chosen[c]}} & slot_from[c]);
     end
-
-    win_group_after = group_prefix(win_group) << 1;
-
-    for (int g = 0; g < GROUPS; g++) begin
-      seen = 1'b0;
-      for (int i = 0; i < 16; i++) begin
-        win_slot_after[g*16+i] = seen;
-        seen = seen || win_onehot[g*16+i];
-      end
-    end
-
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int i = 0; i < 16; i++) begin
-        if (same)
-          after_start[g*16+i] = win_group_after[g] || win_slot_after[g*16+i];
-        else if (g == 0)
-          after_start[g*16+i] = chosen_group_from[g] && chosen_slot_from[i];
-        else
-          after_start[g*16+i] = chosen_group_from[g-1] || (chosen_group_from[g] && chosen_slot_from[i]);
-      end
-    end
   end
+
+  assign start_from  = same ? win_group_from : chosen_group_from;
+  assign start_slots = same ? win_slot_from : chosen_slot_from;
+  assign start_after = start_from << 1;
+  assign start_group = start_from & ~start_after;
 
   // ---------------------------------------------------------------------------
   // Two-level search
   // ---------------------------------------------------------------------------
 
   // Both first-one searches look in blocks of four and then across the blocks.
-  // Written as one prefix chain, synthesis keeps the chain, and over 32 groups
-  // it cost about 0.7 ns at SS.
+  // Written as one prefix chain, synthesis kept the chain, which cost about
+  // 0.7 ns at SS over 32 groups.
   function automatic logic [15:0] first_slot(input logic [15:0] value);
     logic [3:0]  quad_any;
     logic [15:0] result;
@@ -390,90 +462,104 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       quad_any[k] = |value[4*k +: 4];
     for (int k = 0; k < 4; k++) begin
       for (int j = 0; j < 4; j++) begin
-        prior = 1'b0;
-        for (int m = 0; m < k; m++)
-          prior = prior || quad_any[m];
-        for (int m = 0; m < j; m++)
-          prior = prior || value[4*k+m];
+        prior = |(quad_any & ((4'd1 << k) - 4'd1)) || |(value[4*k +: 4] & ((4'd1 << j) - 4'd1));
         result[4*k+j] = value[4*k+j] && !prior;
       end
     end
     return result;
   endfunction
 
+  localparam int BLOCKS = GROUPS / 4;
+
   function automatic logic [GROUPS-1:0] first_group(input logic [GROUPS-1:0] value);
-    logic [GROUPS/4-1:0] block_any;
+    logic [BLOCKS-1:0]   block_any;
     logic [GROUPS-1:0]   result;
     logic                prior;
-    for (int b = 0; b < GROUPS / 4; b++)
+    for (int b = 0; b < BLOCKS; b++)
       block_any[b] = |value[4*b +: 4];
-    for (int b = 0; b < GROUPS / 4; b++) begin
+    for (int b = 0; b < BLOCKS; b++) begin
       for (int j = 0; j < 4; j++) begin
-        prior = 1'b0;
-        for (int m = 0; m < b; m++)
-          prior = prior || block_any[m];
-        for (int m = 0; m < j; m++)
-          prior = prior || value[4*b+m];
+        prior = |(block_any & ((BLOCKS'(1) << b) - BLOCKS'(1))) || |(value[4*b +: 4] & ((4'd1 << j) - 4'd1));
         result[4*b+j] = value[4*b+j] && !prior;
       end
     end
     return result;
   endfunction
 
+  // Every group is searched once from its first slot. Only the start group
+  // also needs a search from the start slot, and that one is made once, on
+  // the start group's requests selected into a shared 16-bit vector. Each
+  // group also tells whether it has a request at or after the start slot, so
+  // the start group joins the group search ahead of the groups after it and
+  // no start decision has to reach every group.
   logic [QUEUES-1:0]         request;
-  logic [QUEUES-1:0]         request_high;
   logic [QUEUES-1:0]         first;
-  logic [QUEUES-1:0]         first_high;
   logic [GROUPS-1:0]         group_any;
-  logic [GROUPS-1:0]         group_any_high;
   logic [GROUPS-1:0]         group_many;
+  logic [GROUPS-1:0]         group_late;
+  logic [15:0]               start_request;
+  logic [15:0]               start_first;
+  logic [GROUPS-1:0]         start_hit;
+  logic [GROUPS-1:0]         ahead_any;
+  logic [GROUPS-1:0]         ahead_first;
+  logic                      ahead_found;
   logic [GROUPS-1:0]         group_first;
-  logic [GROUPS-1:0]         group_first_high;
   logic                      found;
-  logic                      found_high;
   logic                      several;
 
-  assign request = ({QUEUES{chosen[0]}} & class_pickable[0])
-                 | ({QUEUES{chosen[1]}} & class_pickable[1])
-                 | ({QUEUES{chosen[2]}} & class_pickable[2])
-                 | ({QUEUES{chosen[3]}} & class_pickable[3]);
-  assign request_high = request & after_start;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    assign first[g*16 +: 16]      = first_slot(request[g*16 +: 16]);
-    assign first_high[g*16 +: 16] = first_slot(request_high[g*16 +: 16]);
-    assign group_any[g]           = |request[g*16 +: 16];
-    assign group_any_high[g]      = |request_high[g*16 +: 16];
-    assign group_many[g]          = |(request[g*16 +: 16] & ~first[g*16 +: 16]);
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [3:0] local_chosen;
+      local_chosen = group_chosen[g];
+      for (int i = 0; i < 16; i++) begin
+        request[g*16+i] = pickable[g*16+i] && local_chosen[q_class[g*16+i]];
+      end
+    end
   end
 
-  assign group_first      = first_group(group_any);
-  assign group_first_high = first_group(group_any_high);
-  assign found            = |group_any;
-  assign found_high       = |group_any_high;
-  assign several          = |group_many || |(group_any & ~group_first);
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign first[g*16 +: 16] = first_slot(request[g*16 +: 16]);
+    assign group_any[g]      = |request[g*16 +: 16];
+    assign group_many[g]     = |(request[g*16 +: 16] & ~first[g*16 +: 16]);
+    assign group_late[g]     = |(request[g*16 +: 16] & start_slots);
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      logic [GROUPS-1:0] column;
+      for (int g = 0; g < GROUPS; g++)
+        column[g] = start_group[g] && request[g*16+i];
+      start_request[i] = |column;
+    end
+  end
+
+  assign start_first = first_slot(start_request & start_slots);
+  assign start_hit   = start_group & group_late;
+  assign ahead_any   = start_hit | (group_any & start_after);
+  assign ahead_first = first_group(ahead_any);
+  assign ahead_found = |ahead_any;
+  assign group_first = first_group(group_any);
+  assign found       = |group_any;
+  assign several     = |group_many || |(group_any & ~group_first);
 
   // ---------------------------------------------------------------------------
   // Winner
   // ---------------------------------------------------------------------------
 
+  logic                      search;
   logic                      take;
-  logic [GROUPS-1:0]         take_high;
-  logic [GROUPS-1:0]         take_wrap;
+  logic [GROUPS-1:0]         take_group;
   logic [QUEUES-1:0]         win_next;
-  logic [GROUPS-1:0]         admin_group;
 
-  assign take      = pick_allow && !ka_fire && found;
-  assign take_high = {GROUPS{pick_allow && !ka_fire && found_high}} & group_first_high;
-  assign take_wrap = {GROUPS{pick_allow && !ka_fire && !found_high}} & group_first;
+  assign search = pick_allow && !ka_fire;
+  assign take   = search && found;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++)
-      admin_group[g] = ka_fire && (ka_qid[QI-1:4] == (QI-4)'(g));
+      take_group[g] = search && (ahead_found ? ahead_first[g] : group_first[g]);
     for (int g = 0; g < GROUPS; g++) begin
       for (int i = 0; i < 16; i++) begin
-        win_next[g*16+i] = (take_high[g] && first_high[g*16+i])
-                        || (take_wrap[g] && first[g*16+i])
+        win_next[g*16+i] = (take_group[g] && (start_hit[g] ? start_first[i] : first[g*16+i]))
                         || (ka_fire && admin_hit[g*16+i]);
       end
     end
@@ -490,7 +576,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       win_valid  <= take || ka_fire;
       win_ka     <= ka_fire;
       win_onehot <= win_next;
-      win_group  <= take_high | take_wrap | admin_group;
+      win_group  <= take_group | admin_group;
       win_class  <= chosen;
     end
   end
@@ -500,21 +586,6 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // ---------------------------------------------------------------------------
   // Start update
   // ---------------------------------------------------------------------------
-
-  logic [GROUPS-1:0]         win_group_from;
-  logic [15:0]               win_slot_from;
-
-  always_comb begin
-    logic seen;
-
-    win_group_from = group_prefix(win_group);
-
-    seen = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      win_slot_from[i] = seen;
-      seen = seen || win_slot[i];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -620,6 +691,12 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     choice_idle  = choose(class_any, count_nonzero, round_pointer);
   end
 
+  logic                      last_request;
+
+  assign plain_next   = take ? choice_taken[3:0] : choice_idle[3:0];
+  assign last_request = |(request & last_next);
+  assign correct_next = take && !several && last_request;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chosen_plain <= '0;
@@ -630,14 +707,42 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       only_last    <= 1'b0;
       same_plain   <= 1'b0;
     end else begin
-      chosen_plain <= take ? choice_taken[3:0] : choice_idle[3:0];
+      chosen_plain <= plain_next;
       reload_plain <= take ? choice_taken[4] : choice_idle[4];
       chosen_fixed <= choice_fixed[3:0];
       reload_fixed <= choice_fixed[4];
       only_pick    <= take && !several;
-      only_last    <= |(request & last_next);
+      only_last    <= last_request;
       same_plain   <= take && (choice_taken[3:0] == chosen);
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Class choice copies
+  // ---------------------------------------------------------------------------
+
+  // Every group of 16 queues also holds its own copy of both choices and of
+  // the correction flag, so the choice reaches the requests without a buffer
+  // tree. The copies are marked keep because synthesis merges flops with
+  // equal inputs.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_choice
+    (* keep *) logic [3:0] plain_copy;
+    (* keep *) logic [3:0] fixed_copy;
+    (* keep *) logic       correct_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        plain_copy   <= '0;
+        fixed_copy   <= '0;
+        correct_copy <= 1'b0;
+      end else begin
+        plain_copy   <= plain_next;
+        fixed_copy   <= choice_fixed[3:0];
+        correct_copy <= correct_next;
+      end
+    end
+
+    assign group_chosen[g] = correct_copy ? fixed_copy : plain_copy;
   end
 
 endmodule

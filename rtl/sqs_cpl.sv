@@ -32,6 +32,8 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   output logic                       bist_fail
 );
 
+  localparam int GROUPS = QUEUES / 64;
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
@@ -56,23 +58,26 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic                 c2_forward_last;
   logic [15:0]          c2_lane;
   logic [7:0]           c2_limit;
-  logic [QUEUES-1:0]    c1_select;
+  logic [63:0]          c1_line;
+  logic [GROUPS-1:0][8:0]  c1_group;
+  logic [8:0]           c1_fields;
   logic [7:0]           c1_credits;
   logic                 c1_enable;
+  logic                 c1_load;
   logic [QI-1:0]        win_qid;
   logic [7:0]           c2_credits_read;
   logic                 c2_pick_ahead;
-  logic                 c2_load_ahead;
   logic [7:0]           c2_credits;
   logic                 c2_enable;
+  logic                 c2_load;
   logic                 c2_pick;
+  logic [7:0]           c2_base;
   logic [7:0]           advance_memory;
   logic [7:0]           advance_c3;
   logic [7:0]           advance_write;
   logic [7:0]           advance_last;
   logic [7:0]           c2_advance;
   logic                 c2_head_ok;
-  logic [9:0]           c2_outstanding;
 
   // C3
   logic                 c3_valid;
@@ -83,24 +88,19 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [7:0]           c3_advance;
   logic [7:0]           c3_base_read;
   logic [9:0]           c3_outstanding_read;
-  logic                 c3_after_load;
-  logic                 load_pick;
-  logic [7:0]           load_sum;
-  logic [7:0]           load_sum_less;
-  logic [9:0]           load_remaining;
-  logic [9:0]           load_remaining_more;
-  logic [7:0]           load_base;
-  logic [9:0]           load_outstanding;
+  logic                 c3_load;
+  logic                 c3_pick;
   logic [7:0]           c3_base;
   logic [9:0]           c3_outstanding;
-  logic                 c3_pick;
   logic                 fits_read;
   logic                 fits_load;
   logic                 accept;
   logic [7:0]           credit_sum;
-  logic [7:0]           credit_sum_less;
-  logic [9:0]           remaining;
-  logic [9:0]           remaining_more;
+
+  // C4 credit load
+  logic                 crd_pick;
+  logic [9:0]           crd_left;
+  logic [9:0]           crd_left_more;
 
   // C4 head bank write
   logic                 write_valid;
@@ -145,11 +145,10 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     end
   end
 
+  // loaded every cycle, read only behind c1_valid
   always_ff @(posedge clk) begin
-    if (cpl_tvalid && cpl_tready) begin
-      c1_sqid <= cpl_tdata[95:80];
-      c1_head <= cpl_tdata[79:64];
-    end
+    c1_sqid <= cpl_tdata[95:80];
+    c1_head <= cpl_tdata[79:64];
   end
 
   assign c1_qid = c1_sqid[QI-1:0];
@@ -178,26 +177,35 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     .bist_fail (bist_fail)
   );
 
-  // Queue state is read in C1 through a decoded select, which maps to a
-  // flat AND-OR and costs less than a mux tree for 512 inputs. C2 then
-  // corrects it for the pick and the credit load landing at the edge ending
-  // C1.
+  // Queue state is read in C1 by a line select within each group of 64
+  // queues and then by group, which needs a 64-line decoder only. A credit
+  // load presented in C1, C2 or C3 lands after the read, so each stage takes
+  // its value in place of the one carried along, and then takes off the pick
+  // landing at the same edge.
   always_comb begin
-    c1_select = '0;
-    c1_select[c1_qid] = 1'b1;
-    c1_credits = '0;
-    c1_enable  = 1'b0;
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      c1_credits = c1_credits | ({8{c1_select[queue]}} & q_credits[queue]);
-      c1_enable  = c1_enable | (c1_select[queue] & q_enable[queue]);
+    for (int line = 0; line < 64; line++)
+      c1_line[line] = (c1_qid[5:0] == 6'(line));
+    c1_group = '0;
+    for (int group = 0; group < GROUPS; group++)
+      for (int line = 0; line < 64; line++)
+        c1_group[group] = c1_group[group] | ({9{c1_line[line]}} & {q_enable[group*64+line], q_credits[group*64+line]});
+    c1_fields = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (c1_qid[QI-1:6] == (QI-6)'(group))
+        c1_fields = c1_group[group];
     end
   end
+
+  assign c1_credits = c1_fields[7:0];
+  assign c1_enable  = c1_fields[8];
 
   always_comb begin
     win_qid = '0;
     for (int queue = 0; queue < QUEUES; queue++)
       win_qid = win_qid | ({QI{win_onehot[queue]}} & QI'(queue));
   end
+
+  assign c1_load = crd_valid & (crd_qid == c1_qid);
 
   // The last head is forwarded from C3, from the write register and from the
   // write made at the edge of this read, which returns the old word.
@@ -207,13 +215,11 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       c2_forward_c3    <= 1'b0;
       c2_forward_write <= 1'b0;
       c2_forward_last  <= 1'b0;
-      c2_load_ahead    <= 1'b0;
     end else begin
       c2_valid         <= c1_valid;
       c2_forward_c3    <= c2_valid & (c2_qid == c1_qid);
       c2_forward_write <= accept & (c3_qid == c1_qid);
       c2_forward_last  <= write_valid & (write_qid == c1_qid);
-      c2_load_ahead    <= accept & (c3_qid == c1_qid);
     end
   end
 
@@ -222,7 +228,7 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     c2_id_ok        <= (c1_sqid < 16'(QUEUES));
     c2_head_high    <= (c1_head[15:8] != 8'd0);
     c2_head         <= c1_head[7:0];
-    c2_credits_read <= c1_credits;
+    c2_credits_read <= c1_load ? crd_value : c1_credits;
     c2_enable       <= c1_enable;
     c2_pick_ahead   <= win_valid & (win_qid == c1_qid);
   end
@@ -252,17 +258,16 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
 
   assign c2_head_ok = !c2_head_high & (c2_head <= c2_limit);
 
-  assign c2_credits     = c2_load_ahead ? load_base : c2_credits_read - 8'(c2_pick_ahead);
-  assign c2_pick        = win_valid & (win_qid == c2_qid);
-  assign c2_outstanding = 10'(c2_limit) - 10'(c2_credits) + 10'(c2_pick);
+  assign c2_credits = c2_credits_read - 8'(c2_pick_ahead);
+  assign c2_load    = crd_valid & (crd_qid == c2_qid);
+  assign c2_pick    = win_valid & (win_qid == c2_qid);
+  assign c2_base    = (c2_load ? crd_value : c2_credits) - 8'(c2_pick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      c3_valid      <= 1'b0;
-      c3_after_load <= 1'b0;
+      c3_valid <= 1'b0;
     end else begin
-      c3_valid      <= c2_valid;
-      c3_after_load <= c2_forward_c3 & accept;
+      c3_valid <= c2_valid;
     end
   end
 
@@ -272,60 +277,56 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     c3_limit            <= c2_limit;
     c3_checks_ok        <= c2_id_ok & c2_head_ok & c2_enable;
     c3_advance          <= c2_advance;
-    c3_base_read        <= c2_credits - 8'(c2_pick);
-    c3_outstanding_read <= c2_outstanding;
+    c3_base_read        <= c2_base;
+    c3_outstanding_read <= 10'(c2_limit) - 10'(c2_base);
   end
 
   // ---------------------------------------------------------------------------
-  // C3 check and credit load
+  // C3 check
   // ---------------------------------------------------------------------------
 
-  // A completion of the same queue loaded credits at the edge before, so its
-  // result replaces the values read in C2.
-  assign c3_base        = c3_after_load ? load_base : c3_base_read;
-  assign c3_outstanding = c3_after_load ? load_outstanding : c3_outstanding_read;
+  // A pick landing at the edge ending C3 or C4 is left out of the outstanding
+  // count, which keeps the winner lookup off the accept path. Its command has
+  // not left the block yet, so no true completion can cover it. The value
+  // presented in C4 still takes off the pick at the edge ending C3.
+  //
+  // The count left by a load presented in C4 is kept in two forms, and the
+  // pick registered with it selects one, so no subtraction follows the load
+  // compare.
+  assign c3_load        = crd_valid & (crd_qid == c3_qid);
+  assign c3_base        = c3_load ? crd_value : c3_base_read;
+  assign c3_outstanding = !c3_load ? c3_outstanding_read : (crd_pick ? crd_left_more : crd_left);
+  assign c3_pick        = win_valid & (win_qid == c3_qid);
 
-  // A pick landing with the credit load is left out of the outstanding
-  // count, which keeps the winner lookup off the crd_valid path. Its command
-  // has not left the block yet, so no true completion can cover it. Both
-  // compares are made before the select for the same reason.
-  assign c3_pick = win_valid & (win_qid == c3_qid);
   assign fits_read = ($signed({2'b00, c3_advance}) <= $signed(c3_outstanding_read));
-  assign fits_load = load_pick ? ($signed({2'b00, c3_advance}) <= $signed(load_remaining_more))
-                              : ($signed({2'b00, c3_advance}) <= $signed(load_remaining));
-  assign accept    = c3_valid & c3_checks_ok & (c3_after_load ? fits_load : fits_read);
+  assign fits_load = crd_pick ? ($signed({2'b00, c3_advance}) <= $signed(crd_left_more))
+                              : ($signed({2'b00, c3_advance}) <= $signed(crd_left));
+  assign accept    = c3_valid & c3_checks_ok & (c3_load ? fits_load : fits_read);
 
-  assign credit_sum      = c3_base + c3_advance;
-  assign credit_sum_less = c3_base + c3_advance - 8'd1;
-  assign remaining       = c3_outstanding - 10'(c3_advance);
-  assign remaining_more  = c3_outstanding - 10'(c3_advance) + 10'd1;
+  assign credit_sum = c3_base + c3_advance;
 
-  assign crd_valid = accept;
-  assign crd_qid   = c3_qid;
-  assign crd_value = credit_sum;
-
-  // Credits and outstanding count as the arbiter will hold them. Both forms
-  // are kept and the pick selects one a cycle later, so the winner lookup
-  // stays off this edge.
-  always_ff @(posedge clk) begin
-    load_pick           <= c3_pick;
-    load_sum            <= credit_sum;
-    load_sum_less       <= credit_sum_less;
-    load_remaining      <= remaining;
-    load_remaining_more <= remaining_more;
-  end
-
-  assign load_base        = load_pick ? load_sum_less : load_sum;
-  assign load_outstanding = load_pick ? load_remaining_more : load_remaining;
+  // ---------------------------------------------------------------------------
+  // C4 credit load
+  // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      crd_valid <= 1'b0;
       cpl_event <= 1'b0;
       cpl_drop  <= 1'b0;
     end else begin
+      crd_valid <= accept;
       cpl_event <= accept;
       cpl_drop  <= c3_valid & !accept;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    crd_qid       <= c3_qid;
+    crd_value     <= credit_sum - 8'(c3_pick);
+    crd_pick      <= c3_pick;
+    crd_left      <= c3_outstanding - 10'(c3_advance);
+    crd_left_more <= c3_outstanding - 10'(c3_advance) + 10'd1;
   end
 
   // ---------------------------------------------------------------------------

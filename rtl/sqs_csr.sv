@@ -76,7 +76,9 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   input  logic                       cpl_drop,
   input  logic                       cpl_event,
   input  logic                       dsp_event,
-  input  logic                       ka_event
+  input  logic                       ka_event,
+  input  logic [27:0]                ki_last,
+  input  logic [QI:0]                ki_admin
 );
 
   localparam int GROUPS = QUEUES / 64;
@@ -112,6 +114,8 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   localparam logic [3:0] OP_MAP      = 4'd8;
   localparam logic [3:0] OP_INTERVAL = 4'd9;
   localparam logic [3:0] OP_ADMIN    = 4'd10;
+  localparam logic [3:0] OP_KA_ADMIN = 4'd11;
+  localparam logic [3:0] OP_KA_LAST  = 4'd12;
 
   typedef enum logic [1:0] {
     B_DRAIN,
@@ -362,7 +366,8 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   assign cfg_credits = limit_q;
 
   always_comb begin
-    unit_op    = (op_q == OP_ENABLE) | (op_q == OP_TAIL) | (op_q == OP_HEAD) | (op_q == OP_MAP) | (op_q == OP_INTERVAL);
+    unit_op    = (op_q == OP_ENABLE) | (op_q == OP_TAIL) | (op_q == OP_HEAD) | (op_q == OP_MAP) | (op_q == OP_INTERVAL)
+               | (op_q == OP_KA_ADMIN) | (op_q == OP_KA_LAST);
     unit_ack   = tb_ack | hb_ack | mp_ack | ki_ack;
     unit_rdata = '0;
     if (tb_req)
@@ -373,6 +378,10 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       unit_rdata = {26'd0, mp_rdata};
     if (ki_req)
       unit_rdata = {4'd0, ki_rdata};
+    if (ki_req && op_q == OP_KA_ADMIN)
+      unit_rdata = {ki_admin[QI], 21'd0, 10'(ki_admin[QI-1:0])};
+    if (ki_req && op_q == OP_KA_LAST)
+      unit_rdata = {4'd0, ki_last};
   end
 
   always_ff @(posedge clk) begin
@@ -436,7 +445,7 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
           tb_req     <= (op_q == OP_TAIL) | (op_q == OP_ENABLE);
           hb_req     <= (op_q == OP_HEAD);
           mp_req     <= (op_q == OP_MAP);
-          ki_req     <= (op_q == OP_INTERVAL);
+          ki_req     <= (op_q == OP_INTERVAL) | (op_q == OP_KA_ADMIN) | (op_q == OP_KA_LAST);
           cfg_valid  <= (op_q == OP_DISABLE);
           adm_valid  <= (op_q == OP_ADMIN);
 
@@ -488,15 +497,19 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [63:0]          dec_line;
   logic                 busy_q;
 
+  // The address holds from capture to the next capture, so the decode and
+  // the readback stages below load every cycle and need no enable.
   always_ff @(posedge clk) begin
-    if (core_state == C_DECODE) begin
-      dec_global <= (addr_q[15:10] == 6'b000000);
-      dec_ctrl   <= (addr_q[15:10] == 6'b000001);
-      dec_queue  <= (addr_q[15:13] == 3'b010) & (32'(addr_q[12:4]) < QUEUES);
-      busy_q     <= probe_busy;
-      for (int line = 0; line < 64; line++)
-        dec_line[line] <= (addr_q[9:4] == 6'(line));
-    end
+    dec_global <= (addr_q[15:10] == 6'b000000);
+    dec_ctrl   <= (addr_q[15:10] == 6'b000001);
+    dec_queue  <= (addr_q[15:13] == 3'b010) & (32'(addr_q[12:4]) < QUEUES);
+    for (int line = 0; line < 64; line++)
+      dec_line[line] <= (addr_q[9:4] == 6'(line));
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_state == C_DECODE)
+      busy_q <= probe_busy;
   end
 
   // ---------------------------------------------------------------------------
@@ -504,36 +517,26 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // ---------------------------------------------------------------------------
 
   // A 512-to-1 read is too deep for one cycle, so the line of each group of
-  // 64 queues and the controller line are registered first.
+  // 64 queues is registered first. The controller registers other than the
+  // intervals are read through the keep-alive unit's scanner, which already
+  // selects a controller line.
 
   logic [GROUPS-1:0][13:0] group_fields;
-  logic [27:0]             line_last;
-  logic [QI:0]             line_admin;
   logic [GROUPS-1:0][13:0] group_pick;
-  logic [27:0]             last_pick;
-  logic [QI:0]             admin_pick;
   logic [13:0]             queue_line;
 
   always_comb begin
     group_pick = '0;
-    last_pick  = '0;
-    admin_pick = '0;
     for (int line = 0; line < 64; line++) begin
       for (int group = 0; group < GROUPS; group++) begin
         queue_line = {q_credits[group*64+line], q_staged[group*64+line], q_class[group*64+line], q_enable[group*64+line]};
         group_pick[group] |= queue_line & {14{dec_line[line]}};
       end
-      last_pick  |= last_tx[line] & {28{dec_line[line]}};
-      admin_pick |= {adm_enable_q[line], adm_qid_q[line]} & {(QI+1){dec_line[line]}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_state == C_SELECT) begin
-      group_fields <= group_pick;
-      line_last    <= last_pick;
-      line_admin   <= admin_pick;
-    end
+    group_fields <= group_pick;
   end
 
   // ---------------------------------------------------------------------------
@@ -604,16 +607,14 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
           op = OP_INTERVAL;
         end
         2'd1: begin
-          read_value = {line_admin[QI], 21'd0, 10'(line_admin[QI-1:0])};
           if (!write_q)
-            op = OP_READ;
+            op = OP_KA_ADMIN;
           else if (admin_qid_ok)
             op = OP_ADMIN;
         end
         2'd2: begin
-          read_value = {4'd0, line_last};
           if (!write_q)
-            op = OP_READ;
+            op = OP_KA_LAST;
         end
         default: begin
           op = OP_REFUSE;
@@ -652,10 +653,9 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   end
 
   always_ff @(posedge clk) begin
-    if (core_state == C_GATHER) begin
-      op_q         <= op;
-      read_value_q <= read_value;
-    end
+    read_value_q <= read_value;
+    if (core_state == C_GATHER)
+      op_q <= op;
   end
 
   // ---------------------------------------------------------------------------

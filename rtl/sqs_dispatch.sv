@@ -48,7 +48,8 @@ module sqs_dispatch #(parameter int QUEUES = 512, localparam int QI = $clog2(QUE
   input  logic                       bist_wr,
   input  logic [7:0]                 bist_addr,
   input  logic [1:0]                 bist_bg,
-  output logic [1:0]                 bist_fail
+  output logic [1:0]                 bist_fail,
+  input  logic                       test_en
 );
 
   localparam int FIFO_DEPTH = 8;
@@ -428,13 +429,26 @@ module sqs_dispatch #(parameter int QUEUES = 512, localparam int QI = $clog2(QUE
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < STORE; entry++) begin
-      if (store_push && store_write[entry]) begin
-        store_data[entry] <= a4_data;
-        store_user[entry] <= push_user;
-      end
+  // one clock gate per entry in place of a load mux per flop
+  for (genvar entry = 0; entry < STORE; entry++) begin : g_store
+    logic                 gclk;
+    logic [127:0]         data;
+    logic [25:0]          user;
+
+    sqs_icg u_icg (
+      .clk     (clk),
+      .en      (store_push & store_write[entry]),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      data <= a4_data;
+      user <= push_user;
     end
+
+    assign store_data[entry] = data;
+    assign store_user[entry] = user;
   end
 
   // ---------------------------------------------------------------------------

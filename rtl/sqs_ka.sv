@@ -34,7 +34,9 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   input  logic                       bist_wr,
   input  logic [7:0]                 bist_addr,
   input  logic [1:0]                 bist_bg,
-  output logic                       bist_fail
+  output logic                       bist_fail,
+  output logic [27:0]                ki_last,
+  output logic [QI:0]                ki_admin
 );
 
   // The arbiter acknowledges a keep-alive in A1 and the dispatch reports
@@ -120,16 +122,16 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   end
 
   // ---------------------------------------------------------------------------
-  // Admin queue table, one clock gate per eight controllers
+  // Admin queue table, one clock gate per controller
   // ---------------------------------------------------------------------------
 
-  for (genvar group = 0; group < 8; group++) begin : g_admin
+  for (genvar ctrl = 0; ctrl < 64; ctrl++) begin : g_admin
     logic                 load;
     logic                 gclk;
-    logic [7:0]           valid;
-    logic [7:0][QI-1:0]   qid;
+    logic                 valid;
+    logic [QI-1:0]        qid;
 
-    assign load = (adm_valid & (adm_ctrl[5:3] == 3'(group))) | !rst_n;
+    assign load = (adm_valid & (adm_ctrl == 6'(ctrl))) | !rst_n;
 
     sqs_icg u_icg (
       .clk     (clk),
@@ -140,16 +142,16 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
 
     always_ff @(posedge gclk) begin
       if (!rst_n) begin
-        valid <= '0;
+        valid <= 1'b0;
         qid   <= '0;
       end else begin
-        valid[adm_ctrl[2:0]] <= adm_enable;
-        qid[adm_ctrl[2:0]]   <= adm_qid;
+        valid <= adm_enable;
+        qid   <= adm_qid;
       end
     end
 
-    assign adm_enable_q[group*8 +: 8] = valid;
-    assign adm_qid_q[group*8 +: 8]    = qid;
+    assign adm_enable_q[ctrl] = valid;
+    assign adm_qid_q[ctrl]    = qid;
   end
 
   // ---------------------------------------------------------------------------
@@ -332,6 +334,12 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
     ctrl_5     <= ctrl_4;
     qid_5      <= qid_4;
   end
+
+  // A register access passes the scanner's first stage in the ki_return
+  // cycle, so the second stage holds its controller's line while ki_ack is
+  // high.
+  assign ki_last  = last_2;
+  assign ki_admin = {admin_2, qid_2};
 
   // ---------------------------------------------------------------------------
   // Request

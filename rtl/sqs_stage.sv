@@ -26,7 +26,8 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
   input  logic                       bist_wr,
   input  logic [7:0]                 bist_addr,
   input  logic [1:0]                 bist_bg,
-  output logic [NB-1:0]              bist_fail
+  output logic [NB-1:0]              bist_fail,
+  input  logic                       test_en
 );
 
   localparam int ENTRIES = 8;
@@ -42,7 +43,9 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
   logic                         port_take;
   logic                         port_absent;
   logic [QI-1:0]                port_qid;
-  logic [QUEUES-1:0]            port_select;
+  logic [63:0]                  port_line;
+  logic [NB-1:0][5:0]           port_group;
+  logic [5:0]                   port_fields;
   logic                         port_enable;
   logic [1:0]                   port_head;
   logic [2:0]                   port_staged;
@@ -141,11 +144,10 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
     end
   end
 
+  // loaded every cycle, read only behind port_valid
   always_ff @(posedge clk) begin
-    if (port_take) begin
-      port_user <= stg_tuser;
-      port_data <= stg_tdata;
-    end
+    port_user <= stg_tuser;
+    port_data <= stg_tdata;
   end
 
   assign port_absent = (port_user >= 10'(QUEUES));
@@ -178,19 +180,26 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
     end
   end
 
-  // A decoded select gives a flat AND-OR, cheaper than a 512-input mux tree.
+  // A line select within each group of 64 queues, then a group select,
+  // needs a 64-line decoder only.
   always_comb begin
-    port_select = '0;
-    port_select[port_qid] = 1'b1;
-    port_enable = 1'b0;
-    port_head   = '0;
-    port_staged = '0;
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      port_enable = port_enable | (port_select[queue] & q_enable[queue]);
-      port_head   = port_head | ({2{port_select[queue]}} & q_head_slot[queue]);
-      port_staged = port_staged | ({3{port_select[queue]}} & q_staged[queue]);
+    for (int line = 0; line < 64; line++)
+      port_line[line] = (port_qid[5:0] == 6'(line));
+    port_group = '0;
+    for (int group = 0; group < NB; group++)
+      for (int line = 0; line < 64; line++)
+        port_group[group] = port_group[group]
+                          | ({6{port_line[line]}} & {q_enable[group*64+line], q_head_slot[group*64+line], q_staged[group*64+line]});
+    port_fields = '0;
+    for (int group = 0; group < NB; group++) begin
+      if (port_qid[QI-1:6] == (QI-6)'(group))
+        port_fields = port_group[group];
     end
   end
+
+  assign port_enable = port_fields[5];
+  assign port_head   = port_fields[4:3];
+  assign port_staged = port_fields[2:0];
 
   always_ff @(posedge clk) begin
     look_absent  <= port_absent;
@@ -261,18 +270,10 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
   assign write_to_buffer = write_valid & !write_go;
 
   always_comb begin
-    drain0_qid  = '0;
-    drain0_slot = '0;
     drain0_data = '0;
-    drain1_qid  = '0;
-    drain1_slot = '0;
     drain1_data = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      drain0_qid  = drain0_qid | ({QI{drain0_index[index]}} & entry_qid[index]);
-      drain0_slot = drain0_slot | ({2{drain0_index[index]}} & entry_slot[index]);
       drain0_data = drain0_data | ({128{drain0_index[index]}} & entry_data[index]);
-      drain1_qid  = drain1_qid | ({QI{drain1_index[index]}} & entry_qid[index]);
-      drain1_slot = drain1_slot | ({2{drain1_index[index]}} & entry_slot[index]);
       drain1_data = drain1_data | ({128{drain1_index[index]}} & entry_data[index]);
     end
   end
@@ -298,7 +299,8 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
     end
   end
 
-  // completed writes count as staged at this edge
+  // Completed writes count as staged at this edge. The queues come straight
+  // from flops, and each valid is a bank compare with the dispatch read.
   assign stg_inc_valid = {drain1_go, drain0_go, write_go};
   assign stg_inc_qid   = {drain1_qid, drain0_qid, write_qid};
 
@@ -359,16 +361,39 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
   // the age matrix is the set that stays and its column is cleared.
   always_ff @(posedge clk) begin
     for (int index = 0; index < ENTRIES; index++) begin
-      if (insert_onehot[index]) begin
-        entry_qid[index]   <= write_qid;
-        entry_slot[index]  <= write_slot;
-        entry_bank[index]  <= write_bank;
-        entry_data[index]  <= write_data;
+      if (insert_onehot[index])
         entry_older[index] <= entry_remains & ~insert_onehot;
-      end else begin
+      else
         entry_older[index] <= entry_older[index] & ~insert_onehot;
-      end
     end
+  end
+
+  // Entry contents, one clock gate per entry in place of a load mux per flop
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic                 gclk;
+    logic [QI-1:0]        qid;
+    logic [1:0]           slot;
+    logic [NB-1:0]        bank;
+    logic [127:0]         data;
+
+    sqs_icg u_icg (
+      .clk     (clk),
+      .en      (insert_onehot[index]),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      qid  <= write_qid;
+      slot <= write_slot;
+      bank <= write_bank;
+      data <= write_data;
+    end
+
+    assign entry_qid[index]  = qid;
+    assign entry_slot[index] = slot;
+    assign entry_bank[index] = bank;
+    assign entry_data[index] = data;
   end
 
   genvar row;
@@ -438,6 +463,25 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
           drain0_target <= entry_bank[index];
         if (second_pick[index])
           drain1_target <= entry_bank[index];
+      end
+    end
+  end
+
+  // A planned entry is not written again until it leaves, so its queue and
+  // slot can be taken now.
+  always_ff @(posedge clk) begin
+    drain0_qid  <= '0;
+    drain0_slot <= '0;
+    drain1_qid  <= '0;
+    drain1_slot <= '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (first_pick[index]) begin
+        drain0_qid  <= entry_qid[index];
+        drain0_slot <= entry_slot[index];
+      end
+      if (second_pick[index]) begin
+        drain1_qid  <= entry_qid[index];
+        drain1_slot <= entry_slot[index];
       end
     end
   end

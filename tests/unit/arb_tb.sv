@@ -5,10 +5,12 @@
 
 `timescale 1ns/1ps
 
-module arb_tb;
+module arb_tb #(parameter int QUEUES = 384);
 
-  localparam int QUEUES = 512;
   localparam int QI     = $clog2(QUEUES);
+
+  // urgent queues of the half-rate test, spread below the medium ones
+  localparam int SPREAD = (QUEUES - 32) / 6;
 
   localparam int URGENT = 0;
   localparam int HIGH   = 1;
@@ -453,7 +455,7 @@ module arb_tb;
 
   // Queues with plenty win back to back and in queue order.
   task automatic test_plenty();
-    int order [3] = '{15, 16, 511};
+    int order [3] = '{15, 16, QUEUES - 1};
     $display("test plenty");
     configure(200, HIGH, 200);
     auto_stage[200]  = 1'b1;
@@ -544,13 +546,13 @@ module arb_tb;
     for (int n = 0; n < 4; n++) begin
       configure(100 + n, HIGH, 200);
       configure(20 + 37 * n, MEDIUM, 200);
-      configure(300 + 50 * n, LOW, 200);
-      auto_stage[100 + n]      = 1'b1;
-      auto_stage[20 + 37 * n]  = 1'b1;
-      auto_stage[300 + 50 * n] = 1'b1;
-      auto_credit[100 + n]      = 1'b1;
-      auto_credit[20 + 37 * n]  = 1'b1;
-      auto_credit[300 + 50 * n] = 1'b1;
+      configure(QUEUES - 212 + 50 * n, LOW, 200);
+      auto_stage[100 + n]                = 1'b1;
+      auto_stage[20 + 37 * n]            = 1'b1;
+      auto_stage[QUEUES - 212 + 50 * n]  = 1'b1;
+      auto_credit[100 + n]               = 1'b1;
+      auto_credit[20 + 37 * n]           = 1'b1;
+      auto_credit[QUEUES - 212 + 50 * n] = 1'b1;
     end
     run(20);
     clear_log();
@@ -602,13 +604,13 @@ module arb_tb;
     int arrivals;
     $display("test half-rate urgent");
     for (int n = 0; n < 12; n++) begin
-      configure(480 + 2 * n, MEDIUM, 200);
-      auto_stage[480 + 2 * n]  = 1'b1;
-      auto_credit[480 + 2 * n] = 1'b1;
+      configure(QUEUES - 32 + 2 * n, MEDIUM, 200);
+      auto_stage[QUEUES - 32 + 2 * n]  = 1'b1;
+      auto_credit[QUEUES - 32 + 2 * n] = 1'b1;
     end
     for (int n = 0; n < 6; n++) begin
-      configure(3 + 80 * n, URGENT, 200);
-      auto_credit[3 + 80 * n] = 1'b1;
+      configure(3 + SPREAD * n, URGENT, 200);
+      auto_credit[3 + SPREAD * n] = 1'b1;
     end
     run(10);
 
@@ -640,7 +642,7 @@ module arb_tb;
     arrivals = 0;
     for (int n = 0; n < 200; n++) begin
       if (n % 2 == 0) begin
-        stage(3 + 80 * ((n / 2) % 6), 1);
+        stage(3 + SPREAD * ((n / 2) % 6), 1);
         arrivals++;
       end
       step();
@@ -798,7 +800,8 @@ module arb_tb;
 
   // Random strobes on a few queues, checked against the model every cycle.
   task automatic test_random(input int cycles);
-    int pool [24] = '{0, 1, 2, 15, 16, 17, 31, 32, 63, 64, 127, 128, 200, 255, 256, 300, 383, 384, 400, 447, 448, 495, 510, 511};
+    int pool [24] = '{0, 1, 2, 15, 16, 17, 31, 32, 63, 64, 127, 128, 200, 255, 256, 300, QUEUES - 129, QUEUES - 128,
+                      QUEUES - 112, QUEUES - 65, QUEUES - 64, QUEUES - 17, QUEUES - 2, QUEUES - 1};
     int held;
     $display("test random, %0d cycles", cycles);
     clear_log();

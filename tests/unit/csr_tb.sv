@@ -97,6 +97,8 @@ module csr_tb;
   logic [27:0]                ki_wdata;
   logic                       ki_ack = 1'b0;
   logic [27:0]                ki_rdata = '0;
+  logic [27:0]                ki_last = '0;
+  logic [QI:0]                ki_admin = '0;
   logic                       adm_valid;
   logic [5:0]                 adm_ctrl;
   logic                       adm_enable;
@@ -200,6 +202,8 @@ module csr_tb;
           default: begin
             ki_ack   <= 1'b1;
             ki_rdata <= interval_mem[target];
+            ki_last  <= last_tx[target];
+            ki_admin <= {adm_enable_q[target], adm_qid_q[target]};
             effects.push_back($sformatf("ki %s %0d %0h", write ? "w" : "r", target, write ? data : 0));
             if (write)
               interval_mem[target] = data;
@@ -526,11 +530,15 @@ module csr_tb;
             resp = SLVERR;
           else if (write)
             expected.push_back($sformatf("adm %0d %0d %0d", ctrl, data[31], data[QI-1:0]));
+          else
+            expected.push_back($sformatf("ki r %0d 0", ctrl));
         end
         2'd2: begin
           rdata = {4'd0, last_tx[ctrl]};
           if (write)
             resp = SLVERR;
+          else
+            expected.push_back($sformatf("ki r %0d 0", ctrl));
         end
         default: resp = SLVERR;
       endcase

@@ -28,6 +28,8 @@ module ka_tb;
   logic [27:0]          ki_wdata = '0;
   logic                 ki_ack;
   logic [27:0]          ki_rdata;
+  logic [27:0]          ki_last;
+  logic [QI:0]          ki_admin;
   logic                 adm_valid = 1'b0;
   logic [5:0]           adm_ctrl = '0;
   logic                 adm_enable = 1'b0;
@@ -244,6 +246,8 @@ module ka_tb;
 
   task automatic interval_access(input logic write, input int ctrl, input logic [27:0] data, output logic [27:0] rdata);
     int wait_cycles;
+    logic [27:0] last_before;
+    logic [QI:0] admin_before;
     @(negedge clk);
     ki_req   <= 1'b1;
     ki_write <= write;
@@ -251,12 +255,19 @@ module ka_tb;
     ki_wdata <= data;
     wait_cycles = 0;
     do begin
+      last_before  = last_tx[ctrl];
+      admin_before = {adm_enable_q[ctrl], adm_qid_q[ctrl]};
       @(negedge clk);
       wait_cycles++;
     end while (!ki_ack && wait_cycles < 20);
     if (!ki_ack)
       fail("ki_ack missing");
     rdata = ki_rdata;
+    // the line is read one cycle before the acknowledge
+    if (ki_last !== last_before)
+      fail($sformatf("controller %0d ki_last %0h, expected %0h", ctrl, ki_last, last_before));
+    if (ki_admin !== admin_before)
+      fail($sformatf("controller %0d ki_admin %0h, expected %0h", ctrl, ki_admin, admin_before));
     ki_req <= 1'b0;
     @(negedge clk);
     if (ki_ack)
