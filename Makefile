@@ -48,3 +48,69 @@ model:
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF = build/handoff
+
+# Timing views are written one corner a session, because with both corners
+# loaded the fast view takes the slow clock-to-output delays.
+.PHONY: handoff
+handoff: final
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/*.sdc $(FLOW_WORK)/sqs_scan_chains.txt $(HANDOFF)/
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract && \
+	  cp $(FLOW_RESULTS)/sqs.lib $(HANDOFF)/sqs_$$corner.lib || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/sqs.lef $(HANDOFF)/
+
+# Bump feed points of the IR-drop analysis, from the frozen floorplan
+.PHONY: bumps
+bumps: floorplan
+	SQS_BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb SQS_BUMP_TOML=signoff/sqs.bumps.toml \
+	  $(OPENROAD_RUN) scripts/bump_sources.tcl
+
+# ------------------------------------------------------------------------------
+# Own sign-off checks
+# ------------------------------------------------------------------------------
+
+# Targets that the sign-off command does not measure, on the final database
+CHECK_RUN   = nice openroad -no_init -no_splash -threads 3 -exit
+CHECK_FINAL = $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: signoff-checks check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift
+
+signoff-checks: check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift
+
+check-slvt:
+	SQS_ODB=$(CHECK_FINAL) $(CHECK_RUN) scripts/check_slvt.tcl
+
+check-outline:
+	SQS_ODB=$(CHECK_FINAL) SQS_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  $(CHECK_RUN) scripts/check_outline.tcl
+
+check-clock-slow check-clock-fast: check-clock-%:
+	SQS_CORNER=$* SQS_ODB=$(CHECK_FINAL) SQS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  $(CHECK_RUN) scripts/check_clock_tree.tcl
+
+check-scan-shift:
+	scripts/scan_shift.sh $(CHECK_FINAL) $(FLOW_WORK)/sqs_scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Full sign-off (outside CI)
+# ------------------------------------------------------------------------------
+
+# Every stage to GDS, the whole sign-off run and the own checks. Every step
+# runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	status=0; \
+	$(SIGNOFF) --out build/signoff || status=1; \
+	$(MAKE) -k signoff-checks checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status

@@ -19,7 +19,7 @@ export VERILOG_FILES ?= $(sort $(wildcard $(SQS_ROOT)/rtl/*.sv))
 export SDC_FILE       = $(SQS_ROOT)/constraints/sqs_flow.sdc
 
 # ORFS unsets SDC_FILE before the tree stage, which must read the SDC again
-export SQS_SDC        = $(SDC_FILE)
+export SQS_SDC       := $(SQS_ROOT)/constraints/sqs_flow.sdc
 
 SQS_MACROS = fakeram_256x128 fakeregfile_128x64 fakeram7_256x32 fakeram7_64x28
 
@@ -93,3 +93,50 @@ export SKIP_REPORT_METRICS            = 1
 
 # In ps. Flat sign-off reads fast-corner hold a few ps worse than the flow.
 export HOLD_SLACK_MARGIN = 15
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# SLVT buffers keep the insertion delay from the south-centre root to the far
+# corners within 350 ps. The port budgets follow the built tree, so timing is
+# repaired in cts_post.tcl after the constraints are read again.
+# The keep-alive times, write buffer and output FIFO sit behind clock gates,
+# whose branches are balanced by level against the ungated registers.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -buf_list BUFx12f_ASAP7_75t_SL -distance_between_buffers 60 \
+                                -sink_clustering_size 24 -sink_clustering_max_diameter 40
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Setup repair works on the worst tenth of the violating endpoints. The rest
+# of the misses come from the arbiter's pick loop, whose logic depth repair
+# cannot remove, and repairing all of them took over an hour a stage.
+export TNS_END_PERCENT = 10
+export PRE_CTS_TCL            = $(SQS_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(SQS_FLOW)/cts_post.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(SQS_FLOW)/fastroute.tcl
+
+# The congestion iterations are bounded so that a design that still
+# overflows reaches the report in about half an hour instead of stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+# Static IR drop is judged at sign-off from the bumps, so the flow's own
+# analysis, which stops on the mesh layers' missing resistance, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# The register-file macros ship no layout
+export GDS_ALLOW_EMPTY = fake.*

@@ -34,32 +34,52 @@ OPENROAD_RUN = nice -n 10 openroad -no_init -no_splash -threads $(FLOW_CORES) -e
 # Each stage is keyed on the content of its inputs and on the key of the stage
 # before it, so a stage reruns only when something that feeds it changed.
 # Synthesis reads only the design and synthesis lines of config.mk.
-flow_key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
+flow_key = $(shell (echo $(1); cat /dev/null $(2)) | sha256sum | cut -c1-16)
 
 SYNTH_SETTINGS  := $(shell grep -E '^export (DESIGN|VERILOG|SYNTH|ABC|ASAP7|ADDER|CORNER |ADDITIONAL)' \
                      $(FLOW_ROOT)/flow/config.mk | tr -s ' ' | sha256sum | cut -c1-16)
 SYNTH_INPUTS     = $(FLOW_VERILOG)
-FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/config.mk $(wildcard $(FLOW_ROOT)/constraints/*.sdc) \
+FLOORPLAN_INPUTS = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) \
                    $(addprefix $(FLOW_ROOT)/flow/, \
                    plan.tcl outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
 GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
-PLACE_INPUTS     = $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/place_report.tcl
+PLACE_INPUTS     = $(FLOW_ROOT)/flow/place_report.tcl
+CTS_INPUTS       = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \
+                   $(FLOW_ROOT)/flow/clock_balance.tcl
+
+# config.mk is arranged by stage. The stages through placement read the
+# sections above the clock tree's, and each later stage its own section, so
+# a setting reruns only the stages from its own on.
+flow_section = $(shell sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(FLOW_ROOT)/flow/config.mk | sha256sum | cut -c1-16)
+
+PLACE_SETTINGS  := $(shell sed '/^\# Clock tree/,$$d' $(FLOW_ROOT)/flow/config.mk | sha256sum | cut -c1-16)
+CTS_SETTINGS    := $(call flow_section,Clock tree,Routing)
+ROUTE_SETTINGS  := $(call flow_section,Routing,Final views)
+FINAL_SETTINGS  := $(call flow_section,Final views,END)
 
 SYNTH_KEY     := $(call flow_key,$(FLOW_DONT_USE) $(SYNTH_SETTINGS),$(SYNTH_INPUTS))
-FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
+FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY) $(PLACE_SETTINGS),$(FLOORPLAN_INPUTS))
 GPL_KEY       := $(call flow_key,$(FLOORPLAN_KEY),$(GPL_INPUTS))
 PLACE_KEY     := $(call flow_key,$(GPL_KEY),$(PLACE_INPUTS))
+CTS_KEY       := $(call flow_key,$(PLACE_KEY) $(CTS_SETTINGS),$(CTS_INPUTS))
+GRT_KEY       := $(call flow_key,$(CTS_KEY) $(ROUTE_SETTINGS),$(FLOW_ROOT)/flow/fastroute.tcl)
+ROUTE_KEY     := $(call flow_key,$(GRT_KEY),)
+FINAL_KEY     := $(call flow_key,$(ROUTE_KEY) $(FINAL_SETTINGS),)
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan gpl place synth-units
+.PHONY: synth floorplan gpl place cts grt route final synth-units
 
 synth:     $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 gpl:       $(FLOW_STAMPS)/gpl.$(GPL_KEY)
 place:     $(FLOW_STAMPS)/place.$(PLACE_KEY)
+cts:       $(FLOW_STAMPS)/cts.$(CTS_KEY)
+grt:       $(FLOW_STAMPS)/grt.$(GRT_KEY)
+route:     $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+final:     $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 # Synthesis
 $(FLOW_STAMPS)/synth.$(SYNTH_KEY):
@@ -87,6 +107,30 @@ $(FLOW_STAMPS)/gpl.$(GPL_KEY): | $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 $(FLOW_STAMPS)/place.$(PLACE_KEY): | $(FLOW_STAMPS)/gpl.$(GPL_KEY)
 	rm -f $(FLOW_STAMPS)/place.*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Clock trees and timing repair against the built trees
+$(FLOW_STAMPS)/cts.$(CTS_KEY): | $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	rm -f $(FLOW_STAMPS)/cts.*
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# Global route with repair and antenna diodes
+$(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
+	rm -f $(FLOW_STAMPS)/grt.*
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# Detailed route and filler cells
+$(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)
+	rm -f $(FLOW_STAMPS)/route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, netlist, parasitics and GDS
+$(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(FLOW_STAMPS)/final.*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 # Cell count by unit, from a hierarchical synthesis of the same RTL

@@ -3,14 +3,31 @@
 # Sign-off configuration of the flat sqs block
 # ------------------------------------------------------------------------------
 
-include = "signoff/sqs.limits.toml"
+include = ["signoff/sqs.limits.toml", "signoff/sqs.bumps.toml"]
 design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/sqs/base/1_synth.v"
+synth = "build/flow/results/asap7/sqs/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/sqs/base/6_final.odb"
 gds   = "build/flow/results/asap7/sqs/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The chains, their lockup latches and the scan-mode gate on the scan outputs
+# are stitched into the placed database, so the RTL ties scan_out low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock to another"
 
 # ------------------------------------------------------------------------------
 # Macros
