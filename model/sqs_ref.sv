@@ -806,6 +806,8 @@ package sqs_ref;
             KA_LAST:
               if (data[31:28] != 0)
                 fail($sformatf("%s unused bits set: 0x%08x", name, data));
+              else if (exact && controller[d.index].last_tx < 0 && data != 0)
+                fail($sformatf("%s gave %0d for a controller with no transmit since reset", name, data));
             default: ;
           endcase
         end

@@ -23,8 +23,11 @@ module sqs_tb;
   localparam int CSR_READY_BOUND    = 16;
   localparam int CREDIT_BOUND       = 6;
   localparam int PICK_TO_PORT       = 5;    // winner in A0 to dsp_tvalid: A1 to A4 and the port register
+  localparam int STAGE_TO_PORT      = 10;   // stg_ beat to dsp_tvalid of an idle queue: S0 to S2, flags, then PICK_TO_PORT
+  localparam int STAGE_WRITE_BEAT   = 6;    // stg_ beat to the dsp_ beat whose A2 read meets that descriptor's S2
   localparam int BIST_BOUND         = 20000;
   localparam int CSR_TIMEOUT        = 2000;
+  localparam int IDCODE_VALUE       = 'h1535_1001;
 
   // ==========================================================================
   // Clocks
@@ -222,6 +225,11 @@ module sqs_tb;
   longint       last_activity  = 0;
   int           dsp_order[$];           // queue of each dispatch while recording
   bit           record_order   = 1'b0;
+  int           urgent_watch   = -1;    // urgent queue whose beats are timed while recording
+  int           read_bank[longint];     // staging bank read for each dsp_ beat, by cycle
+  longint       urgent_staged[$];       // stg_ cycle of each beat of the watched queue
+  longint       urgent_sent[$];
+  int           urgent_bank[$];
   longint       dsp_last_cycle[int];
   longint       ka_rise_cycle[$];
   int           ka_rise_ctrl[$];
@@ -238,6 +246,9 @@ module sqs_tb;
   logic         b_hold         = 1'b0;
   logic [1:0]   b_resp_hold;
   logic         r_hold         = 1'b0;
+  logic         aw_open        = 1'b0;
+  logic         w_open         = 1'b0;
+  logic         ar_open        = 1'b0;
   logic [33:0]  r_value_hold;
   logic         dsp_valid_last = 1'b0;
   logic         ka_valid_last  = 1'b0;
@@ -462,15 +473,25 @@ module sqs_tb;
     int qid;
     int slot;
     int entry;
+    longint staged_at;
     qid   = int'(dsp_tuser[9:0]);
     slot  = int'(dsp_tuser[17:16]);
     entry = int'(dsp_tuser[25:18]);
+    staged_at = (qid < queues && model.queue[qid].pending.size() > 0) ? model.queue[qid].pending[0].cycle : -1;
     model.dispatch(qid, int'(dsp_tuser[15:10]), slot, entry, dsp_tdata);
     dsp_beats++;
     dsp_last_cycle[qid] = cycle;
     last_activity = cycle;
     if (record_order)
       dsp_order.push_back(qid);
+    if (record_order && urgent_watch >= 0) begin
+      read_bank[cycle] = (qid / 64 + slot) % (queues / 64);
+      if (qid == urgent_watch) begin
+        urgent_staged.push_back(staged_at);
+        urgent_sent.push_back(cycle);
+        urgent_bank.push_back(read_bank[cycle]);
+      end
+    end
     remote_command(qid, entry);
   endtask
 
@@ -572,6 +593,34 @@ module sqs_tb;
       if (csr_rvalid && $isunknown({csr_rresp, csr_rdata}))
         fail("read response unknown while csr_rvalid is high");
     end
+    // A holding register is freed only when its response has been taken.
+    if (rst_csr_n && csr_high_edges > 1) begin
+      if (aw_open && csr_awready)
+        fail("csr_awready high before the write response was taken");
+      if (w_open && csr_wready)
+        fail("csr_wready high before the write response was taken");
+      if (ar_open && csr_arready)
+        fail("csr_arready high before the read response was taken");
+    end
+    if (!rst_csr_n) begin
+      aw_open = 1'b0;
+      w_open  = 1'b0;
+      ar_open = 1'b0;
+    end else begin
+      if (csr_bvalid && csr_bready) begin
+        aw_open = 1'b0;
+        w_open  = 1'b0;
+      end
+      if (csr_rvalid && csr_rready)
+        ar_open = 1'b0;
+      if (csr_awvalid && csr_awready)
+        aw_open = 1'b1;
+      if (csr_wvalid && csr_wready)
+        w_open = 1'b1;
+      if (csr_arvalid && csr_arready)
+        ar_open = 1'b1;
+    end
+
     b_hold       = csr_bvalid && !csr_bready && rst_csr_n;
     b_resp_hold  = csr_bresp;
     r_hold       = csr_rvalid && !csr_rready && rst_csr_n;
@@ -993,10 +1042,11 @@ module sqs_tb;
 
   // TAP requests run in one process, as the register accesses do.
   typedef struct {
-    int          kind;      // 0 shift, 1 TMS reset, 2 single step
+    int          kind;      // 0 shift, 1 TMS reset, 2 single step, 3 TMS and TDI sequence
     bit          ir;
     int          length;
     logic [63:0] value;
+    logic [63:0] tms_bits;
   } tap_request_t;
 
   tap_request_t tap_requests[$];
@@ -1016,6 +1066,11 @@ module sqs_tb;
       case (request.kind)
         0: tap_shift_steps(request.ir, request.length, request.value, captured);
         1: tap_tms_reset();
+        3: for (int i = 0; i < request.length; i++) begin
+             bit bit_out;
+             tap_step(request.tms_bits[i], request.value[i], bit_out);
+             captured[i] = bit_out;
+           end
         default: tap_idle_step(request.value[0], "Run-Test/Idle or Test-Logic-Reset");
       endcase
       tap_reply = captured;
@@ -1024,13 +1079,14 @@ module sqs_tb;
   end
 
   task automatic tap_request(input int kind, input bit ir, input int length, input logic [63:0] value,
-                             output logic [63:0] captured);
+                             input logic [63:0] tms_bits, output logic [63:0] captured);
     tap_request_t request;
     longint       ticket;
-    request.kind   = kind;
-    request.ir     = ir;
-    request.length = length;
-    request.value  = value;
+    request.kind     = kind;
+    request.ir       = ir;
+    request.length   = length;
+    request.value    = value;
+    request.tms_bits = tms_bits;
     tap_posted++;
     ticket = tap_posted;
     tap_requests.push_back(request);
@@ -1040,17 +1096,24 @@ module sqs_tb;
   endtask
 
   task automatic tap_shift(input bit ir, input int length, input logic [63:0] value, output logic [63:0] captured);
-    tap_request(0, ir, length, value, captured);
+    tap_request(0, ir, length, value, 64'h0, captured);
   endtask
 
   task automatic tap_reset_tms();
     logic [63:0] captured;
-    tap_request(1, 1'b0, 0, 64'h0, captured);
+    tap_request(1, 1'b0, 0, 64'h0, 64'h0, captured);
   endtask
 
   task automatic tap_tick(input bit tms_value);
     logic [63:0] captured;
-    tap_request(2, 1'b0, 0, 64'(tms_value), captured);
+    tap_request(2, 1'b0, 0, 64'(tms_value), 64'h0, captured);
+  endtask
+
+  // Steps bit i with tms_bits[i] and tdi_bits[i], and gives tdo as sampled
+  // at each rising edge.
+  task automatic tap_sequence(input int length, input logic [63:0] tms_bits, input logic [63:0] tdi_bits,
+                              output logic [63:0] captured);
+    tap_request(3, 1'b0, length, tdi_bits, tms_bits, captured);
   endtask
 
   task automatic tap_ir(input logic [3:0] code);
@@ -1243,6 +1306,15 @@ module sqs_tb;
   // Run: workload
   // ==========================================================================
 
+  // Most queues hold nearly 255 credits and a few hold one or two, so every
+  // credit bit of an idle queue differs from that of some winner. Each queue
+  // still gets its credits back long before its next turn.
+  function automatic int workload_limit(int qid);
+    int limits[8];
+    limits = '{255, 255, 1, 255, 255, 2, 255, 255};
+    return limits[qid % 8];
+  endfunction
+
   task automatic run_workload();
     longint window_start;
     longint dsp_start;
@@ -1252,6 +1324,9 @@ module sqs_tb;
     int     dispatch_rate;
     int     completion_rate;
     longint class_start[4];
+    int     members[$];
+    int     total;
+    int     share;
 
     reg_write(ADDR_WRR_WEIGHT, 32'h0000_0102);
 
@@ -1265,7 +1340,7 @@ module sqs_tb;
     remote_on = 1'b1;
     remote_delay = 24;
     for (int q = 0; q < queues; q++)
-      setup_queue(q, 1 + (q % 3), 63, q % CONTROLLERS, (q * 7) % 64);
+      setup_queue(q, 1 + (q % 3), workload_limit(q), q % CONTROLLERS, (q * 7) % (workload_limit(q) + 1));
     while (model.pending_total() < 4 * queues - 16)
       wait_cycles(16);
 
@@ -1279,7 +1354,10 @@ module sqs_tb;
     stall_start = stg_stalls;
     foreach (class_start[k])
       class_start[k] = model.class_picks[k];
+    dsp_order.delete();
+    record_order = 1'b1;
     wait_cycles(window);
+    record_order = 1'b0;
     dispatch_rate = int'(((dsp_beats - dsp_start) * 1000) / window);
     completion_rate = int'(((cpl_beats - cpl_start) * 1000) / window);
     $display("workload: %0d dispatches and %0d completions in %0d cycles from cycle %0d, %0d staging stalls",
@@ -1290,10 +1368,65 @@ module sqs_tb;
     $display("FIGURE dispatch_per_kcycle %0d", dispatch_rate);
     $display("FIGURE completion_per_kcycle %0d", completion_rate);
 
+    // class shares of the weights 2, 1 and 0
+    total = 0;
+    for (int k = 1; k <= 3; k++)
+      total += int'(model.class_picks[k] - class_start[k]);
+    for (int k = 1; k <= 3; k++) begin
+      share = (total > 0) ? int'((model.class_picks[k] - class_start[k]) * 1000 / total) : 0;
+      if (share < model.wrr_share(k) - 15 || share > model.wrr_share(k) + 15)
+        fail($sformatf("workload: class %0d share %0d per mille, expected %0d", k, share, model.wrr_share(k)));
+    end
+
+    // every queue of a class is picked in turn
+    for (int k = 1; k <= 3; k++) begin
+      members.delete();
+      for (int q = k - 1; q < queues; q += 3)
+        members.push_back(q);
+      check_round_robin(members, $sformatf("workload class %0d", k));
+    end
+
     drain(20000);
     check_counters();
     for (int i = 0; i < 8; i++)
       check_queue_state(spread_queue(i * 11));
+
+    // each queue alone picked back to back, by the wrapping search after
+    // the first pick and up to its last credit
+    for (int q = 0; q < queues; q++)
+      stage_burst(q, 3, 0);
+    wait_stage_list();
+    drain(4000);
+    check_counters();
+
+    // a second window with every queue moved back to the class before, so
+    // that each queue is picked in two classes
+    for (int q = 0; q < queues; q++) begin
+      disable_queue(q);
+      reg_write(queue_reg(q, Q_CTRL), {29'h0, 2'(1 + (q + 2) % 3), 1'b1});
+    end
+    dsp_ready_rate = 0;
+    stage_mode = 2;
+    while (model.pending_total() < 4 * queues - 16)
+      wait_cycles(16);
+    dsp_ready_rate = 1000;
+    wait_cycles(400);
+    dsp_order.delete();
+    record_order = 1'b1;
+    wait_cycles(1200);
+    record_order = 1'b0;
+    for (int k = 1; k <= 3; k++) begin
+      members.delete();
+      for (int q = k % 3; q < queues; q += 3)
+        members.push_back(q);
+      check_round_robin(members, $sformatf("workload second window class %0d", k));
+    end
+    drain(20000);
+    check_counters();
+
+    // state of every queue once all traffic has left
+    for (int q = 0; q < queues; q++)
+      reg_check(queue_reg(q, Q_CTRL), 1'b1);
   endtask
 
   // ==========================================================================
@@ -1408,6 +1541,10 @@ module sqs_tb;
       csr_reset_during_read(offset);
     end
 
+    // rst_csr_n in each cycle of a controller map write, the longest access
+    for (int offset = 0; offset <= latency + 4; offset++)
+      csr_reset_during_map_write(offset, spread_queue(60));
+
     $display("reset: sweeps over %0d clk_csr offsets", latency + 1);
     foreach (sweep_outcome[key])
       $display("reset:   %-32s %0d", key, sweep_outcome[key]);
@@ -1476,6 +1613,51 @@ module sqs_tb;
     model.weight_high   = int'(data[7:0]);
     model.weight_medium = int'(data[15:8]);
     model.weight_low    = int'(data[23:16]);
+  endtask
+
+  // A map write takes two pick bubbles, so the core can still be busy when
+  // the bridge leaves its reset. The write lands or not, and the bridge
+  // takes no address until the core has let go of it.
+  task automatic csr_reset_during_map_write(input int offset, input int qid);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    int          resp;
+    int          read_resp;
+    bit          ready_seen;
+    old_value = 32'(offset % 64);
+    new_value = 32'(63 - offset % 64);
+    reg_write(queue_reg(qid, Q_CTRLR), old_value);
+    fork
+      begin
+        csr_lock();
+        axi_write(16'(queue_reg(qid, Q_CTRLR)), new_value, 4'b1111, resp);
+        csr_unlock();
+      end
+      begin
+        repeat (offset)
+          @(posedge clk_csr);
+        csr_reset_pulse(RESET_CSR_CYCLES);
+      end
+    join
+    ready_seen = 1'b0;
+    for (int i = 0; i < CSR_READY_BOUND && !ready_seen; i++) begin
+      @(posedge clk_csr);
+      ready_seen = csr_arready && csr_awready && csr_wready;
+    end
+    if (!ready_seen)
+      fail($sformatf("bridge readies not all high within %0d cycles of its reset during a map write", CSR_READY_BOUND));
+    csr_access(1'b1, queue_reg(qid, Q_CTRLR), 32'h0, 4'h0, data, read_resp);
+    sweep_outcome[(resp == -1) ? "rst_csr_n map write dropped" : "rst_csr_n map write answered"]++;
+    if (read_resp != RESP_OKAY)
+      fail($sformatf("Q_CTRLR read after a bridge reset at offset %0d answered %0d", offset, read_resp));
+    else if (resp == RESP_OKAY && data !== new_value)
+      fail($sformatf("Q_CTRLR reads %0d after its write was answered, expected %0d", data, new_value));
+    else if (data !== old_value && data !== new_value)
+      fail($sformatf("Q_CTRLR reads %0d after a bridge reset at offset %0d, expected %0d or %0d", data, offset,
+                     old_value, new_value));
+    model.queue[qid].ctrl = int'(data[5:0]);
+    model.queue[qid].ctrl_known = 1'b1;
   endtask
 
   // The same for a read, whose answer, if taken, must be right.
@@ -1605,6 +1787,18 @@ module sqs_tb;
     last_command = spread_queue(5);
     other        = spread_queue(6);
     dsp_ready_rate = 1000;
+
+    // a descriptor and a completion for every queue while all are disabled
+    for (int q = 0; q < queues; q++)
+      stage_burst(q, 1, 0);
+    for (int q = 0; q < queues; q++)
+      push_completion(q, q % 7, 0);
+    wait_stage_list();
+    while (cpl_list.size() > 0 || cpl_tvalid)
+      @(posedge clk);
+    wait_cycles(20);
+    reg_check(ADDR_STG_DROP, 1'b1);
+    reg_check(ADDR_CPL_DROP, 1'b1);
 
     // limit 0: four staged, the rest dropped, nothing dispatched
     setup_queue(never, 2, 0, 3, 0);
@@ -1865,6 +2059,72 @@ module sqs_tb;
     end
   endtask
 
+  // The urgent queue's share of the cycles is set by its own staging, not by
+  // the arbiter, because a write held in the write buffer keeps its slot and
+  // the feed then finds the queue full. Each urgent beat is therefore timed
+  // from its own stg_ beat. With strict priority it leaves at the later of
+  // STAGE_TO_PORT after that beat and two cycles after the previous urgent
+  // beat (the winner mask). A beat whose S2 met an A2 read of its bank went
+  // through the write buffer and is not timed, nor is the next beat of the
+  // queue while the buffered one may still be held. The window has no
+  // register access and dsp_tready stays high, so no pick bubble is expected.
+  task automatic measure_urgent(input int qid, input int window, input int weight_high, input int weight_medium,
+                                input int weight_low, input string label);
+    int     picks;
+    int     buffered;
+    int     timed;
+    int     late;
+    int     worst;
+    int     excess;
+    longint bank_read;
+    longint earliest;
+    bit     direct;
+    bit     direct_last;
+
+    read_bank.delete();
+    urgent_staged.delete();
+    urgent_sent.delete();
+    urgent_bank.delete();
+    urgent_watch = qid;
+    measure_classes(window, weight_high, weight_medium, weight_low, label, -1);
+    urgent_watch = -1;
+
+    // beats that staged directly
+    picks = urgent_sent.size();
+    buffered = 0;
+    timed = 0;
+    late = 0;
+    worst = 0;
+    direct_last = 1'b0;
+    for (int k = 1; k < picks; k++) begin
+      bank_read = urgent_staged[k] + STAGE_WRITE_BEAT;
+      direct = urgent_staged[k] >= 0 && !(read_bank.exists(bank_read) && read_bank[bank_read] == urgent_bank[k]);
+      if (!direct)
+        buffered++;
+      direct = direct && (direct_last || urgent_sent[k - 1] <= bank_read + 1);
+      direct_last = direct;
+      if (!direct)
+        continue;
+      earliest = urgent_sent[k - 1] + 2;
+      if (urgent_staged[k] + STAGE_TO_PORT > earliest)
+        earliest = urgent_staged[k] + STAGE_TO_PORT;
+      excess = int'(urgent_sent[k] - earliest);
+      timed++;
+      if (excess != 0)
+        late++;
+      if (excess > worst || -excess > worst)
+        worst = (excess < 0) ? -excess : excess;
+    end
+
+    $display("wrr %s: queue %0d picked %0d times, %0d met a bank read in S2, %0d timed, %0d off time (worst %0d)",
+             label, qid, picks, buffered, timed, late, worst);
+    if (late > 0)
+      fail($sformatf("wrr %s: %0d of %0d timed urgent beats missed their earliest cycle, by up to %0d cycles",
+                     label, late, timed, worst));
+    if (2 * timed < picks)
+      fail($sformatf("wrr %s: only %0d of %0d urgent beats could be timed", label, timed, picks));
+  endtask
+
   // Within a class every queue is picked in turn, ascending and wrapping.
   task automatic check_round_robin(input int members[$], input string label);
     int last;
@@ -1968,7 +2228,7 @@ module sqs_tb;
     stage_priority = half;
     stage_period = 3;
     wait_cycles(100);
-    measure_classes(1400, 3, 1, 0, "third-rate urgent", 333);
+    measure_urgent(half, 1400, 3, 1, 0, "third-rate urgent");
     stage_priority = -1;
 
     drain(4000);
@@ -2154,11 +2414,110 @@ module sqs_tb;
     check_queue_state(admin1);
     check_queue_state(admin2);
     check_queue_state(admin3);
+
+    // every controller due at once, each with its own admin queue
+    ka_all_controllers();
+  endtask
+
+  task automatic ka_all_controllers();
+    int     admin[CONTROLLERS];
+    int     qid;
+    longint start;
+    qid = 0;
+    for (int c = 0; c < CONTROLLERS; c++) begin
+      while (model.queue[qid].enabled)
+        qid++;
+      admin[c] = qid;
+      setup_queue(qid, c % 4, (c % 2 == 0) ? 1 : 7, c, c % 2);
+      reg_write(ctrl_reg(c, KA_INTERVAL), 8 + c % 8);
+      qid += 5;
+    end
+    start = cycle;
+    for (int c = 0; c < CONTROLLERS; c++)
+      set_admin(c, admin[c], 1'b1);
+    wait_cycles(1500);
+    for (int c = 0; c < CONTROLLERS; c++)
+      if (ka_count_since(c, start) == 0)
+        fail($sformatf("controller %0d sent no keep-alive while all 64 were due", c));
+    for (int c = 0; c < CONTROLLERS; c++)
+      set_admin(c, 0, 1'b0);
+    wait_cycles(2 * CONTROLLERS + 40);
+    drain(4000);
+    check_counters();
+    for (int c = 0; c < CONTROLLERS; c += 9)
+      check_queue_state(admin[c]);
   endtask
 
   // ==========================================================================
   // Run: TAP
   // ==========================================================================
+
+  // One TAP scan written as a string of steps, each a TMS and TDI pair and
+  // the tdo expected at the rising edge ('0', '1', or 'x' when unchecked).
+  task automatic tap_script(input string label, input string tms_text, input string tdi_text,
+                            input string tdo_text);
+    logic [63:0] tms_bits;
+    logic [63:0] tdi_bits;
+    logic [63:0] captured;
+    tms_bits = '0;
+    tdi_bits = '0;
+    for (int i = 0; i < tms_text.len(); i++) begin
+      tms_bits[i] = (tms_text[i] == "1");
+      tdi_bits[i] = (tdi_text[i] == "1");
+    end
+    tap_sequence(tms_text.len(), tms_bits, tdi_bits, captured);
+    for (int i = 0; i < tdo_text.len(); i++)
+      if (tdo_text[i] != "x" && captured[i] !== (tdo_text[i] == "1")) begin
+        fail($sformatf("TAP %s: tdo %b at step %0d, expected %s", label, captured[i], i, tdo_text.substr(i, i)));
+        break;
+      end
+  endtask
+
+  // IDCODE bits first to last as tdo characters
+  function automatic string id_bits(int first, int count);
+    string text;
+    text = "";
+    for (int i = first; i < first + count; i++)
+      text = {text, (IDCODE_VALUE[i] ? "1" : "0")};
+    return text;
+  endfunction
+
+  // Scans through Pause-DR and Pause-IR, and scans of no bits
+  task automatic tap_pause_scans();
+    logic [63:0] captured;
+
+    // IDCODE in two parts, the second ended by Exit2-DR to Update-DR
+    tap_ir(4'b0001);
+    tap_script("IDCODE with pauses",
+               {"100", "000000000001", "0010", "00000000000000000001", "0110"},
+               {"000", "101010101010", "0000", "11001100110011001100", "0000"},
+               {"000", id_bits(0, 12), "0000", id_bits(12, 20), "0000"});
+
+    // MODE written one bit at a time across a pause
+    tap_ir(4'b0010);
+    tap_script("MODE with a pause", {"100", "1", "010", "1", "10"}, {"000", "1", "000", "1", "00"},
+               {"000", "0", "000", "0", "00"});
+
+    // a scan of no bits updates MODE with its own value
+    tap_script("MODE scan of no bits", "10110", "00000", "00000");
+    tap_dr(2, 64'h0, captured);
+    if (captured[1:0] !== 2'd3)
+      fail($sformatf("MODE reads %0d after a paused write of 3 and a scan of no bits", captured[1:0]));
+
+    // IDCODE loaded through Pause-IR from BYPASS
+    tap_ir(4'b1111);
+    tap_script("IR with pauses", {"1100", "01", "0010", "01", "0110"}, {"0000", "10", "0000", "00", "0000"},
+               {"0000", "10", "0000", "10", "0000"});
+    tap_dr(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE through a paused IR scan reads 0x%08x", captured[31:0]));
+
+    // an IR scan of no bits loads the capture value 0101, an unlisted code
+    tap_script("IR scan of no bits", "110110", "000000", "000000");
+    tap_dr(6, 64'h2D, captured);
+    if (captured[5:0] !== 6'h1A)
+      fail($sformatf("after an IR scan of no bits a bypass shift gave 0x%02x, expected 0x1a", captured[5:0]));
+  endtask
 
   task automatic run_tap();
     logic [63:0] captured;
@@ -2212,6 +2571,8 @@ module sqs_tb;
     tap_dr(2, 64'h0, captured);
     if (captured[1:0] !== 2'd0)
       fail($sformatf("MODE reads %0d, expected 0", captured[1:0]));
+
+    tap_pause_scans();
 
     // BIST_CTRL holds its bit, BIST_STATUS reads 0 before any run
     tap_ir(4'b0011);
@@ -2456,26 +2817,47 @@ module sqs_tb;
 
   task automatic run_bist();
     logic [63:0] captured;
+    logic [31:0] time_value;
+    longint      time_start;
     int          banks;
     banks = queues / 64;
+
+    // a tick every cycle, so that KA_TIME counts through its low 17 bits
+    reg_write(ADDR_KA_PRESCALE, 32'h0);
+    time_start = cycle;
+
     clear_faults();
     tap_reset_tms();
     tap_ir(4'b0010);
     tap_dr(2, 64'h2, captured);
     bist_run("clean", -1, 0, 0);
-    cell_fault("g_bank[5]", 77, 45, 1'b1);
-    bist_run("g_bank[5] cell", 5, 256, 128);
+
+    // one fault in every macro, so that each compare is seen to fail
+    for (int bank = 0; bank < banks; bank++) begin
+      if (bank % 2 == 0) begin
+        cell_fault($sformatf("g_bank[%0d]", bank), (bank * 37 + 77) % 256, (bank * 45 + 13) % 128, bank % 4 == 0);
+        bist_run($sformatf("g_bank[%0d] cell", bank), bank, 256, 128);
+      end else begin
+        address_fault($sformatf("g_bank[%0d]", bank), (bank * 3) % 8, bank % 4 == 1);
+        bist_run($sformatf("g_bank[%0d] address bit %0d", bank, (bank * 3) % 8), bank, 256, 128);
+      end
+    end
+    cell_fault("u_tail_bank", 93, 62, 1'b1);
+    bist_run("u_tail_bank cell", 8, 128, 64);
     cell_fault("u_head_bank", 100, 13, 1'b0);
     bist_run("u_head_bank cell", 9, 128, 64);
     address_fault("u_map", 6, 1'b0);
     bist_run("u_map address bit 6", 10, 256, 32);
-    address_fault($sformatf("g_bank[%0d]", banks - 1), 5, 1'b1);
-    bist_run("last bank address bit 5", banks - 1, 256, 128);
+    cell_fault("u_interval", 41, 27, 1'b1);
+    bist_run("u_interval cell", 11, 64, 28);
     clear_faults();
 
     // back to functional use after a core reset
     tap_ir(4'b0010);
     tap_dr(2, 64'h0, captured);
+    reg_read(ADDR_KA_TIME, 1'b0, time_value);
+    if (longint'(time_value) > cycle - time_start || longint'(time_value) < cycle - time_start - 64)
+      fail($sformatf("KA_TIME is %0d after %0d cycles at prescale 0", time_value, cycle - time_start));
     core_reset_pulse(RESET_CORE_CYCLES);
     wait_core_ready();
     setup_queue(spread_queue(9), 2, 15, 9, 4);
@@ -2775,6 +3157,8 @@ module sqs_tb;
     // the prescaler restarts at a write
     reg_read(ADDR_KA_TIME, 1'b0, data);
     time_first = data;
+    if (time_first > cycle / 100 + 2)
+      fail($sformatf("KA_TIME is %0d after %0d cycles at a prescale of at least 99", time_first, cycle));
     stall_start = cycle;
     wait_cycles(2000);
     reg_read(ADDR_KA_TIME, 1'b0, data);
@@ -2792,6 +3176,20 @@ module sqs_tb;
     reg_write(ctrl_reg(7, KA_ADMIN), {1'b1, 21'h0, 10'(queues)});
     reg_check(ctrl_reg(7, KA_ADMIN), 1'b1);
     reg_write(ctrl_reg(7, KA_ADMIN), 32'h0);
+
+    // every admin entry and transmit time read back after writes to the others
+    for (int c = 0; c < CONTROLLERS; c++)
+      reg_write(ctrl_reg(c, KA_INTERVAL), 32'h0);
+    for (int c = 0; c < CONTROLLERS; c++)
+      reg_write(ctrl_reg(c, KA_ADMIN), {c[0], 21'h0, 10'((c * 37 + 11) % queues)});
+    reg_write(ADDR_WRR_WEIGHT, 32'hFFFF_FFFF);
+    reg_write(ADDR_WRR_WEIGHT, 32'h0000_0000);
+    for (int c = 0; c < CONTROLLERS; c++)
+      reg_check(ctrl_reg(c, KA_ADMIN), 1'b1);
+    for (int c = 0; c < CONTROLLERS; c++)
+      reg_check(ctrl_reg(c, KA_LAST), 1'b1);
+    for (int c = 0; c < CONTROLLERS; c++)
+      reg_write(ctrl_reg(c, KA_ADMIN), 32'h0);
 
     // write rules of an enabled queue
     left = 6;
@@ -2867,6 +3265,42 @@ module sqs_tb;
     reg_write(queue_reg(right, Q_CTRLR), 32'd2);
     reg_write(queue_reg(right, Q_CTRL), 32'h0000_0003);
     reg_check(queue_reg(right, Q_CTRLR), 1'b0);
+    dsp_ready_rate = 1000;
+    drain(6000);
+    reg_check(queue_reg(right, Q_CTRL), 1'b1);
+    reg_write(queue_reg(right, Q_TAIL), 32'h0000_1F00);
+    reg_write(queue_reg(right, Q_HEAD), 32'h0000_1F00);
+    reg_write(queue_reg(right, Q_CTRL), 32'h0000_0003);
+    check_queue_state(right);
+
+    // busy while one pick waits in each FIFO entry in turn behind another queue at dsp_
+    for (int round = 0; round < 8; round++) begin
+      dsp_ready_rate = 0;
+      stage_burst(spread_queue(100), 1, 0);
+      wait_stage_list();
+      stage_burst(right, 1, 0);
+      wait_stage_list();
+      reg_read(queue_reg(right, Q_CTRL), 1'b0, data);
+      if (data[8] !== 1'b1)
+        fail($sformatf("Q_CTRL busy is 0 while a pick of the queue waits in the output FIFO (round %0d)", round));
+      dsp_ready_rate = 1000;
+      wait_cycles(12);
+      wait_idle(20);
+    end
+
+    // busy refusal again, with the picks in the FIFO store behind another queue at dsp_
+    dsp_ready_rate = 0;
+    stage_burst(spread_queue(100), 1, 0);
+    wait_stage_list();
+    stage_burst(right, 2, 0);
+    wait_stage_list();
+    if (!model.queue_busy_sure(right))
+      fail("no pick of the queue reached the output FIFO behind another queue");
+    disable_queue(right);
+    reg_read(queue_reg(right, Q_CTRL), 1'b0, data);
+    if (data[8] !== 1'b1)
+      fail("Q_CTRL busy is 0 while picks of the queue wait in the output FIFO");
+    reg_write(queue_reg(right, Q_TAIL), 32'h0000_1F00);
     dsp_ready_rate = 1000;
     drain(6000);
     reg_check(queue_reg(right, Q_CTRL), 1'b1);
