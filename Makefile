@@ -13,9 +13,9 @@ SIGNOFF := signoff run $(CONFIG)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sources only: lock, design, bench and mutants, then the project's own checks
+# Sources only: lock, design, bench, coverage and mutants, then the own checks
 test:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-test
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-test
 	$(MAKE) checks
 
 # Everything CI runs, including the flow through global placement
