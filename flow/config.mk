@@ -108,10 +108,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -bala
                                 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Setup repair works on the worst tenth of the violating endpoints. The rest
-# of the misses come from the arbiter's pick loop, whose logic depth repair
-# cannot remove, and repairing all of them took over an hour a stage.
-export TNS_END_PERCENT = 10
+# Setup repair works on the worst path alone and stops when it no longer
+# improves. The misses come from the arbiter's pick loop, whose logic depth
+# repair cannot remove: with a tenth of the endpoints included, the stage ran
+# for over an hour, and its worst slack stopped at -435.7 ps after about 300
+# iterations while the rest went on the total.
+export TNS_END_PERCENT = 0
 export PRE_CTS_TCL            = $(SQS_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(SQS_FLOW)/cts_post.tcl
 
@@ -125,6 +127,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SQS_FLOW)/fastroute.tcl
 # overflows reaches the report in about half an hour instead of stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
+
+# Timing is repaired after the tree, not again at global route, where the
+# stock repair of this netlist's setup misses would take hours.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

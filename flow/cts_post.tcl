@@ -59,7 +59,9 @@ estimate_parasitics -placement
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_timing_helper
+# Setup first, then hold, so that hold buffers go on the repaired paths
+repair_timing_helper -setup
+repair_timing_helper -hold
 
 # Hold buffers on the shift paths crowd the dispatch store and the east port
 # buffers, where the default search window of the legalizer found no room.

@@ -9,8 +9,10 @@ FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/sqs/base
 
-# Runs repeat exactly only at a fixed thread count
+# Runs repeat exactly only at a fixed thread count. Detailed routing, which
+# takes most of the flow's time, gets more threads.
 FLOW_CORES   := 8
+ROUTE_CORES  := 12
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command
@@ -124,7 +126,7 @@ $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
 # Detailed route and filler cells
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)
 	rm -f $(FLOW_STAMPS)/route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, netlist, parasitics and GDS

@@ -12,10 +12,16 @@ Run                 QUEUES  Stage reached  WNS      TNS         Hold   Overflow 
 trial-512           512     global place   -612     -1,964,591  n/a    n/a       n/a   18,379        trial_synthesis.rst
 trial-384           384     global place   -443     -1,008,155  n/a    n/a       n/a   14,970        trial_synthesis.rst
 centred-384         384     global place   n/a      n/a         n/a    n/a       n/a   14,970        this table
+backend-trial       384     global route   n/a      n/a         n/a    139,893   n/a   n/a           backend_trial.rst
+frozen-384          384     detailed place -599     -985,672    -9     n/a       n/a   17,748        first_full_pass.rst
 =================== ======= ============== ======== =========== ====== ========= ===== ============= ===========================
 
 Hold, overflow and DRC are not available before clock tree synthesis and
-routing. The run centred-384 moved the staging row east so that the gap
+routing. The run backend-trial took the trial netlist through the clock
+trees and a global route of three congestion iterations, with setup repair
+left out, to try the new stage scripts. The run frozen-384 is the frozen
+RTL. Its cell area includes the repair of placement and leaves out the
+macros (27,175 um2 with them). The run centred-384 moved the staging row east so that the gap
 carrying the clock and reset pins stands at the middle of the south edge,
 which the floorplan check had failed in trial-384. It skipped the flow's
 timing metrics to save about twenty minutes, so it gives no WNS or TNS. Its

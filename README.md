@@ -10,35 +10,41 @@ commands on their admin queues. Configuration and status use AXI4-Lite. The
 block has full scan, memory BIST on every macro and an IEEE 1149.1 TAP, and is
 built flat in ASAP7 at 900 MHz with OpenROAD-flow-scripts.
 
-![Globally placed sqs, QUEUES = 384](runs/sqs_gpl_384.png)
+![Placed sqs, QUEUES = 384: macros in blue, cells in green](runs/sqs_place_384.png)
 
 The block is built with `QUEUES` = 384 (six staging banks, ten macros), the
-accepted value nearest the planned 50,000 cells. It is **not signed off**. This tree holds the trial netlist: the
-specification, the formal models, the full RTL, the testbench, the
-constraints of the four modes and the flow through placement. Routing, the
-clock trees and the full sign-off run are the next work. RTL freeze has not
-been declared.
+accepted value nearest the planned 50,000 cells. It is **not signed off**.
+RTL freeze is declared at commit c8c35a9 (runs/rtl_freeze.rst), with the
+outline of runs/outline.txt. The RTL passes its bench, coverage and mutant
+checks. The flow is written to GDS, and its first run on the frozen RTL had
+reached the clock trees and global route when this tree was written
+(runs/first_full_pass.rst). No routed database, GDS or full sign-off run
+exists yet, so every layout target past placement is open.
 
 ## Targets and results
 
 The following table gives each target with the figure measured so far and the
-run that measured it.
+run that measured it. The figures come from the frozen RTL (commit c8c35a9)
+unless the run says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Dispatch rate | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
-| Bench | 12 runs pass | 11 of 12 at 384 queues (`+test=wrr` open), 12 of 12 at 512 | `signoff run --only bench` |
 | Completion rate | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
-| Credit counts at arbitration | 6 cycles after the completion register | 4 by design (C4); at most 10 edges from handshake to `dsp_tvalid` against a bound of 12 | bench `+test=limits`, `+test=forward` |
-| BIST report | within 20,000 cycles | 6,661 cycles (done 6,799 after the TAP start) | tests/unit/bist_tb.sv, bench `+test=bist` |
-| Placed cells | about 50,000 | 122,231 synthesized at `QUEUES` = 384 | runs/trial_synthesis.rst |
-| Outline | 3:2 at 52% | core 272.16 by 181.44 um, 52.03% at floorplan (not frozen) | runs/trial_synthesis.rst |
-| Clock, core | 900 MHz at SS | WNS -443 ps at global placement, not met (arbiter pick loop) | runs/trial_synthesis.rst |
-| Insertion delay, skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
-| Modes | func, shift, capture, bist | constraints pass `signoff --early` on the placed database | runs/trial_synthesis.rst |
+| Bench | 12 runs pass | 12 of 12 (17 of 17 items) | `make test` |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make test` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make test` |
+| Credit counts at arbitration | 6 cycles after the completion register | 5 by design (C5) | bench `+test=limits`, `+test=forward` |
+| BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
+| Placed cells | about 50,000 | 108,586 synthesized, 133,933 placed logic cells | runs/first_full_pass.rst |
+| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan | runs/rtl_freeze.rst |
+| Clock, core | 900 MHz at SS | WNS -599 ps at detailed placement (arbiter pick loop), not met | runs/first_full_pass.rst |
+| Insertion delay, skew | 350 ps, 80 ps | 454 ps and 304 ps on the trial netlist's tree, estimated parasitics; not met | runs/backend_trial.rst |
+| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the trial netlist's tree | runs/first_full_pass.rst |
+| Modes | func, shift, capture, bist | constraints pass `signoff --early` on the placed database | CI |
+| Routing | no overflow, M1 to M7 | 139,893 overflowing edges on the trial netlist; not met | runs/backend_trial.rst |
 | Static IR drop | 3% at 1.25x power (2.4% at the workload) | not measured | |
-| SLVT share | at most 35% of cells | 16% of synthesized cells | runs/trial_synthesis.rst |
-| Mutants | 85% of 30 | 20 of 30 at 512 queues; not run at 384 while `+test=wrr` fails | `signoff run --only mutants` |
+| SLVT share | at most 35% of cells | 7.48% of placed logic cells | scripts/check_slvt.tcl on the placed database |
 
 ## Layout of the tree
 
@@ -62,9 +68,9 @@ model` also needs rumur (Debian package `rumur`) and gcc.
 
 ## Use
 
-The test command is `make test`: the lock, design, bench and mutant checks of
-`signoff`, then the BIST background check, the queue-count check and the
-four-state check. CI runs `make ci`, which adds synthesis, floorplan and
+The test command is `make test`: the lock, design, bench, coverage and mutant
+checks of `signoff`, then the BIST background check, the queue-count check and
+the four-state check. CI runs `make ci`, which adds synthesis, floorplan and
 global placement, `signoff --early` on the placed database, and the
 floorplan and scan check after detailed placement.
 
@@ -73,11 +79,16 @@ floorplan and scan check after detailed placement.
 | `make test` | Sign-off checks on the sources and the own checks |
 | `make ci` | `make test`, the flow through placement, early constraint check, floorplan check |
 | `make model` | Murphi models of the credit protocol and pipelines (outside CI) |
-| `make synth`, `make floorplan`, `make gpl`, `make place` | Flow stages, each rerun only when its inputs change |
+| `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each rerun only when its inputs change |
+| `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, scan shift simulation |
+| `make signoff` | Every stage to GDS, the whole `signoff` run, the own checks and the hand-off views; fails if any of them fails |
+| `make handoff` | GDS, netlist, SPEF, constraints, chain order, LEF and Liberty of each corner in build/handoff |
+| `make bumps` | Regenerates signoff/sqs.bumps.toml, the bump feed points, from the floorplan |
 
 Open items stand in signoff/pending with their figures. Items of the
 project's own floorplan check would be listed there as `floorplan.NAME`;
 none is open. The locked
 limits give `cells = 100000`, twice the statement of work's 50,000, so the
 size check allows up to 150,000 synthesized cells. The project holds itself
-to the statement's figure, which it misses by a factor of 2.4.
+to the statement's figure, which it misses by a factor of 2.2 in synthesized
+cells and 2.7 in placed cells.
