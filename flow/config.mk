@@ -114,6 +114,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # for over an hour, and its worst slack stopped at -435.7 ps after about 300
 # iterations while the rest went on the total.
 export TNS_END_PERCENT = 0
+
+# The last-gasp phase ran for over 20 minutes with the worst slack held at
+# -408.5 ps, working only on the total.
+export SKIP_LAST_GASP = 1
 export PRE_CTS_TCL            = $(SQS_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(SQS_FLOW)/cts_post.tcl
 

@@ -6,8 +6,8 @@ First full pass
 
 The frozen RTL (commit c8c35a9, ``QUEUES`` = 384) was taken through the flow of
 flow/config.mk with 8 threads: synthesis, floorplan, scan swap, placement,
-scan stitching, clock trees with repair, and global route. The session ended
-before detailed routing, so this run has no routed database, GDS or sign-off
+scan stitching and clock trees with repair. The session ended during hold
+repair after the tree, so this run has no routed database, GDS or sign-off
 run. The following table gives the figures of each stage reached.
 
 =============================== ============================================
@@ -22,8 +22,8 @@ SLVT share, placed              7.48% (10,012 cells)
 WNS, TNS at detailed placement  -599 ps, -985,672 ps (ideal clocks)
 clk_csr tree before balancing   216.5 ps earlier than clk (mean)
 clk_csr tree after 11 buffers   2.4 ps later than clk (mean)
-WNS after tree and repair       see section 3
-Global route overflow           see section 4
+WNS after tree and setup repair -408.5 ps (section 3)
+Hold buffers after the tree     12,276 and rising (section 4)
 =============================== ============================================
 
 2 Placement
@@ -67,21 +67,44 @@ in the delay mapping.
 3 Clock trees
 -------------
 
-The macro clock pins were hung on the nearest leaves of the register tree,
-between 5 and 19 um away on the trial netlist. The clk_csr tree was delayed
-by 11 buffers at its port. Setup repair was first run on a tenth of the
-violating endpoints. After an hour its worst slack had stopped at -435.7 ps
-while the total kept falling slowly, so it was stopped and repair was
-limited to the worst path.
+The macro clock pins were hung on the nearest leaves of the register tree.
+The clk_csr tree was delayed by 11 buffers at its port, from 216.5 ps early
+to 2.4 ps late in mean register arrival.
 
-4 Global route
---------------
+Setup repair after the tree was tried three ways on this netlist. The
+following table gives what each reached, from -644.1 ps before repair.
 
-See the figures added below when the stage ended.
+=============================== ============ ====================================
+Repair                          Worst slack  Outcome
+=============================== ============ ====================================
+Tenth of the endpoints          -435.7 ps    stopped by hand after about an hour
+Worst path alone                -408.5 ps    after about 25 minutes, 510 passes
+Worst path, last-gasp phase     -408.5 ps    no gain in 20 more minutes, stopped
+=============================== ============ ====================================
+
+The flow now repairs the worst path alone and skips the last-gasp phase. To
+reach global route within the session, the database carried forward was
+built with setup repair switched off by hand (a setup margin of -900 ps on
+the command line) and hold repaired as the flow does. Its setup figures are
+therefore not a result of the committed flow.
+
+4 Hold repair
+-------------
+
+Hold repair after the tree is the longest step on this netlist. After about
+10,400 passes it had inserted 12,276 buffers (3.2% of the area) and its
+worst hold slack had risen from -51.5 ps to -29.1 ps, at the scan input of
+``reset_pipe[2]``. Almost all the endpoints are scan inputs (``SI``). On the
+trial netlist, with no clk_csr delay, the same step ended with 6,440 buffers
+and positive slack, so the clk_csr delay and the level balancing of the
+gated branches are the first suspects. The stage had not ended when this
+record was written, so no tree database, clock-tree measurement or global
+route of the frozen netlist exists yet.
 
 5 Not done
 ----------
 
-Detailed routing, filler, final views, GDS, the whole sign-off run, the
-clock-tree check on extracted parasitics and the scan shift simulation of
-the final netlist were not reached.
+Global and detailed routing, filler, final views, GDS, the whole sign-off
+run, the clock-tree check and the scan shift simulation of the frozen
+netlist were not reached. The chain order hand-off file exists for the
+placed database (build/flow/sqs_scan_chains.txt, written by the stitcher).

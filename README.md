@@ -17,7 +17,7 @@ accepted value nearest the planned 50,000 cells. It is **not signed off**.
 RTL freeze is declared at commit c8c35a9 (runs/rtl_freeze.rst), with the
 outline of runs/outline.txt. The RTL passes its bench, coverage and mutant
 checks. The flow is written to GDS, and its first run on the frozen RTL had
-reached the clock trees and global route when this tree was written
+reached hold repair after the clock trees when this tree was written
 (runs/first_full_pass.rst). No routed database, GDS or full sign-off run
 exists yet, so every layout target past placement is open.
 
@@ -40,7 +40,7 @@ unless the run says otherwise.
 | Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan | runs/rtl_freeze.rst |
 | Clock, core | 900 MHz at SS | WNS -599 ps at detailed placement (arbiter pick loop), not met | runs/first_full_pass.rst |
 | Insertion delay, skew | 350 ps, 80 ps | 454 ps and 304 ps on the trial netlist's tree, estimated parasitics; not met | runs/backend_trial.rst |
-| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the trial netlist's tree | runs/first_full_pass.rst |
+| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the trial netlist's tree | runs/first_full_pass.rst, scripts/scan_shift.sh |
 | Modes | func, shift, capture, bist | constraints pass `signoff --early` on the placed database | CI |
 | Routing | no overflow, M1 to M7 | 139,893 overflowing edges on the trial netlist; not met | runs/backend_trial.rst |
 | Static IR drop | 3% at 1.25x power (2.4% at the workload) | not measured | |
@@ -85,9 +85,12 @@ floorplan and scan check after detailed placement.
 | `make handoff` | GDS, netlist, SPEF, constraints, chain order, LEF and Liberty of each corner in build/handoff |
 | `make bumps` | Regenerates signoff/sqs.bumps.toml, the bump feed points, from the floorplan |
 
-Open items stand in signoff/pending with their figures. Items of the
-project's own floorplan check would be listed there as `floorplan.NAME`;
-none is open. The locked
+Open items stand in signoff/pending with their figures. The clock-tree
+figures of the project's own check are listed there as `clock_tree`. Items of
+the project's own floorplan check would be listed as `floorplan.NAME`; none
+is open. The layout targets past placement have no sign-off figures yet,
+because no routed database exists; they are given in the table above and in
+the run records. The locked
 limits give `cells = 100000`, twice the statement of work's 50,000, so the
 size check allows up to 150,000 synthesized cells. The project holds itself
 to the statement's figure, which it misses by a factor of 2.2 in synthesized
