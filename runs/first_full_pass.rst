@@ -6,8 +6,8 @@ First full pass
 
 The frozen RTL (commit c8c35a9, ``QUEUES`` = 384) was taken through the flow of
 flow/config.mk with 8 threads: synthesis, floorplan, scan swap, placement,
-scan stitching and clock trees with repair. The session ended during hold
-repair after the tree, so this run has no routed database, GDS or sign-off
+scan stitching, clock trees with repair and global route. The session ended
+before detailed routing, so this run has no routed database, GDS or sign-off
 run. The following table gives the figures of each stage reached.
 
 =============================== ============================================
@@ -23,7 +23,8 @@ WNS, TNS at detailed placement  -599 ps, -985,672 ps (ideal clocks)
 clk_csr tree before balancing   216.5 ps earlier than clk (mean)
 clk_csr tree after 11 buffers   2.4 ps later than clk (mean)
 WNS after tree and setup repair -408.5 ps (section 3)
-Hold buffers after the tree     12,276 and rising (section 4)
+Hold buffers after the tree     12,556, worst hold -29.1 ps (section 4)
+Clock insertion, spread at SS   552.3 ps, 186.7 ps, estimated (section 4)
 =============================== ============================================
 
 2 Placement
@@ -88,23 +89,41 @@ built with setup repair switched off by hand (a setup margin of -900 ps on
 the command line) and hold repaired as the flow does. Its setup figures are
 therefore not a result of the committed flow.
 
-4 Hold repair
--------------
+4 Hold repair and the tree
+--------------------------
 
-Hold repair after the tree is the longest step on this netlist. After about
-10,400 passes it had inserted 12,276 buffers (3.2% of the area) and its
-worst hold slack had risen from -51.5 ps to -29.1 ps, at the scan input of
-``reset_pipe[2]``. Almost all the endpoints are scan inputs (``SI``). On the
-trial netlist, with no clk_csr delay, the same step ended with 6,440 buffers
-and positive slack, so the clk_csr delay and the level balancing of the
-gated branches are the first suspects. The stage had not ended when this
-record was written, so no tree database, clock-tree measurement or global
-route of the frozen netlist exists yet.
+Hold repair after the tree is the longest step on this netlist. It ended
+with 12,556 buffers (3.3% of the area) and a worst hold slack of -29.1 ps,
+at the scan input of ``reset_pipe[2]`` (RSZ-0064, not every hold check
+repaired). Almost all the endpoints are scan inputs (``SI``). On the trial
+netlist, with no clk_csr delay and no level balancing, the same step ended
+with 6,440 buffers and positive slack.
+
+scripts/check_clock_tree.tcl measured the tree database with parasitics
+estimated from placement. The following table gives the func mode; the
+other modes agree within a few ps, except shift, where the gated registers
+are read on their falling edge.
+
+========= ======= ========== ========== ========= ==================
+Corner    Sinks   Latest     Earliest   Spread    Limit
+========= ======= ========== ========== ========= ==================
+slow      14,792  552.3 ps   365.6 ps   186.7 ps  350 ps and 80 ps
+fast      14,792  441.7 ps   235.7 ps   206.0 ps  350 ps and 80 ps
+========= ======= ========== ========== ========= ==================
+
+Against the trial tree (454.0 and 150.4 ps at the slow corner), the spread
+fell by 117 ps but every arrival rose by about 100 to 200 ps. Level balancing
+delays the ungated registers to the depth of the gated branches, and the
+latest sinks are still the registers behind the keep-alive unit's 64 admin
+clock gates (``u_ka.g_admin[7]``). The clk_csr registers now lie inside the
+clk spread (402.9 to 443.4 ps). A tree that meets 350 ps needs fewer gate
+levels in front of the keep-alive tables, or gates placed at the leaves, and
+the hold buffers on the shift paths follow from the same spread.
 
 5 Not done
 ----------
 
-Global and detailed routing, filler, final views, GDS, the whole sign-off
-run, the clock-tree check and the scan shift simulation of the frozen
-netlist were not reached. The chain order hand-off file exists for the
+Detailed routing, filler, final views, GDS, the whole sign-off run, the
+ECO stage, the clock-tree check on extracted parasitics and the scan shift
+simulation of the final netlist were not reached. The chain order hand-off file exists for the
 placed database (build/flow/sqs_scan_chains.txt, written by the stitcher).

@@ -17,8 +17,7 @@ accepted value nearest the planned 50,000 cells. It is **not signed off**.
 RTL freeze is declared at commit c8c35a9 (runs/rtl_freeze.rst), with the
 outline of runs/outline.txt. The RTL passes its bench, coverage and mutant
 checks. The flow is written to GDS, and its first run on the frozen RTL had
-reached hold repair after the clock trees when this tree was written
-(runs/first_full_pass.rst). No routed database, GDS or full sign-off run
+reached global route when this tree was written (runs/first_full_pass.rst). No routed database, GDS or full sign-off run
 exists yet, so every layout target past placement is open.
 
 ## Targets and results
@@ -38,8 +37,8 @@ unless the run says otherwise.
 | BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
 | Placed cells | about 50,000 | 108,586 synthesized, 133,933 placed logic cells | runs/first_full_pass.rst |
 | Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan | runs/rtl_freeze.rst |
-| Clock, core | 900 MHz at SS | WNS -599 ps at detailed placement (arbiter pick loop), not met | runs/first_full_pass.rst |
-| Insertion delay, skew | 350 ps, 80 ps | 454 ps and 304 ps on the trial netlist's tree, estimated parasitics; not met | runs/backend_trial.rst |
+| Clock, core | 900 MHz at SS | WNS -599 ps at detailed placement, -408.5 ps after the tree and setup repair (arbiter pick loop); not met | runs/first_full_pass.rst |
+| Insertion delay, skew | 350 ps, 80 ps | 552 ps and 187 ps at SS after the tree, estimated parasitics; not met | runs/first_full_pass.rst |
 | Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the trial netlist's tree | runs/first_full_pass.rst, scripts/scan_shift.sh |
 | Modes | func, shift, capture, bist | constraints pass `signoff --early` on the placed database | CI |
 | Routing | no overflow, M1 to M7 | 139,893 overflowing edges on the trial netlist; not met | runs/backend_trial.rst |
