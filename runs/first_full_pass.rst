@@ -120,6 +120,11 @@ clk spread (402.9 to 443.4 ps). A tree that meets 350 ps needs fewer gate
 levels in front of the keep-alive tables, or gates placed at the leaves, and
 the hold buffers on the shift paths follow from the same spread.
 
+The scan shift simulation (scripts/scan_shift.sh) passed on the netlist of
+the tree database, hold buffers included::
+
+    scan_shift: PASS 16 chains of 924 flops at most, 972 shift cycles in 202 s
+
 5 Not done
 ----------
 

@@ -39,7 +39,7 @@ unless the run says otherwise.
 | Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan | runs/rtl_freeze.rst |
 | Clock, core | 900 MHz at SS | WNS -599 ps at detailed placement, -408.5 ps after the tree and setup repair (arbiter pick loop); not met | runs/first_full_pass.rst |
 | Insertion delay, skew | 350 ps, 80 ps | 552 ps and 187 ps at SS after the tree, estimated parasitics; not met | runs/first_full_pass.rst |
-| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the trial netlist's tree | runs/first_full_pass.rst, scripts/scan_shift.sh |
+| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the frozen netlist after the tree | runs/first_full_pass.rst |
 | Modes | func, shift, capture, bist | constraints pass `signoff --early` on the placed database | CI |
 | Routing | no overflow, M1 to M7 | 139,893 overflowing edges on the trial netlist; not met | runs/backend_trial.rst |
 | Static IR drop | 3% at 1.25x power (2.4% at the workload) | not measured | |
