@@ -125,6 +125,12 @@ the tree database, hold buffers included::
 
     scan_shift: PASS 16 chains of 924 flops at most, 972 shift cycles in 202 s
 
+Global route then ran with the reserves of flow/fastroute.tcl. Its ten
+congestion iterations, at about three to seven minutes each, did not remove
+the overflow. The router then dropped the non-default rules of the clock
+root nets (GRT-0273) and began another round, which was still running when
+this record was written, so no overflow figure of the frozen netlist exists.
+
 5 Not done
 ----------
 
