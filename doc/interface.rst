@@ -152,7 +152,7 @@ Bits          Field         Use
 ============= ============= ===========================================
 
 A completion is checked against its queue. It is dropped and counted in
-``CPL_DROP`` when the SQ id is ``QUEUES`` or more, the queue is disabled, the
+``CPL_DROP`` when the SQ id is ``QUEUES`` or more, the queue is disabled (as read in C1), the
 head is not below the queue size (limit + 1), or the advance
 (head - last head) mod size exceeds the queue's outstanding commands (limit -
 credits). Picks whose updates land at the edge at which the completion's
@@ -387,8 +387,9 @@ Staging write and dispatch read on one bank       The write goes to the write bu
 Staging write and pick on one queue               Both land at one edge (staged + 1 - 1).
 Pick and completion on one queue                  Both land. The credit load subtracts the landing pick.
 Pick and disable on one queue                     The pick is dispatched. No later pick is made.
-Completion and disable on one queue               A completion checked after the disable landed is dropped. A
-                                                  credit load at the same edge still lands.
+Completion and disable on one queue               A completion that reaches C1 after the edge at which the
+                                                  disable lands is dropped. An earlier one is still accepted,
+                                                  and its credit load lands on the disabled queue.
 Completions of one queue 1, 2 or 3 cycles apart   Each sees the head and credits left by the one before.
 Picks of one queue 1 or 2 cycles apart            Each takes the tail left by the one before.
 Register access and pick on the tail bank         The access takes one pick bubble.

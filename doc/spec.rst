@@ -299,8 +299,8 @@ The completion pipeline has these stages:
 * C1 takes the SQ id (DW2 bits 31:16) and head (DW2 bits 15:0) and reads the
   head bank at the edge ending C1.
 * C2 selects the lane (limit and last head), computes the size
-  (limit + 1) and the advance ((head - last head) mod size), and reads the
-  queue's enable and credits.
+  (limit + 1) and the advance ((head - last head) mod size), and takes the
+  queue's enable and credits, which were read from the arbiter in C1.
 * C3 checks the completion and either drops it or registers its credit load
   and its head bank write.
 * C4 presents the credit load to the arbiter from flops (``crd_valid``,
@@ -321,9 +321,14 @@ for entries that the controller has not fetched. The credit protocol model
 shows this case, so ordering is a requirement on the receive path.
 
 C3 applies the completion checks of the interface document (section 5,
-Completions) with the enable and credits after every earlier edge. It
-corrects the values read in C2 for the strobes that landed at the edge ending
-C2 (a credit load, a pick or a disable of the same queue). A credit load
+Completions) with the credits after every earlier edge. The values read in
+C1 are corrected in C2 and C3 for the credit loads and picks of the same
+queue that land in the meantime. A disable is not corrected for. A
+completion that is in C1 to C3 when its queue is disabled is checked against
+the enable read in C1, so it can still be accepted and load credits into the
+disabled queue. The queue cannot be picked while it is disabled, and the
+enable that follows loads the credits from the limit, taking precedence over
+a credit load at the same edge. A credit load
 presented in C3 lands at the edge ending C3 and replaces the credits, so
 completions of one queue in consecutive cycles each see the credits left by
 the one before. The outstanding count is limit - credits. Picks that land at
@@ -377,7 +382,9 @@ functional path yields:
   clears ``pick_allow`` for one cycle. The read uses the bubble's A2 slot and
   a write its A4 slot.
 * Head bank (``Q_HEAD``). ``cpl_tready`` falls for one cycle, asked for a cycle
-  ahead. The read uses the bubble's C1 slot and a write its C3 slot.
+  ahead. The read uses the bubble's C1 slot. A write is registered in the
+  bubble's C3 slot and reaches the macro at the edge ending C4, as a
+  completion's head write does.
 * Controller map (``Q_CTRLR``). A read takes one pick bubble. The map has no
   write mask, so a write reads the word in one bubble and writes the merged
   word in a second, which keeps the word neighbour's controller.
