@@ -133,3 +133,18 @@ is -599 ps, in the arbiter's pick loop (class choice, search and winner
 register), and -436 ps after the clock tree and repair. The bank input
 paths of R11 were not reported on their own, and the routed runs have not
 been made.
+
+The bench's ``+test=limits`` also walks every queue through its last credit
+and its last command in each of the four classes, and sends an urgent
+queue's pair into the write buffer behind 0 to 6 older entries (R1, R8, R9).
+The drain order and data of the write buffer are checked, but not the cycle
+in which an entry drains, which depends on the drain plan of the
+specification (section 4.4) rather than on a rule per cycle. One mutant of
+that plan (``entry_same_bank`` stuck at 1, a drain delayed by one or two
+cycles) survives for this reason. A second survivor, ``q_staged`` stuck at 1
+in the last-command term of one queue, changes a case in which the queue is
+already masked by its own last flag. A k-induction proof at 64 queues found
+the mutant equivalent while the staged count stays at 4 or less, which the
+staging allocation ensures. At 384 queues the proof did not end in 25
+minutes, so equivalence there rests on the loop being the same for every
+queue.

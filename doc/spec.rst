@@ -279,10 +279,15 @@ slot, because it moves the head slot up and the staged count down by one.
 
 S2 writes its bank at the edge ending S2, or sends the descriptor to the
 write buffer when its bank is read by dispatch in A2 or when the buffer
-already holds an entry of the same queue. The buffer has eight entries. Each
-cycle, up to two entries leave, oldest first, each to a bank that is not read
-in A2, not written by S2 and not written by the other leaving entry. An entry
-leaves only together with or after every older entry of its queue. A
+already holds an entry of the same queue. The buffer has eight entries.
+Drains are planned a cycle ahead. Each cycle the two oldest entries that are
+not being tried in that cycle, and whose banks differ, are planned for the
+next cycle. A planned entry is written unless dispatch reads its bank in A2
+or S2 writes it. One that loses its bank is tried again two cycles later
+at the earliest, so the two oldest stuck entries are tried in turn. An entry is planned only together with or after every older entry of
+its queue. The drain order and the data are exact, but the cycle in which a
+buffered entry leaves depends on this plan, and the bench checks it only
+against the bank reads that hold it. A
 descriptor counts as staged at the edge that writes it, so the staged count
 only ever covers a gap-free run of slots from the head slot, and a pick reads
 only written slots.
@@ -692,7 +697,10 @@ Run                      Checks
                          ends (section 2.3).
 ``+test=limits``         Full, disabled and absent queues, bad ids, stale and over-advanced
                          heads, sizes 2 and 256, a last credit or command never winning
-                         twice, and credits counting within 6 cycles.
+                         twice, credits counting within 6 cycles, every queue alone in
+                         each of the four classes through its last credit and its last
+                         command, and a buffered pair of an urgent queue behind 0 to 6
+                         write buffer entries.
 ``+test=wrr``            Weights and urgent priority against the model, and a half-rate
                          urgent queue (section 4.2).
 ``+test=keepalive``      Keep-alive past half the interval, refresh by dispatch,

@@ -25,6 +25,10 @@ module sqs_tb;
   localparam int PICK_TO_PORT       = 5;    // winner in A0 to dsp_tvalid: A1 to A4 and the port register
   localparam int STAGE_TO_PORT      = 10;   // stg_ beat to dsp_tvalid of an idle queue: S0 to S2, flags, then PICK_TO_PORT
   localparam int STAGE_WRITE_BEAT   = 6;    // stg_ beat to the dsp_ beat whose A2 read meets that descriptor's S2
+  localparam int WALK_BOUND         = 64;   // cycles for the commands of one queue alone to leave
+  localparam int WALK_QUIET         = 6;    // cycles in which a pick made twice would reach dsp_
+  localparam int PAIR_PLACES        = 7;    // filler entries ahead of a buffered pair, 0 to 6
+  localparam int PAIR_READERS       = 44;   // queues whose picks hold one bank during a pair window
   localparam int BIST_BOUND         = 20000;
   localparam int CSR_TIMEOUT        = 2000;
   localparam int IDCODE_VALUE       = 'h1535_1001;
@@ -1924,6 +1928,178 @@ module sqs_tb;
     remote_release(last_command);
     drain(4000);
     check_counters();
+
+    // every queue alone in every class
+    walk_queues();
+    drain(4000);
+    check_counters();
+
+    // a buffered pair behind 0 to 6 entries
+    buffered_pairs();
+    drain(4000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Walk of every queue
+  // ==========================================================================
+
+  task automatic wait_list_sent();
+    while (stage_list.size() > 0 || stg_tvalid)
+      @(posedge clk);
+  endtask
+
+  // A stuck class choice never recovers, so a loose bound is enough.
+  task automatic walk_wait(input int qid, input int count, input string label);
+    longint start;
+    start = cycle;
+    while (model.queue[qid].dispatches < count && cycle - start < WALK_BOUND)
+      @(posedge clk);
+    if (model.queue[qid].dispatches < count)
+      fail($sformatf("%s: queue %0d class %0d dispatched %0d of %0d commands within %0d cycles", label, qid,
+                     model.queue[qid].klass, model.queue[qid].dispatches, count, WALK_BOUND));
+    wait_cycles(WALK_QUIET);
+    if (model.queue[qid].dispatches != count)
+      fail($sformatf("%s: queue %0d class %0d dispatched %0d commands, expected %0d", label, qid,
+                     model.queue[qid].klass, model.queue[qid].dispatches, count));
+  endtask
+
+  int walk_pass[];    // pass for which each queue is configured
+
+  task automatic walk_configure(input int pass);
+    for (int q = 0; q < queues; q++) begin
+      if (model.queue[q].enabled)
+        disable_queue(q);
+      if (pass == 0) begin
+        reg_write(queue_reg(q, Q_TAIL), {16'h0, 8'd2, 8'(q % 3)});
+        reg_write(queue_reg(q, Q_HEAD), {16'h0, 8'd2, 8'(q % 3)});
+        reg_write(queue_reg(q, Q_CTRLR), 32'(q % CONTROLLERS));
+      end
+      reg_write(queue_reg(q, Q_CTRL), {29'h0, 2'((q + pass) % 4), 1'b1});
+      walk_pass[q] = pass;
+    end
+  endtask
+
+  // Every queue takes every class in turn, with limit 2 and nothing else
+  // pickable. With all weights 0, a class that shows a queue it does not hold
+  // is chosen again within two picks and then stalls its own queue. In the
+  // first pass each queue also takes its last credit at full rate (three
+  // staged, two credits) and then its last command with two credits.
+  task automatic walk_queues();
+    reg_write(ADDR_WRR_WEIGHT, 32'h0);
+    remote_on = 1'b1;
+    remote_delay = 6;
+    remote_coalesce = 0;
+    walk_pass = new[queues];
+    foreach (walk_pass[q])
+      walk_pass[q] = -1;
+    for (int pass = 0; pass < 4; pass++) begin
+
+      // Register writes run ahead of the walk, and a queue that has just
+      // been enabled holds nothing, so it stays out of the pick.
+      fork
+        walk_configure(pass);
+      join_none
+
+      // each queue alone
+      for (int q = 0; q < queues; q++) begin
+        while (walk_pass[q] != pass)
+          @(posedge clk);
+        if (pass == 0) begin
+          remote_hold.push_back(q);
+          stage_burst(q, 3, 0);
+          wait_list_sent();
+          walk_wait(q, 2, "last credit walk");
+          remote_release(q);
+          walk_wait(q, 3, "last command walk");
+        end else begin
+          stage_burst(q, 2, 0);
+          wait_list_sent();
+          walk_wait(q, 2, "class walk");
+        end
+      end
+      wait_idle(40);
+    end
+  endtask
+
+  // ==========================================================================
+  // Buffered pairs
+  // ==========================================================================
+
+  function automatic int next_bank(int qid);
+    return (qid / 64 + model.queue[qid].accepted % SLOTS) % (queues / 64);
+  endfunction
+
+  function automatic bit pair_idle(int qid);
+    sqs_queue s;
+    s = model.queue[qid];
+    return s.enabled && s.credit_known && s.pending.size() == 0 && s.tokens == SLOTS &&
+           s.refills == s.dispatches && s.limit - s.outstanding() == 2;
+  endfunction
+
+  // Dispatch reads hold one bank for the whole window, so the first
+  // descriptor of an urgent queue waits in the write buffer behind a number
+  // of filler entries, and its second follows it there. The second must not
+  // be counted staged before the first, whatever entries the pair takes. A
+  // descriptor of an absent queue follows, so S2 holds another queue.
+  task automatic buffered_pairs();
+    int     hot;
+    int     pair;
+    int     fillers[$];
+    int     readers[$];
+    int     earlier;
+    longint last_read;
+
+    for (int place = 0; place < PAIR_PLACES; place++) begin
+      hot = (place + 2) % (queues / 64);
+      pair = -1;
+      fillers.delete();
+      readers.delete();
+      for (int q = 0; q < queues; q++) begin
+        if (!pair_idle(q) || next_bank(q) != hot)
+          continue;
+        if (pair < 0 && model.queue[q].klass == 0)
+          pair = q;
+        else if (fillers.size() < 2)
+          fillers.push_back(q);
+        else if (readers.size() < PAIR_READERS && model.queue[q].klass != 0)
+          readers.push_back(q);
+      end
+      if (pair < 0 || fillers.size() < 2 || readers.size() < PAIR_READERS) begin
+        fail($sformatf("buffered pairs: bank %0d has too few idle queues", hot));
+        return;
+      end
+
+      // readers staged while the output is held
+      dsp_ready_rate = 0;
+      foreach (readers[i])
+        stage_burst(readers[i], 1, 0);
+      wait_list_sent();
+      wait_cycles(40);
+
+      // fillers, then the pair, inside the read window
+      earlier = model.queue[pair].dispatches;
+      dsp_first_valid.delete();
+      dsp_ready_rate = 1000;
+      wait_cycles(6);
+      stage_burst(fillers[0], (place < SLOTS) ? place : SLOTS, 0);
+      stage_burst(fillers[1], (place > SLOTS) ? place - SLOTS : 0, 0);
+      stage_burst(pair, 2, 0);
+      stage_burst(queues + place, 1, 0);
+      wait_list_sent();
+      wait_idle(60);
+
+      last_read = 0;
+      foreach (readers[i])
+        if (dsp_last_cycle.exists(readers[i]) && dsp_last_cycle[readers[i]] > last_read)
+          last_read = dsp_last_cycle[readers[i]];
+      if (model.queue[pair].dispatches != earlier + 2)
+        fail($sformatf("buffered pair %0d: queue %0d dispatched %0d of 2", place, pair,
+                       model.queue[pair].dispatches - earlier));
+      else if (dsp_first_valid[pair] <= last_read)
+        fail($sformatf("buffered pair %0d: queue %0d left at cycle %0d while its bank was read until %0d", place,
+                       pair, dsp_first_valid[pair], last_read));
+    end
   endtask
 
   task automatic send_completion_now(input int sqid, input int head);
