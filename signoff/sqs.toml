@@ -68,3 +68,37 @@ sdc  = ["constraints/sqs_capture.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/sqs_bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.done"]
+reason = "BIST done into the TAP through a two-stage sqs_sync"
+
+# In shift mode the first stage of the start synchronizer takes its scan
+# input, so this crossing exists only in the other modes.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_start"]
+modes  = ["func", "capture", "bist"]
+reason = "BIST start into the core through a two-stage sqs_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_tap.u_done_sync.q", "u_tap.u_done_sync.stage"]
+reason = "the test reset clears the done synchroniser, which is clocked by tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist.fail", "u_bist.fail_addr", "u_bist.fail_macro", "u_bist.fail_step"]
+to     = ["u_tap.dr_shift"]
+reason = "BIST status is held once done is set, and the TAP captures it only behind the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 test reset, asynchronous to tck by the standard; it is released with TMS high, so the controller stays in Test-Logic-Reset over the release"
