@@ -79,6 +79,12 @@ export MAX_ROUTING_LAYER     = M7
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY                  = 0.60
+
+# Timing-driven placement keeps its net weights but not its own buffering.
+# Kept, those buffers raised the target density to 0.86, and the placed
+# frozen netlist overflowed global routing by 153,717 edges against 54,445
+# without them, for a worst slack of -599 ps against -1,198 ps.
+export GPL_KEEP_OVERFLOW              = 0
 export POST_GLOBAL_PLACE_TCL          = $(SQS_FLOW)/scan_stitch.tcl
 export SQS_SCAN_CHAINS                = 16
 export SQS_CHAIN_FILE                 = $(WORK_HOME)/sqs_scan_chains.txt
@@ -99,11 +105,16 @@ export HOLD_SLACK_MARGIN = 15
 # ------------------------------------------------------------------------------
 
 # SLVT buffers keep the insertion delay from the south-centre root to the far
-# corners within 350 ps. The port budgets follow the built tree, so timing is
-# repaired in cts_post.tcl after the constraints are read again.
-# The keep-alive times, write buffer and output FIFO sit behind clock gates,
-# whose branches are balanced by level against the ungated registers.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# corners low. The port budgets follow the built tree, so timing is repaired
+# in cts_post.tcl after the constraints are read again. The keep-alive times,
+# write buffer and output FIFO sit behind clock gates. The tree builder
+# delays the register tree to meet their branches, and clock_root.tcl trims
+# that delay against the measured arrivals.
+# The tree's nets get no non-default rule. Global route of the congested
+# frozen netlist dropped the rule from 191 clock nets one at a time, and
+# restarted its congestion iterations after each round of drops, so that it
+# had not ended after an hour.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list BUFx12f_ASAP7_75t_SL -distance_between_buffers 60 \
                                 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -135,6 +146,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Timing is repaired after the tree, not again at global route, where the
 # stock repair of this netlist's setup misses would take hours.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed routing stops after a bounded number of passes, because it starts
+# from a global route that still overflows.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -52,6 +52,7 @@ source $::env(SQS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_root.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement
 

@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) \
 GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
 PLACE_INPUTS     = $(FLOW_ROOT)/flow/place_report.tcl
 CTS_INPUTS       = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \
-                   $(FLOW_ROOT)/flow/clock_balance.tcl
+                   $(FLOW_ROOT)/flow/clock_root.tcl $(FLOW_ROOT)/flow/clock_balance.tcl
 
 # config.mk is arranged by stage. The stages through placement read the
 # sections above the clock tree's, and each later stage its own section, so

@@ -107,9 +107,12 @@ if {[file exists $spef]} {
 } elseif {[info exists ::env(SQS_SPEF)]} {
   give_up "missing SPEF $spef"
 } else {
+  # The flow builds and times the tree with clock wires on M5, so the
+  # estimate uses the same layer instead of the platform's clock average.
   source $flow_home/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "ESTIMATED from placement, no SPEF"
+  set parasitics "ESTIMATED from placement with M5 clock wires, no SPEF"
 }
 puts "check_clock_tree: [file tail $odb], $corner corner, $mode mode, parasitics $parasitics"
 
