@@ -126,6 +126,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # iterations while the rest went on the total.
 export TNS_END_PERCENT = 0
 
+# On the placement without kept timing-driven buffering the worst path went
+# from -1,718 ps to -696 ps in the first 570 passes (about 16 minutes), and
+# then gained 135 ps in the next 990 passes (80 minutes) before it was
+# stopped, so the passes are bounded.
+export SQS_SETUP_REPAIR_PASSES = 600
+
 # The last-gasp phase ran for over 20 minutes with the worst slack held at
 # -408.5 ps, working only on the total.
 export SKIP_LAST_GASP = 1

@@ -61,7 +61,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 # Setup first, then hold, so that hold buffers go on the repaired paths
-repair_timing_helper -setup
+repair_timing_helper -setup -max_passes $::env(SQS_SETUP_REPAIR_PASSES)
 repair_timing_helper -hold
 
 # Hold buffers on the shift paths crowd the dispatch store and the east port
