@@ -64,7 +64,8 @@ FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY) $(PLACE_SETTINGS),$(FLOORPLAN_INPU
 GPL_KEY       := $(call flow_key,$(FLOORPLAN_KEY),$(GPL_INPUTS))
 PLACE_KEY     := $(call flow_key,$(GPL_KEY),$(PLACE_INPUTS))
 CTS_KEY       := $(call flow_key,$(PLACE_KEY) $(CTS_SETTINGS),$(CTS_INPUTS))
-GRT_KEY       := $(call flow_key,$(CTS_KEY) $(ROUTE_SETTINGS),$(FLOW_ROOT)/flow/fastroute.tcl)
+GRT_KEY       := $(call flow_key,$(CTS_KEY) $(ROUTE_SETTINGS),$(FLOW_ROOT)/flow/fastroute.tcl \
+                   $(FLOW_ROOT)/flow/global_route.tcl)
 ROUTE_KEY     := $(call flow_key,$(GRT_KEY),)
 FINAL_KEY     := $(call flow_key,$(ROUTE_KEY) $(FINAL_SETTINGS),)
 
@@ -117,10 +118,13 @@ $(FLOW_STAMPS)/cts.$(CTS_KEY): | $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	$(ORFS) do-4_1_cts do-4_cts
 	touch $@
 
-# Global route with repair and antenna diodes
+# Global route and antenna repair. The ORFS run target tees the log, so
+# the stage is judged by the database that it writes.
 $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
 	rm -f $(FLOW_STAMPS)/grt.*
-	$(ORFS) do-5_1_grt
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/route.guide
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
 
 # Detailed route and filler cells

@@ -16,7 +16,7 @@ Placement                   Overflow  Usage      Wirelength     Nets      WNS
 =========================== ========= ========== ============== ========= =========
 Timing-driven, kept repair  153,717   62.5%      2,830,002 um   135,154   -599 ps
 Wirelength-driven, 0.60     53,785    52.0%      2,358,872 um   114,696   -1,227 ps
-Wirelength-driven, 0.52     72,978    54.8%      2,485,372 um   115,985   -1,737 ps
+Wirelength-driven, 0.52     72,978    54.8%      2,485,372 um   115,985   -1,283 ps
 Timing-driven, repair not   54,445    51.6%      2,346,123 um   114,445   -1,198 ps
 kept
 =========================== ========= ========== ============== ========= =========

@@ -16,9 +16,11 @@ The block is built with `QUEUES` = 384 (six staging banks, ten macros), the
 accepted value nearest the planned 50,000 cells. It is **not signed off**.
 RTL freeze is declared at commit c8c35a9 (runs/rtl_freeze.rst), with the
 outline of runs/outline.txt. The RTL passes its bench, coverage and mutant
-checks. The flow is written to GDS, and its first run on the frozen RTL had
-reached global route when this tree was written (runs/first_full_pass.rst). No routed database, GDS or full sign-off run
-exists yet, so every layout target past placement is open.
+checks. The flow is written to GDS, but its runs on the frozen RTL have
+reached only global route, which still overflows (runs/global_route.rst,
+runs/second_pass.rst). No routed database, GDS or full sign-off run exists
+yet, so every layout target past placement is open. The picture shows the
+placed block of the current flow.
 
 ## Targets and results
 
@@ -32,18 +34,18 @@ unless the run says otherwise.
 | Completion rate | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
 | Bench | 12 runs pass | 12 of 12 (17 of 17 items) | `make test` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `make test` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make test` |
 | Credit counts at arbitration | 6 cycles after the completion register | 5 by design (C5) | bench `+test=limits`, `+test=forward` |
 | BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
-| Placed cells | about 50,000 | 108,586 synthesized, 133,933 placed logic cells | runs/first_full_pass.rst |
+| Placed cells | about 50,000 | 108,586 synthesized, 113,224 placed logic cells; not met | runs/global_route.rst |
 | Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan | runs/rtl_freeze.rst |
-| Clock, core | 900 MHz at SS | WNS -599 ps at detailed placement, -408.5 ps after the tree and setup repair (arbiter pick loop); not met | runs/first_full_pass.rst |
-| Insertion delay, skew | 350 ps, 80 ps | 552 ps and 187 ps at SS after the tree, estimated parasitics; not met | runs/first_full_pass.rst |
-| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the frozen netlist after the tree | runs/first_full_pass.rst |
+| Clock, core | 900 MHz at SS | WNS -1,198 ps at detailed placement, -675.9 ps after the tree and 600 passes of setup repair (staging strobes and the arbiter's pick loop); not met | runs/second_pass.rst |
+| Insertion delay, skew | 350 ps, 80 ps | 417.3 ps and 88.8 ps at SS, 291.1 and 104.5 ps at FF, after the tree with estimated parasitics; not met | runs/second_pass.rst |
+| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the second pass's tree netlist (972 shift cycles, 214 s) | runs/second_pass.rst |
 | Modes | func, shift, capture, bist | constraints pass `signoff --early` on the placed database | CI |
-| Routing | no overflow, M1 to M7 | 139,893 overflowing edges on the trial netlist; not met | runs/backend_trial.rst |
+| Routing | no overflow, M1 to M7 | 54,652 overflowing edges in global route of the frozen netlist's tree database (53.9% usage); not met | runs/second_pass.rst |
 | Static IR drop | 3% at 1.25x power (2.4% at the workload) | not measured | |
-| SLVT share | at most 35% of cells | 7.48% of placed logic cells | scripts/check_slvt.tcl on the placed database |
+| SLVT share | at most 35% of cells | 9.21% of placed logic cells (10,428 of 113,224) | scripts/check_slvt.tcl on the second pass's placed database |
 
 ## Layout of the tree
 
@@ -84,13 +86,12 @@ floorplan and scan check after detailed placement.
 | `make handoff` | GDS, netlist, SPEF, constraints, chain order, LEF and Liberty of each corner in build/handoff |
 | `make bumps` | Regenerates signoff/sqs.bumps.toml, the bump feed points, from the floorplan |
 
-Open items stand in signoff/pending with their figures. The clock-tree
-figures of the project's own check are listed there as `clock_tree`. Items of
-the project's own floorplan check would be listed as `floorplan.NAME`; none
-is open. The layout targets past placement have no sign-off figures yet,
-because no routed database exists; they are given in the table above and in
-the run records. The locked
-limits give `cells = 100000`, twice the statement of work's 50,000, so the
-size check allows up to 150,000 synthesized cells. The project holds itself
-to the statement's figure, which it misses by a factor of 2.2 in synthesized
-cells and 2.7 in placed cells.
+Open items stand in signoff/pending with their figures, under the
+project's own keys until a full sign-off run gives the command's: the clock
+tree, the global route overflow, setup and hold after the tree, and the
+cell count. Items of the project's own floorplan check would be listed as
+`floorplan.NAME`; none is open. The locked limits give `cells = 100000`,
+twice the statement of work's 50,000, so the size check allows up to
+150,000 synthesized cells. The project holds itself to the statement's
+figure, which it misses by a factor of 2.2 in synthesized and 2.3 in placed
+cells, and lists that as `cell_count`.
