@@ -130,7 +130,10 @@ the write buffer and its share of cycles depends on its own feed. The urgent
 queue was never passed over (0 late of 261 timed dispatches at 384). The
 placed timing run named for R9 misses: at detailed placement the worst slack
 is -599 ps, in the arbiter's pick loop (class choice, search and winner
-register), and -436 ps after the clock tree and repair. The bank input
+register), and -436 ps after the clock tree and repair. The second pass,
+placed for less wire, misses by -1,198 ps at placement and -675.9 ps after
+the tree, on the staging strobes into the arbiter's last-command flags and
+on the same loop. The bank input
 paths of R11 were not reported on their own, and the routed runs have not
 been made.
 
