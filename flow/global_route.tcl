@@ -19,13 +19,11 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # ------------------------------------------------------------------------------
-# Antennas and timing on the global route
+# Timing on the global route, then antennas
 # ------------------------------------------------------------------------------
 
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-
+# Estimated after antenna repair, the parasitics stopped with EST-0005
+# (run global_route first), so they are estimated ahead of it.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -34,6 +32,10 @@ report_tns                 >  $report
 report_wns                 >> $report
 report_worst_slack -max    >> $report
 report_worst_slack -min    >> $report
+
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
