@@ -137,7 +137,19 @@ power recovery that is called without ``-allow_congestion``::
 
 The flow now runs its own stage script (flow/global_route.tcl) with the
 same steps up to that point, so that the stage writes its database and
-guides while the route still overflows.
+guides while the route still overflows. Its run gave the same route
+(54,652 edges, 2,506,205 um), found no antenna violation and no diode cell
+to repair with, and wrote 5_1_grt.odb. With parasitics from the global
+route, and the flow's constraints (scan enable and test mode left free),
+timing read::
+
+    wns max -1368.10
+    worst slack max -1368.10
+    worst slack min -158.04
+
+These are worse than after the tree (-675.9 and -45.2 ps), because the
+routes detour around the congested middle of the die. The worst paths were
+not listed in this run.
 
 6 Not run
 ---------
