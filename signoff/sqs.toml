@@ -30,6 +30,48 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock to another"
 
 # ------------------------------------------------------------------------------
+# Port bits that the function leaves unused
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the bridge answers OKAY or SLVERR, never EXOKAY or DECERR, so the low response bit is 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dsp_tuser[9]", "ka_qid[9]", "rf_qid[9]"]
+reason = "queue identifiers are 10 bits wide at the ports and at most 512 queues are served, so the top bit is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "cpl_tdata[0]", "cpl_tdata[1]", "cpl_tdata[2]", "cpl_tdata[3]", "cpl_tdata[4]", "cpl_tdata[5]", "cpl_tdata[6]", "cpl_tdata[7]",
+  "cpl_tdata[8]", "cpl_tdata[9]", "cpl_tdata[10]", "cpl_tdata[11]", "cpl_tdata[12]", "cpl_tdata[13]", "cpl_tdata[14]", "cpl_tdata[15]",
+  "cpl_tdata[16]", "cpl_tdata[17]", "cpl_tdata[18]", "cpl_tdata[19]", "cpl_tdata[20]", "cpl_tdata[21]", "cpl_tdata[22]", "cpl_tdata[23]",
+  "cpl_tdata[24]", "cpl_tdata[25]", "cpl_tdata[26]", "cpl_tdata[27]", "cpl_tdata[28]", "cpl_tdata[29]", "cpl_tdata[30]", "cpl_tdata[31]",
+  "cpl_tdata[32]", "cpl_tdata[33]", "cpl_tdata[34]", "cpl_tdata[35]", "cpl_tdata[36]", "cpl_tdata[37]", "cpl_tdata[38]", "cpl_tdata[39]",
+  "cpl_tdata[40]", "cpl_tdata[41]", "cpl_tdata[42]", "cpl_tdata[43]", "cpl_tdata[44]", "cpl_tdata[45]", "cpl_tdata[46]", "cpl_tdata[47]",
+  "cpl_tdata[48]", "cpl_tdata[49]", "cpl_tdata[50]", "cpl_tdata[51]", "cpl_tdata[52]", "cpl_tdata[53]", "cpl_tdata[54]", "cpl_tdata[55]",
+  "cpl_tdata[56]", "cpl_tdata[57]", "cpl_tdata[58]", "cpl_tdata[59]", "cpl_tdata[60]", "cpl_tdata[61]", "cpl_tdata[62]", "cpl_tdata[63]",
+  "cpl_tdata[96]", "cpl_tdata[97]", "cpl_tdata[98]", "cpl_tdata[99]", "cpl_tdata[100]", "cpl_tdata[101]", "cpl_tdata[102]", "cpl_tdata[103]",
+  "cpl_tdata[104]", "cpl_tdata[105]", "cpl_tdata[106]", "cpl_tdata[107]", "cpl_tdata[108]", "cpl_tdata[109]", "cpl_tdata[110]", "cpl_tdata[111]",
+  "cpl_tdata[112]", "cpl_tdata[113]", "cpl_tdata[114]", "cpl_tdata[115]", "cpl_tdata[116]", "cpl_tdata[117]", "cpl_tdata[118]", "cpl_tdata[119]",
+  "cpl_tdata[120]", "cpl_tdata[121]", "cpl_tdata[122]", "cpl_tdata[123]", "cpl_tdata[124]", "cpl_tdata[125]", "cpl_tdata[126]", "cpl_tdata[127]",
+]
+reason = "only the completion's dword 2, with the submission queue identifier and head pointer, returns credits"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]"]
+reason = "the widest writable register field is the keep-alive interval (bits 27:0) with the controller enable in bit 31"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
