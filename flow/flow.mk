@@ -56,7 +56,9 @@ flow_section = $(shell sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(FLOW_ROOT)/flow/con
 
 PLACE_SETTINGS  := $(shell sed '/^\# Clock tree/,$$d' $(FLOW_ROOT)/flow/config.mk | sha256sum | cut -c1-16)
 CTS_SETTINGS    := $(call flow_section,Clock tree,Routing)
-ROUTE_SETTINGS  := $(call flow_section,Routing,Final views)
+GRT_SETTINGS    := $(call flow_section,Routing,Detailed routing)
+ROUTE_SETTINGS  := $(call flow_section,Detailed routing,Post-route ECO)
+ECO_SETTINGS    := $(call flow_section,Post-route ECO,Final views)
 FINAL_SETTINGS  := $(call flow_section,Final views,END)
 
 SYNTH_KEY     := $(call flow_key,$(FLOW_DONT_USE) $(SYNTH_SETTINGS),$(SYNTH_INPUTS))
@@ -64,16 +66,19 @@ FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY) $(PLACE_SETTINGS),$(FLOORPLAN_INPU
 GPL_KEY       := $(call flow_key,$(FLOORPLAN_KEY),$(GPL_INPUTS))
 PLACE_KEY     := $(call flow_key,$(GPL_KEY),$(PLACE_INPUTS))
 CTS_KEY       := $(call flow_key,$(PLACE_KEY) $(CTS_SETTINGS),$(CTS_INPUTS))
-GRT_KEY       := $(call flow_key,$(CTS_KEY) $(ROUTE_SETTINGS),$(FLOW_ROOT)/flow/fastroute.tcl \
+GRT_KEY       := $(call flow_key,$(CTS_KEY) $(GRT_SETTINGS),$(FLOW_ROOT)/flow/fastroute.tcl \
                    $(FLOW_ROOT)/flow/global_route.tcl)
-ROUTE_KEY     := $(call flow_key,$(GRT_KEY),)
-FINAL_KEY     := $(call flow_key,$(ROUTE_KEY) $(FINAL_SETTINGS),)
+ROUTE_KEY     := $(call flow_key,$(GRT_KEY) $(ROUTE_SETTINGS),)
+ECO_KEY       := $(call flow_key,$(ROUTE_KEY) $(ECO_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl)
+FINAL_KEY     := $(call flow_key,$(ECO_KEY) $(FINAL_SETTINGS),)
+
+POST_ROUTE_ECO := $(shell sed -n 's/^export SQS_POST_ROUTE_ECO *= *//p' $(FLOW_ROOT)/flow/config.mk)
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan gpl place cts grt route final synth-units
+.PHONY: synth floorplan gpl place cts grt route eco final synth-units
 
 synth:     $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -82,6 +87,7 @@ place:     $(FLOW_STAMPS)/place.$(PLACE_KEY)
 cts:       $(FLOW_STAMPS)/cts.$(CTS_KEY)
 grt:       $(FLOW_STAMPS)/grt.$(GRT_KEY)
 route:     $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+eco:       $(FLOW_STAMPS)/eco.$(ECO_KEY)
 final:     $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 # Synthesis
@@ -127,14 +133,28 @@ $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
 	test -f $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
 
-# Detailed route and filler cells
+# Detailed route. Its database is kept as 5_2_drt.odb, because the ECO
+# stage writes the name that the filler stage reads.
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)
-	rm -f $(FLOW_STAMPS)/route.*
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_RESULTS)/5_2_drt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
+	touch $@
+
+# Post-route ECO, when config.mk turns it on, and filler cells
+$(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_RESULTS)/5_2_route.odb
+ifeq ($(POST_ROUTE_ECO),1)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	test -f $(FLOW_RESULTS)/5_2_route.odb
+else
+	cp $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_RESULTS)/5_2_route.odb
+endif
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, netlist, parasitics and GDS
-$(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+$(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
 	rm -f $(FLOW_STAMPS)/final.*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
