@@ -133,9 +133,10 @@ is -599 ps, in the arbiter's pick loop (class choice, search and winner
 register), and -436 ps after the clock tree and repair. The second pass,
 placed for less wire, misses by -1,198 ps at placement and -675.9 ps after
 the tree, on the staging strobes into the arbiter's last-command flags and
-on the same loop. The bank input
-paths of R11 were not reported on their own, and the routed runs have not
-been made.
+on the same loop. The routed pass misses by -1,759.8 ps at SS in
+``func``, ``capture`` and ``bist`` with extracted parasitics, again in the
+pick loop (runs/routed_pass.rst). The bank input paths of R11 were not
+reported on their own in any run.
 
 The bench's ``+test=limits`` also walks every queue through its last credit
 and its last command in each of the four classes, and sends an urgent

@@ -6,27 +6,33 @@ Each run that decided something is listed in the following table. Times are
 in ps and areas in um2. WNS and TNS are the flow's report at the stage
 reached, with estimated parasitics and ideal clocks.
 
-=================== ======= ============== ======== =========== ====== ========= ===== ============= ===========================
-Run                 QUEUES  Stage reached  WNS      TNS         Hold   Overflow  DRC   Cell area     Record
-=================== ======= ============== ======== =========== ====== ========= ===== ============= ===========================
-trial-512           512     global place   -612     -1,964,591  n/a    n/a       n/a   18,379        trial_synthesis.rst
-trial-384           384     global place   -443     -1,008,155  n/a    n/a       n/a   14,970        trial_synthesis.rst
-centred-384         384     global place   n/a      n/a         n/a    n/a       n/a   14,970        this table
-backend-trial       384     global route   n/a      n/a         n/a    139,893   n/a   n/a           backend_trial.rst
-frozen-384          384     detailed place -599     -985,672    -9     n/a       n/a   17,748        first_full_pass.rst
-place-td-kept       384     global route   -599     -638,451    n/a    153,717   n/a   17,748        global_route.rst
-place-wl-060        384     global route   -1,227   -2,038,041  n/a    53,785    n/a   n/a           global_route.rst
-place-wl-052        384     global route   -1,283   -2,268,912  n/a    72,978    n/a   n/a           global_route.rst
-place-td-unkept     384     global route   -1,198   -2,199,042  n/a    54,445    n/a   17,104        global_route.rst
-second-384          384     global route   -676     -5,553,911  -45    54,652    n/a   n/a           second_pass.rst
-=================== ======= ============== ======== =========== ====== ========= ===== ============= ===========================
+=============== ====== ============== ====== ========== ==== ======== ======= ========= ===================
+Run             QUEUES Stage reached  WNS    TNS        Hold Overflow DRC     Cell area Record
+=============== ====== ============== ====== ========== ==== ======== ======= ========= ===================
+trial-512       512    global place   -612   -1,964,591 n/a  n/a      n/a     18,379    trial_synthesis.rst
+trial-384       384    global place   -443   -1,008,155 n/a  n/a      n/a     14,970    trial_synthesis.rst
+centred-384     384    global place   n/a    n/a        n/a  n/a      n/a     14,970    this table
+backend-trial   384    global route   n/a    n/a        n/a  139,893  n/a     n/a       backend_trial.rst
+frozen-384      384    detailed place -599   -985,672   -9   n/a      n/a     17,748    first_full_pass.rst
+place-td-kept   384    global route   -599   -638,451   n/a  153,717  n/a     17,748    global_route.rst
+place-wl-060    384    global route   -1,227 -2,038,041 n/a  53,785   n/a     n/a       global_route.rst
+place-wl-052    384    global route   -1,283 -2,268,912 n/a  72,978   n/a     n/a       global_route.rst
+place-td-unkept 384    global route   -1,198 -2,199,042 n/a  54,445   n/a     17,104    global_route.rst
+second-384      384    global route   -676   -5,553,911 -45  54,652   n/a     n/a       second_pass.rst
+routed-384      384    sign-off       -1,760 -4,738,000 -171 54,652   249,142 18,081    routed_pass.rst
+=============== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 Hold, overflow and DRC are not available before clock tree synthesis and
 routing. The place-* runs compare placement modes on the frozen netlist,
 each routed globally with four congestion iterations. Their WNS and TNS are
 the func mode at SS with estimated parasitics. The run second-384 is the committed flow after
 those changes, and its WNS, TNS and hold are the flow's report after the
-tree and repair. The run backend-trial took the trial netlist through the clock
+tree and repair. The run routed-384 took that database through four passes
+of detailed routing, the final views and the whole sign-off run. Its WNS and TNS
+are the sign-off run's func mode at SS and its hold the worst over the
+modes at FF, with extracted parasitics. Its overflow is that of the global route it started
+from, its DRC count the detailed router's violations after the last pass,
+and its cell area the sign-off run's, without macros. The run backend-trial took the trial netlist through the clock
 trees and a global route of three congestion iterations, with setup repair
 left out, to try the new stage scripts. The run frozen-384 is the frozen
 RTL. Its cell area includes the repair of placement and leaves out the

@@ -10,23 +10,24 @@ commands on their admin queues. Configuration and status use AXI4-Lite. The
 block has full scan, memory BIST on every macro and an IEEE 1149.1 TAP, and is
 built flat in ASAP7 at 900 MHz with OpenROAD-flow-scripts.
 
-![Placed sqs, QUEUES = 384: macros in blue, cells in green](runs/sqs_place_384.png)
+![Routed sqs, QUEUES = 384: signal wires on M2 to M7, with the six staging banks along the south edge](runs/sqs_route_384.png)
 
 The block is built with `QUEUES` = 384 (six staging banks, ten macros), the
 accepted value nearest the planned 50,000 cells. It is **not signed off**.
 RTL freeze is declared at commit c8c35a9 (runs/rtl_freeze.rst), with the
 outline of runs/outline.txt. The RTL passes its bench, coverage and mutant
-checks. The flow is written to GDS, but its runs on the frozen RTL have
-reached only global route, which still overflows (runs/global_route.rst,
-runs/second_pass.rst). No routed database, GDS or full sign-off run exists
-yet, so every layout target past placement is open. The picture shows the
-placed block of the current flow.
+checks. The frozen RTL has been routed and signed off once in all four
+modes (runs/routed_pass.rst), from a global route that still overflowed.
+That run gave SIGNOFF FAIL: 20 checks passed, and rtl, routing, ir, drc,
+lvs, slack, clocks and electrical failed. Each miss is now listed in
+signoff/pending with its figure. The picture shows the routed block.
 
 ## Targets and results
 
 The following table gives each target with the figure measured so far and the
 run that measured it. The figures come from the frozen RTL (commit c8c35a9)
-unless the run says otherwise.
+unless the run says otherwise, and those of the routed pass from the flow of
+commit 9ea0aab.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,13 +40,15 @@ unless the run says otherwise.
 | BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
 | Placed cells | about 50,000 | 108,586 synthesized, 113,224 placed logic cells; not met | runs/global_route.rst |
 | Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan | runs/rtl_freeze.rst |
-| Clock, core | 900 MHz at SS | WNS -1,198 ps at detailed placement, -675.9 ps after the tree and 600 passes of setup repair (staging strobes and the arbiter's pick loop); not met | runs/second_pass.rst |
-| Insertion delay, skew | 350 ps, 80 ps | 417.3 ps and 88.8 ps at SS, 291.1 and 104.5 ps at FF, after the tree with estimated parasitics; not met | runs/second_pass.rst |
-| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the second pass's tree netlist (972 shift cycles, 214 s) | runs/second_pass.rst |
-| Modes | func, shift, capture, bist | constraints pass `signoff --early` on the placed database | CI |
-| Routing | no overflow, M1 to M7 | 54,652 overflowing edges in global route of the frozen netlist's tree database (53.9% usage); not met | runs/second_pass.rst |
-| Static IR drop | 3% at 1.25x power (2.4% at the workload) | not measured | |
-| SLVT share | at most 35% of cells | 9.21% of placed logic cells (10,428 of 113,224) | scripts/check_slvt.tcl on the second pass's placed database |
+| Clock, core | 900 MHz at SS | WNS -1,759.8 ps in func, capture and bist after routing, with extracted parasitics (arbiter's pick loop); -675.9 ps after the tree on estimated parasitics; not met | runs/routed_pass.rst |
+| Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input); not met | runs/routed_pass.rst |
+| Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree; not met | runs/routed_pass.rst |
+| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the final netlist (972 shift cycles, 219 s) | runs/routed_pass.rst |
+| Modes | func, shift, capture, bist | every mode timed at SS, TT and FF in the routed pass; constraints, exceptions and corners checks pass | runs/routed_pass.rst |
+| Routing | no overflow, M1 to M7 | 54,652 overflowing edges in global route; 249,142 detailed-route violations after four passes, 778 shorts at LVS; not met | runs/routed_pass.rst |
+| Power | workload at full rate | 67.45 mW at SS, an estimate (macro power as stated) | runs/routed_pass.rst |
+| Static IR drop | 3% at 1.25x power (2.4% at the workload) | 9.24% on VDD, 9.61% on VSS; not met | runs/routed_pass.rst |
+| SLVT share | at most 35% of cells | 9.83% of final logic cells (12,390 of 126,019) | scripts/check_slvt.tcl on the final database |
 
 ## Layout of the tree
 
@@ -55,7 +58,7 @@ unless the run says otherwise.
 | tb/, model/ | Self-checking testbench, macro models, reference model, Murphi models |
 | doc/ | Specification, interface, design review table (reStructuredText) |
 | constraints/ | One SDC per mode, with shared clock and port files |
-| flow/ | ORFS configuration and the floorplan, pin, power grid and scan hooks |
+| flow/ | ORFS configuration and the floorplan, pin, power grid, scan, clock tree, routing and ECO scripts |
 | scripts/, tests/ | The project's own checks and their inputs |
 | signoff/ | Sign-off configuration, the specification's locked limits, open items |
 | runs/ | Run records |
@@ -86,10 +89,9 @@ floorplan and scan check after detailed placement.
 | `make handoff` | GDS, netlist, SPEF, constraints, chain order, LEF and Liberty of each corner in build/handoff |
 | `make bumps` | Regenerates signoff/sqs.bumps.toml, the bump feed points, from the floorplan |
 
-Open items stand in signoff/pending with their figures, under the
-project's own keys until a full sign-off run gives the command's: the clock
-tree, the global route overflow, setup and hold after the tree, and the
-cell count. Items of the project's own floorplan check would be listed as
+Open items stand in signoff/pending with their figures: the sign-off
+command's failed checks of the routed pass under its own keys, and the
+clock tree and the cell count under the project's. Items of the project's own floorplan check would be listed as
 `floorplan.NAME`; none is open. The locked limits give `cells = 100000`,
 twice the statement of work's 50,000, so the size check allows up to
 150,000 synthesized cells. The project holds itself to the statement's
