@@ -23,6 +23,7 @@ module sqs_tb;
   localparam int CSR_READY_BOUND    = 16;
   localparam int CREDIT_BOUND       = 6;
   localparam int PICK_TO_PORT       = 5;    // winner in A0 to dsp_tvalid: A1 to A4 and the port register
+  localparam int CREDIT_TO_PORT     = 11;   // cpl_ beat to dsp_tvalid of an idle queue: C0 to C5, then PICK_TO_PORT
   localparam int STAGE_TO_PORT      = 10;   // stg_ beat to dsp_tvalid of an idle queue: S0 to S2, flags, then PICK_TO_PORT
   localparam int STAGE_WRITE_BEAT   = 6;    // stg_ beat to the dsp_ beat whose A2 read meets that descriptor's S2
   localparam int WALK_BOUND         = 64;   // cycles for the commands of one queue alone to leave
@@ -1867,7 +1868,7 @@ module sqs_tb;
       fail($sformatf("queue with 3 credits dispatched %0d times", model.queue[last_credit].dispatches));
     check_queue_state(last_credit);
 
-    // returned credit counts within the bound
+    // returned credit counts in C5, within the bound
     worst = 0;
     for (int round = 0; round < 6; round++) begin
       dsp_first_valid.delete();
@@ -1883,12 +1884,18 @@ module sqs_tb;
         latency = int'(dsp_first_valid[last_credit] - taken);
         if (latency > worst)
           worst = latency;
+        // The beat is stamped at the edge that loads C0, so C5 ends six edges
+        // later, and the pick made in that A0 shows PICK_TO_PORT edges after it.
+        if (latency != CREDIT_TO_PORT)
+          fail($sformatf("returned credit reached dsp_ %0d cycles after its completion, expected %0d",
+                         latency, CREDIT_TO_PORT));
       end
       wait_cycles(20 + round);
       stage_burst(last_credit, 1, 0);
       wait_stage_list();
     end
-    $display("limits: completion to dispatch at most %0d cycles (bound %0d)", worst, CREDIT_BOUND + PICK_TO_PORT + 1);
+    $display("limits: completion to dispatch at most %0d cycles (expected %0d, bound %0d)", worst, CREDIT_TO_PORT,
+             CREDIT_BOUND + PICK_TO_PORT + 1);
     if (worst > CREDIT_BOUND + PICK_TO_PORT + 1)
       fail($sformatf("a returned credit took %0d cycles to reach dsp_, bound %0d", worst,
                      CREDIT_BOUND + PICK_TO_PORT + 1));
@@ -1936,6 +1943,11 @@ module sqs_tb;
 
     // a buffered pair behind 0 to 6 entries
     buffered_pairs();
+    drain(4000);
+    check_counters();
+
+    // returned credit of every queue
+    credit_walk();
     drain(4000);
     check_counters();
   endtask
@@ -2019,6 +2031,43 @@ module sqs_tb;
         end
       end
       wait_idle(40);
+    end
+  endtask
+
+  // Each queue in turn is left with one command staged and no credits, and
+  // one completion then returns two while nothing else is pickable. Every
+  // queue is timed, because each has its own credit load path.
+  task automatic credit_walk();
+    int     earlier;
+    longint taken;
+    int     latency;
+
+    remote_on = 1'b1;
+    remote_delay = 6;
+    remote_coalesce = 0;
+    for (int q = 0; q < queues; q++) begin
+      earlier = model.queue[q].dispatches;
+      remote_hold.push_back(q);
+      stage_burst(q, 3, 0);
+      wait_list_sent();
+      walk_wait(q, earlier + 2, "credit walk");
+
+      dsp_first_valid.delete();
+      remote_release(q);
+      while (cpl_list.size() > 0 || cpl_tvalid)
+        @(posedge clk);
+      taken = cpl_taken_cycle[$];
+      while (!dsp_first_valid.exists(q) && cycle - taken < WALK_BOUND)
+        @(posedge clk);
+      if (!dsp_first_valid.exists(q))
+        fail($sformatf("credit walk: queue %0d did not dispatch within %0d cycles of its completion", q,
+                       WALK_BOUND));
+      else begin
+        latency = int'(dsp_first_valid[q] - taken);
+        if (latency != CREDIT_TO_PORT)
+          fail($sformatf("credit walk: queue %0d reached dsp_ %0d cycles after its completion, expected %0d", q,
+                         latency, CREDIT_TO_PORT));
+      end
     end
   endtask
 
