@@ -307,10 +307,7 @@ The completion pipeline has these stages:
   head bank at the edge ending C1.
 * C2 selects the lane (limit and last head), computes the size
   (limit + 1) and the advance ((head - last head) mod size), and takes the
-  queue's enable and credits as they stood after the edge ending C1. They
-  are selected from the arbiter's state in two steps, within each group of
-  64 queues in C1 and between the groups in C2, with the credit load of
-  that edge applied in C2.
+  queue's enable and credits, which were read from the arbiter in C1.
 * C3 checks the completion and either drops it or registers its credit load
   and its head bank write.
 * C4 presents the credit load to the arbiter from flops (``crd_valid``,

@@ -33,7 +33,6 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
 );
 
   localparam int GROUPS = QUEUES / 64;
-  localparam int SPAN   = 1 << (QI - 6);
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -43,7 +42,6 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic                 c1_valid;
   logic [15:0]          c1_sqid;
   logic [15:0]          c1_head;
-  logic [63:0]          c1_line;
   logic [QI-1:0]        c1_qid;
   logic                 head_ren;
   logic [6:0]           head_raddr;
@@ -60,25 +58,20 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic                 c2_forward_last;
   logic [15:0]          c2_lane;
   logic [7:0]           c2_limit;
-  logic [QUEUES-1:0][8:0]  queue_state;
+  logic [63:0]          c1_line;
   logic [GROUPS-1:0][8:0]  c1_group;
+  logic [8:0]           c1_fields;
+  logic [7:0]           c1_credits;
+  logic                 c1_enable;
   logic                 c1_load;
-  logic [63:0]          win_line;
-  logic [SPAN-1:0]      win_group;
-  logic                 c1_pick;
-  logic [63:0]          c2_line;
-  logic [GROUPS-1:0][8:0]  c2_group;
-  logic                 c2_load_ahead;
-  logic [7:0]           c2_value_ahead;
-  logic                 c2_pick_ahead;
-  logic [8:0]           c2_fields;
+  logic [QI-1:0]        win_qid;
   logic [7:0]           c2_credits_read;
+  logic                 c2_pick_ahead;
   logic [7:0]           c2_credits;
   logic                 c2_enable;
   logic                 c2_load;
   logic                 c2_pick;
   logic [7:0]           c2_base;
-  logic [7:0]           c2_base_picked;
   logic [7:0]           advance_memory;
   logic [7:0]           advance_c3;
   logic [7:0]           advance_write;
@@ -89,15 +82,10 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // C3
   logic                 c3_valid;
   logic [QI-1:0]        c3_qid;
-  logic [63:0]          c3_line;
   logic [7:0]           c3_head;
   logic [7:0]           c3_limit;
   logic                 c3_checks_ok;
   logic [7:0]           c3_advance;
-  logic [7:0]           c3_base_carried;
-  logic [9:0]           c3_outstanding_carried;
-  logic [9:0]           c3_outstanding_picked;
-  logic                 c3_pick_ahead;
   logic [7:0]           c3_base_read;
   logic [9:0]           c3_outstanding_read;
   logic                 c3_load;
@@ -157,14 +145,10 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     end
   end
 
-  // Loaded every cycle, read only behind c1_valid. The line of the queue
-  // within its group of 64 is decoded here, a cycle ahead of the C1 select,
-  // so that the select lines into the arbiter's state leave flops.
+  // loaded every cycle, read only behind c1_valid
   always_ff @(posedge clk) begin
     c1_sqid <= cpl_tdata[95:80];
     c1_head <= cpl_tdata[79:64];
-    for (int line = 0; line < 64; line++)
-      c1_line[line] <= (cpl_tdata[85:80] == 6'(line));
   end
 
   assign c1_qid = c1_sqid[QI-1:0];
@@ -193,44 +177,35 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     .bist_fail (bist_fail)
   );
 
-  // Queue state is read at the edge ending C1 by a line select within each
-  // group of 64 queues, and the group is selected in C2. A credit load
-  // presented in C1, C2 or C3 lands after the read, so each stage takes its
-  // value in place of the one carried along, and then takes off the pick
+  // Queue state is read in C1 by a line select within each group of 64
+  // queues and then by group, which needs a 64-line decoder only. A credit
+  // load presented in C1, C2 or C3 lands after the read, so each stage takes
+  // its value in place of the one carried along, and then takes off the pick
   // landing at the same edge.
-  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_state
-    assign queue_state[queue] = {q_enable[queue], q_credits[queue]};
+  always_comb begin
+    for (int line = 0; line < 64; line++)
+      c1_line[line] = (c1_qid[5:0] == 6'(line));
+    c1_group = '0;
+    for (int group = 0; group < GROUPS; group++)
+      for (int line = 0; line < 64; line++)
+        c1_group[group] = c1_group[group] | ({9{c1_line[line]}} & {q_enable[group*64+line], q_credits[group*64+line]});
+    c1_fields = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (c1_qid[QI-1:6] == (QI-6)'(group))
+        c1_fields = c1_group[group];
+    end
   end
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    for (genvar field = 0; field < 9; field++) begin : g_field
-      logic [63:0] column;
-      for (genvar line = 0; line < 64; line++) begin : g_line
-        assign column[line] = c1_line[line] & queue_state[group*64+line][field];
-      end
-      assign c1_group[group][field] = |column;
-    end
+  assign c1_credits = c1_fields[7:0];
+  assign c1_enable  = c1_fields[8];
+
+  always_comb begin
+    win_qid = '0;
+    for (int queue = 0; queue < QUEUES; queue++)
+      win_qid = win_qid | ({QI{win_onehot[queue]}} & QI'(queue));
   end
 
   assign c1_load = crd_valid & (crd_qid == c1_qid);
-
-  // win_onehot has at most one bit set, so the winner is found by its line
-  // and its group, each ORed over the queues once for all three stages. Each
-  // stage carries its own copy of the line select, so the lookup adds no
-  // load to the queue number.
-  always_comb begin
-    for (int line = 0; line < 64; line++) begin
-      logic [GROUPS-1:0] column;
-      for (int group = 0; group < GROUPS; group++)
-        column[group] = win_onehot[group*64+line];
-      win_line[line] = |column;
-    end
-    win_group = '0;
-    for (int group = 0; group < GROUPS; group++)
-      win_group[group] = |win_onehot[group*64 +: 64];
-  end
-
-  assign c1_pick = win_valid & |(win_line & c1_line) & win_group[c1_qid[QI-1:6]];
 
   // The last head is forwarded from C3, from the write register and from the
   // write made at the edge of this read, which returns the old word.
@@ -249,32 +224,18 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   end
 
   always_ff @(posedge clk) begin
-    c2_qid         <= c1_qid;
-    c2_line        <= c1_line;
-    c2_id_ok       <= (c1_sqid < 16'(QUEUES));
-    c2_head_high   <= (c1_head[15:8] != 8'd0);
-    c2_head        <= c1_head[7:0];
-    c2_group       <= c1_group;
-    c2_load_ahead  <= c1_load;
-    c2_value_ahead <= crd_value;
-    c2_pick_ahead  <= c1_pick;
+    c2_qid          <= c1_qid;
+    c2_id_ok        <= (c1_sqid < 16'(QUEUES));
+    c2_head_high    <= (c1_head[15:8] != 8'd0);
+    c2_head         <= c1_head[7:0];
+    c2_credits_read <= c1_load ? crd_value : c1_credits;
+    c2_enable       <= c1_enable;
+    c2_pick_ahead   <= win_valid & (win_qid == c1_qid);
   end
 
   // ---------------------------------------------------------------------------
   // C2 advance and credit state
   // ---------------------------------------------------------------------------
-
-  // group select
-  always_comb begin
-    c2_fields = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      if (c2_qid[QI-1:6] == (QI-6)'(group))
-        c2_fields = c2_group[group];
-    end
-  end
-
-  assign c2_credits_read = c2_load_ahead ? c2_value_ahead : c2_fields[7:0];
-  assign c2_enable       = c2_fields[8];
 
   assign c2_lane  = head_rdata[16*c2_qid[1:0] +: 16];
   assign c2_limit = c2_lane[15:8];
@@ -297,11 +258,10 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
 
   assign c2_head_ok = !c2_head_high & (c2_head <= c2_limit);
 
-  assign c2_credits     = c2_credits_read - 8'(c2_pick_ahead);
-  assign c2_load        = crd_valid & (crd_qid == c2_qid);
-  assign c2_pick        = win_valid & |(win_line & c2_line) & win_group[c2_qid[QI-1:6]];
-  assign c2_base        = c2_load ? crd_value : c2_credits;
-  assign c2_base_picked = c2_base - 8'd1;
+  assign c2_credits = c2_credits_read - 8'(c2_pick_ahead);
+  assign c2_load    = crd_valid & (crd_qid == c2_qid);
+  assign c2_pick    = win_valid & (win_qid == c2_qid);
+  assign c2_base    = (c2_load ? crd_value : c2_credits) - 8'(c2_pick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -312,27 +272,18 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   end
 
   always_ff @(posedge clk) begin
-    c3_qid                 <= c2_qid;
-    c3_line                <= c2_line;
-    c3_head                <= c2_head;
-    c3_limit               <= c2_limit;
-    c3_checks_ok           <= c2_id_ok & c2_head_ok & c2_enable;
-    c3_advance             <= c2_advance;
-    c3_base_carried        <= c2_base;
-    c3_outstanding_carried <= 10'(c2_limit) - 10'(c2_base);
-    c3_outstanding_picked  <= 10'(c2_limit) - 10'(c2_base_picked);
-    c3_pick_ahead          <= c2_pick;
+    c3_qid              <= c2_qid;
+    c3_head             <= c2_head;
+    c3_limit            <= c2_limit;
+    c3_checks_ok        <= c2_id_ok & c2_head_ok & c2_enable;
+    c3_advance          <= c2_advance;
+    c3_base_read        <= c2_base;
+    c3_outstanding_read <= 10'(c2_limit) - 10'(c2_base);
   end
 
   // ---------------------------------------------------------------------------
   // C3 check
   // ---------------------------------------------------------------------------
-
-  // The pick landing at the edge ending C2 is taken off here, from a flop,
-  // so that the winner lookup in C2 feeds no arithmetic. The outstanding
-  // count is carried both with and without it.
-  assign c3_base_read        = c3_base_carried - 8'(c3_pick_ahead);
-  assign c3_outstanding_read = c3_pick_ahead ? c3_outstanding_picked : c3_outstanding_carried;
 
   // A pick landing at the edge ending C3 or C4 is left out of the outstanding
   // count, which keeps the winner lookup off the accept path. Its command has
@@ -345,7 +296,7 @@ module sqs_cpl #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   assign c3_load        = crd_valid & (crd_qid == c3_qid);
   assign c3_base        = c3_load ? crd_value : c3_base_read;
   assign c3_outstanding = !c3_load ? c3_outstanding_read : (crd_pick ? crd_left_more : crd_left);
-  assign c3_pick        = win_valid & |(win_line & c3_line) & win_group[c3_qid[QI-1:6]];
+  assign c3_pick        = win_valid & (win_qid == c3_qid);
 
   assign fits_read = ($signed({2'b00, c3_advance}) <= $signed(c3_outstanding_read));
   assign fits_load = crd_pick ? ($signed({2'b00, c3_advance}) <= $signed(crd_left_more))

@@ -87,19 +87,17 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // global word offsets, address bits [9:2]
-  localparam int W_ID          = 'h00;
-  localparam int W_CONFIG      = 'h01;
-  localparam int W_STATUS      = 'h02;
-  localparam int W_WRR_WEIGHT  = 'h04;
-  localparam int W_KA_PRESCALE = 'h05;
-  localparam int W_KA_TIME     = 'h06;
-  localparam int W_STG_DROP    = 'h08;
-  localparam int W_CPL_DROP    = 'h09;
-  localparam int W_DSP_COUNT   = 'h0A;
-  localparam int W_CPL_COUNT   = 'h0B;
-  localparam int W_KA_COUNT    = 'h0C;
-
-  localparam int GLOBAL_WORDS  = W_KA_COUNT + 1;
+  localparam logic [7:0] W_ID          = 8'h00;
+  localparam logic [7:0] W_CONFIG      = 8'h01;
+  localparam logic [7:0] W_STATUS      = 8'h02;
+  localparam logic [7:0] W_WRR_WEIGHT  = 8'h04;
+  localparam logic [7:0] W_KA_PRESCALE = 8'h05;
+  localparam logic [7:0] W_KA_TIME     = 8'h06;
+  localparam logic [7:0] W_STG_DROP    = 8'h08;
+  localparam logic [7:0] W_CPL_DROP    = 8'h09;
+  localparam logic [7:0] W_DSP_COUNT   = 8'h0A;
+  localparam logic [7:0] W_CPL_COUNT   = 8'h0B;
+  localparam logic [7:0] W_KA_COUNT    = 8'h0C;
 
   localparam logic [31:0] ID_VALUE     = 32'h5351_0100;
   localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(GROUPS), 16'(QUEUES)};
@@ -493,106 +491,25 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // Address decode and busy probe
   // ---------------------------------------------------------------------------
 
-  logic                    queue_page;
-  logic [GLOBAL_WORDS-1:0] dec_word;
-  logic [2:0]              dec_ctrl;
-  logic [3:0]              dec_queue;
-  logic [63:0]             dec_line;
-  logic [GROUPS-1:0]       dec_group;
-  logic                    busy_q;
-
-  assign queue_page = (addr_q[15:13] == 3'b010) & (32'(addr_q[12:4]) < QUEUES);
+  logic                 dec_global;
+  logic                 dec_ctrl;
+  logic                 dec_queue;
+  logic [63:0]          dec_line;
+  logic                 busy_q;
 
   // The address holds from capture to the next capture, so the decode and
-  // the stages below load every cycle and need no enable. Every select of
-  // the later stages is decoded here, because addr_q also carries the queue
-  // number to the other units and reaches this logic late.
+  // the readback stages below load every cycle and need no enable.
   always_ff @(posedge clk) begin
-    for (int word = 0; word < GLOBAL_WORDS; word++)
-      dec_word[word] <= (addr_q[15:10] == 6'b000000) & (addr_q[9:2] == 8'(word));
-    for (int index = 0; index < 3; index++)
-      dec_ctrl[index] <= (addr_q[15:10] == 6'b000001) & (addr_q[3:2] == 2'(index));
-    for (int index = 0; index < 4; index++)
-      dec_queue[index] <= queue_page & (addr_q[3:2] == 2'(index));
+    dec_global <= (addr_q[15:10] == 6'b000000);
+    dec_ctrl   <= (addr_q[15:10] == 6'b000001);
+    dec_queue  <= (addr_q[15:13] == 3'b010) & (32'(addr_q[12:4]) < QUEUES);
     for (int line = 0; line < 64; line++)
       dec_line[line] <= (addr_q[9:4] == 6'(line));
-    for (int group = 0; group < GROUPS; group++)
-      dec_group[group] <= (addr_q[12:10] == 3'(group));
   end
 
   always_ff @(posedge clk) begin
     if (core_state == C_DECODE)
       busy_q <= probe_busy;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Operation, first stage
-  // ---------------------------------------------------------------------------
-
-  // The operation is chosen a cycle before the queue state is known, as if
-  // the queue were idle. A queue write that needs an idle queue is refused
-  // in the second stage if the queue is enabled or busy.
-
-  logic                 global_read_only;
-  logic                 admin_qid_ok;
-  logic [3:0]           op_idle;
-  logic                 needs_idle;
-  logic [3:0]           op_idle_q;
-  logic                 needs_idle_q;
-
-  always_comb begin
-    global_read_only = dec_word[W_ID] | dec_word[W_CONFIG] | dec_word[W_STATUS] | dec_word[W_KA_TIME]
-                     | dec_word[W_STG_DROP] | dec_word[W_CPL_DROP] | dec_word[W_DSP_COUNT]
-                     | dec_word[W_CPL_COUNT] | dec_word[W_KA_COUNT];
-    admin_qid_ok     = (32'(wdata_q[9:0]) < QUEUES);
-    op_idle          = OP_REFUSE;
-
-    // global registers
-    if (global_read_only)
-      op_idle = write_q ? OP_REFUSE : OP_READ;
-    if (dec_word[W_WRR_WEIGHT])
-      op_idle = write_q ? OP_WEIGHT : OP_READ;
-    if (dec_word[W_KA_PRESCALE])
-      op_idle = write_q ? OP_PRESCALE : OP_READ;
-
-    // controller registers
-    if (dec_ctrl[0])
-      op_idle = OP_INTERVAL;
-    if (dec_ctrl[1]) begin
-      if (!write_q)
-        op_idle = OP_KA_ADMIN;
-      else if (admin_qid_ok)
-        op_idle = OP_ADMIN;
-    end
-    if (dec_ctrl[2] & !write_q)
-      op_idle = OP_KA_LAST;
-
-    // queue registers
-    if (dec_queue[0]) begin
-      if (!write_q)
-        op_idle = OP_READ;
-      else if (!wdata_q[0])
-        op_idle = OP_DISABLE;
-      else
-        op_idle = OP_ENABLE;
-    end
-    if (dec_queue[1])
-      op_idle = OP_TAIL;
-    if (dec_queue[2])
-      op_idle = OP_HEAD;
-    if (dec_queue[3])
-      op_idle = OP_MAP;
-
-    if (write_q & !strobe_ok_q)
-      op_idle = OP_REFUSE;
-
-    // writes that need an idle queue
-    needs_idle = write_q & ((dec_queue[0] & wdata_q[0]) | (dec_queue[3:1] != 3'b000));
-  end
-
-  always_ff @(posedge clk) begin
-    op_idle_q    <= op_idle;
-    needs_idle_q <= needs_idle;
   end
 
   // ---------------------------------------------------------------------------
@@ -628,7 +545,8 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
 
   logic [13:0]          queue_fields;
   logic                 queue_idle;
-  logic [31:0]          queue_value;
+  logic                 admin_qid_ok;
+  logic [7:0]           word;
   logic [31:0]          global_value;
   logic [31:0]          read_value;
   logic [3:0]           op;
@@ -642,27 +560,96 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   always_comb begin
     queue_fields = '0;
     for (int group = 0; group < GROUPS; group++)
-      queue_fields |= group_fields[group] & {14{dec_group[group]}};
+      if (addr_q[12:10] == 3'(group))
+        queue_fields = group_fields[group];
   end
 
   always_comb begin
+    word         = addr_q[9:2];
     queue_idle   = !queue_fields[0] & !busy_q;
-    queue_value  = {queue_fields[13:6], 5'd0, queue_fields[5:3], 7'd0, busy_q, 5'd0, queue_fields[2:1], queue_fields[0]};
+    admin_qid_ok = (32'(wdata_q[9:0]) < QUEUES);
 
-    global_value = ({32{dec_word[W_ID]}}          & ID_VALUE)
-                 | ({32{dec_word[W_CONFIG]}}      & CONFIG_VALUE)
-                 | ({32{dec_word[W_STATUS]}}      & {31'd0, core_ready})
-                 | ({32{dec_word[W_WRR_WEIGHT]}}  & {8'd0, weight_low, weight_medium, weight_high})
-                 | ({32{dec_word[W_KA_PRESCALE]}} & {16'd0, prescale})
-                 | ({32{dec_word[W_KA_TIME]}}     & {4'd0, time_now})
-                 | ({32{dec_word[W_STG_DROP]}}    & stg_drop_count)
-                 | ({32{dec_word[W_CPL_DROP]}}    & cpl_drop_count)
-                 | ({32{dec_word[W_DSP_COUNT]}}   & dsp_count)
-                 | ({32{dec_word[W_CPL_COUNT]}}   & cpl_count)
-                 | ({32{dec_word[W_KA_COUNT]}}    & ka_count);
+    case (word)
+      W_ID:          global_value = ID_VALUE;
+      W_CONFIG:      global_value = CONFIG_VALUE;
+      W_STATUS:      global_value = {31'd0, core_ready};
+      W_WRR_WEIGHT:  global_value = {8'd0, weight_low, weight_medium, weight_high};
+      W_KA_PRESCALE: global_value = {16'd0, prescale};
+      W_KA_TIME:     global_value = {4'd0, time_now};
+      W_STG_DROP:    global_value = stg_drop_count;
+      W_CPL_DROP:    global_value = cpl_drop_count;
+      W_DSP_COUNT:   global_value = dsp_count;
+      W_CPL_COUNT:   global_value = cpl_count;
+      W_KA_COUNT:    global_value = ka_count;
+      default:       global_value = '0;
+    endcase
 
-    read_value   = global_value | ({32{dec_queue[0]}} & queue_value);
-    op           = (needs_idle_q & !queue_idle) ? OP_REFUSE : op_idle_q;
+    read_value = '0;
+    op         = OP_REFUSE;
+
+    if (dec_global) begin
+      read_value = global_value;
+      case (word)
+        W_ID, W_CONFIG, W_STATUS, W_KA_TIME, W_STG_DROP, W_CPL_DROP, W_DSP_COUNT, W_CPL_COUNT, W_KA_COUNT:
+          op = write_q ? OP_REFUSE : OP_READ;
+        W_WRR_WEIGHT:
+          op = write_q ? OP_WEIGHT : OP_READ;
+        W_KA_PRESCALE:
+          op = write_q ? OP_PRESCALE : OP_READ;
+        default:
+          op = OP_REFUSE;
+      endcase
+    end
+
+    if (dec_ctrl) begin
+      case (addr_q[3:2])
+        2'd0: begin
+          op = OP_INTERVAL;
+        end
+        2'd1: begin
+          if (!write_q)
+            op = OP_KA_ADMIN;
+          else if (admin_qid_ok)
+            op = OP_ADMIN;
+        end
+        2'd2: begin
+          if (!write_q)
+            op = OP_KA_LAST;
+        end
+        default: begin
+          op = OP_REFUSE;
+        end
+      endcase
+    end
+
+    if (dec_queue) begin
+      case (addr_q[3:2])
+        2'd0: begin
+          read_value = {queue_fields[13:6], 5'd0, queue_fields[5:3], 7'd0, busy_q, 5'd0, queue_fields[2:1], queue_fields[0]};
+          if (!write_q)
+            op = OP_READ;
+          else if (!wdata_q[0])
+            op = OP_DISABLE;
+          else if (queue_idle)
+            op = OP_ENABLE;
+        end
+        2'd1: begin
+          if (!write_q | queue_idle)
+            op = OP_TAIL;
+        end
+        2'd2: begin
+          if (!write_q | queue_idle)
+            op = OP_HEAD;
+        end
+        default: begin
+          if (!write_q | queue_idle)
+            op = OP_MAP;
+        end
+      endcase
+    end
+
+    if (write_q & !strobe_ok_q)
+      op = OP_REFUSE;
   end
 
   always_ff @(posedge clk) begin

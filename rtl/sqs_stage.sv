@@ -44,8 +44,7 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
   logic                         port_absent;
   logic [QI-1:0]                port_qid;
   logic [63:0]                  port_line;
-  logic [NB-1:0]                port_group;
-  logic [NB-1:0][5:0]           group_fields;
+  logic [NB-1:0][5:0]           port_group;
   logic [5:0]                   port_fields;
   logic                         port_enable;
   logic [1:0]                   port_head;
@@ -91,46 +90,39 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
   logic [ENTRIES-1:0][ENTRIES-1:0]  entry_older;
   logic [ENTRIES-1:0][ENTRIES-1:0]  entry_same_queue;
   logic [ENTRIES-1:0][ENTRIES-1:0]  entry_same_bank;
-  logic [ENTRIES-1:0][3:0]          entry_rank;
-  logic [ENTRIES-1:0]               entry_head;
-  logic [ENTRIES-1:0]               entry_second;
   logic [ENTRIES-1:0]               entry_written;
   logic [ENTRIES-1:0]               entry_remains;
+  logic [ENTRIES-1:0]               entry_free;
   logic [ENTRIES-1:0]               insert_onehot;
   logic [ENTRIES-1:0]               insert_same_queue;
   logic [ENTRIES-1:0]               insert_same_bank;
-  logic [1:0]                       insert_count;
-  logic                             insert_drain0;
-  logic                             insert_drain1;
-  logic [ENTRIES-1:0]               drain0_ahead;
-  logic [ENTRIES-1:0]               drain1_ahead;
   logic [3:0]                       remain_count;
 
   // drain plan and attempt
-  logic [ENTRIES-1:0]               candidate;
-  logic [ENTRIES-1:0]               first_eligible;
-  logic [ENTRIES-1:0]               first_pick;
-  logic [ENTRIES-1:0][ENTRIES-1:0]  second_eligible;
-  logic [ENTRIES-1:0][ENTRIES-1:0]  second_choice;
-  logic [ENTRIES-1:0]               second_pick;
-  logic                             second_follows;
-  logic [ENTRIES-1:0]               drain0_index;
-  logic [ENTRIES-1:0]               drain1_index;
-  logic [ENTRIES-1:0]               drain_planned;
-  logic                             drain1_follows;
-  logic [NB-1:0]                    drain0_target;
-  logic [NB-1:0]                    drain1_target;
-  logic [QI-1:0]                    drain0_qid;
-  logic [QI-1:0]                    drain1_qid;
-  logic [1:0]                       drain0_slot;
-  logic [1:0]                       drain1_slot;
-  logic [127:0]                     drain0_data;
-  logic [127:0]                     drain1_data;
-  logic [NB-1:0]                    drain0_go_bank;
-  logic [NB-1:0]                    drain1_free_bank;
-  logic [NB-1:0]                    drain1_go_bank;
-  logic                             drain0_go;
-  logic                             drain1_go;
+  logic [ENTRIES-1:0]           candidate;
+  logic [ENTRIES-1:0]           has_older;
+  logic [ENTRIES-1:0]           first_eligible;
+  logic [ENTRIES-1:0]           first_pick;
+  logic [ENTRIES-1:0]           second_blocked;
+  logic [ENTRIES-1:0]           second_eligible;
+  logic [ENTRIES-1:0]           second_pick;
+  logic                         second_follows;
+  logic [ENTRIES-1:0]           drain0_index;
+  logic [ENTRIES-1:0]           drain1_index;
+  logic [ENTRIES-1:0]           drain_planned;
+  logic                         drain1_follows;
+  logic [NB-1:0]                drain0_target;
+  logic [NB-1:0]                drain1_target;
+  logic [QI-1:0]                drain0_qid;
+  logic [QI-1:0]                drain1_qid;
+  logic [1:0]                   drain0_slot;
+  logic [1:0]                   drain1_slot;
+  logic [127:0]                 drain0_data;
+  logic [127:0]                 drain1_data;
+  logic [NB-1:0]                drain0_go_bank;
+  logic [NB-1:0]                drain1_go_bank;
+  logic                         drain0_go;
+  logic                         drain1_go;
 
   // banks
   logic [NB-1:0]                bank_ce;
@@ -156,15 +148,6 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
   always_ff @(posedge clk) begin
     port_user <= stg_tuser;
     port_data <= stg_tdata;
-  end
-
-  // The queue number is also decoded here into a line within its group of
-  // 64 and a group, both one-hot, so the S1 lookup starts from select lines.
-  always_ff @(posedge clk) begin
-    for (int line = 0; line < 64; line++)
-      port_line[line] <= (stg_tuser[5:0] == 6'(line));
-    for (int group = 0; group < NB; group++)
-      port_group[group] <= (stg_tuser[QI-1:6] == (QI-6)'(group));
   end
 
   assign port_absent = (port_user >= 10'(QUEUES));
@@ -197,16 +180,21 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
     end
   end
 
-  // queue state select
+  // A line select within each group of 64 queues, then a group select,
+  // needs a 64-line decoder only.
   always_comb begin
-    group_fields = '0;
+    for (int line = 0; line < 64; line++)
+      port_line[line] = (port_qid[5:0] == 6'(line));
+    port_group = '0;
     for (int group = 0; group < NB; group++)
       for (int line = 0; line < 64; line++)
-        group_fields[group] = group_fields[group]
-                            | ({6{port_line[line]}} & {q_enable[group*64+line], q_head_slot[group*64+line], q_staged[group*64+line]});
+        port_group[group] = port_group[group]
+                          | ({6{port_line[line]}} & {q_enable[group*64+line], q_head_slot[group*64+line], q_staged[group*64+line]});
     port_fields = '0;
-    for (int group = 0; group < NB; group++)
-      port_fields = port_fields | ({6{port_group[group]}} & group_fields[group]);
+    for (int group = 0; group < NB; group++) begin
+      if (port_qid[QI-1:6] == (QI-6)'(group))
+        port_fields = port_group[group];
+    end
   end
 
   assign port_enable = port_fields[5];
@@ -273,18 +261,13 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
 
   // Priority on each bank: the dispatch read, then the write register, then
   // the two planned drains. A drain that loses is planned again later.
-  assign write_go_bank    = write_target & ~rd_bank_sel;
-  assign drain0_go_bank   = drain0_target & ~rd_bank_sel & ~write_target;
-  assign drain0_go        = |drain0_go_bank;
-  assign drain1_free_bank = drain1_target & ~rd_bank_sel & ~write_target;
-  assign drain1_go_bank   = (drain1_follows & !drain0_go) ? '0 : drain1_free_bank;
-  assign write_go         = |write_go_bank;
-  assign write_to_buffer  = write_valid & !write_go;
-
-  // Taken from the bank compare and drain0_go side by side rather than from
-  // drain1_go_bank, so that the increment valid does not wait for the gated
-  // bank vector.
-  assign drain1_go = (|drain1_free_bank) & (!drain1_follows | drain0_go);
+  assign write_go_bank  = write_target & ~rd_bank_sel;
+  assign drain0_go_bank = drain0_target & ~rd_bank_sel & ~write_target;
+  assign drain0_go      = |drain0_go_bank;
+  assign drain1_go_bank = (drain1_follows & !drain0_go) ? '0 : drain1_target & ~rd_bank_sel & ~write_target;
+  assign drain1_go      = |drain1_go_bank;
+  assign write_go       = |write_go_bank;
+  assign write_to_buffer = write_valid & !write_go;
 
   always_comb begin
     drain0_data = '0;
@@ -347,15 +330,12 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
 
   assign entry_written = ({ENTRIES{drain0_go}} & drain0_index) | ({ENTRIES{drain1_go}} & drain1_index);
   assign entry_remains = entry_valid & ~entry_written;
+  assign entry_free    = ~entry_remains;
 
-  // The new entry takes a slot that is free before this edge, which keeps
-  // the drain outcome off the insert path. The ready rule leaves at least
-  // one such slot whenever the write register is valid, and the slot number
-  // is not seen outside, because drains go by age.
   always_comb begin
     insert_onehot = '0;
     for (int index = ENTRIES - 1; index >= 0; index--) begin
-      if (!entry_valid[index])
+      if (entry_free[index])
         insert_onehot = ENTRIES'(1) << index;
     end
     if (!write_to_buffer)
@@ -377,14 +357,12 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
     end
   end
 
-  // The new entry is younger than every valid entry, so its row of the age
-  // matrix is the valid set and its column is cleared. A bit left on for an
-  // entry drained at this edge is masked by entry_valid and cleared when the
-  // slot is used again.
+  // The new entry is younger than every entry that stays, so its row of
+  // the age matrix is the set that stays and its column is cleared.
   always_ff @(posedge clk) begin
     for (int index = 0; index < ENTRIES; index++) begin
       if (insert_onehot[index])
-        entry_older[index] <= entry_valid;
+        entry_older[index] <= entry_remains & ~insert_onehot;
       else
         entry_older[index] <= entry_older[index] & ~insert_onehot;
     end
@@ -436,47 +414,6 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
     end
   endgenerate
 
-  // Each entry keeps, one-hot, the number of older entries of its queue in
-  // the buffer. The count is lowered by the drains that leave at each edge,
-  // so the drain plan reads the first and second entry of every queue from
-  // flops. A queue has at most four descriptors past S1, so the count never
-  // exceeds three.
-  function automatic logic [3:0] rank_after(input logic [3:0] rank, input logic first_leaves, input logic second_leaves);
-    if (first_leaves && second_leaves)
-      return rank >> 2;
-    else if (first_leaves || second_leaves)
-      return rank >> 1;
-    else
-      return rank;
-  endfunction
-
-  // rank updates
-  always_comb begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      drain0_ahead[index] = drain0_go & |(drain0_index & entry_older[index] & entry_same_queue[index]);
-      drain1_ahead[index] = drain1_go & |(drain1_index & entry_older[index] & entry_same_queue[index]);
-    end
-    insert_drain0 = drain0_go & |(drain0_index & insert_same_queue);
-    insert_drain1 = drain1_go & |(drain1_index & insert_same_queue);
-    insert_count  = '0;
-    for (int index = 0; index < ENTRIES; index++)
-      insert_count = insert_count + 2'(entry_valid[index] & insert_same_queue[index]);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (insert_onehot[index])
-        entry_rank[index] <= rank_after(4'b0001 << insert_count, insert_drain0, insert_drain1);
-      else
-        entry_rank[index] <= rank_after(entry_rank[index], drain0_ahead[index], drain1_ahead[index]);
-    end
-  end
-
-  for (genvar index = 0; index < ENTRIES; index++) begin : g_rank
-    assign entry_head[index]   = entry_rank[index][0];
-    assign entry_second[index] = entry_rank[index][1];
-  end
-
   // ---------------------------------------------------------------------------
   // Drain plan for the next cycle
   // ---------------------------------------------------------------------------
@@ -487,32 +424,24 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
   // entry of its queue is left, so a queue's slots are written in order.
   assign candidate = entry_valid & ~drain_planned;
 
-  // first pick
-  assign first_eligible = candidate & entry_head;
-
-  for (genvar index = 0; index < ENTRIES; index++) begin : g_first
-    assign first_pick[index] = first_eligible[index] & !(|(entry_older[index] & first_eligible));
-  end
-
-  // The second pick is formed for each entry that could be the first pick,
-  // in parallel with the first pick, which then selects one of them. Behind
-  // a first pick, the second entry of its queue is eligible too.
-  for (genvar first = 0; first < ENTRIES; first++) begin : g_second
-    for (genvar index = 0; index < ENTRIES; index++) begin : g_index
-      assign second_eligible[first][index] = candidate[index] & (index != first) & !entry_same_bank[index][first]
-                                           & (entry_head[index] | (entry_second[index] & entry_same_queue[index][first]));
-      assign second_choice[first][index]   = second_eligible[first][index]
-                                           & !(|(entry_older[index] & second_eligible[first]));
-    end
-  end
-
   always_comb begin
-    second_pick = '0;
-    for (int first = 0; first < ENTRIES; first++)
-      second_pick = second_pick | ({ENTRIES{first_pick[first]}} & second_choice[first]);
+    for (int index = 0; index < ENTRIES; index++) begin
+      has_older[index]      = |(entry_older[index] & entry_same_queue[index] & entry_valid);
+      first_eligible[index] = candidate[index] & !has_older[index];
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      first_pick[index] = first_eligible[index] & !(|(entry_older[index] & first_eligible));
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      second_blocked[index]  = |(entry_older[index] & entry_same_queue[index] & entry_valid & ~first_pick);
+      second_eligible[index] = candidate[index] & !first_pick[index] & !second_blocked[index]
+                             & !(|(entry_same_bank[index] & first_pick));
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      second_pick[index] = second_eligible[index] & !(|(entry_older[index] & second_eligible));
+    end
+    second_follows = |(second_pick & has_older);
   end
-
-  assign second_follows = |(second_pick & ~entry_head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
