@@ -177,3 +177,8 @@ floorplan-check: place
 	SQS_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb SQS_PLACED_ODB=$(FLOW_CHECKED_ODB) \
 	  SQS_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	  $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# Setup slack of the legalized database in the at-speed modes
+.PHONY: placed-timing-check
+placed-timing-check: place
+	SQS_ODB=$(FLOW_CHECKED_ODB) $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_placed_timing.tcl

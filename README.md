@@ -87,6 +87,7 @@ floorplan and scan check after detailed placement.
 | `make ci` | `make test`, the flow through placement, early constraint check, floorplan check |
 | `make model` | Murphi models of the credit protocol and pipelines (outside CI) |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages, each rerun only when its inputs change; `make eco` runs the post-route ECO when config.mk turns it on, then places the filler cells |
+| `make placed-timing-check` | Worst setup slack after detailed placement in func, capture and bist at SS with estimated parasitics, against -56 ps (five percent of the period) |
 | `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, scan shift simulation |
 | `make signoff` | Every stage to GDS, the whole `signoff` run, the own checks and the hand-off views; fails if any of them fails |
 | `make handoff` | GDS, netlist, SPEF, constraints, chain order, LEF and Liberty of each corner in build/handoff |
