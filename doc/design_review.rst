@@ -138,11 +138,15 @@ on the same loop. The routed pass misses by -1,759.8 ps at SS in
 pick loop (runs/routed_pass.rst). With buffer trees and setup repair in the
 placement stage, and the arbiter changes that followed from the placed
 paths (commits 0cb1efc and abe27e8), detailed placement misses by -190.6 ps
-(runs/placed_trees.rst). The pick loop's correction flag and class choice,
-the keep-alive admission, the completion unit's credit read and strobes,
-and the register interface's readback are then within about 65 ps of each
-other. The bank input paths of R11 were not reported on their own in any
-run.
+(runs/placed_trees.rst). With the pickable vector, the keep-alive admin
+flags and the correction flag formed from next-state values (commit
+15aeb5a), detailed placement reaches -36.1 ps in ``func``, ``capture`` and
+``bist``, within the -56 ps set for the placed netlist (run nextstate-384a,
+runs/placed_next_state.rst). The margin depends on placement: three
+netlists with further changes in other units placed 112 to 163 ps worse on
+the same arbiter paths. The staging bank input paths of R11 meet by
+44.8 ps in ``func`` and ``capture`` and by 282.4 ps in ``bist`` in that
+run. Neither has been routed.
 
 The bench's ``+test=limits`` also walks every queue through its last credit
 and its last command in each of the four classes, and sends an urgent

@@ -25,9 +25,16 @@ trees-384b      384    detailed place -350   -369,534   n/a  n/a      n/a     16
 trees-384b-grt  384    global route   -298   -1,377,352 13   19,405   n/a     n/a       placed_trees.rst
 trees-384c      384    detailed place -191   -131,407   n/a  n/a      n/a     16,951    placed_trees.rst
 trees-384c-grt  384    global route   -204   -391,717   13   20,138   n/a     n/a       placed_trees.rst
+nextstate-384a  384    detailed place -36    -3,182     n/a  n/a      n/a     18,849    placed_next_state.rst
+nextstate-384b  384    detailed place -199   -166,377   n/a  n/a      n/a     18,954    placed_next_state.rst
+nextstate-384c  384    detailed place -149   -73,317    n/a  n/a      n/a     18,644    placed_next_state.rst
+nextstate-384d  384    detailed place -190   -111,069   n/a  n/a      n/a     18,838    placed_next_state.rst
 =============== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
-Hold, overflow and DRC are not available before clock tree synthesis and
+The nextstate runs place the arbiter of commit 15aeb5a, with and without
+the later changes of the other units. Their WNS and TNS are
+scripts/check_placed_timing.tcl in func at SS, and nextstate-384a, whose RTL
+is the current one, gives the same figures in capture and bist. Hold, overflow and DRC are not available before clock tree synthesis and
 routing. The place-* runs compare placement modes on the frozen netlist,
 each routed globally with four congestion iterations. Their WNS and TNS are
 the func mode at SS with estimated parasitics. The run second-384 is the committed flow after

@@ -15,10 +15,12 @@ built flat in ASAP7 at 900 MHz with OpenROAD-flow-scripts.
 The block is built with `QUEUES` = 384 (six staging banks, ten macros), the
 accepted value nearest the planned 50,000 cells. It is **not signed off**.
 RTL freeze is declared at commit c8c35a9 (runs/rtl_freeze.rst), with the
-outline of runs/outline.txt. After the freeze, commits 0cb1efc and abe27e8
-changed the arbiter for placed timing, each with the placed paths that
-called for it (runs/placed_trees.rst); the outline stays frozen. The RTL passes its bench, coverage and mutant
-checks. The frozen RTL has been routed and signed off once in all four
+outline of runs/outline.txt. After the freeze, commits 0cb1efc, abe27e8 and
+15aeb5a changed the arbiter for placed timing, each with the placed paths
+that called for it (runs/placed_trees.rst, runs/placed_next_state.rst), and
+the outline stays frozen. The current RTL places within five percent of the
+period at SS in func, capture and bist (run nextstate-384a). The RTL passes
+its bench, coverage and mutant checks. The frozen RTL has been routed and signed off once in all four
 modes (runs/routed_pass.rst), from a global route that still overflowed.
 That run gave SIGNOFF FAIL: 20 checks passed, and rtl, routing, ir, drc,
 lvs, slack, clocks and electrical failed. Each miss is now listed in
@@ -30,7 +32,8 @@ The following table gives each target with the figure measured so far and the
 run that measured it. The figures come from the frozen RTL (commit c8c35a9)
 unless the run says otherwise, and those of the routed pass from the flow of
 commit 9ea0aab. The placed figures of trees-384c come from the RTL of
-commit abe27e8 and the flow of the commit that records that run.
+commit abe27e8, and those of nextstate-384a from the current RTL (the
+arbiter of commit 15aeb5a) and flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,12 +41,12 @@ commit abe27e8 and the flow of the commit that records that run.
 | Completion rate | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
 | Bench | 12 runs pass | 12 of 12 (17 of 17 items) | `make test` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make test` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make test` |
 | Credit counts at arbitration | 6 cycles after the completion register | 5 by design (C5) | bench `+test=limits`, `+test=forward` |
 | BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
-| Placed cells | about 50,000 | 114,354 synthesized, 118,990 placed logic cells at abe27e8 (108,586 and 113,224 at the freeze); not met | runs/placed_trees.rst |
-| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan at the freeze; 53.06% for the netlist of abe27e8, open | runs/rtl_freeze.rst, runs/placed_trees.rst |
-| Clock, core | 900 MHz at SS | WNS -190.6 ps in func at detailed placement (trees-384c, estimated parasitics); the routed pass of the frozen RTL gave -1,759.8 ps in func, capture and bist with extracted parasitics; not met | runs/placed_trees.rst, runs/routed_pass.rst |
+| Placed cells | about 50,000 | 127,337 synthesized, 135,026 placed logic cells (nextstate-384a; 108,586 and 113,224 at the freeze); not met | runs/placed_next_state.rst |
+| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan at the freeze; 55.63% for the current netlist, open | runs/rtl_freeze.rst, runs/placed_next_state.rst |
+| Clock, core | 900 MHz at SS | WNS -36.1 ps in func, capture and bist at detailed placement (nextstate-384a, estimated parasitics, ideal clocks), within the -56 ps set for the placed netlist; the routed pass of the frozen RTL gave -1,759.8 ps with extracted parasitics; not met at sign-off | runs/placed_next_state.rst, runs/routed_pass.rst |
 | Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input) in the routed pass; the lockup latches are now clocked from clk, not yet routed; not met | runs/routed_pass.rst, runs/placed_trees.rst |
 | Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; 372.8 and 71.3 ps at SS in func on the tree of trees-384c-grt (estimated parasitics); not met | runs/routed_pass.rst, runs/placed_trees.rst |
 | Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the final netlist (972 shift cycles, 219 s) | runs/routed_pass.rst |
