@@ -6,30 +6,31 @@ Each run that decided something is listed in the following table. Times are
 in ps and areas in um2. WNS and TNS are the flow's report at the stage
 reached, with estimated parasitics and ideal clocks.
 
-=============== ====== ============== ====== ========== ==== ======== ======= ========= ===================
-Run             QUEUES Stage reached  WNS    TNS        Hold Overflow DRC     Cell area Record
-=============== ====== ============== ====== ========== ==== ======== ======= ========= ===================
-trial-512       512    global place   -612   -1,964,591 n/a  n/a      n/a     18,379    trial_synthesis.rst
-trial-384       384    global place   -443   -1,008,155 n/a  n/a      n/a     14,970    trial_synthesis.rst
-centred-384     384    global place   n/a    n/a        n/a  n/a      n/a     14,970    this table
-backend-trial   384    global route   n/a    n/a        n/a  139,893  n/a     n/a       backend_trial.rst
-frozen-384      384    detailed place -599   -985,672   -9   n/a      n/a     17,748    first_full_pass.rst
-place-td-kept   384    global route   -599   -638,451   n/a  153,717  n/a     17,748    global_route.rst
-place-wl-060    384    global route   -1,227 -2,038,041 n/a  53,785   n/a     n/a       global_route.rst
-place-wl-052    384    global route   -1,283 -2,268,912 n/a  72,978   n/a     n/a       global_route.rst
-place-td-unkept 384    global route   -1,198 -2,199,042 n/a  54,445   n/a     17,104    global_route.rst
-second-384      384    global route   -676   -5,553,911 -45  54,652   n/a     n/a       second_pass.rst
-routed-384      384    sign-off       -1,760 -4,738,000 -171 54,652   249,142 18,081    routed_pass.rst
-trees-384a      384    detailed place -384   n/a        n/a  n/a      n/a     n/a       placed_trees.rst
-trees-384b      384    detailed place -350   -369,534   n/a  n/a      n/a     16,884    placed_trees.rst
-trees-384b-grt  384    global route   -298   -1,377,352 13   19,405   n/a     n/a       placed_trees.rst
-trees-384c      384    detailed place -191   -131,407   n/a  n/a      n/a     16,951    placed_trees.rst
-trees-384c-grt  384    global route   -204   -391,717   13   20,138   n/a     n/a       placed_trees.rst
-nextstate-384a  384    detailed place -36    -3,182     n/a  n/a      n/a     18,849    placed_next_state.rst
-nextstate-384b  384    detailed place -199   -166,377   n/a  n/a      n/a     18,954    placed_next_state.rst
-nextstate-384c  384    detailed place -149   -73,317    n/a  n/a      n/a     18,644    placed_next_state.rst
-nextstate-384d  384    detailed place -190   -111,069   n/a  n/a      n/a     18,838    placed_next_state.rst
-=============== ====== ============== ====== ========== ==== ======== ======= ========= ===================
+================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
+Run                QUEUES Stage reached  WNS    TNS        Hold Overflow DRC     Cell area Record
+================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
+trial-512          512    global place   -612   -1,964,591 n/a  n/a      n/a     18,379    trial_synthesis.rst
+trial-384          384    global place   -443   -1,008,155 n/a  n/a      n/a     14,970    trial_synthesis.rst
+centred-384        384    global place   n/a    n/a        n/a  n/a      n/a     14,970    this table
+backend-trial      384    global route   n/a    n/a        n/a  139,893  n/a     n/a       backend_trial.rst
+frozen-384         384    detailed place -599   -985,672   -9   n/a      n/a     17,748    first_full_pass.rst
+place-td-kept      384    global route   -599   -638,451   n/a  153,717  n/a     17,748    global_route.rst
+place-wl-060       384    global route   -1,227 -2,038,041 n/a  53,785   n/a     n/a       global_route.rst
+place-wl-052       384    global route   -1,283 -2,268,912 n/a  72,978   n/a     n/a       global_route.rst
+place-td-unkept    384    global route   -1,198 -2,199,042 n/a  54,445   n/a     17,104    global_route.rst
+second-384         384    global route   -676   -5,553,911 -45  54,652   n/a     n/a       second_pass.rst
+routed-384         384    sign-off       -1,760 -4,738,000 -171 54,652   249,142 18,081    routed_pass.rst
+trees-384a         384    detailed place -384   n/a        n/a  n/a      n/a     n/a       placed_trees.rst
+trees-384b         384    detailed place -350   -369,534   n/a  n/a      n/a     16,884    placed_trees.rst
+trees-384b-grt     384    global route   -298   -1,377,352 13   19,405   n/a     n/a       placed_trees.rst
+trees-384c         384    detailed place -191   -131,407   n/a  n/a      n/a     16,951    placed_trees.rst
+trees-384c-grt     384    global route   -204   -391,717   13   20,138   n/a     n/a       placed_trees.rst
+nextstate-384a     384    detailed place -36    -3,182     n/a  n/a      n/a     18,849    placed_next_state.rst
+nextstate-384a-grt 384    global route   -154   -809,788   14   80,163   n/a     n/a       placed_next_state.rst
+nextstate-384b     384    detailed place -199   -166,377   n/a  n/a      n/a     18,954    placed_next_state.rst
+nextstate-384c     384    detailed place -149   -73,317    n/a  n/a      n/a     18,644    placed_next_state.rst
+nextstate-384d     384    detailed place -190   -111,069   n/a  n/a      n/a     18,838    placed_next_state.rst
+================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The nextstate runs place the arbiter of commit 15aeb5a, with and without
 the later changes of the other units. Their WNS and TNS are

@@ -140,6 +140,30 @@ to ``dsp_tvalid``, and walks every queue through one returned credit
 mutants and 20 of 20 in control logic. The survivor is the staging unit's
 ``entry_same_bank[46]`` stuck at 1, listed in doc/design_review.rst.
 
+nextstate-384a was taken on through the committed clock tree and global
+route stages (run nextstate-384a-grt). The following table compares it
+with trees-384c-grt. Setup and hold are the flow's report after the tree,
+with the flow constraints (scan enable free, so shift paths are timed at
+900 MHz), propagated clocks and estimated parasitics.
+
+=============================== ================ ==================
+Quantity                        trees-384c-grt   nextstate-384a-grt
+=============================== ================ ==================
+Setup WNS after repair          -203.8 ps        -154.3 ps
+Hold buffers                    11,410           13,078
+Worst hold after repair         +13.4 ps         +13.7 ps
+clk registers, tree report      301.5-372.8 ps   343.0-464.9 ps
+Global route overflow           20,138           80,163
+Wire length                     2,430,334 um     2,916,618 um
+=============================== ================ ==================
+
+The setup miss after the tree is scan enable into the test enable of the
+clock gates (``u_stage.g_entry[7].u_icg.u_cell/SE`` at the start of repair),
+a shift path that the flow constraints time at 900 MHz. The global route
+overflows on the horizontal layers (M4 42,910, M6 22,404, M2 14,259 edges)
+while M7 is used to 29.69%. The netlist has 16,000 more placed cells and
+20% more wire than trees-384c, so routing is further off than before.
+
 4 Not done
 ----------
 

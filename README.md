@@ -48,10 +48,10 @@ arbiter of commit 15aeb5a) and flow.
 | Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan at the freeze; 55.63% for the current netlist, open | runs/rtl_freeze.rst, runs/placed_next_state.rst |
 | Clock, core | 900 MHz at SS | WNS -36.1 ps in func, capture and bist at detailed placement (nextstate-384a, estimated parasitics, ideal clocks), within the -56 ps set for the placed netlist; the routed pass of the frozen RTL gave -1,759.8 ps with extracted parasitics; not met at sign-off | runs/placed_next_state.rst, runs/routed_pass.rst |
 | Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input) in the routed pass; the lockup latches are now clocked from clk, not yet routed; not met | runs/routed_pass.rst, runs/placed_trees.rst |
-| Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; 372.8 and 71.3 ps at SS in func on the tree of trees-384c-grt (estimated parasitics); not met | runs/routed_pass.rst, runs/placed_trees.rst |
+| Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; 372.8 and 71.3 ps at SS in func on the tree of trees-384c-grt (estimated parasitics); clk registers at 343.0 to 464.9 ps in the tree report of nextstate-384a-grt; not met | runs/routed_pass.rst, runs/placed_trees.rst |
 | Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the final netlist (972 shift cycles, 219 s) | runs/routed_pass.rst |
 | Modes | func, shift, capture, bist | every mode timed at SS, TT and FF in the routed pass; constraints, exceptions and corners checks pass | runs/routed_pass.rst |
-| Routing | no overflow, M1 to M7 | 54,652 overflowing edges in global route, 249,142 detailed-route violations after four passes and 778 shorts at LVS in the routed pass; 20,138 overflowing edges in the global route of trees-384c-grt, not routed in detail; not met | runs/routed_pass.rst, runs/placed_trees.rst |
+| Routing | no overflow, M1 to M7 | 54,652 overflowing edges in global route, 249,142 detailed-route violations after four passes and 778 shorts at LVS in the routed pass; 20,138 overflowing edges in the global route of trees-384c-grt and 80,163 in that of the current netlist (nextstate-384a-grt), not routed in detail; not met | runs/routed_pass.rst, runs/placed_trees.rst, runs/placed_next_state.rst |
 | Power | workload at full rate | 67.45 mW at SS, an estimate (macro power as stated) | runs/routed_pass.rst |
 | Static IR drop | 3% at 1.25x power (2.4% at the workload) | 9.24% on VDD, 9.61% on VSS in the routed pass; the new grid gives an estimated 2.21% and 1.98% on that layout, not yet signed off; not met | runs/routed_pass.rst, runs/power_grid.rst |
 | SLVT share | at most 35% of cells | 9.83% of final logic cells (12,390 of 126,019) | scripts/check_slvt.tcl on the final database |
