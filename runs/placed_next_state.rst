@@ -108,6 +108,14 @@ nextstate-384a meets the target in every at-speed mode::
     check_placed_timing: capture PASS WNS -36.1 ps, TNS -3.2 ns, 0 endpoints below -56 ps
     check_placed_timing: bist PASS WNS -36.1 ps, TNS -3.2 ns, 0 endpoints below -56 ps
 
+A clean clone of commit 51f524b, whose RTL and flow are those of the
+current commit, passed ``.ci/run`` with an empty HOME in 46 minutes. Its
+placed database is byte for byte that of nextstate-384a, and the placed
+timing check on it gives the same figures, so the run repeats at the
+flow's fixed thread count. The check is not part of CI, because placement
+moves the arbiter's paths by more than their margin when other logic
+changes (see below).
+
 Its setup repair before legalization gained in every round (-95.7, -39.5,
 -31.6 and -23.8 ps), and detailed placement lost 12 ps. Its worst families
 below 0 ps are the correction flag from the presented winner (15 paths,
