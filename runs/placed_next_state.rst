@@ -116,7 +116,7 @@ flow's fixed thread count. The check is not part of CI, because placement
 moves the arbiter's paths by more than their margin when other logic
 changes (see below).
 
-Its setup repair before legalization gained in every round (-95.7, -39.5,
+In nextstate-384a, setup repair before legalization gained in every round (-95.7, -39.5,
 -31.6 and -23.8 ps), and detailed placement lost 12 ps. Its worst families
 below 0 ps are the correction flag from the presented winner (15 paths,
 -36.1 ps), the copies of the class choice (21 paths, -29.9 ps) and the
