@@ -142,9 +142,10 @@ paths (commits 0cb1efc and abe27e8), detailed placement misses by -190.6 ps
 flags and the correction flag formed from next-state values (commit
 15aeb5a), detailed placement reaches -36.1 ps in ``func``, ``capture`` and
 ``bist``, within the -56 ps set for the placed netlist (run nextstate-384a,
-runs/placed_next_state.rst). The margin depends on placement: three
-netlists with further changes in other units placed 112 to 163 ps worse on
-the same arbiter paths. The staging bank input paths of R11 meet by
+runs/placed_next_state.rst). The margin depends on placement: four
+other netlists, with further changes in other units or in the arbiter's
+keep-alive admission, placed 100 to 163 ps worse on the same arbiter
+paths. The staging bank input paths of R11 meet by
 44.8 ps in ``func`` and ``capture`` and by 282.4 ps in ``bist`` in that
 run. Neither has been routed.
 

@@ -30,6 +30,7 @@ nextstate-384a-grt 384    global route   -154   -809,788   14   80,163   n/a    
 nextstate-384b     384    detailed place -199   -166,377   n/a  n/a      n/a     18,954    placed_next_state.rst
 nextstate-384c     384    detailed place -149   -73,317    n/a  n/a      n/a     18,644    placed_next_state.rst
 nextstate-384d     384    detailed place -190   -111,069   n/a  n/a      n/a     18,838    placed_next_state.rst
+nextstate-384e     384    detailed place -137   -116,903   n/a  n/a      n/a     18,884    placed_next_state.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The nextstate runs place the arbiter of commit 15aeb5a, with and without

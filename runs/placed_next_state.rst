@@ -100,7 +100,11 @@ completion and register unit changes, with the old staging unit. It missed
 by -189.7 ps (979 endpoints below -56 ps). The admin split registers the
 admin queue's current flags and the strobes that land on it, and combines
 them after the edge. It passed the arbiter bench at 384 and 512 queues and
-the block bench, and it is not in the repository.
+the block bench, and it is not in the repository. A fifth run,
+nextstate-384e, placed the current RTL with only the admin split added
+(125,757 synthesized cells). Its setup repair stalled at -134.7 ps, and
+detailed placement ended at -136.6 ps (TNS -116.9 ns, 1,036 endpoints below
+-56 ps).
 
 nextstate-384a meets the target in every at-speed mode::
 
@@ -175,8 +179,11 @@ while M7 is used to 29.69%. The netlist has 16,000 more placed cells and
 4 Not done
 ----------
 
-* The margin of nextstate-384a is 20 ps, and three other netlists placed 112 to
-  163 ps worse. The arbiter needs structural margin before the other units'
+* Of the five netlists placed, only nextstate-384a met the target. Its
+  margin is 20 ps, and the four others, one of which differs from it only
+  in the admin split, placed 100 to 163 ps worse on the same arbiter paths.
+  The result rests on one placement, which repeats exactly at the flow's
+  thread count but not under a change of the netlist. The arbiter needs structural margin before the other units'
   changes can return. Candidates are a region that keeps the arbiter
   compact and a correction flag that does not need the encoded request.
 * The netlist grew by 13,000 cells and fills 55.63% of the frozen outline

@@ -19,7 +19,8 @@ outline of runs/outline.txt. After the freeze, commits 0cb1efc, abe27e8 and
 15aeb5a changed the arbiter for placed timing, each with the placed paths
 that called for it (runs/placed_trees.rst, runs/placed_next_state.rst), and
 the outline stays frozen. The current RTL places within five percent of the
-period at SS in func, capture and bist (run nextstate-384a). The RTL passes
+period at SS in func, capture and bist (run nextstate-384a), with 20 ps of
+margin that depends on placement. The RTL passes
 its bench, coverage and mutant checks. The frozen RTL has been routed and signed off once in all four
 modes (runs/routed_pass.rst), from a global route that still overflowed.
 That run gave SIGNOFF FAIL: 20 checks passed, and rtl, routing, ir, drc,
@@ -46,7 +47,7 @@ arbiter of commit 15aeb5a) and flow.
 | BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
 | Placed cells | about 50,000 | 127,337 synthesized, 135,026 placed logic cells (nextstate-384a; 108,586 and 113,224 at the freeze); not met | runs/placed_next_state.rst |
 | Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan at the freeze; 55.63% for the current netlist, open | runs/rtl_freeze.rst, runs/placed_next_state.rst |
-| Clock, core | 900 MHz at SS | WNS -36.1 ps in func, capture and bist at detailed placement (nextstate-384a, estimated parasitics, ideal clocks), within the -56 ps set for the placed netlist; the routed pass of the frozen RTL gave -1,759.8 ps with extracted parasitics; not met at sign-off | runs/placed_next_state.rst, runs/routed_pass.rst |
+| Clock, core | 900 MHz at SS | WNS -36.1 ps in func, capture and bist at detailed placement (nextstate-384a, estimated parasitics, ideal clocks), within the -56 ps set for the placed netlist, while four related netlists placed 100 to 163 ps worse (nextstate-384b to e); the routed pass of the frozen RTL gave -1,759.8 ps with extracted parasitics; not met at sign-off | runs/placed_next_state.rst, runs/routed_pass.rst |
 | Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input) in the routed pass; the lockup latches are now clocked from clk, not yet routed; not met | runs/routed_pass.rst, runs/placed_trees.rst |
 | Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; 372.8 and 71.3 ps at SS in func on the tree of trees-384c-grt (estimated parasitics); clk registers at 343.0 to 464.9 ps in the tree report of nextstate-384a-grt; not met | runs/routed_pass.rst, runs/placed_trees.rst |
 | Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the final netlist (972 shift cycles, 219 s) | runs/routed_pass.rst |
