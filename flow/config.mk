@@ -39,8 +39,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # adders with the rest of the logic for delay.
 export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
 export CORNER         = WC
+
+# Sign-off pairs each flop with its RTL register by name. FSM extraction is
+# left out because it recoded the bridge state u_csr.op_q one-hot under the
+# old name, and synth_registers.tcl stops the merging of registers that the
+# RTL holds twice.
+export SYNTH_ARGS             = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(SQS_FLOW)/synth_registers.tcl
 
 # ------------------------------------------------------------------------------
 # Corners

@@ -40,7 +40,7 @@ flow_key = $(shell (echo $(1); cat /dev/null $(2)) | sha256sum | cut -c1-16)
 
 SYNTH_SETTINGS  := $(shell grep -E '^export (DESIGN|VERILOG|SYNTH|ABC|ASAP7|ADDER|CORNER |ADDITIONAL)' \
                      $(FLOW_ROOT)/flow/config.mk | tr -s ' ' | sha256sum | cut -c1-16)
-SYNTH_INPUTS     = $(FLOW_VERILOG)
+SYNTH_INPUTS     = $(FLOW_VERILOG) $(FLOW_ROOT)/flow/synth_registers.tcl
 FLOORPLAN_INPUTS = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(FLOW_ROOT)/runs/outline.txt \
                    $(addprefix $(FLOW_ROOT)/flow/, \
                    plan.tcl outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)

@@ -35,8 +35,8 @@ setattr -mod -unset keep_hierarchy
 foreach unit {arb stage dispatch cpl ka csr bist tap} {
   setattr -mod -set keep_hierarchy 1 "sqs_${unit}\$sqs.u_${unit}"
 }
-synth -top sqs -flatten -noabc -run :fine
-synth -top sqs -flatten -noabc -run fine:
+synth -top sqs -flatten -noabc -nofsm -run :fine
+synth -top sqs -flatten -noabc -nofsm -run fine:
 opt -purge
 
 dfflibmap {*}$libs {*}$dont_use
