@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/sqs.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: test ci model checks check-backgrounds check-queue-counts check-xprop early
+.PHONY: test ci model formal checks check-backgrounds check-queue-counts check-xprop early
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -42,6 +42,12 @@ early: gpl
 
 model:
 	$(MAKE) -C model
+
+# Enable term of the arbiter's correction flag, at 64 and 384 queues
+formal:
+	cd tests/formal && for task in q64 q384; do \
+	  sby -f -d ../../build/formal/arb_cfg_term_$$task arb_cfg_term.sby $$task || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Physical flow

@@ -152,14 +152,36 @@ run. Neither has been routed.
 The bench's ``+test=limits`` also walks every queue through its last credit
 and its last command in each of the four classes, and sends an urgent
 queue's pair into the write buffer behind 0 to 6 older entries (R1, R8, R9).
-The drain order and data of the write buffer are checked, but not the cycle
-in which an entry drains, which depends on the drain plan of the
-specification (section 4.4) rather than on a rule per cycle. One mutant of
-that plan (``entry_same_bank`` stuck at 1, a drain delayed by one or two
-cycles) survives for this reason. A second survivor, ``q_staged`` stuck at 1
-in the last-command term of one queue, changes a case in which the queue is
-already masked by its own last flag. A k-induction proof at 64 queues found
-the mutant equivalent while the staged count stays at 4 or less, which the
-staging allocation ensures. At 384 queues the proof did not end in 25
-minutes, so equivalence there rests on the loop being the same for every
-queue.
+
+4 Mutants and arbiter terms
+===========================
+
+Two mutants of an earlier draw survived the bench, and two terms of the
+arbiter's correction flag could not be failed by the arbiter unit bench. Each
+is given with its cover in the following table.
+
+==== ======================================== ==================================================
+Id   Case                                     Covered by
+==== ======================================== ==================================================
+M1   ``entry_same_bank`` stuck at 1 for       ``+test=order``. A model of the drain plan gives
+     entries 5 and 6 (bit 46). An entry at    the edge that writes every descriptor, and each
+     index 5 is not planned second behind     pick of an urgent queue is timed from it. One
+     an older entry at index 6, so it         phase reproduces the case at six staging banks,
+     drains one or two cycles late.           and its urgent pick is one cycle late.
+M2   ``q_staged`` stuck at 1 in the           ``+test=limits``, pairs of one class. Bit 865 is
+     left-zero term of a landing pick (bit    bit 1 of the staged count of queue 288. Since the
+     1 of queue 288). When the presented      pickable vector is formed from next-state values,
+     winner's last command lands, the queue   this term also sets eligibility, so the mutant is
+     stays pickable for a cycle with          no longer equivalent. The queue is picked again
+     nothing staged.                          with nothing staged.
+A1   Configuration load on the only           Proved unreachable. An enable reaches only a
+     request of the search.                   disabled queue, and a request is always enabled.
+                                              ``tests/formal/arb_cfg_term.sby`` proves it by
+                                              k-induction at 64 and 384 queues.
+A2   Credit load on the only request when it  Arbiter unit bench, ``test_credit_on_repick``. A
+     is also the presented winner. A load of  load of 2 leaves the last credit in flight, so the
+     2 leaves its last credit in flight.      class is empty next and the medium queue is picked.
+==== ======================================== ==================================================
+
+The drain phase that reproduces M1 was found by a search over the drain plan,
+and it is arranged for six staging banks, so it runs at 384 queues only.

@@ -287,9 +287,8 @@ not being tried in that cycle, and whose banks differ, are planned for the
 next cycle. A planned entry is written unless dispatch reads its bank in A2
 or S2 writes it. One that loses its bank is tried again two cycles later
 at the earliest, so the two oldest stuck entries are tried in turn. An entry is planned only together with or after every older entry of
-its queue. The drain order and the data are exact, but the cycle in which a
-buffered entry leaves depends on this plan, and the bench checks it only
-against the bank reads that hold it. A
+its queue. The drain order, the data and the cycle in which a buffered entry
+leaves all follow from this plan. A
 descriptor counts as staged at the edge that writes it, so the staged count
 only ever covers a gap-free run of slots from the head slot, and a pick reads
 only written slots.
@@ -701,8 +700,9 @@ Run                      Checks
                          heads, sizes 2 and 256, a last credit or command never winning
                          twice, credits counting within 6 cycles, every queue alone in
                          each of the four classes through its last credit and its last
-                         command, and a buffered pair of an urgent queue behind 0 to 6
-                         write buffer entries.
+                         command, a buffered pair of an urgent queue behind 0 to 6
+                         write buffer entries, and every queue paired in one class with
+                         the queue picked as its last command lands.
 ``+test=wrr``            Weights and urgent priority against the model, and a half-rate
                          urgent queue (section 4.2).
 ``+test=keepalive``      Keep-alive past half the interval, refresh by dispatch,
@@ -711,7 +711,10 @@ Run                      Checks
 ``+test=bist``           BIST through the TAP on all 12 macros, clean and with injected
                          cell and address faults.
 ``+test=order``          Back-to-back descriptors of one queue at gaps 0 to 4, the
-                         buffered overtake, and long staging and read collisions.
+                         buffered overtake, and long staging and read collisions. The
+                         edge that writes each descriptor is modelled from the drain
+                         plan, and every pick of an urgent queue is timed from it, in
+                         collisions and behind an older entry at a higher buffer index.
 ``+test=forward``        Completions of one queue 1, 2 and 3 cycles apart, and
                          alternating picks of two queues, with outstanding commands never
                          above the limit.

@@ -23,6 +23,7 @@ module sqs_tb;
   localparam int CSR_READY_BOUND    = 16;
   localparam int CREDIT_BOUND       = 6;
   localparam int PICK_TO_PORT       = 5;    // winner in A0 to dsp_tvalid: A1 to A4 and the port register
+  localparam int REFILL_AFTER_PICK  = 4;    // winner in A0 to rf_valid, issued in A4
   localparam int CREDIT_TO_PORT     = 11;   // cpl_ beat to dsp_tvalid of an idle queue: C0 to C5, then PICK_TO_PORT
   localparam int STAGE_TO_PORT      = 10;   // stg_ beat to dsp_tvalid of an idle queue: S0 to S2, flags, then PICK_TO_PORT
   localparam int STAGE_WRITE_BEAT   = 6;    // stg_ beat to the dsp_ beat whose A2 read meets that descriptor's S2
@@ -242,6 +243,34 @@ module sqs_tb;
   int           cpl_taken_qid[$];
   longint       dsp_first_valid[int];   // first cycle dsp_tvalid showed a queue, per wait
 
+  // write buffer drain model
+  typedef struct {
+    int id;
+    int qid;
+    int bank;
+  } drain_item_t;
+
+  typedef struct {
+    longint      due;
+    drain_item_t item;
+  } drain_arrival_t;
+
+  bit             drain_watch    = 1'b0;
+  int             drain_timed    = -1;    // urgent queue whose every pick is timed
+  int             drain_next_id  = 0;
+  drain_arrival_t drain_arrivals[$];      // descriptors on their way to S2, by the edge ending S2
+  drain_item_t    drain_buffer[$];        // oldest first
+  int             drain_first    = -1;    // entries tried at the next edge
+  int             drain_second   = -1;
+  bit             drain_follows  = 1'b0;
+  int             drain_read[longint];    // bank read by A2, by edge
+  longint         drain_written[int];     // edge that writes each descriptor
+  int             drain_owned[1024][$];   // descriptors of each queue not yet dispatched
+  longint         drain_timed_writes[$];
+  longint         drain_timed_sent[$];
+  int             drain_entered  = 0;
+  int             drain_peak     = 0;
+
   // port history for the handshake rules
   logic         dsp_hold       = 1'b0;
   logic [127:0] dsp_data_hold;
@@ -431,13 +460,18 @@ module sqs_tb;
 
     // handshakes
     if (checks_on && !core_blank && model != null) begin
-      if (rf_valid)
+      if (rf_valid) begin
+        if (drain_watch)
+          drain_note_read(int'(rf_qid));
         model.refill(int'(rf_qid));
+      end
       if (dsp_tvalid && dsp_tready)
         take_dispatch();
       if (ka_valid && ka_ready)
         take_keepalive();
       if (stg_tvalid && stg_tready) begin
+        if (drain_watch)
+          drain_note_beat(int'(stg_tuser));
         model.stage(int'(stg_tuser), stg_tdata);
         stg_beats++;
         last_activity = cycle;
@@ -460,6 +494,8 @@ module sqs_tb;
         ka_rise_cycle.push_back(cycle);
         ka_rise_ctrl.push_back(int'(ka_ctrl));
       end
+      if (drain_watch)
+        drain_step(cycle - 2);
     end
     ka_valid_last = ka_valid;
     ka_taken_last = ka_valid && ka_ready;
@@ -1998,6 +2034,10 @@ module sqs_tb;
   // first pass each queue also takes its last credit at full rate (three
   // staged, two credits) and then its last command with two credits.
   task automatic walk_queues();
+    int partner;
+    int single_before;
+    int partner_before;
+
     reg_write(ADDR_WRR_WEIGHT, 32'h0);
     remote_on = 1'b1;
     remote_delay = 6;
@@ -2032,6 +2072,23 @@ module sqs_tb;
       end
       wait_idle(40);
     end
+
+    // Pairs of one class: a single command, and three for the queue four
+    // above. Walking down, the class last picked the partner of the pair
+    // before, so its search finds the single command first and the partner
+    // is picked at the edge where that last command lands. A queue left
+    // without commands must then stay out of the next search.
+    for (int q = queues - 1; q >= 0; q--) begin
+      partner = (q + 4) % queues;
+      single_before = model.queue[q].dispatches;
+      partner_before = model.queue[partner].dispatches;
+      stage_burst(q, 1, 0);
+      stage_burst(partner, 3, 0);
+      wait_list_sent();
+      walk_wait(q, single_before + 1, "pair walk");
+      walk_wait(partner, partner_before + 3, "pair walk");
+    end
+    wait_idle(40);
   endtask
 
   // Each queue in turn is left with one command staged and no credits, and
@@ -3095,12 +3152,227 @@ module sqs_tb;
   endtask
 
   // ==========================================================================
+  // Write buffer drain model
+  // ==========================================================================
+
+  // The model steps the staging pipeline and the write buffer edge by edge,
+  // two cycles late, once the refill request has shown the read of the edge.
+  function automatic void drain_start(int timed);
+    drain_timed = timed;
+    drain_next_id = 0;
+    drain_arrivals.delete();
+    drain_buffer.delete();
+    drain_read.delete();
+    drain_written.delete();
+    foreach (drain_owned[q])
+      drain_owned[q].delete();
+    drain_timed_writes.delete();
+    drain_timed_sent.delete();
+    drain_first   = -1;
+    drain_second  = -1;
+    drain_follows = 1'b0;
+    drain_entered = 0;
+    drain_peak    = 0;
+    drain_watch   = 1'b1;
+  endfunction
+
+  function automatic void drain_note_beat(int qid);
+    drain_arrival_t arrival;
+    if (model.stage_verdict(qid) != 1) begin
+      fail($sformatf("drain model: a descriptor of queue %0d may be dropped", qid));
+      return;
+    end
+    arrival.due       = cycle + 3;
+    arrival.item.id   = drain_next_id++;
+    arrival.item.qid  = qid;
+    arrival.item.bank = (qid / 64 + model.queue[qid].accepted % SLOTS) % (queues / 64);
+    drain_arrivals.push_back(arrival);
+    drain_owned[qid].push_back(arrival.item.id);
+  endfunction
+
+  // A pick reads its bank at the end of A2 and asks for its refill in A4, so
+  // rf_valid gives the read two edges late whatever the output FIFO holds.
+  // A descriptor written at edge e counts at A0 from e, so its pick can be
+  // registered at e + 1 and ask for its refill at e + 5 at the earliest.
+  function automatic void drain_note_read(int qid);
+    int id;
+    drain_read[cycle - 2] = (qid / 64 + model.queue[qid].refills % SLOTS) % (queues / 64);
+    if (drain_owned[qid].size() == 0)
+      return;
+    id = drain_owned[qid].pop_front();
+    if (!drain_written.exists(id))
+      fail($sformatf("drain model: queue %0d picked a descriptor that the plan has not written", qid));
+    else if (cycle < drain_written[id] + REFILL_AFTER_PICK + 1)
+      fail($sformatf("drain model: queue %0d asked at cycle %0d for the refill of a descriptor written at edge %0d",
+                     qid, cycle, drain_written[id]));
+    if (qid == drain_timed)
+      drain_timed_sent.push_back(cycle);
+  endfunction
+
+  function automatic void drain_wrote(drain_item_t item, longint clock_edge);
+    drain_written[item.id] = clock_edge;
+    if (item.qid == drain_timed)
+      drain_timed_writes.push_back(clock_edge);
+  endfunction
+
+  function automatic void drain_step(longint clock_edge);
+    drain_item_t incoming;
+    drain_item_t kept[$];
+    bit          arriving;
+    bit          to_buffer;
+    bit          first_written;
+    bit          follows;
+    int          read;
+    int          direct;
+    int          first;
+    int          second;
+
+    read = drain_read.exists(clock_edge) ? drain_read[clock_edge] : -1;
+    drain_read.delete(clock_edge);
+    arriving = drain_arrivals.size() > 0 && drain_arrivals[0].due == clock_edge;
+    if (arriving)
+      incoming = drain_arrivals.pop_front().item;
+
+    // plan for the next edge from the entries held before this one
+    first   = -1;
+    second  = -1;
+    follows = 1'b0;
+    foreach (drain_buffer[i]) begin
+      bit older_first;
+      bit older_other;
+      older_first = 1'b0;
+      older_other = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        if (drain_buffer[j].qid == drain_buffer[i].qid) begin
+          if (j == first)
+            older_first = 1'b1;
+          else
+            older_other = 1'b1;
+        end
+      end
+      if (drain_buffer[i].id == drain_first || drain_buffer[i].id == drain_second)
+        continue;
+      if (first < 0) begin
+        if (!older_other)
+          first = i;
+      end else if (second < 0 && !older_other && drain_buffer[i].bank != drain_buffer[first].bank) begin
+        second  = i;
+        follows = older_first;
+      end
+    end
+
+    // S2 goes to the buffer when its bank is read or its queue waits there
+    to_buffer = 1'b0;
+    direct    = -1;
+    if (arriving) begin
+      to_buffer = (incoming.bank == read);
+      foreach (drain_buffer[i])
+        if (drain_buffer[i].qid == incoming.qid)
+          to_buffer = 1'b1;
+      if (!to_buffer) begin
+        direct = incoming.bank;
+        drain_wrote(incoming, clock_edge);
+      end
+    end
+
+    // entries tried at this edge lose their bank to the read and to S2
+    first_written = 1'b0;
+    foreach (drain_buffer[i]) begin
+      if (drain_buffer[i].id == drain_first && drain_buffer[i].bank != read && drain_buffer[i].bank != direct) begin
+        first_written = 1'b1;
+        drain_wrote(drain_buffer[i], clock_edge);
+      end
+    end
+    foreach (drain_buffer[i]) begin
+      if (drain_buffer[i].id == drain_second && drain_buffer[i].bank != read && drain_buffer[i].bank != direct &&
+          (first_written || !drain_follows))
+        drain_wrote(drain_buffer[i], clock_edge);
+      else if (!drain_written.exists(drain_buffer[i].id))
+        kept.push_back(drain_buffer[i]);
+    end
+
+    drain_first   = (first >= 0) ? drain_buffer[first].id : -1;
+    drain_second  = (second >= 0) ? drain_buffer[second].id : -1;
+    drain_follows = follows;
+    if (to_buffer) begin
+      kept.push_back(incoming);
+      drain_entered++;
+    end
+    drain_buffer = kept;
+    if (drain_buffer.size() > drain_peak)
+      drain_peak = drain_buffer.size();
+    if (drain_buffer.size() > 8)
+      fail($sformatf("drain model: %0d entries in the write buffer", drain_buffer.size()));
+  endfunction
+
+  // The timed queue is the only urgent one and keeps its credits, so by the
+  // pick rules it wins at an edge when it was pickable in the two cycles
+  // before, and it is not pickable after a win that takes its last command.
+  task automatic drain_check_timed(input string label);
+    longint expected[$];
+    longint clock_edge;
+    int     staged;
+    int     next_write;
+    int     wrong;
+    bit     won;
+    bit     won_before;
+    bit     pickable;
+    bit     pickable_before;
+    bit     pickable_earlier;
+
+    drain_watch = 1'b0;
+    if (drain_timed_writes.size() == 0) begin
+      fail($sformatf("%s: urgent queue %0d staged nothing", label, drain_timed));
+      return;
+    end
+
+    staged           = 0;
+    next_write       = 0;
+    won_before       = 1'b0;
+    pickable_before  = 1'b0;
+    pickable_earlier = 1'b0;
+    clock_edge = drain_timed_writes[0];
+    while (next_write < drain_timed_writes.size() || staged > 0) begin
+      won = pickable_before && pickable_earlier;
+      staged -= int'(won_before);
+      while (next_write < drain_timed_writes.size() && drain_timed_writes[next_write] == clock_edge) begin
+        staged++;
+        next_write++;
+      end
+      pickable = staged > 0 && !(won && staged == 1);
+      if (won)
+        expected.push_back(clock_edge + REFILL_AFTER_PICK);
+      won_before       = won;
+      pickable_earlier = pickable_before;
+      pickable_before  = pickable;
+      clock_edge++;
+    end
+
+    wrong = 0;
+    foreach (expected[k]) begin
+      if (k >= drain_timed_sent.size() || drain_timed_sent[k] != expected[k]) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s: urgent queue %0d pick %0d refilled at cycle %0d, the drain plan gives %0d", label,
+                         drain_timed, k, (k < drain_timed_sent.size()) ? drain_timed_sent[k] : -1, expected[k]));
+      end
+    end
+    if (drain_timed_sent.size() != expected.size())
+      fail($sformatf("%s: urgent queue %0d was picked %0d times, the drain plan gives %0d", label, drain_timed,
+                     drain_timed_sent.size(), expected.size()));
+    $display("%s: %0d descriptors, %0d through the write buffer (at most %0d held), %0d urgent picks timed, %0d off",
+             label, drain_next_id, drain_entered, drain_peak, expected.size(), wrong);
+  endtask
+
+  // ==========================================================================
   // Run: staging order
   // ==========================================================================
 
   task automatic run_order();
     int     probe;
     int     probe_far;
+    int     urgent;
+    longint keepalives;
     int     lockstep[$];
     longint start;
     longint beats;
@@ -3181,6 +3453,183 @@ module sqs_tb;
     check_counters();
     check_queue_state(probe);
     check_queue_state(probe_far);
+
+    // the same collisions with an urgent queue fed every third cycle, whose
+    // picks are timed from the drain plan
+    urgent = 64 + 7;
+    setup_queue(urgent, 0, 255, 7, 0);
+    wait_idle(30);
+    keepalives = ka_beats;
+    drain_start(urgent);
+    stage_queues = lockstep;
+    stage_queues.push_back(urgent);
+    stage_priority = urgent;
+    stage_period = 3;
+    dsp_ready_rate = 1000;
+    stage_mode = 2;
+    wait_cycles(3000);
+    stage_mode = 0;
+    stage_priority = -1;
+    wait_idle(60);
+    drain_check_timed("order drain timing");
+    if (ka_beats != keepalives)
+      fail("order drain timing: a keep-alive left while the drain model ran");
+    drain(6000);
+    check_counters();
+
+    drain_corner();
+    if (ka_beats != keepalives)
+      fail("order drain corner: a keep-alive left while the drain model ran");
+    drain(6000);
+    check_counters();
+  endtask
+
+  // An urgent descriptor planned second behind an older entry that sits at a
+  // higher write buffer index. The bank reads and descriptors below were
+  // found by a search over the drain plan for six staging banks. Readers of
+  // the low class give the reads in queue order, fillers without credits
+  // give the descriptors, and the two are lined up by the refill of a dummy
+  // reader.
+  task automatic drain_corner();
+    int reader_banks[$] = '{5, 5, 5, 5, 5, 5, 5, 2, 5, 2, 5, 2, 2, 2, 2, 2, 2, 2, 4, 4, 4, 4, 4, 4, 4, 4, 5, 4, 4,
+                            4, 4, 4, 5, 4, 5, 4, 5, 5, 5, 4, 5, 4, 0, 4, 4};
+    int filler_start[5]  = '{5, 1, 4, 3, 4};
+    int filler_length[5] = '{4, 4, 4, 2, 3};
+    int beat_owner[$]    = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 4, 4, 4, 5};
+    int beat_gap[$]      = '{5, 0, 0, 0, 1, 1, 0, 1, 8, 0, 1, 0, 1, 0, 10, 0, 0, 0};
+    int fillers[5];
+    int filler_taken[5];
+    int dummies[$];
+    int readers[$];
+    int reader_slot[$];
+    int urgent;
+    int pointer;
+    int banks;
+    int cursor;
+    int slot;
+    longint start;
+    bit used[int];
+    stage_item_t item;
+
+    banks = queues / 64;
+    if (banks != 6) begin
+      $display("order drain corner: arranged for six staging banks, not run with %0d", banks);
+      return;
+    end
+
+    // Queues. A filler spends its credits on the commands before its chain,
+    // whose slots must not wrap, so that its banks follow one another.
+    urgent = -1;
+    for (int q = 320; q < queues && urgent < 0; q++)
+      if (!model.queue[q].enabled && model.queue[q].accepted == 0)
+        urgent = q;
+    if (urgent < 0) begin
+      fail("order drain corner: no queue for the urgent descriptor");
+      return;
+    end
+    used[urgent] = 1'b1;
+    foreach (fillers[f]) begin
+      fillers[f] = -1;
+      for (int q = 64; q < queues && fillers[f] < 0; q++) begin
+        if (model.queue[q].enabled || used.exists(q))
+          continue;
+        for (int taken = 1; taken <= SLOTS && fillers[f] < 0; taken++) begin
+          slot = taken % SLOTS;
+          if ((q / 64 + slot) % banks == filler_start[f] && slot + filler_length[f] <= SLOTS) begin
+            fillers[f] = q;
+            filler_taken[f] = taken;
+          end
+        end
+      end
+      if (fillers[f] < 0) begin
+        fail("order drain corner: no queue for a filler");
+        return;
+      end
+      used[fillers[f]] = 1'b1;
+    end
+    for (int q = 64; q < 128 && dummies.size() < 24; q++)
+      if (!model.queue[q].enabled && !used.exists(q)) begin
+        dummies.push_back(q);
+        used[q] = 1'b1;
+      end
+    cursor = 128;
+    foreach (reader_banks[k]) begin
+      while (cursor < queues && (model.queue[cursor].enabled || used.exists(cursor) ||
+             (reader_banks[k] - cursor / 64 + banks) % banks >= SLOTS))
+        cursor++;
+      if (cursor >= queues) begin
+        fail("order drain corner: too few queues for the readers");
+        return;
+      end
+      readers.push_back(cursor);
+      reader_slot.push_back((reader_banks[k] - cursor / 64 + banks) % banks);
+      used[cursor] = 1'b1;
+      cursor++;
+    end
+    pointer = queues - 1;
+    if (used.exists(pointer) || model.queue[pointer].enabled || dummies.size() < 24) begin
+      fail("order drain corner: queues for the dummies or the pointer are taken");
+      return;
+    end
+
+    setup_queue(urgent, 0, 255, urgent % CONTROLLERS, 0);
+    foreach (fillers[f])
+      setup_queue(fillers[f], 2, filler_taken[f], fillers[f] % CONTROLLERS, 0);
+    foreach (dummies[k])
+      setup_queue(dummies[k], 3, 8, dummies[k] % CONTROLLERS, 0);
+    foreach (readers[k])
+      setup_queue(readers[k], 3, 8, readers[k] % CONTROLLERS, 0);
+    setup_queue(pointer, 3, 8, pointer % CONTROLLERS, 0);
+
+    // fillers spend every credit and keep their completions
+    foreach (fillers[f]) begin
+      remote_hold.push_back(fillers[f]);
+      stage_burst(fillers[f], filler_taken[f], 0);
+    end
+    wait_stage_list();
+
+    // readers step to their slots, then the pointer takes the last low pick
+    foreach (readers[k])
+      if (reader_slot[k] > 0)
+        stage_burst(readers[k], reader_slot[k], 0);
+    wait_stage_list();
+    wait_idle(40);
+    stage_burst(pointer, 1, 0);
+    wait_stage_list();
+    wait_idle(40);
+
+    // one descriptor for each dummy and reader while the output is held
+    dsp_ready_rate = 0;
+    foreach (dummies[k])
+      stage_burst(dummies[k], 1, 0);
+    foreach (readers[k])
+      stage_burst(readers[k], 1, 0);
+    wait_stage_list();
+    wait_cycles(40);
+
+    // Dummy 12 reads two edges before it asks for its refill and reader 0
+    // reads 12 edges after dummy 12. The first filler descriptor is offered
+    // 3 edges before reader 0 reads, which is its gap of 5 from the next edge.
+    drain_start(urgent);
+    start = cycle;
+    dsp_ready_rate = 1000;
+    while (model.queue[dummies[12]].refills == 0 && cycle - start < 200)
+      @(negedge clk);
+    if (model.queue[dummies[12]].refills == 0)
+      fail("order drain corner: the dummy readers were not picked");
+    @(posedge clk);
+    stage_gap = 0;
+    foreach (beat_owner[k]) begin
+      item.qid = (beat_owner[k] < 5) ? fillers[beat_owner[k]] : urgent;
+      item.gap = beat_gap[k];
+      stage_list.push_back(item);
+    end
+    stage_mode = 1;
+    wait_stage_list();
+    wait_idle(60);
+    drain_check_timed("order drain corner");
+    foreach (fillers[f])
+      remote_release(fillers[f]);
   endtask
 
   // ==========================================================================

@@ -711,6 +711,33 @@ module arb_tb #(parameter int QUEUES = 384);
     quiesce();
   endtask
 
+  // A credit load of 2 on an urgent queue presented and picked again leaves
+  // its last credit in flight, so its class is empty in the next cycle and
+  // the medium queue takes the pick.
+  task automatic test_credit_on_repick();
+    $display("test credit load on a repeated pick");
+    configure(60, MEDIUM, 200);
+    auto_stage[60]  = 1'b1;
+    auto_credit[60] = 1'b1;
+    configure(61, URGENT, 10);
+    run(6);
+    clear_log();
+    stage(61, 3);
+    step();
+    stage(61, 1);
+    step();
+    while (!(win_valid && win_onehot[61]))
+      step();
+    crd_valid = 1'b1;
+    crd_qid   = QI'(61);
+    crd_value = 8'd2;
+    step();
+    run(6);
+    if (idle_picks != 0)
+      fail($sformatf("credit load on a repeated pick: %0d pick slots lost", idle_picks));
+    quiesce();
+  endtask
+
   // Keep-alive picks of an admin queue with and without credit.
   task automatic test_keepalive();
     int wait_cycles;
@@ -907,6 +934,7 @@ module arb_tb #(parameter int QUEUES = 384);
     test_wrr(30);
     test_half_rate();
     test_combine();
+    test_credit_on_repick();
     test_keepalive();
     test_random(20000);
     start_reset();
