@@ -59,20 +59,97 @@ include flow/flow.mk
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF = build/handoff
+# The views are written from HANDOFF_ODB. Left unset, it is the final
+# database, and the flow is run up to it first.
+HANDOFF         = build/handoff
+HANDOFF_MODES   = func shift capture bist
+HANDOFF_CORNERS = slow fast
+HANDOFF_RUN     = nice openroad -no_init -no_splash -threads 3 -exit
 
-# Timing views are written one corner a session, because with both corners
-# loaded the fast view takes the slow clock-to-output delays.
-.PHONY: handoff
-handoff: final
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/*.sdc $(FLOW_WORK)/sqs_scan_chains.txt $(HANDOFF)/
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract && \
-	  cp $(FLOW_RESULTS)/sqs.lib $(HANDOFF)/sqs_$$corner.lib || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/sqs.lef $(HANDOFF)/
+ifeq ($(origin HANDOFF_ODB),undefined)
+HANDOFF_ODB   = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_STAGE = final
+$(HANDOFF_ODB) $(HANDOFF_ODB:.odb=.gds): | final
+endif
+HANDOFF_GDS ?= $(HANDOFF_ODB:.odb=.gds)
+
+# One SPEF for each model of the platform's extraction rules. ASAP7 has a
+# single model, which the slow and fast views both use.
+HANDOFF_RULES   = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_RC      = $(shell awk '/^DensityRate/ { for (i = 0; i < $$2; i++) print i; exit }' $(HANDOFF_RULES))
+HANDOFF_RC_slow = $(firstword $(HANDOFF_RC))
+HANDOFF_RC_fast = $(firstword $(HANDOFF_RC))
+
+HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                  sqs_$(mode)_$(corner).lib sqs_$(mode)_$(corner)_ports.txt))
+HANDOFF_FILES = sqs.gds sqs.v sqs.lef $(HANDOFF_RC:%=sqs_rc%.spef) $(HANDOFF_VIEWS) \
+                $(HANDOFF_MODES:%=sqs_%.sdc) sqs_clocks.sdc sqs_ports.sdc \
+                sqs_scan_order.txt sqs_pin_map.txt
+
+# A view left half written by a failed step is removed
+.DELETE_ON_ERROR:
+
+.PHONY: handoff check-abstract
+handoff: $(HANDOFF_STAGE) $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+$(HANDOFF)/sqs.gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/sqs.v $(HANDOFF)/sqs.lef &: $(HANDOFF_ODB) flow/handoff_abstract.tcl
+	@mkdir -p $(@D)
+	SQS_ODB=$(HANDOFF_ODB) SQS_LEF=$(HANDOFF)/sqs.lef SQS_NETLIST=$(HANDOFF)/sqs.v \
+	  $(HANDOFF_RUN) flow/handoff_abstract.tcl
+
+$(HANDOFF)/sqs_rc%.spef: $(HANDOFF_ODB) flow/handoff_spef.tcl
+	@mkdir -p $(@D)
+	test -n "$(HANDOFF_RC)"
+	SQS_ODB=$(HANDOFF_ODB) SQS_RC_RULES=$(HANDOFF_RULES) SQS_RC_MODEL=$* SQS_SPEF=$@ \
+	  $(HANDOFF_RUN) flow/handoff_spef.tcl
+
+# Port timing of the block first, then the view, which takes its input slews
+handoff_mode   = $(word 1,$(subst _, ,$*))
+handoff_corner = $(word 2,$(subst _, ,$*))
+handoff_spef   = $(HANDOFF)/sqs_rc$(HANDOFF_RC_$(handoff_corner)).spef
+
+.SECONDEXPANSION:
+$(HANDOFF)/sqs_%_ports.txt: $(HANDOFF_ODB) $$(handoff_spef) flow/handoff_timing.tcl $(wildcard constraints/*.sdc)
+	SQS_ODB=$(HANDOFF_ODB) SQS_SPEF=$(handoff_spef) SQS_MODE=$(handoff_mode) SQS_CORNER=$(handoff_corner) \
+	  SQS_STEP=ports SQS_PORTS=$@ $(HANDOFF_RUN) flow/handoff_timing.tcl
+
+$(HANDOFF)/sqs_%.lib: $(HANDOFF)/sqs_%_ports.txt
+	SQS_ODB=$(HANDOFF_ODB) SQS_SPEF=$(handoff_spef) SQS_MODE=$(handoff_mode) SQS_CORNER=$(handoff_corner) \
+	  SQS_STEP=liberty SQS_PORTS=$< SQS_LIB=$@ $(HANDOFF_RUN) flow/handoff_timing.tcl
+
+$(HANDOFF)/sqs_%.sdc: constraints/sqs_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/sqs_scan_order.txt: $(HANDOFF_ODB) scripts/scan_order.tcl
+	@mkdir -p $(@D)
+	SQS_ODB=$(HANDOFF_ODB) SQS_CHAIN_ORDER=$@ $(HANDOFF_RUN) scripts/scan_order.tcl
+
+$(HANDOFF)/sqs_pin_map.txt: $(HANDOFF_ODB) scripts/pin_map.tcl signoff/sqs.bumps.toml
+	@mkdir -p $(@D)
+	SQS_ODB=$(HANDOFF_ODB) SQS_BUMPS=signoff/sqs.bumps.toml SQS_PIN_MAP=$@ \
+	  $(HANDOFF_RUN) scripts/pin_map.tcl
+
+# Port timing of the abstract against the block's, for every mode and corner.
+# ABSTRACT_VIEWS names another folder of views, which is then checked as it is.
+ifeq ($(origin ABSTRACT_VIEWS),undefined)
+ABSTRACT_VIEWS = $(HANDOFF)
+ABSTRACT_NEEDS = handoff
+endif
+
+check-abstract: $(ABSTRACT_NEEDS)
+	status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    SQS_VIEWS=$(ABSTRACT_VIEWS) SQS_MODE=$$mode SQS_CORNER=$$corner \
+	      $(HANDOFF_RUN) scripts/check_abstract.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # Bump feed points of the IR-drop analysis, from the frozen floorplan
 .PHONY: bumps
@@ -88,9 +165,11 @@ bumps: floorplan
 CHECK_RUN   = nice openroad -no_init -no_splash -threads 3 -exit
 CHECK_FINAL = $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: signoff-checks check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift
+.PHONY: signoff-checks check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift \
+        check-scan-capture check-bist-tap check-tap
 
-signoff-checks: check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift
+signoff-checks: check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift \
+                check-scan-capture check-bist-tap check-tap
 
 check-slvt:
 	SQS_ODB=$(CHECK_FINAL) $(CHECK_RUN) scripts/check_slvt.tcl
@@ -106,17 +185,31 @@ check-clock-slow check-clock-fast: check-clock-%:
 check-scan-shift:
 	scripts/scan_shift.sh $(CHECK_FINAL) $(FLOW_WORK)/sqs_scan_chains.txt
 
+# Netlist simulations of test. The capture run compares with the RTL that the
+# netlist was synthesized from.
+CHECK_NETLIST = $(FLOW_RESULTS)/6_final.v
+CHECK_RTL     = rtl
+
+check-scan-capture:
+	scripts/netlist_sim.sh capture $(CHECK_NETLIST) $(CHECK_RTL)
+
+check-bist-tap:
+	scripts/netlist_sim.sh bist $(CHECK_NETLIST)
+
+check-tap:
+	scripts/netlist_sim.sh tap $(CHECK_NETLIST)
+
 # ------------------------------------------------------------------------------
 # Full sign-off (outside CI)
 # ------------------------------------------------------------------------------
 
-# Every stage to GDS, the whole sign-off run and the own checks. Every step
-# runs, and the target fails if any of them failed.
+# Every stage to GDS, the whole sign-off run, the own checks and the views.
+# Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) final
 	status=0; \
 	$(SIGNOFF) --out build/signoff || status=1; \
 	$(MAKE) -k signoff-checks checks || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff check-abstract || status=1; \
 	exit $$status

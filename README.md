@@ -93,8 +93,9 @@ floorplan and scan check after detailed placement.
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages, each rerun only when its inputs change; `make eco` runs the post-route ECO when config.mk turns it on, then places the filler cells |
 | `make placed-timing-check` | Worst setup slack after detailed placement in func, capture and bist at SS with estimated parasitics, against -56 ps (five percent of the period) |
 | `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, scan shift simulation |
-| `make signoff` | Every stage to GDS, the whole `signoff` run, the own checks and the hand-off views; fails if any of them fails |
-| `make handoff` | GDS, netlist, SPEF, constraints, chain order, LEF and Liberty of each corner in build/handoff |
+| `make signoff` | Every stage to GDS, the whole `signoff` run, the own checks, the hand-off views and their check; fails if any of them fails |
+| `make handoff` | GDS, netlist, SPEF, abstract LEF, Liberty and port timing of each mode and corner, constraints, scan chain order and pin and bump map in build/handoff, from `HANDOFF_ODB` (by default the final database, which is built first) |
+| `make check-abstract` | Port slack of the abstract LEF and Liberty against the block's own, in every mode at both corners, within 10 ps |
 | `make bumps` | Regenerates signoff/sqs.bumps.toml, the bump feed points, from the floorplan |
 
 Open items stand in signoff/pending with their figures: the sign-off
