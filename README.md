@@ -50,7 +50,7 @@ arbiter of commit 15aeb5a) and flow.
 | Clock, core | 900 MHz at SS | WNS -36.1 ps in func, capture and bist at detailed placement (nextstate-384a, estimated parasitics, ideal clocks), within the -56 ps set for the placed netlist, while four related netlists placed 100 to 163 ps worse (nextstate-384b to e); the routed pass of the frozen RTL gave -1,759.8 ps with extracted parasitics; not met at sign-off | runs/placed_next_state.rst, runs/routed_pass.rst |
 | Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input) in the routed pass; the lockup latches are now clocked from clk, not yet routed; not met | runs/routed_pass.rst, runs/placed_trees.rst |
 | Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; 372.8 and 71.3 ps at SS in func on the tree of trees-384c-grt (estimated parasitics); clk registers at 343.0 to 464.9 ps in the tree report of nextstate-384a-grt; not met | runs/routed_pass.rst, runs/placed_trees.rst |
-| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops, 10 lockup latches; shift simulation passed on the final netlist (972 shift cycles, 219 s) | runs/routed_pass.rst |
+| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops and 6 lockup latches, traced from the final netlist of the routed pass; shift, capture, BIST through the TAP and TAP simulations pass on that netlist | runs/routed_pass.rst, runs/netlist_test.rst |
 | Modes | func, shift, capture, bist | every mode timed at SS, TT and FF in the routed pass; constraints, exceptions and corners checks pass | runs/routed_pass.rst |
 | Routing | no overflow, M1 to M7 | 54,652 overflowing edges in global route, 249,142 detailed-route violations after four passes and 778 shorts at LVS in the routed pass; 20,138 overflowing edges in the global route of trees-384c-grt and 80,163 in that of the current netlist (nextstate-384a-grt), not routed in detail; not met | runs/routed_pass.rst, runs/placed_trees.rst, runs/placed_next_state.rst |
 | Power | workload at full rate | 67.45 mW at SS, an estimate (macro power as stated) | runs/routed_pass.rst |
@@ -90,9 +90,10 @@ floorplan and scan check after detailed placement.
 | `make test` | Sign-off checks on the sources and the own checks |
 | `make ci` | `make test`, the flow through placement, early constraint check, floorplan check |
 | `make model` | Murphi models of the credit protocol and pipelines (outside CI) |
+| `make formal` | Proof that the correction flag's configuration-load term is unreachable, at 64 and 384 queues (outside CI) |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages, each rerun only when its inputs change; `make eco` runs the post-route ECO when config.mk turns it on, then places the filler cells |
 | `make placed-timing-check` | Worst setup slack after detailed placement in func, capture and bist at SS with estimated parasitics, against -56 ps (five percent of the period) |
-| `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, scan shift simulation |
+| `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, and the netlist simulations of scan shift, scan capture, BIST through the TAP and the TAP (`CHECK_NETLIST` names another netlist) |
 | `make signoff` | Every stage to GDS, the whole `signoff` run, the own checks, the hand-off views and their check; fails if any of them fails |
 | `make handoff` | GDS, netlist, SPEF, abstract LEF, Liberty and port timing of each mode and corner, constraints, scan chain order and pin and bump map in build/handoff, from `HANDOFF_ODB` (by default the final database, which is built first) |
 | `make check-abstract` | Port slack of the abstract LEF and Liberty against the block's own, in every mode at both corners, within 10 ps |
