@@ -658,9 +658,11 @@ of each pair mirrored, so each pair faces a shared pin channel, and the gaps
 between pairs carry the routes of the south pins. The staging input and write
 buffer sit at the west end of the row, and the read mux funnels east to the
 dispatch FIFO at the east edge. The arbiter fills the band above the row. The
-completion input and the head bank sit at the north, and the tail bank,
-controller map and interval macro at the east, facing the dispatch pipeline.
-CSR, BIST and TAP sit above the centre gaps.
+completion input sits at the north. The head bank stands in the north-east
+corner, so that it does not block the arbiter band's horizontal routes, and
+the tail bank, controller map and interval macro stand at the east, facing
+the dispatch pipeline. CSR, BIST and TAP sit above the centre gaps. Every
+port register stands at its pin.
 
 The pins follow the interface: staging and refill on the west edge, dispatch
 and keep-alive on the east, completions on the north, and AXI4-Lite, TAP,

@@ -65,7 +65,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 -include $(WORK_HOME)/outline.mk
 
 export FOOTPRINT_TCL       = $(SQS_FLOW)/pins.tcl
-export POST_FLOORPLAN_TCL  = $(SQS_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(SQS_FLOW)/floorplan_post.tcl
 export SQS_SCAN_ENABLE     = scan_en_int
 export SQS_SCAN_MODE       = scan_mode
 export MACRO_PLACEMENT_TCL = $(SQS_FLOW)/macros.tcl

@@ -43,8 +43,8 @@ SYNTH_SETTINGS  := $(shell grep -E '^export (DESIGN|VERILOG|SYNTH|ABC|ASAP7|ADDE
 SYNTH_INPUTS     = $(FLOW_VERILOG) $(FLOW_ROOT)/flow/synth_registers.tcl
 FLOORPLAN_INPUTS = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(FLOW_ROOT)/runs/outline.txt \
                    $(addprefix $(FLOW_ROOT)/flow/, \
-                   plan.tcl outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
-GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
+                   plan.tcl outline.tcl pins.tcl scan_swap.tcl floorplan_post.tcl macros.tcl pdn.tcl)
+GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/port_flops.tcl
 PLACE_INPUTS     = $(FLOW_ROOT)/flow/place_report.tcl $(FLOW_ROOT)/flow/fanout_tree.tcl \
                    $(FLOW_ROOT)/flow/place_repair.tcl
 CTS_INPUTS       = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \

@@ -76,7 +76,7 @@ add_pdn_connect -grid banks -layers {M4 M5}
 # straps start 0.6 um in from the west edge, to keep clear of the signal pins.
 define_pdn_grid -name small_macros -macro -cells [lsort -unique $small] \
   -voltage_domains CORE -halo [list $keepout $keepout $keepout $keepout]
-add_pdn_stripe -grid small_macros -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_stripe -grid small_macros -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid small_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid small_macros -layers {M4 M5}
 add_pdn_connect -grid small_macros -layers {M5 M6}

@@ -158,15 +158,21 @@ if {$::plan(row_ux) + 2 * $::plan(keepout) + 2 * $::plan(channel) > $::plan(east
 # Head bank
 # ------------------------------------------------------------------------------
 
-# The head bank sits at the centre of the north edge, beside the completion
-# input, with its pins to the west.
+# The head bank stands in the north-east corner, pins west toward the
+# completion input. At the centre of the north edge its keep-out blocked M2
+# and M4 across the middle of the arbiter band, where global route overflowed
+# most (runs/congestion.rst).
 set name u_cpl.u_head_bank.u_macro
 lassign [plan_size [plan_macro $name]] width height
 set ::plan(macro,$name) [list \
-  [plan_snap_x [expr {($::plan(core_lx) + $::plan(core_ux) - $width) / 2}]] \
+  [plan_snap_x [expr {$::plan(core_ux) - $width}]] \
   [plan_snap_y [expr {$::plan(core_uy) - $height}]] R0]
 set ::plan(head_lx) [lindex $::plan(macro,$name) 0]
 set ::plan(head_ux) [expr {$::plan(head_lx) + $width}]
+set ::plan(head_ly) [lindex $::plan(macro,$name) 1]
+if {$::plan(head_ly) - 2 * $::plan(keepout) < $::plan(east_uy)} {
+  error "plan: the head bank meets the east column"
+}
 
 set ::plan(macros) [concat $::plan(banks) \
   u_dispatch.u_map.u_macro u_dispatch.u_tail_bank.u_macro u_ka.u_interval.u_macro \
@@ -180,10 +186,8 @@ set ::plan(macros) [concat $::plan(banks) \
 # keep-outs. Pins never stand where a macro meets the die edge.
 set keep $::plan(keepout)
 set ::plan(pins,west)  [list [list west [expr {$::plan(row_uy) + $keep}] $::plan(core_uy)]]
-set ::plan(pins,east)  [list [list east [expr {$::plan(east_uy) + $keep}] $::plan(core_uy)]]
-set ::plan(pins,north) [list \
-  [list north $::plan(core_lx) [expr {$::plan(head_lx) - $keep}]] \
-  [list north [expr {$::plan(head_ux) + $keep}] $::plan(core_ux)]]
+set ::plan(pins,east)  [list [list east [expr {$::plan(east_uy) + $keep}] [expr {$::plan(head_ly) - $keep}]]]
+set ::plan(pins,north) [list [list north $::plan(core_lx) [expr {$::plan(head_lx) - $keep}]]]
 
 set centre [expr {$plan_pairs / 2 - 1}]
 set ::plan(pins,centre) {}

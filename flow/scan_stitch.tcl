@@ -9,6 +9,10 @@
 # along one side of its wedge and back along the other, so that it starts and
 # ends next to its own pins.
 
+# Port registers go to their pins first, so that the chains start and end
+# next to the scan pins from where those registers stand.
+source [file join [file dirname [info script]] port_flops.tcl]
+
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
