@@ -12,11 +12,6 @@ set feed_box   1.6
 read_db $odb
 set block [ord::get_db_block]
 set unit  [expr {double([$block getDbUnitsPerMicron])}]
-set core  [$block getCoreArea]
-set core_xmin [expr {[$core xMin] / $unit}]
-set core_ymin [expr {[$core yMin] / $unit}]
-set core_xmax [expr {[$core xMax] / $unit}]
-set core_ymax [expr {[$core yMax] / $unit}]
 
 # ------------------------------------------------------------------------------
 # M9 straps
@@ -56,10 +51,11 @@ proc spread {low high step} {
 # Bumps and their feed points
 # ------------------------------------------------------------------------------
 
-# Bumps stand at the centres of 50 um cells laid from the core's lower left
-# corner, VDD and VSS alternating like a chequerboard, and every bump whose
-# centre lies in the core is kept. The top row's pads reach past the core
-# edge and feed only the part of each strap below it.
+# The array holds as many columns and rows of the 50 um pitch as fit with
+# every pad over the core, where the M9 straps run, and is centred on the
+# core, so every bump lies inside the die. The columns keep the phase of
+# the 10 um M9 strap pitch at which a pad covers two straps of its own net.
+# VDD and VSS alternate like a chequerboard.
 set points(VDD) {}
 set points(VSS) {}
 set bumps(VDD)  0
@@ -67,11 +63,21 @@ set bumps(VSS)  0
 set half [expr {$pad / 2.0}]
 set edge [expr {$feed_box / 2.0}]
 
-for {set i 0} {$core_xmin + ($i + 0.5) * $bump_pitch < $core_xmax} {incr i} {
-  for {set j 0} {$core_ymin + ($j + 0.5) * $bump_pitch < $core_ymax} {incr j} {
+set core    [$block getCoreArea]
+set core_x  [expr {[$core xMin] / $unit}]
+set core_y  [expr {[$core yMin] / $unit}]
+set core_w  [expr {[$core dx] / $unit}]
+set core_h  [expr {[$core dy] / $unit}]
+set columns [expr {int(floor(($core_w - $pad) / $bump_pitch)) + 1}]
+set rows    [expr {int(floor(($core_h - $pad) / $bump_pitch)) + 1}]
+set centred [expr {($core_w - ($columns - 1) * $bump_pitch) / 2.0}]
+set first_x [expr {$core_x + 5.0 + 10.0 * round(($centred - 5.0) / 10.0)}]
+set first_y [expr {$core_y + ($core_h - ($rows - 1) * $bump_pitch) / 2.0}]
+for {set i 0} {$i < $columns} {incr i} {
+  for {set j 0} {$j < $rows} {incr j} {
     set name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
-    set x [expr {$core_xmin + ($i + 0.5) * $bump_pitch}]
-    set y [expr {$core_ymin + ($j + 0.5) * $bump_pitch}]
+    set x [expr {$first_x + $i * $bump_pitch}]
+    set y [expr {$first_y + $j * $bump_pitch}]
 
     # Every part of an own-net strap under the pad that a feed box fits in
     # is covered by a lattice of points.
