@@ -166,10 +166,10 @@ CHECK_RUN   = nice openroad -no_init -no_splash -threads 3 -exit
 CHECK_FINAL = $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: signoff-checks check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift \
-        check-scan-capture check-bist-tap check-tap
+        check-scan-chains check-scan-capture check-bist-tap check-tap
 
 signoff-checks: check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift \
-                check-scan-capture check-bist-tap check-tap
+                check-scan-chains check-scan-capture check-bist-tap check-tap
 
 check-slvt:
 	SQS_ODB=$(CHECK_FINAL) $(CHECK_RUN) scripts/check_slvt.tcl
@@ -184,6 +184,12 @@ check-clock-slow check-clock-fast: check-clock-%:
 
 check-scan-shift:
 	scripts/scan_shift.sh $(CHECK_FINAL) $(FLOW_WORK)/sqs_scan_chains.txt
+
+# The shift simulation counts flops per chain only, so the order that the
+# chain file hands off is compared with the scan connections as well.
+check-scan-chains:
+	SQS_ODB=$(CHECK_FINAL) SQS_CHAIN_FILE=$(FLOW_WORK)/sqs_scan_chains.txt \
+	  $(CHECK_RUN) scripts/check_scan_chains.tcl
 
 # Netlist simulations of test. The capture run compares with the RTL that the
 # netlist was synthesized from.

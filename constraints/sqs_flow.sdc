@@ -30,3 +30,18 @@ source [file join $sqs_constraints sqs_ports.sdc]
 # clk_csr runs, so the path is bounded like the other TAP crossings.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_csr] $sqs_period(clk)
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_csr]
+
+# scan_en is held at 0 in func, capture and bist and at 1 in shift, so no
+# mode times a change of it. The tester changes it on the 100 MHz shift
+# clock, so its paths to the SE pins of the flops and clock gates get one
+# shift period for setup, in whole periods of the capturing clock, with hold
+# on the launch edge. The scan inputs keep a single cycle, because func,
+# capture and bist time them at the core period. The exception is safe
+# because each mode's own constraints hold scan_en by case analysis and
+# report no path from it, and sign-off times every mode with those.
+set sqs_shift_period 10000.0
+foreach clock {clk clk_csr} {
+  set cycles [expr {int($sqs_shift_period / $sqs_period($clock))}]
+  set_multicycle_path -setup -end $cycles -from [get_ports scan_en] -to [get_clocks $clock]
+  set_multicycle_path -hold -end [expr {$cycles - 1}] -from [get_ports scan_en] -to [get_clocks $clock]
+}

@@ -473,8 +473,12 @@ Every flop outside the TAP is a scan flop (``SDFHx*``, whose only output is
 inverted) with a synchronous reset. The TAP flops are left out of the chains,
 because they hold the test mode during shift and capture. Sixteen chains are
 stitched in placement order after global placement, with lengths differing by
-at most one flop. A lockup latch (``DLLx1``) is inserted wherever a chain
-passes from one clock to another. The 143 clock gates of section 2.4 are
+at most one flop. Once the clock trees are built, the flops of each chain are
+reordered so that neighbours share a clock leaf where they can, and where the
+leaf changes the data passes from the later-clocked flop to the earlier one.
+The reordering keeps each chain's flops, ends and lockup latches. A lockup
+latch (``DLLx1``) is inserted wherever a chain passes from one clock to
+another. The 143 clock gates of section 2.4 are
 ``ICGx1`` cells behind ``sqs_icg``. Their test enable is the gated scan
 enable, so every gated flop takes each shift edge, and in ``capture`` the
 gates follow their functional enables.

@@ -57,6 +57,13 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Scan order along the built tree
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 

@@ -48,7 +48,8 @@ GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/port_flop
 PLACE_INPUTS     = $(FLOW_ROOT)/flow/place_report.tcl $(FLOW_ROOT)/flow/fanout_tree.tcl \
                    $(FLOW_ROOT)/flow/place_repair.tcl
 CTS_INPUTS       = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \
-                   $(FLOW_ROOT)/flow/clock_root.tcl $(FLOW_ROOT)/flow/clock_balance.tcl
+                   $(FLOW_ROOT)/flow/clock_root.tcl $(FLOW_ROOT)/flow/clock_balance.tcl \
+                   $(FLOW_ROOT)/flow/scan_reorder.tcl
 
 # config.mk is arranged by stage. The stages through placement read the
 # sections above the clock tree's, and each later stage its own section, so

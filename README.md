@@ -93,7 +93,7 @@ floorplan and scan check after detailed placement.
 | `make formal` | Proof that the correction flag's configuration-load term is unreachable, at 64 and 384 queues (outside CI) |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages, each rerun only when its inputs change; `make eco` runs the post-route ECO when config.mk turns it on, then places the filler cells |
 | `make placed-timing-check` | Worst setup slack after detailed placement in func, capture and bist at SS with estimated parasitics, against -56 ps (five percent of the period) |
-| `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, and the netlist simulations of scan shift, scan capture, BIST through the TAP and the TAP (`CHECK_NETLIST` names another netlist) |
+| `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, the chain order against the scan connections, and the netlist simulations of scan shift, scan capture, BIST through the TAP and the TAP (`CHECK_NETLIST` names another netlist) |
 | `make signoff` | Every stage to GDS, the whole `signoff` run, the own checks, the hand-off views and their check; fails if any of them fails |
 | `make handoff` | GDS, netlist, SPEF, abstract LEF, Liberty and port timing of each mode and corner, constraints, scan chain order and pin and bump map in build/handoff, from `HANDOFF_ODB` (by default the final database, which is built first) |
 | `make check-abstract` | Port slack of the abstract LEF and Liberty against the block's own, in every mode at both corners, within 10 ps |
