@@ -31,7 +31,18 @@ nextstate-384b     384    detailed place -199   -166,377   n/a  n/a      n/a    
 nextstate-384c     384    detailed place -149   -73,317    n/a  n/a      n/a     18,644    placed_next_state.rst
 nextstate-384d     384    detailed place -190   -111,069   n/a  n/a      n/a     18,838    placed_next_state.rst
 nextstate-384e     384    detailed place -137   -116,903   n/a  n/a      n/a     18,884    placed_next_state.rst
+floorplan-384a     384    global route   -222   -1,225,086 11   97,325   n/a     n/a       congestion.rst
+floorplan-384b     384    global route   -178   -670,617   9    98,116   n/a     n/a       congestion.rst
+floorplan-384c     384    global route   -222   -1,114,056 10   115,632  n/a     n/a       congestion.rst
+decode-384a        384    detailed place -207   n/a        n/a  n/a      n/a     n/a       congestion.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
+
+The floorplan runs take the current RTL through the tree, repair and global
+route with the floorplan changes of runs/congestion.rst. Their WNS, TNS and
+hold are the flow's report after the tree (flow constraints, estimated
+parasitics, propagated clocks). The run decode-384a places the arbiter with
+its strobe decode by queue group, and its WNS is the placement stage's own
+report; it was stopped in the tree stage.
 
 The nextstate runs place the arbiter of commit 15aeb5a, with and without
 the later changes of the other units. Their WNS and TNS are

@@ -1,0 +1,178 @@
+Global route congestion of the current netlist
+===============================================
+
+1 Run
+-----
+
+The database of run nextstate-384a-grt (the arbiter of commit 15aeb5a,
+after the tree, repair and global route) overflowed by 80,163 edges. For
+comparison, trees-384c-grt (the arbiter of commit abe27e8, 16,000 cells
+fewer) overflowed by 20,138. Both databases were read by
+scripts/congestion_map.py, which bins the route guides of every net and the
+global router's congestion report into 20 um squares, and traces each net
+back through the inserted buffers to the register or gate that drives it::
+
+    openroad -python scripts/congestion_map.py 5_1_grt.odb congestion.rpt map.txt
+
+The router's own summary of nextstate-384a-grt is the following::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2       1004366   714528     71.14%        5 /  0 / 14259
+    M3       1379437   997945     72.34%        1 /  6 /   143
+    M4       1158963   841253     72.59%       10 /  0 / 42910
+    M5       1230339   771533     62.71%        1 /  5 /   285
+    M6       1020698   722668     70.80%        7 /  1 / 22404
+    M7       1034520   307187     29.69%        1 /  5 /   162
+    Total    6828323  4355114     63.78%       25 / 17 / 80163
+
+Almost all of the overflow is on the horizontal layers M2, M4 and M6. The
+vertical layers M3 and M5 are as full, but their overflow is small, and M7
+carries less than a third of its capacity.
+
+2 Where the overflow lies
+-------------------------
+
+The following table gives the overflow of the congestion report by 20 um
+column of the die, summed over its height, for both runs. The report lists
+the congested cells only, so its total (25,112 and 20,125) is smaller than
+the router's count of overflowing edges.
+
+============== ================ ================ ===============================
+x (um)         trees-384c-grt   nextstate-384a   Over
+============== ================ ================ ===============================
+60 to 80       11               2,812            staging bank 0, arbiter band
+80 to 100      222              4,420            staging bank 1, arbiter band
+100 to 120     1,157            6,075            arbiter band, bank 1
+120 to 140     15,071           7,041            head bank, centre gap
+140 to 160     2,205            3,057            bank 2, arbiter band
+160 to 180     786              2,397            bank 3, arbiter band
+180 to 200     26               1,303            bank 4, arbiter band
+other          647              2,007
+============== ================ ================ ===============================
+
+In trees-384c-grt three quarters of the overflow lies in one column, under
+the head bank at the centre of the north edge (8,545 in the two bins at
+y 140 to 180) and down the centre gap of the staging row. In
+nextstate-384a-grt the same column is still the worst, and the rest of the
+arbiter band, from x 60 to 200 um, now overflows as well.
+
+The guide demand maps show why. In nextstate-384a-grt the band above the
+staging row (y 100 to 180 um, x 60 to 200 um) asks for 101 to 118% of the
+raw track length of M2 and M4 in every bin and 84 to 99% of M6, while the
+same layers over the staging row and in the west and east thirds stay below
+90%. The head bank's keep-out blocks M2 and M4 over a column 12.7 um wide in
+the middle of that band, and its macro grid puts M6 straps at a 2.16 um
+pitch there, against 5.4 um in the core grid, so the band's horizontal
+traffic crosses it on about two thirds of M6 alone.
+
+3 What the wire is
+------------------
+
+The arbiter's nets carry 2.24 of the 3.75 million um of guide length in
+nextstate-384a-grt (1.84 of 3.13 million in trees-384c-grt). The following
+table lists the signals whose wire grew most between the two runs. A name in
+f() is a gate whose inputs come mostly from that signal, so it stands for
+the logic just after it.
+
+========================================= ============ ============ ==========
+Signal (guide length in um)               trees-384c   nextstate    Change
+========================================= ============ ============ ==========
+f(f(u_csr.cfg_valid))                     24,365       155,434      +131,069
+u_arb.pickable[*]                         0            72,159       +72,159
+f(u_cpl.crd_value[*]), u_cpl.crd_value[*] 19,920       114,956      +95,036
+f(f(u_ka.ka_qid[*])) and deeper           0            84,657       +84,657
+f(u_arb.win_onehot[*]) and deeper         91,388       190,425      +99,037
+q_class[*], q_enable[*]                   78,162       120,565      +42,403
+f(u_arb.cfg_lines_early[*])               90,498       45,524       -44,974
+f(u_arb.admin_lines_before[*])            45,718       0            -45,718
+========================================= ============ ============ ==========
+
+The growth follows the changes of commit 15aeb5a. The next-state pickable
+vector makes every queue's next state, and so every strobe's decode, feed a
+register of its own in each queue. A credit load sends two 8-bit values to
+every queue. The keep-alive admission matches the strobes against its queue
+number. The largest single groups in both runs are the decoded strobe lines,
+which reach every one of the 384 queue slices (configuration about 217,000
+um, credit load 111,000 um, keep-alive admin 98,000 um and the staging
+increments 100,000 um in nextstate-384a-grt), and the per-queue state that
+four units read through selects of their own (``q_credits`` about 370,000
+um, ``q_class`` and ``q_staged`` about 165,000 um each, read by the
+arbiter, the completion unit, the staging unit and the register
+interface's status readback with its own 64-line decoder, 128,000 um).
+
+4 Cause
+-------
+
+The overflow has two causes. The head bank stands in the middle of the
+band that carries the arbiter's horizontal traffic and takes away two of
+its three horizontal layers there. The arbiter band itself needs more
+horizontal track than it has, because each queue's state and strobes are
+wired to every unit that selects or updates them, and the decoded strobe
+lines reach every queue. Total demand is only 64% of capacity, but it is
+concentrated in the middle third of the die.
+
+5 Changes and runs
+------------------
+
+The following changes follow from the map. They were placed and routed
+globally as the runs below, each from the floorplan on, with the flow's
+fixed thread count.
+
+* The head bank moves to the north-east corner (flow/plan.tcl), clear of
+  the arbiter band, which keeps the plan's north edge and leaves the east
+  pin segment 45 um for the 182 dispatch and keep-alive pins.
+* The small macros' M5 straps start 0.3 um in from the west edge instead
+  of 0.6 um, so the last strap no longer overhangs the M4 supply bars, and
+  the 143 vias that pdngen dropped (PDN-0110) are placed.
+* Port registers move to the core edge beside their pins after global
+  placement (flow/port_flops.tcl), 400 of them.
+* The synthesis buffers are removed after the scan swap
+  (flow/floorplan_post.tcl), 13,068 to 13,101 of them.
+* Synthesis keeps every RTL flop and runs without FSM extraction, for the
+  rtl check (126,306 cells against 127,337).
+
+The following table gives the runs. Overflow is the router's total
+(GRT-0096) after ten congestion iterations, setup the flow's worst slack
+after the tree and repair (flow constraints, estimated parasitics,
+propagated clocks), and hold buffers the count after the tree.
+
+=============== ======================================== ========= ============================ ========== ======== ======
+Run             Netlist and floorplan                    Overflow  M2 / M4 / M6                 Wire (um)  Setup    Hold
+                                                                                                           (ps)     buffers
+=============== ======================================== ========= ============================ ========== ======== ======
+nextstate-384a  15aeb5a, head bank at the centre         80,163    14,259 / 42,910 / 22,404     2,916,618  -154.3   13,078
+floorplan-384a  as above, head bank in the corner, port  97,325    16,240 / 52,133 / 28,231     3,053,154  -222.3   11,905
+                registers at the pins, straps moved
+floorplan-384b  floorplan-384a, synthesis buffers out    98,116    15,940 / 52,624 / 28,978     3,065,512  -177.8   11,423
+floorplan-384c  floorplan-384b, RTL flops kept           115,632   22,883 / 59,504 / 32,630     3,082,900  -222.4   11,584
+=============== ======================================== ========= ============================ ========== ======== ======
+
+The head bank's column no longer stands out: its two northern bins went
+from 1,635 and 1,498 to 288 and 404 (floorplan-384a), and 305 and 312
+(floorplan-384b). The total did not fall. Wire grew by 4 to 6%, spread over
+the arbiter's signals with no single group behind it, and the overflow
+moved into the staging row, where the bins from x 60 to 200 um and y 0 to
+80 um now hold about 57% of the report's total. The three floorplan runs
+differ by 18% in overflow with the same floorplan, which is the spread of
+placement for this netlist. The head bank move is kept, because it removes
+a blockage that all runs showed, but it does not close the band.
+
+The staging row overflows because cells placed in the gaps between bank
+pairs reach the band above across the banks, where M6 is the only
+horizontal layer. The run gaps-384a keeps the gaps above the port rows
+free of cells.
+
+The strobe decode by queue group (the binary queue number sent to each
+group of 16 and decoded there) was also tried. It is equivalent to the
+current decode (proved on the decode alone with SBY at 384 and 512 queues
+and on the whole arbiter with yosys equivalence checking), but the flow's
+synthesis gave 132,026 cells against 126,306 (54.20% at floorplan), and
+detailed placement ended at -207.5 ps against -92.4 ps (run decode-384a).
+It was stopped before the tree and is not adopted.
+
+6 Not checked
+-------------
+
+The demand maps use the route guides, whose length counts each guide's
+longer side, so they overstate wire that runs diagonally through a bin.
+No run of this record was routed in detail.
