@@ -12,4 +12,5 @@ SQS submission queue scheduler
 
    spec
    interface
+   integration
    design_review

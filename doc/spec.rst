@@ -645,8 +645,9 @@ Cells at 512 Structure
 The outline is a 3:2 landscape rectangle sized for 52% utilization at
 floorplan, macros included. With about 9,500 um2 of cells and 12,240 um2 of
 macros the core would be about 250 by 167 um. The following table gives the
-estimate and the trial synthesis. The outline is not frozen yet, because the
-cell count is more than twice the estimate.
+estimate and the trial synthesis. The outline was fixed at RTL freeze, a die
+of 268.812 by 180.630 um and a core of 264.492 by 176.310 um, and stays fixed
+while later changes add cells.
 
 =========================== ====================== ===============================
 Quantity                    Estimate               Trial synthesis
@@ -671,7 +672,8 @@ port register stands at its pin.
 The pins follow the interface: staging and refill on the west edge, dispatch
 and keep-alive on the east, completions on the north, and AXI4-Lite, TAP,
 scan, clocks and resets on the south. The grid uses M1 and M2 rails, M5 and M6
-straps, and M8 and M9 for the bump mesh. Signals route on M1 to M7. Bumps sit
+straps, and M8 and M9 for the bump mesh. Signals route on M2 to M7, within
+the specification's M1 to M7, because M1 holds the cell pins and rails. Bumps sit
 on a 50 um pitch with VDD and VSS alternating and feed the grid as source
 points on M9. SLVT is held to 35% of cells.
 

@@ -29,9 +29,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 
 # Bump mesh
 # M8 and M9 carry no signals. M8 straps are at the layer's 2 um maximum width.
-# The M9 offset puts each bump centre (50 um cells from the core's lower left
-# corner) midway between a VSS and a VDD strap, so every 16 um pad covers one
-# whole strap and most of a second one of its own net.
+# The bump columns keep the phase of this M9 pitch (scripts/bump_sources.tcl),
+# so every 16 um pad covers two straps of its own net.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0  -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 2.5
 
