@@ -1,0 +1,110 @@
+Clock tree with local clock gates
+================================
+
+1 Cause
+-------
+
+The tree builder puts every clock gate on a tree of its own, ahead of the
+register tree, and builds a further sub-tree below each gate. The gates
+were placed near their enable logic while their registers were not: the
+registers of one dispatch store gate covered 215 by 174 um, nearly the
+whole core, and those of a keep-alive gate up to 104 by 48 um. The builder
+then delayed the register tree by a chain of seven buffers (37 to 155 ps
+at SS) to meet the gated branches, and 36 more delay buffers went on the
+faster gate branches. The placed database of the current flow read as
+follows at SS with estimated parasitics, from the unchanged CTS stage::
+
+    clock_root: port buffer in, clk registers 306.3 to 416.4 ps
+    u_dispatch.g_store  CLK 159-162  GCLK 197-206  registers 314-359 ps
+    u_ka.g_last         CLK 223-275  GCLK 268-329  registers 323-417 ps
+    ungated registers   330-385 ps, of which 119 ps is the delay chain
+
+The early gate clock also cost setup on the gate enables. The worst path
+after repair was the scan enable into u_dispatch.g_store[1] at -222.4 ps,
+whose gate was clocked at 134.7 ps against a mean register arrival of
+350.3 ps.
+
+2 Changes tried
+---------------
+
+These changes were run on the placement of floorplan-384c and are not part
+of the flow, because setup got worse and the spread still misses (section
+4). A script sourced before the tree splits the registers of
+each gate into clusters of at most 20 within 30 um of the cluster centre,
+copies the gate (CLK, ENA and SE on the same nets) for every cluster but
+the one nearest to it, and places each copy at its cluster's centre. Every
+gate becomes ICGx4_ASAP7_75t_SL, because ICGx1 reaches 60 ps of slew at TT
+with about 7 fF of load. The enable nets are repaired once more after the
+copies are made. The tree is requested on the clock ports alone
+(-clk_nets in CTS_ARGS), so the copies drive their registers directly, and
+the gates' own tree is clustered at 8 sinks and 40 um. The root trim finds
+the register tree's root by its net rather than by the builder's name for
+it, which has no clock suffix when -clk_nets is given.
+
+3 Results
+---------
+
+The following table gives the figures at SS with estimated parasitics
+(clock_root.tcl's line and the tree stage's timing report). Run 1 had
+clusters of 24 within 40 um, the stock gate-tree clustering and no enable
+repair. Run 2 added the enable repair and the smaller clusters.
+
+============================== ============ ============ ============
+Figure                         Baseline     Run 1        Run 2
+============================== ============ ============ ============
+Gate copies                    0            282          435
+Delay buffers (tree builder)   43           0            0
+clk registers, SS              306-416 ps   220-311 ps   221-309 ps
+clk_csr balance buffers        10           7            6
+Hold buffers                   11,584       9,373        8,873
+Worst setup after repair       -222.4 ps    -285.9 ps    -391.3 ps
+Worst hold after repair        10.1 ps      11.5 ps      13.8 ps
+Stage run time (4 threads)     10.6 min     9.7 min      9.9 min
+============================== ============ ============ ============
+
+The following table gives scripts/check_clock_tree.tcl on the tree stage's
+database, in every mode, with estimated parasitics.
+
+============================== ==================== ====================
+Figure                         Baseline             Run 2
+============================== ==================== ====================
+clk, SS (func, capture, bist)  306.8-416.9 ps       221.7-309.1 ps
+clk, SS (shift)                310.9-421.9 ps       233.1-323.9 ps
+clk_csr, SS                    329.8-357.2 ps       240.3-267.8 ps
+Spread over both, SS           110.1-111.0 ps       87.4-90.8 ps
+clk, FF (func)                 198.8-273.6 ps       155.3-229.8 ps
+clk_csr, FF                    177.4-208.0 ps       131.6-162.2 ps
+Spread over both, FF           96.2-104.8 ps        98.2-120.3 ps
+Worst register pin slew, TT    129.5 ps (clk)       62.4 ps (clk)
+                               80.7 ps (clk_csr)    80.7 ps (clk_csr)
+Registers without a clock      0                    2
+============================== ==================== ====================
+
+The TT slews come from a short slew script of this attempt, which was seen
+to fail on run 2 with its limit set to 10 ps. Both runs miss the spread limit at both
+corners, and the baseline misses the 350 ps insertion limit at SS as well.
+At FF the clk_csr port buffers, which are counted at SS, leave clk_csr
+about 24 ps ahead of clk.
+
+4 Open items
+------------
+
+* The worst setup paths now end on the copies' SE and ENA pins. The scan
+  enable reaches copies all over the die through the original gate's leaf
+  of the scan enable tree, and repair_design strings wire buffers along it
+  (a single one took 229 ps). Each copy should take SE from the scan enable
+  net of its own registers, which carries the same signal, and the ENA
+  nets need a tree by position like flow/fanout_tree.tcl's.
+* In run 2 two keep-alive registers (u_ka.g_last[5].stamp[24] and [27])
+  had no clock, because the tree builder drops one of two gates placed on
+  the same point, and u_ka.g_last[5].u_icg.u_cell_1 had fallen on another
+  copy's location. Moving each gate to a free site fixes the cause, but
+  that change has not been run.
+* The spread is still over 80 ps. The gated registers sit one gate delay
+  behind the gate tree's taps, and the tree builder's balancer added no
+  delay buffer with -clk_nets given.
+* The worst TT slews in run 2 are on a leaf of the stock register tree
+  (62.4 ps) and on the unbuffered clk_csr net (80.7 ps, as in the
+  baseline). Neither one was changed here.
+* Nothing was routed, so the routed figures (552.4 and 200.8 ps at SS on
+  the frozen RTL) were not compared.
