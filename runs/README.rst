@@ -35,6 +35,7 @@ floorplan-384a     384    global route   -222   -1,225,086 11   97,325   n/a    
 floorplan-384b     384    global route   -178   -670,617   9    98,116   n/a     n/a       congestion.rst
 floorplan-384c     384    global route   -222   -1,114,056 10   115,632  n/a     n/a       congestion.rst
 decode-384a        384    detailed place -207   n/a        n/a  n/a      n/a     n/a       congestion.rst
+gaps-384a          384    place repair   -176   n/a        n/a  n/a      n/a     n/a       congestion.rst
 clockgate-384a     384    clock tree     -286   n/a        12   n/a      n/a     n/a       clock_tree.rst
 clockgate-384b     384    clock tree     -391   n/a        14   n/a      n/a     n/a       clock_tree.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
@@ -44,7 +45,8 @@ route with the floorplan changes of runs/congestion.rst. Their WNS, TNS and
 hold are the flow's report after the tree (flow constraints, estimated
 parasitics, propagated clocks). The run decode-384a places the arbiter with
 its strobe decode by queue group, and its WNS is the placement stage's own
-report; it was stopped in the tree stage. The clockgate runs build the
+report; it was stopped in the tree stage. The run gaps-384a failed in
+detailed placement, and its WNS is the repair's last report. The clockgate runs build the
 tree of floorplan-384c with the clock gates copied next to their register
 clusters, and their WNS and hold are the tree stage's report.
 

@@ -159,8 +159,16 @@ a blockage that all runs showed, but it does not close the band.
 
 The staging row overflows because cells placed in the gaps between bank
 pairs reach the band above across the banks, where M6 is the only
-horizontal layer. The run gaps-384a keeps the gaps above the port rows
-free of cells.
+horizontal layer. The run gaps-384a kept the two gaps above their lowest
+10.8 um free of cells with placement blockages. Global placement honoured
+them, but the repair that follows put buffers inside them, and detailed
+placement failed on two of them (DPL-0036, fanout_tree_1764 and
+wire85340). With a larger displacement allowed, legalization ended but the
+row check failed on 1,088 end caps (DPL-0033), so the run stopped before
+the tree. Its placement repair had reached -176.1 ps against -92.4 ps for
+floorplan-384c. Keeping the gaps clear needs the repair to respect the
+blockages, or the gaps narrowed in the plan itself, and neither is in the
+flow.
 
 The strobe decode by queue group (the binary queue number sent to each
 group of 16 and decoded there) was also tried. It is equivalent to the
