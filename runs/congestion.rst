@@ -157,9 +157,25 @@ differ by 18% in overflow with the same floorplan, which is the spread of
 placement for this netlist. The head bank move is kept, because it removes
 a blockage that all runs showed, but it does not close the band.
 
-The staging row overflows because cells placed in the gaps between bank
-pairs reach the band above across the banks, where M6 is the only
-horizontal layer. The run gaps-384a kept the two gaps above their lowest
+The following pictures show the report's overflow in 2 um squares over
+the macro outlines, for nextstate-384a-grt and floorplan-384c (written by
+scripts/congestion_map.py with a fourth argument).
+
+.. image:: sqs_congestion_nextstate_384.png
+   :width: 45%
+
+.. image:: sqs_congestion_floorplan_384.png
+   :width: 45%
+
+In both, the overflow over the staging row lies over banks 0 to 3
+themselves, where M6 is the only horizontal layer, and not in the gaps and
+channels between them. Banks 4 and 5 carry almost none. The horizontal
+traffic between the cells west of the row (x 0 to 65 um, about 5,600 um2
+of arbiter and staging logic) and the rest of the die crosses the west
+banks. With the head bank in the corner its column is clear.
+
+Cells in the gaps between bank pairs were first taken for the cause. The
+run gaps-384a kept the two gaps above their lowest
 10.8 um free of cells with placement blockages. Global placement honoured
 them, but the repair that follows put buffers inside them, and detailed
 placement failed on two of them (DPL-0036, fanout_tree_1764 and

@@ -3,13 +3,16 @@
 # Global route demand by layer, region, unit and signal
 # ------------------------------------------------------------------------------
 
-# Run as: openroad -python scripts/congestion_map.py GRT_ODB CONGESTION_RPT OUT
+# Run as: openroad -python scripts/congestion_map.py GRT_ODB CONGESTION_RPT OUT [PNG]
 # GRT_ODB is a database written after global route, so that every net holds
 # its route guides. CONGESTION_RPT is the global router's congestion report.
+# PNG, if given, gets a picture of the report's overflow over the macros.
 
 import collections
 import re
+import struct
 import sys
+import zlib
 
 import odb
 
@@ -19,9 +22,10 @@ HORIZONTAL = ("M2", "M4", "M6")
 INSERTED = re.compile(r"^(wire|fanout_tree_|load_slew|rebuffer|hold|input|output|split|clone)\d+")
 UNNAMED = re.compile(r"^(_\d+_|net\d+|.*_net$|.*net\d+$)")
 
-if len(sys.argv) != 4:
-    sys.exit("usage: congestion_map.py GRT_ODB CONGESTION_RPT OUT")
-odb_path, report_path, out_path = sys.argv[1:]
+if len(sys.argv) not in (4, 5):
+    sys.exit("usage: congestion_map.py GRT_ODB CONGESTION_RPT OUT [PNG]")
+odb_path, report_path, out_path = sys.argv[1:4]
+png_path = sys.argv[4] if len(sys.argv) == 5 else None
 
 db = odb.dbDatabase.create()
 odb.read_db(db, odb_path)
@@ -151,6 +155,7 @@ for net in nets:
 # ------------------------------------------------------------------------------
 
 overflow = collections.Counter()
+overflow_cells = []
 overflow_total = 0
 entries = 0
 for line in open(report_path):
@@ -166,6 +171,7 @@ for line in open(report_path):
             sys.exit("congestion_map: unparsed line: " + line)
         x, y = float(corner[0][0]), float(corner[0][1])
         overflow[(int(x // BIN), int(y // BIN))] += value
+        overflow_cells.append((x, y, value))
         overflow_total += value
         entries += 1
 if entries == 0:
@@ -201,4 +207,49 @@ with open(out_path, "w") as out:
     out.write("\nGuide length by signal, inserted buffers counted with their source (um)\n")
     for name, value in wire_by_signal.most_common(60):
         out.write("%-56s %10.0f\n" % (name, value))
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# One pixel a quarter micron. Overflow is summed in 2 um squares, shaded from
+# white to red at the worst square, and macros are outlined in blue.
+if png_path:
+    scale = 4
+    width = int(die.xMax() / dbu * scale) + 1
+    height = int(die.yMax() / dbu * scale) + 1
+    heat = collections.Counter()
+    for x, y, value in overflow_cells:
+        heat[(int(x // 2), int(y // 2))] += value
+    peak = max(heat.values())
+    pixels = [[(255, 255, 255)] * width for _ in range(height)]
+    for (column, row), value in heat.items():
+        level = int(255 * (1 - min(1.0, value / peak)))
+        for y in range(row * 2 * scale, min(height, (row + 1) * 2 * scale)):
+            for x in range(column * 2 * scale, min(width, (column + 1) * 2 * scale)):
+                pixels[y][x] = (255, level, level)
+    for inst in insts:
+        if not inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        x0, y0 = int(box.xMin() / dbu * scale), int(box.yMin() / dbu * scale)
+        x1, y1 = int(box.xMax() / dbu * scale), int(box.yMax() / dbu * scale)
+        for x in range(x0, min(width, x1 + 1)):
+            for y in (y0, y1, y0 + 1, y1 - 1):
+                pixels[y][x] = (40, 80, 200)
+        for y in range(y0, min(height, y1 + 1)):
+            for x in (x0, x1, x0 + 1, x1 - 1):
+                pixels[y][x] = (40, 80, 200)
+    rows_data = b"".join(b"\x00" + bytes(v for pixel in row for v in pixel) for row in reversed(pixels))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(png_path, "wb") as picture:
+        picture.write(b"\x89PNG\r\n\x1a\n")
+        picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        picture.write(chunk(b"IDAT", zlib.compress(rows_data, 9)))
+        picture.write(chunk(b"IEND", b""))
+
 print(open(out_path).read())
