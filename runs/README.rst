@@ -34,21 +34,27 @@ nextstate-384e     384    detailed place -137   -116,903   n/a  n/a      n/a    
 floorplan-384a     384    global route   -222   -1,225,086 11   97,325   n/a     n/a       congestion.rst
 floorplan-384b     384    global route   -178   -670,617   9    98,116   n/a     n/a       congestion.rst
 floorplan-384c     384    global route   -222   -1,114,056 10   115,632  n/a     n/a       congestion.rst
+reorder-384a       384    global route   -148   -99,330    12   114,313  n/a     19,342    congestion.rst
+scanorder-384a     384    clock tree     -53    -14,502    13   n/a      n/a     n/a       scan_reorder.rst
+scanorder-384b     384    clock tree     -53    -14,833    14   n/a      n/a     n/a       scan_reorder.rst
 decode-384a        384    detailed place -207   n/a        n/a  n/a      n/a     n/a       congestion.rst
 gaps-384a          384    place repair   -176   n/a        n/a  n/a      n/a     n/a       congestion.rst
 clockgate-384a     384    clock tree     -286   n/a        12   n/a      n/a     n/a       clock_tree.rst
 clockgate-384b     384    clock tree     -391   n/a        14   n/a      n/a     n/a       clock_tree.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
-The floorplan runs take the current RTL through the tree, repair and global
-route with the floorplan changes of runs/congestion.rst. Their WNS, TNS and
+The floorplan runs and reorder-384a take the current RTL through the tree,
+repair and global route with the floorplan changes of runs/congestion.rst. Their WNS, TNS and
 hold are the flow's report after the tree (flow constraints, estimated
-parasitics, propagated clocks). The run decode-384a places the arbiter with
+parasitics, propagated clocks), and the cell area of reorder-384a leaves out
+the macros and the tap cells. The run decode-384a places the arbiter with
 its strobe decode by queue group, and its WNS is the placement stage's own
 report; it was stopped in the tree stage. The run gaps-384a failed in
 detailed placement, and its WNS is the repair's last report. The clockgate runs build the
 tree of floorplan-384c with the clock gates copied next to their register
-clusters, and their WNS and hold are the tree stage's report.
+clusters, and their WNS and hold are the tree stage's report. The
+scanorder runs rebuild the tree of nextstate-384a with the chains reordered
+after it, and their figures are the tree stage's report.
 
 The nextstate runs place the arbiter of commit 15aeb5a, with and without
 the later changes of the other units. Their WNS and TNS are

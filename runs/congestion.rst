@@ -145,6 +145,8 @@ floorplan-384a  as above, head bank in the corner, port  97,325    16,240 / 52,1
                 registers at the pins, straps moved
 floorplan-384b  floorplan-384a, synthesis buffers out    98,116    15,940 / 52,624 / 28,978     3,065,512  -177.8   11,423
 floorplan-384c  floorplan-384b, RTL flops kept           115,632   22,883 / 59,504 / 32,630     3,082,900  -222.4   11,584
+reorder-384a    floorplan-384c, chains reordered after   114,313   22,356 / 60,035 / 31,293     3,012,673  -148.0   2,716
+                the tree, scan_en at the shift period
 =============== ======================================== ========= ============================ ========== ======== ======
 
 The head bank's column no longer stands out: its two northern bins went
@@ -155,7 +157,14 @@ moved into the staging row, where the bins from x 60 to 200 um and y 0 to
 80 um now hold about 57% of the report's total. The three floorplan runs
 differ by 18% in overflow with the same floorplan, which is the spread of
 placement for this netlist. The head bank move is kept, because it removes
-a blockage that all runs showed, but it does not close the band.
+a blockage that both pictures below show, but every run with the bank in
+the corner overflowed more than nextstate-384a, so its net effect on the
+total is not shown to be a gain. Run reorder-384a is the flow as committed
+(commit 3c1a274 and later): its setup and hold buffers improve on the scan
+side (runs/scan_reorder.rst), but its overflow is that of the other
+floorplan runs. With the global route's parasitics its worst setup is
+-819.7 ps and its worst hold -85.8 ps, both from the detours of the
+overflowing route.
 
 The following pictures show the report's overflow in 2 um squares over
 the macro outlines, for nextstate-384a-grt and floorplan-384c (written by

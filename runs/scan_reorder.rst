@@ -168,6 +168,18 @@ worked on the arbiter's paths for 274 s instead of stopping at the clock
 gates after 56 s. The worst path is now u_ka.ka_qid[4] into
 u_arb.admin_last at -53.5 ps.
 
+The flow as committed then ran from the floorplan on, with the new
+floorplan of runs/congestion.rst and the reordering, as run reorder-384a.
+Its tree stage reordered the chains from 10,023 to 1,762 clock net
+changes and inserted 2,716 hold buffers, against 11,584 for
+floorplan-384c, the same netlist and floorplan without the reordering. Its
+worst setup after the tree is -148.0 ps (TNS -99.3 ns) on the arbiter's
+pick loop, against -222.4 ps (TNS -1,114.1 ns) for floorplan-384c. The
+target of under 2,000 hold buffers is not met: the buffers left are on
+logic paths (input ports to registers, registers to macro inputs, clk_csr
+to clk crossings in the register interface and gated-clock registers in
+the replayed baseline), which this change does not touch.
+
 4 Scan checks
 -------------
 
