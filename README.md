@@ -8,33 +8,30 @@ returns credits from completion entries, so that no queue ever holds more
 outstanding commands than its depth. Idle remote controllers get keep-alive
 commands on their admin queues. Configuration and status use AXI4-Lite. The
 block has full scan, memory BIST on every macro and an IEEE 1149.1 TAP, and is
-built flat in ASAP7 at 900 MHz with OpenROAD-flow-scripts.
+built flat in ASAP7 at 900 MHz with OpenROAD-flow-scripts. It is **not signed
+off**: no routed database of the current RTL exists yet, the one routed pass,
+of the frozen RTL, gave SIGNOFF FAIL in eight classes, and every open item
+is listed with its best figure and cause in section "Open items" below.
 
 ![Routed sqs, QUEUES = 384: signal wires on M2 to M7, with the six staging banks along the south edge](runs/sqs_route_384.png)
 
-The block is built with `QUEUES` = 384 (six staging banks, ten macros), the
-accepted value nearest the planned 50,000 cells. It is **not signed off**.
+The block is built with `QUEUES` = 384 (six staging banks, ten macros).
 RTL freeze is declared at commit c8c35a9 (runs/rtl_freeze.rst), with the
-outline of runs/outline.txt. After the freeze, commits 0cb1efc, abe27e8 and
-15aeb5a changed the arbiter for placed timing, each with the placed paths
-that called for it (runs/placed_trees.rst, runs/placed_next_state.rst), and
-the outline stays frozen. The current RTL places within five percent of the
-period at SS in func, capture and bist (run nextstate-384a), with 20 ps of
-margin that depends on placement. The RTL passes
-its bench, coverage and mutant checks. The frozen RTL has been routed and signed off once in all four
-modes (runs/routed_pass.rst), from a global route that still overflowed.
-That run gave SIGNOFF FAIL: 20 checks passed, and rtl, routing, ir, drc,
-lvs, slack, clocks and electrical failed. Each miss is now listed in
-signoff/pending with its figure. The picture shows the routed block.
+outline of runs/outline.txt, which stays fixed. After the freeze, commits
+0cb1efc, abe27e8 and 15aeb5a changed the arbiter for placed timing
+(runs/placed_trees.rst, runs/placed_next_state.rst). The RTL passes its
+bench, coverage and mutant checks, and the netlist simulations of scan,
+BIST and the TAP pass on the routed pass's netlist. The picture shows that
+routed pass.
 
 ## Targets and results
 
 The following table gives each target with the figure measured so far and the
-run that measured it. The figures come from the frozen RTL (commit c8c35a9)
-unless the run says otherwise, and those of the routed pass from the flow of
-commit 9ea0aab. The placed figures of trees-384c come from the RTL of
-commit abe27e8, and those of nextstate-384a from the current RTL (the
-arbiter of commit 15aeb5a) and flow.
+run that measured it. The routed pass is the frozen RTL (commit c8c35a9) with
+the flow of commit 9ea0aab. The runs nextstate-384a and the floorplan runs use
+the current RTL (the arbiter of commit 15aeb5a), and reorder-384a is the
+current RTL with the flow as committed from commit 3c1a274 on. The placed
+figures of trees-384c come from the RTL of commit abe27e8.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,20 +39,41 @@ arbiter of commit 15aeb5a) and flow.
 | Completion rate | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
 | Bench | 12 runs pass | 12 of 12 (17 of 17 items) | `make test` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make test` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make test` |
 | Credit counts at arbitration | 6 cycles after the completion register | 5 by design (C5) | bench `+test=limits`, `+test=forward` |
 | BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
-| Placed cells | about 50,000, an estimate | 127,337 synthesized, 135,026 placed logic cells at `QUEUES` = 384 (nextstate-384a; 108,586 and 113,224 at the freeze) | runs/placed_next_state.rst |
-| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan at the freeze; 55.63% for the current netlist, open | runs/rtl_freeze.rst, runs/placed_next_state.rst |
-| Clock, core | 900 MHz at SS | WNS -36.1 ps in func, capture and bist at detailed placement (nextstate-384a, estimated parasitics, ideal clocks), within the -56 ps set for the placed netlist, while four related netlists placed 100 to 163 ps worse (nextstate-384b to e); the routed pass of the frozen RTL gave -1,759.8 ps with extracted parasitics; not met at sign-off | runs/placed_next_state.rst, runs/routed_pass.rst |
-| Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input) in the routed pass; the lockup latches are now clocked from clk, not yet routed; not met | runs/routed_pass.rst, runs/placed_trees.rst |
-| Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; 372.8 and 71.3 ps at SS in func on the tree of trees-384c-grt (estimated parasitics); clk registers at 343.0 to 464.9 ps in the tree report of nextstate-384a-grt; not met | runs/routed_pass.rst, runs/placed_trees.rst |
-| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops and 6 lockup latches, traced from the final netlist of the routed pass; shift, capture, BIST through the TAP and TAP simulations pass on that netlist | runs/routed_pass.rst, runs/netlist_test.rst |
+| Placed cells | about 50,000, an estimate | 126,306 synthesized cells at `QUEUES` = 384, 113,120 after the synthesis buffers are removed at floorplan (reorder-384a); 135,026 placed logic cells in nextstate-384a; 108,586 and 113,224 at the freeze | runs/congestion.rst, runs/placed_next_state.rst |
+| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan at the freeze; 53.36% for the current netlist and flow (reorder-384a), open | runs/rtl_freeze.rst, runs/congestion.rst |
+| Clock, core | 900 MHz at SS | -148.0 ps after the tree and repair and -819.7 ps with global route parasitics, in the arbiter's pick loop (reorder-384a, the committed flow, flow constraints, propagated clocks); -116.0 ps at detailed placement in that run, against -36.1 ps for nextstate-384a, whose margin depended on placement; -1,759.8 ps in the routed pass of the frozen RTL with extracted parasitics; not met | runs/congestion.rst, runs/placed_next_state.rst, runs/routed_pass.rst |
+| Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input) in the routed pass; +12.0 ps after the tree with 2,716 hold buffers, the chains reordered along the tree (reorder-384a), -85.8 ps with global route parasitics; not met | runs/routed_pass.rst, runs/scan_reorder.rst |
+| Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; 306.8 to 416.9 ps and 110 ps of spread at SS on the tree of floorplan-384c (estimated parasitics); 221.7 to 309.1 ps and 87.4 to 90.8 ps with the clock gates copied next to their registers (clockgate-384b, not adopted, setup -391.3 ps); not met | runs/routed_pass.rst, runs/clock_tree.rst |
+| Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops and 6 lockup latches, traced from the final netlist of the routed pass; shift, capture, BIST through the TAP and TAP simulations pass on that netlist; the chains are now reordered along the built tree | runs/routed_pass.rst, runs/netlist_test.rst, runs/scan_reorder.rst |
 | Modes | func, shift, capture, bist | every mode timed at SS, TT and FF in the routed pass; constraints, exceptions and corners checks pass | runs/routed_pass.rst |
-| Routing | no overflow, M1 to M7 | 54,652 overflowing edges in global route, 249,142 detailed-route violations after four passes and 778 shorts at LVS in the routed pass; 20,138 overflowing edges in the global route of trees-384c-grt and 80,163 in that of the current netlist (nextstate-384a-grt), not routed in detail; not met | runs/routed_pass.rst, runs/placed_trees.rst, runs/placed_next_state.rst |
+| Routing | no overflow, M1 to M7 | 114,313 overflowing edges in the global route of the committed flow (reorder-384a), 97,325 to 115,632 in the other floorplan runs and 80,163 in nextstate-384a, with the arbiter band and the M6 over the west staging banks full; 54,652 in global route, 249,142 detailed-route violations and 778 shorts at LVS in the routed pass of the frozen RTL; not met | runs/congestion.rst, runs/routed_pass.rst |
 | Power | workload at full rate | 67.45 mW at SS, an estimate (macro power as stated) | runs/routed_pass.rst |
-| Static IR drop | 3% at 1.25x power (2.4% at the workload) | 9.24% on VDD, 9.61% on VSS in the routed pass; the new grid gives an estimated 2.21% and 1.98% on that layout, not yet signed off; not met | runs/routed_pass.rst, runs/power_grid.rst |
+| Static IR drop | 3% at 1.25x power (2.4% at the workload) | 9.24% on VDD, 9.61% on VSS in the routed pass; the new grid gives an estimated 2.21% and 1.98% on that layout with the earlier bump array; the bumps now stand inside the die and the dropped register-file vias are placed, not yet analysed; not met | runs/routed_pass.rst, runs/power_grid.rst |
+| Port budgets | 40 to 55% external, by interface | four `rf_qid` outputs -64.4 ps and `dsp_tready` -93.9 ps (derated, SS) in the routed pass; port registers now stand at their pins, not yet routed; not met | runs/handoff.rst |
+| RTL equivalence | every register matched | 14,899 of 14,907 registers proved on the floorplan database of the current synthesis, the other 8 on random runs; 4,364 of 14,666 unproved in the routed pass; open until a routed database exists | runs/rtl_match.rst |
 | SLVT share | at most 35% of cells | 9.83% of final logic cells (12,390 of 126,019) | scripts/check_slvt.tcl on the final database |
+
+## Open items
+
+The following table lists every item that is not met, with its best figure,
+the run that gave it and its cause. Each also stands in signoff/pending.
+
+| Item | Best figure | Run | Cause |
+|---|---|---|---|
+| Setup at SS | -148.0 ps after the tree (flow constraints), -1,759.8 ps routed | reorder-384a, routed-384 | The arbiter's pick loop crosses the arbiter band two or three times, and the routed figure rests on an overflowing route |
+| Hold | +12.0 ps after the tree, -170.7 ps routed at FF | reorder-384a, routed-384 | Routed figures come from an overflowing route; 2,716 hold buffers remain, on logic paths, against a target of 2,000 |
+| Port budgets | `rf_qid` -64.4 ps, `dsp_tready` -93.9 ps | routed-384 | Port registers stood away from their pins; they are now moved to them, not yet routed |
+| Global route overflow | 80,163 (114,313 with the committed flow) | nextstate-384a, reorder-384a | The arbiter band asks for more horizontal track than M2, M4 and M6 give, and the traffic west of the staging row crosses banks 0 to 3 on M6 alone |
+| Detailed route, DRC, LVS | 249,142 violations, 17 rules, 778 shorts | routed-384 | Detailed routing started from an overflowing global route |
+| Clock insertion and skew | 309.1 ps and 87.4 ps at SS (estimated) | clockgate-384b | Clock gates far from their registers; the copies that fix it cost setup and are not adopted |
+| Clock slew at TT | 62.4 ps (estimated), 163.6 ps routed | clockgate-384b, routed-384 | Register tree leaves and the unbuffered clk_csr net |
+| Slew, capacitance, fanout | 14,545 pins, 117 drivers | routed-384 | Nets lengthened by the overflowing route, no repair after the route |
+| Static IR drop | 9.24% and 9.61% (2.21% and 1.98% estimated on the new grid) | routed-384, runs/power_grid.rst | The routed pass had the old grid; the new grid and bumps are not yet analysed on a routed layout |
+| RTL equivalence | 14,899 of 14,907 registers on the floorplan database | runs/rtl_match.rst | No routed database of the new synthesis yet |
+| Utilization at floorplan | 53.36% against 52 +- 1 | reorder-384a | The arbiter changes after the freeze added about 1,700 um2 of cells |
 
 ## Layout of the tree
 
