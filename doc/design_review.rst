@@ -147,7 +147,10 @@ other netlists, with further changes in other units or in the arbiter's
 keep-alive admission, placed 100 to 163 ps worse on the same arbiter
 paths. The staging bank input paths of R11 meet by
 44.8 ps in ``func`` and ``capture`` and by 282.4 ps in ``bist`` in that
-run. Neither has been routed.
+run. With the floorplan and scan changes that followed the congestion
+analysis (runs/congestion.rst), the same RTL places at -116.0 ps and
+reaches -148.0 ps after the clock tree and repair, again in the pick loop
+(run reorder-384a). Neither has been routed in detail.
 
 The bench's ``+test=limits`` also walks every queue through its last credit
 and its last command in each of the four classes, and sends an urgent
