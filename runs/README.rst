@@ -35,6 +35,8 @@ floorplan-384a     384    global route   -222   -1,225,086 11   97,325   n/a    
 floorplan-384b     384    global route   -178   -670,617   9    98,116   n/a     n/a       congestion.rst
 floorplan-384c     384    global route   -222   -1,114,056 10   115,632  n/a     n/a       congestion.rst
 reorder-384a       384    global route   -148   -99,330    12   114,313  n/a     19,342    congestion.rst
+centre-384a        384    global route   -194   -177,081   12   155,146  n/a     n/a       congestion.rst
+noports-384a       384    global route   -148   -98,829    13   112,064  n/a     n/a       congestion.rst
 scanorder-384a     384    clock tree     -53    -14,502    13   n/a      n/a     n/a       scan_reorder.rst
 scanorder-384b     384    clock tree     -53    -14,833    14   n/a      n/a     n/a       scan_reorder.rst
 decode-384a        384    detailed place -207   n/a        n/a  n/a      n/a     n/a       congestion.rst
@@ -43,7 +45,8 @@ clockgate-384a     384    clock tree     -286   n/a        12   n/a      n/a    
 clockgate-384b     384    clock tree     -391   n/a        14   n/a      n/a     n/a       clock_tree.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
-The floorplan runs and reorder-384a take the current RTL through the tree,
+The floorplan runs, reorder-384a, centre-384a and noports-384a take the
+current RTL through the tree,
 repair and global route with the floorplan changes of runs/congestion.rst. Their WNS, TNS and
 hold are the flow's report after the tree (flow constraints, estimated
 parasitics, propagated clocks), and the cell area of reorder-384a leaves out

@@ -147,6 +147,10 @@ floorplan-384b  floorplan-384a, synthesis buffers out    98,116    15,940 / 52,6
 floorplan-384c  floorplan-384b, RTL flops kept           115,632   22,883 / 59,504 / 32,630     3,082,900  -222.4   11,584
 reorder-384a    floorplan-384c, chains reordered after   114,313   22,356 / 60,035 / 31,293     3,012,673  -148.0   2,716
                 the tree, scan_en at the shift period
+centre-384a     reorder-384a, head bank back at the      155,146   31,519 / 84,860 / 37,601     3,106,599  -193.9   2,620
+                centre of the north edge
+noports-384a    reorder-384a, port registers left where  112,064   20,951 / 59,794 / 30,750     2,995,104  -147.9   2,820
+                global placement put them
 =============== ======================================== ========= ============================ ========== ======== ======
 
 The head bank's column no longer stands out: its two northern bins went
@@ -156,10 +160,13 @@ the arbiter's signals with no single group behind it, and the overflow
 moved into the staging row, where the bins from x 60 to 200 um and y 0 to
 80 um now hold about 57% of the report's total. The three floorplan runs
 differ by 18% in overflow with the same floorplan, which is the spread of
-placement for this netlist. The head bank move is kept, because it removes
-a blockage that both pictures below show, but every run with the bank in
-the corner overflowed more than nextstate-384a, so its net effect on the
-total is not shown to be a gain. Run reorder-384a is the flow as committed
+placement for this netlist. Every run with the bank in the corner
+overflowed more than nextstate-384a, so two runs of the committed flow
+were made with one change each taken back. With the head bank back at the
+centre (centre-384a) the overflow rose from 114,313 to 155,146, so the
+corner is a gain of about a quarter on the same netlist and flow. With the
+port registers left where global placement put them (noports-384a) it was
+112,064, so moving them to their pins costs no overflow. Run reorder-384a is the flow as committed
 (commit 3c1a274 and later): its setup and hold buffers improve on the scan
 side (runs/scan_reorder.rst), but its overflow is that of the other
 floorplan runs. With the global route's parasitics its worst setup is

@@ -49,7 +49,7 @@ figures of trees-384c come from the RTL of commit abe27e8.
 | Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; 306.8 to 416.9 ps and 110 ps of spread at SS on the tree of floorplan-384c (estimated parasitics); 221.7 to 309.1 ps and 87.4 to 90.8 ps with the clock gates copied next to their registers (clockgate-384b, not adopted, setup -391.3 ps); not met | runs/routed_pass.rst, runs/clock_tree.rst |
 | Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops and 6 lockup latches, traced from the final netlist of the routed pass; shift, capture, BIST through the TAP and TAP simulations pass on that netlist; the chains are now reordered along the built tree | runs/routed_pass.rst, runs/netlist_test.rst, runs/scan_reorder.rst |
 | Modes | func, shift, capture, bist | every mode timed at SS, TT and FF in the routed pass; constraints, exceptions and corners checks pass | runs/routed_pass.rst |
-| Routing | no overflow, M1 to M7 | 114,313 overflowing edges in the global route of the committed flow (reorder-384a), 97,325 to 115,632 in the other floorplan runs and 80,163 in nextstate-384a, with the arbiter band and the M6 over the west staging banks full; 54,652 in global route, 249,142 detailed-route violations and 778 shorts at LVS in the routed pass of the frozen RTL; not met | runs/congestion.rst, runs/routed_pass.rst |
+| Routing | no overflow, M1 to M7 | 114,313 overflowing edges in the global route of the committed flow (reorder-384a), against 155,146 with the head bank back at the centre (centre-384a), 97,325 to 115,632 in the other floorplan runs and 80,163 in nextstate-384a, with the arbiter band and the M6 over the west staging banks full; 54,652 in global route, 249,142 detailed-route violations and 778 shorts at LVS in the routed pass of the frozen RTL; not met | runs/congestion.rst, runs/routed_pass.rst |
 | Power | workload at full rate | 67.45 mW at SS, an estimate (macro power as stated) | runs/routed_pass.rst |
 | Static IR drop | 3% at 1.25x power (2.4% at the workload) | 9.24% on VDD, 9.61% on VSS in the routed pass; the new grid gives an estimated 2.21% and 1.98% on that layout with the earlier bump array; the bumps now stand inside the die and the dropped register-file vias are placed, not yet analysed; not met | runs/routed_pass.rst, runs/power_grid.rst |
 | Port budgets | 40 to 55% external, by interface | four `rf_qid` outputs -64.4 ps and `dsp_tready` -93.9 ps (derated, SS) in the routed pass; port registers now stand at their pins, not yet routed; not met | runs/handoff.rst |
