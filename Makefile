@@ -43,10 +43,14 @@ early: gpl
 model:
 	$(MAKE) -C model
 
-# Enable term of the arbiter's correction flag, at 64 and 384 queues
+# Arbiter terms that the bench cannot reach. The landing term's induction
+# did not end at 384 queues, so it is proved at 64 and 128.
 formal:
 	cd tests/formal && for task in q64 q384; do \
 	  sby -f -d ../../build/formal/arb_cfg_term_$$task arb_cfg_term.sby $$task || exit 1; \
+	done
+	cd tests/formal && for task in q64 q128; do \
+	  sby -f -d ../../build/formal/arb_last_term_$$task arb_last_term.sby $$task || exit 1; \
 	done
 
 # ------------------------------------------------------------------------------

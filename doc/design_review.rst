@@ -161,7 +161,8 @@ queue's pair into the write buffer behind 0 to 6 older entries (R1, R8, R9).
 
 Two mutants of an earlier draw survived the bench, and two terms of the
 arbiter's correction flag could not be failed by the arbiter unit bench. Each
-is given with its cover in the following table.
+is given with its cover in the following table, for the arbiter of commit
+abe27e8, which is the current one.
 
 ==== ======================================== ==================================================
 Id   Case                                     Covered by
@@ -171,15 +172,18 @@ M1   ``entry_same_bank`` stuck at 1 for       ``+test=order``. A model of the dr
      index 5 is not planned second behind     pick of an urgent queue is timed from it. One
      an older entry at index 6, so it         phase reproduces the case at six staging banks,
      drains one or two cycles late.           and its urgent pick is one cycle late.
-M2   ``q_staged`` stuck at 1 in the           ``+test=limits``, pairs of one class. Bit 865 is
-     left-zero term of a landing pick (bit    bit 1 of the staged count of queue 288. Since the
-     1 of queue 288). When the presented      pickable vector is formed from next-state values,
-     winner's last command lands, the queue   this term also sets eligibility, so the mutant is
-     stays pickable for a cycle with          no longer equivalent. The queue is picked again
-     nothing staged.                          with nothing staged.
-A1   Configuration load on the only           Proved unreachable. An enable reaches only a
-     request of the search.                   disabled queue, and a request is always enabled.
-                                              ``tests/formal/arb_cfg_term.sby`` proves it by
+M2   ``q_staged`` stuck at 1 in the           Equivalent. The arbiter decodes eligibility from
+     left-zero term of a landing pick (bit    the state flops, so the term reaches only the
+     1 of queue 288). A presented winner      last flag of a winner that lands its last command,
+     that lands its last command while one    and that winner is masked already and requests
+     more is staged keeps a clear last flag.  nothing. ``tests/formal/arb_last_term.sby`` proves
+                                              the mask by k-induction at 64 and 128 queues. At
+                                              384 the induction did not end in 50 minutes and
+                                              abc pdr gave no verdict, so 384 is not proved.
+                                              ``+test=limits`` still walks the pairs.
+A1   Configuration load on a request of the   Proved unreachable. An enable reaches only a
+     search, which the correction flag        disabled queue, and a request is always enabled.
+     gathers with the last flags.             ``tests/formal/arb_cfg_term.sby`` proves it by
                                               k-induction at 64 and 384 queues.
 A2   Credit load on the only request when it  Arbiter unit bench, ``test_credit_on_repick``. A
      is also the presented winner. A load of  load of 2 leaves the last credit in flight, so the

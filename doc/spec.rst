@@ -204,21 +204,19 @@ One pick is made per cycle in A0 and registered as a one-hot winner, which is
 presented in A1. Its updates land at the edge ending A1. In A0 the previous
 winner (the one presented in A1) is masked out of the search if it holds its
 last credit, or, unless it is a keep-alive, its last staged command. The
-pickable vector is the eligible vector less that mask. It is formed from the
-next-state values and the winner in A0 of the cycle before, and registered,
-so A0 starts from one flop per queue. So a queue on its last command or
-credit never wins twice, and the loop holds only the search and the pointer
-update. No queue identifier is encoded inside the loop.
+pickable vector is the eligible vector less that mask. So a queue on its last
+command or credit never wins twice, and the loop holds only the mask, the
+search and the pointer update. No queue identifier is encoded inside the loop.
 
 A0 registers no winner when ``pick_allow`` is low. Otherwise it chooses in
 this order:
 
 1. A pending keep-alive (section 4.6) wins if its admin queue is enabled, has
    a credit and is not masked, and no keep-alive winner is being presented.
-   The arbiter registers ``ka_req`` and the admin queue's enable and credit
-   flags as they stand after the edge, so a keep-alive wins at the earliest
-   in the second cycle of its request, and ``ka_qid`` must stay fixed while
-   ``ka_req`` waits for ``ka_ack``.
+   The arbiter registers ``ka_req`` and ``ka_qid`` and reads the admin queue's
+   enable and credits from the state flops in the next cycle, so a keep-alive
+   wins at the earliest in the second cycle of its request, and ``ka_qid``
+   must stay fixed while ``ka_req`` waits for ``ka_ack``.
 2. Otherwise the class is chosen (section 5) from per-class flags that are
    registered from the previous cycle's pickable vector. For each class the
    flags say whether any queue, and whether exactly one queue, was pickable.

@@ -70,11 +70,13 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [8*FIELDS-1:0]       cfg_lines;
   logic [8*FIELDS-1:0]       crd_lines;
   logic [8*FIELDS-1:0]       admin_lines;
+  logic [8*FIELDS-1:0]       admin_lines_before;
   logic [2:0][8*FIELDS-1:0]  stg_lines;
   logic [QUEUES-1:0]         cfg_hit;
   logic [QUEUES-1:0]         cfg_load;
   logic [QUEUES-1:0]         crd_hit;
   logic [QUEUES-1:0]         admin_hit;
+  logic [QUEUES-1:0]         admin_hit_before;
   logic [2:0][QUEUES-1:0]    stg_hit;
 
   // The register interface holds the queue number for at least three cycles
@@ -83,16 +85,12 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // decode and the wire from the register interface off the path into every
   // queue's state.
   logic [8*FIELDS-1:0]       cfg_lines_early;
-  logic [QI-1:0]             cfg_qid_early;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       cfg_lines_early <= '0;
-      cfg_qid_early   <= '0;
-    end else begin
+    else
       cfg_lines_early <= predecode(1'b1, cfg_qid);
-      cfg_qid_early   <= cfg_qid;
-    end
   end
 
   assign cfg_lines    = {cfg_lines_early[8*FIELDS-1:8], cfg_lines_early[7:0] & {8{cfg_valid}}};
@@ -106,6 +104,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     logic [FIELDS-1:0] cfg_field;
     logic [FIELDS-1:0] crd_field;
     logic [FIELDS-1:0] admin_field;
+    logic [FIELDS-1:0] admin_field_before;
     logic [2:0][FIELDS-1:0] stg_field;
 
     for (genvar k = 0; k < FIELDS; k++) begin : g_field
@@ -114,6 +113,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       assign cfg_field[k]    = cfg_lines[LINE];
       assign crd_field[k]    = crd_lines[LINE];
       assign admin_field[k]  = admin_lines[LINE];
+      assign admin_field_before[k] = admin_lines_before[LINE];
       assign stg_field[0][k] = stg_lines[0][LINE];
       assign stg_field[1][k] = stg_lines[1][LINE];
       assign stg_field[2][k] = stg_lines[2][LINE];
@@ -123,6 +123,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     assign cfg_load[q]   = cfg_hit[q] && cfg_enable;
     assign crd_hit[q]    = &crd_field;
     assign admin_hit[q]  = &admin_field;
+    assign admin_hit_before[q] = &admin_field_before;
     assign stg_hit[0][q] = &stg_field[0];
     assign stg_hit[1][q] = &stg_field[1];
     assign stg_hit[2][q] = &stg_field[2];
@@ -176,23 +177,17 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // and their flags are formed here once. A pick decrements the winner's own
   // counter in place, because reading the winner's credits through a
   // 512-input select and sending the result back to every queue took about
-  // 1.5 ns after placement. A credit load that meets a pick of its queue
-  // loses the picked credit. Both load values go to every queue, which
-  // chooses by its own pick, so the loaded value does not wait for a look-up
-  // of the winner by the completion's queue number.
-  logic [7:0]                crd_less;
-  logic                      crd_value_one;
-  logic                      crd_value_two;
-  logic                      crd_value_nonzero;
+  // 1.5 ns after placement.
+  logic                      crd_picked;
+  logic [7:0]                crd_load;
+  logic                      crd_load_one;
   logic                      cfg_credits_one;
-  logic                      cfg_credits_nonzero;
 
-  assign crd_less            = crd_value - 8'd1;
-  assign crd_value_one       = (crd_value == 8'd1);
-  assign crd_value_two       = (crd_value == 8'd2);
-  assign crd_value_nonzero   = (crd_value != 8'd0);
-  assign cfg_credits_one     = (cfg_credits == 8'd1);
-  assign cfg_credits_nonzero = (cfg_credits != 8'd0);
+  // A credit load that meets a pick of its queue loses the picked credit
+  assign crd_picked      = win_group_wide[crd_qid[QI-1:4]] && win_slot[crd_qid[3:0]];
+  assign crd_load        = crd_value - {7'd0, crd_picked};
+  assign crd_load_one    = crd_picked ? (crd_value == 8'd2) : (crd_value == 8'd1);
+  assign cfg_credits_one = (cfg_credits == 8'd1);
 
   // ---------------------------------------------------------------------------
   // Queue state next values
@@ -209,10 +204,6 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [QUEUES-1:0]         credit_two;
   logic [QUEUES-1:0][7:0]    credits_less;
   logic [QUEUES-1:0]         last_next;
-  logic [QUEUES-1:0]         eligible_next;
-  logic [QUEUES-1:0]         left_zero;
-  logic [QUEUES-1:0]         left_one;
-  logic [QUEUES-1:0]         credit_one_kept;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -229,55 +220,43 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     for (int q = 0; q < QUEUES; q++) begin
       logic       none_added;
       logic       one_added;
+      logic       left_zero;
+      logic       left_one;
       logic       staged_one;
-      logic       staged_nonzero;
-      logic       credit_nonzero_next;
       logic [1:0] added;
       logic       take_cfg;
       logic       take_crd;
-      logic       take_crd_picked;
       logic       take_pick;
       logic       hold;
 
-      added        = 2'(stg_hit[0][q]) + 2'(stg_hit[1][q]) + 2'(stg_hit[2][q]);
-      none_added   = !stg_hit[0][q] && !stg_hit[1][q] && !stg_hit[2][q];
-      one_added    = (added == 2'd1);
-      left_zero[q] = step[q] ? (q_staged[q] == 3'd1) : (q_staged[q] == 3'd0);
-      left_one[q]  = step[q] ? (q_staged[q] == 3'd2) : (q_staged[q] == 3'd1);
+      added      = 2'(stg_hit[0][q]) + 2'(stg_hit[1][q]) + 2'(stg_hit[2][q]);
+      none_added = !stg_hit[0][q] && !stg_hit[1][q] && !stg_hit[2][q];
+      one_added  = (added == 2'd1);
+      left_zero  = step[q] ? (q_staged[q] == 3'd1) : (q_staged[q] == 3'd0);
+      left_one   = step[q] ? (q_staged[q] == 3'd2) : (q_staged[q] == 3'd1);
 
       enable_next[q] = cfg_hit[q] ? cfg_enable : q_enable[q];
       class_next[q]  = cfg_load[q] ? cfg_class : q_class[q];
       head_next[q]   = cfg_load[q] ? 2'd0 : q_head_slot[q] + {1'b0, step[q]};
       staged_next[q] = cfg_load[q] ? 3'd0 : q_staged[q] + {1'b0, added} - {2'b00, step[q]};
-      staged_one     = !cfg_load[q] && ((left_one[q] && none_added) || (left_zero[q] && one_added));
-      staged_nonzero = !cfg_load[q] && !(left_zero[q] && none_added);
+      staged_one     = !cfg_load[q] && ((left_one && none_added) || (left_zero && one_added));
 
       // credits, as an AND-OR of one-hot selects
-      take_cfg        = cfg_load[q];
-      take_crd        = crd_hit[q] && !cfg_load[q] && !pick[q];
-      take_crd_picked = crd_hit[q] && !cfg_load[q] && pick[q];
-      take_pick       = pick[q] && !crd_hit[q] && !cfg_load[q];
-      hold            = !cfg_load[q] && !crd_hit[q] && !pick[q];
+      take_cfg  = cfg_load[q];
+      take_crd  = crd_hit[q] && !cfg_load[q];
+      take_pick = pick[q] && !crd_hit[q] && !cfg_load[q];
+      hold      = !cfg_load[q] && !crd_hit[q] && !pick[q];
 
       credits_next[q] = ({8{take_cfg}} & cfg_credits)
-                      | ({8{take_crd}} & crd_value)
-                      | ({8{take_crd_picked}} & crd_less)
+                      | ({8{take_crd}} & crd_load)
                       | ({8{take_pick}} & credits_less[q])
                       | ({8{hold}} & q_credits[q]);
       credit_one_next[q] = (take_cfg && cfg_credits_one)
-                        || (take_crd && crd_value_one)
-                        || (take_crd_picked && crd_value_two)
+                        || (take_crd && crd_load_one)
                         || (take_pick && credit_two[q])
                         || (hold && credit_one[q]);
-      credit_nonzero_next = (take_cfg && cfg_credits_nonzero)
-                         || (take_crd && crd_value_nonzero)
-                         || (take_crd_picked && !crd_value_one)
-                         || (take_pick && !credit_one[q])
-                         || (hold && credit_nonzero[q]);
 
-      last_next[q]       = staged_one || credit_one_next[q];
-      eligible_next[q]   = enable_next[q] && staged_nonzero && credit_nonzero_next;
-      credit_one_kept[q] = pick[q] ? credit_two[q] : credit_one[q];
+      last_next[q] = staged_one || credit_one_next[q];
     end
   end
 
@@ -292,6 +271,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [QUEUES-1:0][1:0]    head_inverted;
   logic [QUEUES-1:0][2:0]    staged_inverted;
   logic [QUEUES-1:0][7:0]    credits_inverted;
+  logic [QUEUES-1:0]         last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,12 +280,14 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       head_inverted    <= '1;
       staged_inverted  <= '1;
       credits_inverted <= '1;
+      last             <= '0;
     end else begin
       enable_inverted  <= ~enable_next;
       class_inverted   <= ~class_next;
       head_inverted    <= ~head_next;
       staged_inverted  <= ~staged_next;
       credits_inverted <= ~credits_next;
+      last             <= last_next;
     end
   end
 
@@ -319,76 +301,39 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // Keep-alive admission
   // ---------------------------------------------------------------------------
 
-  // The admin queue's enable and credit flags are formed from its next-state
-  // values and registered, so the admission starts from flops. The strobes
-  // are matched against ka_qid by number rather than through the per-queue
-  // decode. This holds because ka_qid does not change while ka_req is high
-  // and not yet acknowledged, so the flags belong to the requested queue in
-  // the cycle after the request.
+  // The admin queue's enable and credit are read from the state flops one
+  // cycle after the request, which gives the state after the edge that the
+  // request saw without a lookup of next-state values. This holds because
+  // ka_qid does not change while ka_req is high and not yet acknowledged.
   logic                      ka_req_before;
   logic                      win_ka_before;
   logic                      admin_ok;
-  logic                      admin_last;
   logic                      admin_ready;
+  logic                      admin_last;
   logic                      admin_won;
   logic                      ka_fire;
   logic [GROUPS-1:0]         admin_group;
 
-  logic                      admin_present;
-  logic                      admin_cfg_hit;
-  logic                      admin_cfg_load;
-  logic                      admin_crd_hit;
-  logic                      admin_enable_now;
-  logic                      admin_nonzero_now;
-  logic                      admin_one_now;
-  logic                      admin_two_now;
-  logic                      admin_enable_next;
-  logic                      admin_nonzero_next;
-  logic                      admin_one_next;
-
-  assign admin_won          = win_group_wide[ka_qid[QI-1:4]] && win_slot[ka_qid[3:0]];
-  assign admin_present      = ({1'b0, ka_qid} < (QI+1)'(QUEUES));
-  assign admin_cfg_hit      = cfg_valid && (cfg_qid_early == ka_qid);
-  assign admin_cfg_load     = admin_cfg_hit && cfg_enable;
-  assign admin_crd_hit      = crd_valid && (crd_qid == ka_qid);
-  assign admin_enable_now   = |(admin_hit & q_enable);
-  assign admin_nonzero_now  = |(admin_hit & credit_nonzero);
-  assign admin_one_now      = |(admin_hit & credit_one);
-  assign admin_two_now      = |(admin_hit & credit_two);
-
-  always_comb begin
-    admin_enable_next = admin_cfg_hit ? cfg_enable : admin_enable_now;
-    if (admin_cfg_load) begin
-      admin_nonzero_next = cfg_credits_nonzero;
-      admin_one_next     = cfg_credits_one;
-    end else if (admin_crd_hit) begin
-      admin_nonzero_next = admin_won ? !crd_value_one : crd_value_nonzero;
-      admin_one_next     = admin_won ? crd_value_two : crd_value_one;
-    end else if (admin_won) begin
-      admin_nonzero_next = !admin_one_now;
-      admin_one_next     = admin_two_now;
-    end else begin
-      admin_nonzero_next = admin_nonzero_now;
-      admin_one_next     = admin_one_now;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ka_req_before <= 1'b0;
-      win_ka_before <= 1'b0;
-      admin_ok      <= 1'b0;
-      admin_last    <= 1'b0;
+      ka_req_before      <= 1'b0;
+      admin_lines_before <= '0;
+      win_ka_before      <= 1'b0;
     end else begin
-      ka_req_before <= ka_req;
-      win_ka_before <= win_ka;
-      admin_ok      <= admin_present && admin_enable_next && admin_nonzero_next;
-      admin_last    <= admin_present && admin_one_next;
+      ka_req_before      <= ka_req;
+      admin_lines_before <= admin_lines;
+      win_ka_before      <= win_ka;
     end
   end
 
-  assign admin_ready = ka_req_before && !win_ka_before && admin_ok;
-  assign ka_fire     = pick_allow && ka_req && admin_ready && !win_ka && !(admin_last && admin_won);
+  // The admin queue is selected by its registered decode lines, as an AND-OR
+  // over the queues, because a 512-input select on the binary number was the
+  // longest path into the search after placement.
+  assign admin_ok       = |(admin_hit_before & q_enable & credit_nonzero);
+  assign admin_last     = |(admin_hit_before & credit_one);
+  assign admin_ready    = ka_req_before && !win_ka_before && admin_ok;
+  assign admin_won      = win_group_wide[ka_qid[QI-1:4]] && win_slot[ka_qid[3:0]];
+  assign ka_fire        = pick_allow && ka_req && admin_ready && !win_ka && !(admin_last && admin_won);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++)
@@ -406,15 +351,30 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // Pickable vector and class flags
   // ---------------------------------------------------------------------------
 
-  // A queue is pickable when it is eligible and is not the presented winner
-  // whose update, still to land, takes its last command or credit. Both parts
-  // are formed from next-state values and registered, so the class choice
-  // and the search start from one flop per queue. A keep-alive winner takes
-  // no command, so only its credit counts.
+  // Eligibility is decoded from the state flops. It is not on the critical
+  // part of the loop, which starts at the class choice.
+  logic [QUEUES-1:0]         eligible;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++)
+      eligible[q] = q_enable[q] && (q_staged[q] != 3'd0) && credit_nonzero[q];
+  end
+
+  // The winner being presented is removed from the search when its update,
+  // still to land, takes its last command or credit. A keep-alive winner
+  // takes no command, so only its credit counts.
   logic [QUEUES-1:0]         pickable;
-  logic [QUEUES-1:0]         pickable_next;
   logic [3:0][QUEUES-1:0]    class_pickable;
   logic [3:0]                class_any;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < 16; i++) begin
+        pickable[g*16+i] = eligible[g*16+i]
+                        && !(win_onehot[g*16+i] && (ka_group[g] ? credit_one[g*16+i] : last[g*16+i]));
+      end
+    end
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_class
     for (genvar q = 0; q < QUEUES; q++) begin : g_queue
@@ -600,8 +560,6 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic                      search;
   logic                      take;
   logic [GROUPS-1:0]         take_group;
-  logic [QUEUES-1:0]         search_win;
-  logic [QUEUES-1:0]         admin_win;
   logic [QUEUES-1:0]         win_next;
 
   assign search = pick_allow && !ka_fire;
@@ -612,26 +570,10 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       take_group[g] = search && (ahead_found ? ahead_first[g] : group_first[g]);
     for (int g = 0; g < GROUPS; g++) begin
       for (int i = 0; i < 16; i++) begin
-        search_win[g*16+i] = take_group[g] && (start_hit[g] ? start_first[i] : first[g*16+i]);
-        admin_win[g*16+i]  = ka_fire && admin_hit[g*16+i];
-        win_next[g*16+i]   = search_win[g*16+i] || admin_win[g*16+i];
+        win_next[g*16+i] = (take_group[g] && (start_hit[g] ? start_first[i] : first[g*16+i]))
+                        || (ka_fire && admin_hit[g*16+i]);
       end
     end
-  end
-
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      pickable_next[q] = eligible_next[q]
-                      && !(search_win[q] && last_next[q])
-                      && !(admin_win[q] && credit_one_next[q]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      pickable <= '0;
-    else
-      pickable <= pickable_next;
   end
 
   always_ff @(posedge clk) begin
@@ -760,59 +702,10 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     choice_idle  = choose(class_any, count_nonzero, round_pointer);
   end
 
-  // Correction flag. It matters only when the search has exactly one
-  // request, so that request is encoded to its number and the strobes are
-  // compared with it, instead of gathering the last flags of every queue
-  // after the strobes have reached them. The winner's own flags are selected
-  // from values that do not depend on the strobes.
-  logic [QI-1:0]             request_number;
-  logic                      request_left_zero;
-  logic                      request_left_one;
-  logic                      request_credit_one;
-  logic                      request_picked;
-  logic                      request_crd_one;
-  logic [2:0]                request_staging;
-  logic                      request_none_added;
-  logic                      request_one_added;
-  logic                      request_crd;
-  logic                      request_cfg;
   logic                      last_request;
 
-  always_comb begin
-    for (int b = 0; b < QI; b++) begin
-      logic [QUEUES-1:0] with_bit;
-      for (int q = 0; q < QUEUES; q++)
-        with_bit[q] = request[q] && ((q >> b) % 2 == 1);
-      request_number[b] = |with_bit;
-    end
-  end
-
-  assign request_left_zero  = |(request & left_zero);
-  assign request_left_one   = |(request & left_one);
-  assign request_credit_one = |(request & credit_one_kept);
-  assign request_picked     = |(request & pick);
-  assign request_crd_one    = request_picked ? crd_value_two : crd_value_one;
-
-  always_comb begin
-    for (int k = 0; k < 3; k++)
-      request_staging[k] = stg_inc_valid[k] && (stg_inc_qid[k] == request_number);
-  end
-
-  assign request_none_added = (request_staging == 3'b000);
-  assign request_one_added  = (request_staging == 3'b001) || (request_staging == 3'b010) || (request_staging == 3'b100);
-  assign request_crd        = crd_valid && (crd_qid == request_number);
-  assign request_cfg        = cfg_valid && cfg_enable && (cfg_qid_early == request_number);
-
-  always_comb begin
-    if (request_cfg)
-      last_request = cfg_credits_one;
-    else
-      last_request = (request_left_one && request_none_added)
-                  || (request_left_zero && request_one_added)
-                  || (request_crd ? request_crd_one : request_credit_one);
-  end
-
   assign plain_next   = take ? choice_taken[3:0] : choice_idle[3:0];
+  assign last_request = |(request & last_next);
   assign correct_next = take && !several && last_request;
 
   always_ff @(posedge clk) begin

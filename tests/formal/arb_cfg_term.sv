@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // arb_cfg_term.sv
-// Proof that an enable never meets the single request
+// Proof that an enable never meets a request
 // -----------------------------------------------------------------------------
 
 module arb_cfg_term #(parameter int QUEUES = 64, localparam int QI = $clog2(QUEUES)) (
@@ -10,10 +10,8 @@ module arb_cfg_term #(parameter int QUEUES = 64, localparam int QI = $clog2(QUEU
   input logic              cfg_enable,
   input logic [QI-1:0]     cfg_qid,
   input logic [QUEUES-1:0] q_enable,
-  input logic [QUEUES-1:0] pickable,
-  input logic              request_cfg,
-  input logic              take,
-  input logic              several
+  input logic [QUEUES-1:0] request,
+  input logic [QUEUES-1:0] cfg_load
 );
 
   logic          started = 1'b0;
@@ -39,8 +37,7 @@ module arb_cfg_term #(parameter int QUEUES = 64, localparam int QI = $clog2(QUEU
 
   always_comb begin
     if (settled) begin
-      assert ((pickable & ~q_enable) == '0);
-      assert (!(request_cfg && take && !several));
+      assert ((request & cfg_load) == '0);
     end
   end
 
