@@ -43,10 +43,28 @@ decode-384a        384    detailed place -207   n/a        n/a  n/a      n/a    
 gaps-384a          384    place repair   -176   n/a        n/a  n/a      n/a     n/a       congestion.rst
 clockgate-384a     384    clock tree     -286   n/a        12   n/a      n/a     n/a       clock_tree.rst
 clockgate-384b     384    clock tree     -391   n/a        14   n/a      n/a     n/a       clock_tree.rst
+revert-384a        384    global route   -264   -320,328   14   27,765   n/a     n/a       congestion.rst
+hybrid-384a        384    global route   -190   -106,202   13   41,279   n/a     n/a       congestion.rst
+pairs-384a         384    detailed place -386   -797,474   n/a  n/a      n/a     n/a       congestion.rst
+status-384a        384    global route   -284   -419,413   11   103,747  n/a     n/a       congestion.rst
+hybrid-384b        384    global route   -357   -624,072   8    327,186  n/a     n/a       congestion.rst
+balance-384a       384    clock tree     -264   -320,328   n/a  n/a      n/a     n/a       clock_tree.rst
+balance-384b       384    clock tree     -237   -325,400   n/a  n/a      n/a     n/a       clock_tree.rst
+balance-384c       384    clock tree     -260   -361,800   n/a  n/a      n/a     n/a       clock_tree.rst
+balance-384d       384    clock tree     -244   -334,800   n/a  n/a      n/a     n/a       clock_tree.rst
+balance-384e       384    clock tree     -241   -335,200   n/a  n/a      n/a     n/a       clock_tree.rst
+balance-384f       384    clock tree     -241   -332,700   n/a  n/a      n/a     n/a       clock_tree.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
-The floorplan runs, reorder-384a, centre-384a and noports-384a take the
-current RTL through the tree,
+The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
+arbiter of commit abe27e8 and the netlists built on it through the tree and
+global route, and their WNS, TNS and hold are the tree stage's report; the
+arbiter of revert-384a is the current one. The run pairs-384a was stopped
+after detailed placement, and its WNS and TNS are that stage's report. The
+balance runs rebuild the tree of revert-384a with the clock balancing of
+runs/clock_tree.rst section 5, and their WNS and TNS are the tree stage's
+report at SS. The floorplan runs, reorder-384a, centre-384a and noports-384a take the
+RTL of commit 15aeb5a through the tree,
 repair and global route with the floorplan changes of runs/congestion.rst. Their WNS, TNS and
 hold are the flow's report after the tree (flow constraints, estimated
 parasitics, propagated clocks), and the cell area of reorder-384a leaves out

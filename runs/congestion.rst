@@ -210,7 +210,94 @@ synthesis gave 132,026 cells against 126,306 (54.20% at floorplan), and
 detailed placement ended at -207.5 ps against -92.4 ps (run decode-384a).
 It was stopped before the tree and is not adopted.
 
-6 Not checked
+6 Arbiter of commit abe27e8 and further wire cuts
+-------------------------------------------------
+
+The map of section 3 traced most of the arbiter band's growth to commit
+15aeb5a, so the arbiter of commit abe27e8, which keeps eligibility in the
+state decode, reads the admin queue through registered decode lines and
+gathers the correction flag from the last flags, was placed and routed
+globally with the committed flow (run revert-384a). Its port behaviour is
+the same, and the bench, coverage and mutants pass. Three further netlists
+then tried to cut the wire that the new map showed, each from synthesis at
+eight threads:
+
+* hybrid-384a takes the keep-alive admission and the two credit values of
+  commit 15aeb5a into that arbiter, keeps the pickable vector combinational,
+  gathers the correction flag from the last flags without the enable term
+  (which arb_cfg_term proves unreachable), and brings back the completion,
+  staging and register unit changes of commits 86ac4ef, a083535 and aee8c50.
+* status-384a keeps the arbiter of revert-384a, selects the staging read data
+  within each bank pair in the channel between the two banks, passes the
+  winner's number and head slot from the arbiter to the dispatch and
+  completion units in place of their own 384-input encoders, and reads the
+  status of the register interface's queue in the arbiter from the
+  configuration lines. A run with only the first two changes (pairs-384a)
+  was stopped after placement at -380.9 ps, to free its threads.
+* hybrid-384b adds the admission and the encoded correction flag of commit
+  15aeb5a to status-384a.
+
+The following table gives the runs. Setup is the tree stage's report after
+repair (flow constraints, propagated clocks, estimated parasitics) and at
+global route with its parasitics, utilization is scripts/check_floorplan.tcl
+on the placed database.
+
+=============== =========== ========== ======== ======== ======== ============================ ========== ======= ========
+Run             Synthesized Utiliz.    Placed   Setup    Setup    Overflow                     Wire       Hold    Setup at
+                cells       (%)        (ps)     after    TNS      (M2 / M4 / M6)               (um)       buffers GRT (ps)
+                                                tree     (ns)
+=============== =========== ========== ======== ======== ======== ============================ ========== ======= ========
+reorder-384a    126,306     53.36      -116.0   -148.0   -99.3    114,313 (22,356 / 60,035 /   3,012,673  2,716   -819.7
+                                                                  31,293)
+revert-384a     113,136     51.14      -223.5   -264.1   -320.3   27,765 (3,042 / 14,022 /     2,549,368  2,478   -533.7
+                                                                  10,446)
+hybrid-384a     124,751     53.50      -180.0   -189.9   -106.2   41,279 (4,459 / 21,596 /     2,696,162  2,349   -701.9
+                                                                  14,939)
+status-384a     114,200     51.33      -285.8   -283.6   -419.4   103,747 (22,150 / 52,291 /   3,035,126  2,642   -1,025.0
+                                                                  28,514)
+hybrid-384b     106,116     50.41      -381.0   -356.6   -624.1   327,186 (99,941 / 161,031 /  3,337,551  2,735   n/a
+                                                                  63,274)
+=============== =========== ========== ======== ======== ======== ============================ ========== ======= ========
+
+The arbiter of commit abe27e8 cuts the overflow to a quarter and the wire by
+460,000 um, and brings utilization back inside 52 +- 1. It gives back the
+placed margin that commit 15aeb5a had bought, and it is now the design's
+arbiter. Its worst placed families at SS are these::
+
+    u_csr.wdata_q      -> g_choice[].correct_copy      24  -223.5 ps
+    u_arb.win_onehot   -> g_choice[].plain_copy        24  -212.0 ps
+    u_arb.staged_inv   -> g_choice[].plain_copy        48  -211.9 ps
+    u_arb.ka_group     -> g_choice[].fixed_copy        48  -201.3 ps
+    u_cpl.c1_sqid      -> u_cpl.c2_credits_read         8  -199.3 ps
+    u_arb.admin_lines_before -> u_arb.win_onehot      347  -198.5 ps
+    u_csr.addr_q       -> u_csr.read_value_q           32  -193.3 ps
+
+The first is the enable term of the correction flag, which arb_cfg_term
+proves unreachable. The same correction flag is the worst path of
+pairs-384a and status-384a, from a staging strobe (-380.9 and -285.8 ps),
+and of hybrid-384b from ka_group through the encoded request (-381.0 ps),
+so the flag's margin moves by about 160 ps with placement alone.
+
+In revert-384a the overflow lies over banks 1 and 2, on either side of the
+centre gap (picture sqs_congestion_revert_384.png: overflow in red over the
+macros in blue), 1,300 to 1,400 a 20 um bin, and at 200 to 450 in the band
+above them. The nets over banks 1 and 2 are the bank read data
+(10,374 um of M6 guides in x 95 to 145 um, y 0 to 80 um), the bank write data
+(5,360 um) and the write buffer's data (4,102 um), and the centre gap holds
+629 um2 of cells, among them 94 dispatch store flops, about 190 register
+interface flops, 113 credit registers and 396 hold buffers. The read data of every bank
+meet in the descriptor mux at x 177 to 180 um, east of bank 3, where
+synthesis had paired banks 0 and 3.
+
+The status select costs more wire than it saves. Its 5,376 AND terms each
+took the three configuration lines, so f(u_arb.cfg_lines_early) grew from
+88,185 to 366,896 um and the q_credits nets from 143,913 to 303,570 um. Its
+effect cannot be told apart from that of the pair mux and the winner
+number, because pairs-384a was stopped before global route. hybrid-384a
+places 43 ps better than revert-384a but overflows by half as much again,
+and misses utilization. None of the three is adopted.
+
+7 Not checked
 -------------
 
 The demand maps use the route guides, whose length counts each guide's

@@ -19,7 +19,9 @@ The block is built with `QUEUES` = 384 (six staging banks, ten macros).
 RTL freeze is declared at commit c8c35a9 (runs/rtl_freeze.rst), with the
 outline of runs/outline.txt, which stays fixed. After the freeze, commits
 0cb1efc, abe27e8 and 15aeb5a changed the arbiter for placed timing
-(runs/placed_trees.rst, runs/placed_next_state.rst). The RTL passes its
+(runs/placed_trees.rst, runs/placed_next_state.rst), and commit f36318d
+returned it to the state of commit abe27e8, whose netlist routes with a
+quarter of the overflow (runs/congestion.rst section 6). The RTL passes its
 bench, coverage and mutant checks, and the netlist simulations of scan,
 BIST and the TAP pass on the routed pass's netlist. The picture shows that
 routed pass.
@@ -28,10 +30,10 @@ routed pass.
 
 The following table gives each target with the figure measured so far and the
 run that measured it. The routed pass is the frozen RTL (commit c8c35a9) with
-the flow of commit 9ea0aab. The runs nextstate-384a and the floorplan runs use
-the current RTL (the arbiter of commit 15aeb5a), and reorder-384a is the
-current RTL with the flow as committed from commit 3c1a274 on. The placed
-figures of trees-384c come from the RTL of commit abe27e8.
+the flow of commit 9ea0aab. The run revert-384a is the current RTL (commit
+f36318d) with the committed flow. The runs nextstate-384a, the floorplan runs
+and reorder-384a use the arbiter of commit 15aeb5a, and the placed figures
+of trees-384c come from the RTL of commit abe27e8 with an earlier flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,18 +44,18 @@ figures of trees-384c come from the RTL of commit abe27e8.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make test` |
 | Credit counts at arbitration | 6 cycles after the completion register | 5 by design (C5) | bench `+test=limits`, `+test=forward` |
 | BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
-| Placed cells | about 50,000, an estimate | 126,306 synthesized cells at `QUEUES` = 384, 113,120 after the synthesis buffers are removed at floorplan (reorder-384a); 135,026 placed logic cells in nextstate-384a; 108,586 and 113,224 at the freeze | runs/congestion.rst, runs/placed_next_state.rst |
-| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan at the freeze; 53.36% for the current netlist and flow (reorder-384a), open | runs/rtl_freeze.rst, runs/congestion.rst |
-| Clock, core | 900 MHz at SS | -148.0 ps after the tree and repair and -819.7 ps with global route parasitics, in the arbiter's pick loop (reorder-384a, the committed flow, flow constraints, propagated clocks); -116.0 ps at detailed placement in that run, against -36.1 ps for nextstate-384a, whose margin depended on placement; -1,759.8 ps in the routed pass of the frozen RTL with extracted parasitics; not met | runs/congestion.rst, runs/placed_next_state.rst, runs/routed_pass.rst |
-| Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input) in the routed pass; +12.0 ps after the tree with 2,716 hold buffers, the chains reordered along the tree (reorder-384a), -85.8 ps with global route parasitics; not met | runs/routed_pass.rst, runs/scan_reorder.rst |
+| Placed cells | about 50,000, an estimate | 113,136 synthesized cells at `QUEUES` = 384, of which 11,269 synthesis buffers are removed at floorplan (revert-384a); 108,586 and 113,224 at the freeze | runs/congestion.rst |
+| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan at the freeze; 51.14% for the current netlist and flow (revert-384a) | runs/rtl_freeze.rst, runs/congestion.rst |
+| Clock, core | 900 MHz at SS | -264.1 ps after the tree and repair and -533.7 ps with global route parasitics, in the arbiter's correction flag and class choice (revert-384a, the committed flow, flow constraints, propagated clocks); -223.5 ps at detailed placement in that run; -148.0 ps after the tree with the arbiter of commit 15aeb5a (reorder-384a), which overflowed four times as much; -1,759.8 ps in the routed pass of the frozen RTL with extracted parasitics; not met | runs/congestion.rst, runs/routed_pass.rst |
+| Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input) in the routed pass; +14.1 ps after the tree with 2,478 hold buffers (revert-384a); not met | runs/routed_pass.rst, runs/congestion.rst |
 | Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; 306.8 to 416.9 ps and 110 ps of spread at SS on the tree of floorplan-384c (estimated parasitics); 221.7 to 309.1 ps and 87.4 to 90.8 ps with the clock gates copied next to their registers (clockgate-384b, not adopted, setup -391.3 ps); not met | runs/routed_pass.rst, runs/clock_tree.rst |
 | Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops and 6 lockup latches, traced from the final netlist of the routed pass; shift, capture, BIST through the TAP and TAP simulations pass on that netlist; the chains are now reordered along the built tree | runs/routed_pass.rst, runs/netlist_test.rst, runs/scan_reorder.rst |
 | Modes | func, shift, capture, bist | every mode timed at SS, TT and FF in the routed pass; constraints, exceptions and corners checks pass | runs/routed_pass.rst |
-| Routing | no overflow, M1 to M7 | 114,313 overflowing edges in the global route of the committed flow (reorder-384a), against 155,146 with the head bank back at the centre (centre-384a), 97,325 to 115,632 in the other floorplan runs and 80,163 in nextstate-384a, with the arbiter band and the M6 over the west staging banks full; 54,652 in global route, 249,142 detailed-route violations and 778 shorts at LVS in the routed pass of the frozen RTL; not met | runs/congestion.rst, runs/routed_pass.rst |
+| Routing | no overflow, M1 to M7 | 27,765 overflowing edges in the global route of the current RTL and the committed flow (revert-384a), over staging banks 1 and 2 and the arbiter band above them; 114,313 with the arbiter of commit 15aeb5a (reorder-384a); 54,652 in global route, 249,142 detailed-route violations and 778 shorts at LVS in the routed pass of the frozen RTL; not met | runs/congestion.rst, runs/routed_pass.rst |
 | Power | workload at full rate | 67.45 mW at SS, an estimate (macro power as stated) | runs/routed_pass.rst |
 | Static IR drop | 3% at 1.25x power (2.4% at the workload) | 9.24% on VDD, 9.61% on VSS in the routed pass; the new grid gives an estimated 2.21% and 1.98% on that layout with the earlier bump array; the bumps now stand inside the die and the dropped register-file vias are placed, not yet analysed; not met | runs/routed_pass.rst, runs/power_grid.rst |
 | Port budgets | 40 to 55% external, by interface | four `rf_qid` outputs -64.4 ps and `dsp_tready` -93.9 ps (derated, SS) in the routed pass; port registers now stand at their pins, not yet routed; not met | runs/handoff.rst |
-| RTL equivalence | every register matched | 14,899 of 14,907 registers proved on the floorplan database of the current synthesis, the other 8 on random runs; 4,364 of 14,666 unproved in the routed pass; open until a routed database exists | runs/rtl_match.rst |
+| RTL equivalence | every register matched | 14,899 of 14,907 registers proved on the floorplan database of the synthesis with the arbiter of commit 15aeb5a, the other 8 on random runs; 4,364 of 14,666 unproved in the routed pass; open until a routed database exists | runs/rtl_match.rst |
 | SLVT share | at most 35% of cells | 9.83% of final logic cells (12,390 of 126,019) | scripts/check_slvt.tcl on the final database |
 
 ## Open items
@@ -63,17 +65,16 @@ the run that gave it and its cause. Each also stands in signoff/pending.
 
 | Item | Best figure | Run | Cause |
 |---|---|---|---|
-| Setup at SS | -148.0 ps after the tree (flow constraints), -1,759.8 ps routed | reorder-384a, routed-384 | The arbiter's pick loop crosses the arbiter band two or three times, and the routed figure rests on an overflowing route |
-| Hold | +12.0 ps after the tree, -170.7 ps routed at FF | reorder-384a, routed-384 | Routed figures come from an overflowing route; 2,716 hold buffers remain, on logic paths, against a target of 2,000 |
+| Setup at SS | -264.1 ps after the tree (flow constraints), -1,759.8 ps routed | revert-384a, routed-384 | The correction flag gathers the last flags of every request after this cycle's strobes, and with the class choice it crosses the arbiter band two or three times, so its margin moves by about 160 ps with placement; the routed figure rests on an overflowing route |
+| Hold | +14.1 ps after the tree, -170.7 ps routed at FF | revert-384a, routed-384 | Routed figures come from an overflowing route; 2,478 hold buffers remain against a target of 2,000, most of them from clock skew between neighbouring flops |
 | Port budgets | `rf_qid` -64.4 ps, `dsp_tready` -93.9 ps | routed-384 | Port registers stood away from their pins; they are now moved to them, not yet routed |
-| Global route overflow | 80,163 (114,313 with the committed flow) | nextstate-384a, reorder-384a | The arbiter band asks for more horizontal track than M2, M4 and M6 give, and the traffic west of the staging row crosses banks 0 to 3 on M6 alone |
+| Global route overflow | 27,765 | revert-384a | The bank read and write data cross banks 1 and 2 on M6 alone to and from the centre gap, and the arbiter band above them asks for more horizontal track than M2 and M4 give |
 | Detailed route, DRC, LVS | 249,142 violations, 17 rules, 778 shorts | routed-384 | Detailed routing started from an overflowing global route |
 | Clock insertion and skew | 309.1 ps and 87.4 ps at SS (estimated) | clockgate-384b | Clock gates far from their registers; the copies that fix it cost setup and are not adopted |
 | Clock slew at TT | 62.4 ps (estimated), 163.6 ps routed | clockgate-384b, routed-384 | Register tree leaves and the unbuffered clk_csr net |
 | Slew, capacitance, fanout | 14,545 pins, 117 drivers | routed-384 | Nets lengthened by the overflowing route, no repair after the route |
 | Static IR drop | 9.24% and 9.61% (2.21% and 1.98% estimated on the new grid) | routed-384, runs/power_grid.rst | The routed pass had the old grid; the new grid and bumps are not yet analysed on a routed layout |
 | RTL equivalence | 14,899 of 14,907 registers on the floorplan database | runs/rtl_match.rst | No routed database of the new synthesis yet |
-| Utilization at floorplan | 53.36% against 52 +- 1 | reorder-384a | The arbiter changes after the freeze added about 1,700 um2 of cells |
 
 ## Layout of the tree
 
@@ -108,7 +109,7 @@ floorplan and scan check after detailed placement.
 | `make test` | Sign-off checks on the sources and the own checks |
 | `make ci` | `make test`, the flow through placement, early constraint check, floorplan check |
 | `make model` | Murphi models of the credit protocol and pipelines (outside CI) |
-| `make formal` | Proof that the correction flag's configuration-load term is unreachable, at 64 and 384 queues (outside CI) |
+| `make formal` | Proofs of two arbiter terms that the bench cannot reach (outside CI): the configuration-load term of the correction flag at 64 and 384 queues, and the left-zero term of a landing last command at 64 and 128 |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages, each rerun only when its inputs change; `make eco` runs the post-route ECO when config.mk turns it on, then places the filler cells |
 | `make placed-timing-check` | Worst setup slack after detailed placement in func, capture and bist at SS with estimated parasitics, against -56 ps (five percent of the period) |
 | `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, the chain order against the scan connections, and the netlist simulations of scan shift, scan capture, BIST through the TAP and the TAP (`CHECK_NETLIST` names another netlist) |
@@ -120,11 +121,11 @@ floorplan and scan check after detailed placement.
 Open items stand in signoff/pending with their figures: the sign-off
 command's failed checks of the routed pass under its own keys, and the
 clock tree under the project's. Items of the project's own floorplan check
-are listed as `floorplan.NAME`, and `floorplan.utilization` is open.
+are listed as `floorplan.NAME`, and none is open.
 
 The statement of work estimated about 50,000 placed cells. `QUEUES` is set
 to 384, the accepted value nearest that estimate, and the current RTL gives
-127,337 synthesized and 135,026 placed logic cells (run nextstate-384a).
+113,136 synthesized cells (run revert-384a).
 The locked limits give `cells = 100000`, so the size check allows up to
 150,000 synthesized cells. The die area of the outline frozen at RTL freeze
 (48,556 um2) is a goal of the locked limits.
