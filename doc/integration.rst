@@ -230,14 +230,16 @@ routed-384         extracted   func, SS     552.4 ps          200.8 ps
 routed-384         extracted   func, FF     442.1 ps          256.9 ps
 routed-384         extracted   shift, SS    596.4 ps          244.8 ps
 routed-384         extracted   shift, FF    495.7 ps          310.5 ps
-trees-384c-grt     estimated   func, SS     372.8 ps          71.3 ps
-nextstate-384a-grt estimated   tree report  343.0 to 464.9 ps n/a
+balance-384f       estimated   func, SS     328.3 ps          37.8 ps
+balance-384f       estimated   shift, SS    342.5 ps          40.7 ps
+balance-384f       estimated   func, FF     226.6 ps          39.5 ps
+balance-384f       estimated   shift, FF    n/a               53.1 ps
 ================== =========== ============ ================= ========
 
 ``capture`` and ``bist`` read as ``func``. The latest sink of the routed
 pass is a staging entry register, and its routed clock nets detour through
-the congested middle of the die. The last row gives the range of ``clk``
-register arrivals in the tree report of the current netlist.
+the congested middle of the die. The balance-384f rows are the balanced
+tree of the current flow on the current netlist, before routing.
 
 The reference latencies of the routed pass are 404.6 ps on ``clk``,
 337.7 ps on ``clk_csr`` and 105.3 ps on ``tck`` at SS, and 286.2, 178.8 and

@@ -477,7 +477,8 @@ leaf changes the data passes from the later-clocked flop to the earlier one.
 The reordering keeps each chain's flops, ends and lockup latches. A lockup
 latch (``DLLx1``) is inserted wherever a chain passes from one clock to
 another. The 143 clock gates of section 2.4 are
-``ICGx1`` cells behind ``sqs_icg``. Their test enable is the gated scan
+``ICGx1`` cells behind ``sqs_icg`` in the netlist, and the flow makes them
+``ICGx4`` SLVT cells before the clock tree is built. Their test enable is the gated scan
 enable, so every gated flop takes each shift edge, and in ``capture`` the
 gates follow their functional enables.
 

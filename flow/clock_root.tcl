@@ -1,20 +1,19 @@
 # ------------------------------------------------------------------------------
 # clock_root.tcl
-# Root buffer at the clk port and delay chain trim
+# Root buffer at the clk port and delay buffer removal
 # ------------------------------------------------------------------------------
 
 # The port's driver sees the wires to both tree roots, about 25 fF, which
 # took 83 ps at the slow corner. A buffer at the port takes that load.
 #
-# The tree builder then delays the register tree by a chain of buffers to
-# meet the clock gates' branches. Its length is set from the ideal tree, so
-# links are taken out while the latest register arrival still falls and the
-# spread stays within the limit.
+# The tree builder then adds delay buffers, sized from its own estimate of
+# the branches, to meet the clock gates' branches. They come out here, and
+# clock_balance.tcl adds back what each branch needs against the measured
+# arrivals.
 
 set block       [ord::get_db_block]
 set unit        [$block getDbUnitsPerMicron]
 set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set max_spread  80.0
 
 proc sqs_clk_arrivals {} {
   estimate_parasitics -placement
@@ -30,15 +29,6 @@ proc sqs_clk_arrivals {} {
   }
   set arrivals [lsort -real $arrivals]
   return [list [lindex $arrivals 0] [lindex $arrivals end]]
-}
-
-proc sqs_driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 # ------------------------------------------------------------------------------
@@ -64,37 +54,29 @@ lassign [sqs_clk_arrivals] earliest latest
 puts [format "clock_root: port buffer in, clk registers %.1f to %.1f ps" $earliest $latest]
 
 # ------------------------------------------------------------------------------
-# Delay chain trim
+# Delay buffers
 # ------------------------------------------------------------------------------
 
-set tree_root [$block findInst clkbuf_regs_0_clk]
-if {$tree_root eq "NULL"} {
-  error "clock_root: no register tree root clkbuf_regs_0_clk"
-}
-set trimmed 0
-while 1 {
-  set input  [[$tree_root findITerm A] getNet]
-  set driver [sqs_driver_of $input]
-  if {$driver eq "NULL" || ![string match "delaybuf_*_clk" [$driver getName]]} break
-
-  set upstream [[$driver findITerm A] getNet]
-  [$tree_root findITerm A] disconnect
-  [$tree_root findITerm A] connect $upstream
-  lassign [sqs_clk_arrivals] new_earliest new_latest
-
-  # A link whose removal no longer lowers the latest arrival, or opens the
-  # spread past the limit, goes back in
-  if {$new_latest > $latest - 1.0 || $new_latest - $new_earliest > $max_spread} {
-    [$tree_root findITerm A] disconnect
-    [$tree_root findITerm A] connect $input
-    break
+# Every delay buffer goes, branch points too, and its loads join its input
+# net. Branch points among them held up the keep-alive gates by 120 ps at the
+# slow corner, on a path that ran 30 um west and then 80 um east, and none of
+# them drove more than 8 loads.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match "delaybuf_*_clk" [$inst getName]]} continue
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads  [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach load $loads {
+    $load disconnect
   }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $input
-  set earliest $new_earliest
-  set latest   $new_latest
-  incr trimmed
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach load $loads {
+    $load connect $input
+  }
+  incr removed
 }
-estimate_parasitics -placement
-puts [format "clock_root: %d delay buffers trimmed, clk registers %.1f to %.1f ps" \
-  $trimmed $earliest $latest]
+lassign [sqs_clk_arrivals] earliest latest
+puts [format "clock_root: %d delay buffers removed, clk registers %.1f to %.1f ps" \
+  $removed $earliest $latest]

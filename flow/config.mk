@@ -121,9 +121,9 @@ export HOLD_SLACK_MARGIN = 15
 # SLVT buffers keep the insertion delay from the south-centre root to the far
 # corners low. The port budgets follow the built tree, so timing is repaired
 # in cts_post.tcl after the constraints are read again. The keep-alive times,
-# write buffer and output FIFO sit behind clock gates. The tree builder
-# delays the register tree to meet their branches, and clock_root.tcl trims
-# that delay against the measured arrivals.
+# write buffer and output FIFO sit behind clock gates. The tree builder's
+# delay buffers come out in clock_root.tcl, and clock_balance.tcl delays each
+# branch against the measured arrivals instead.
 # The tree's nets get no non-default rule. Global route of the congested
 # frozen netlist dropped the rule from 191 clock nets one at a time, and
 # restarted its congestion iterations after each round of drops, so that it

@@ -183,5 +183,23 @@ g_entry). The balance adds 1,198 delay cells, 281 group and repeater
 buffers, 4 feed buffers and 16 clk_csr buffers, many of them in the bank
 channels. Slew inside the tree still reaches 149 ps at TT at one tree cell
 input, since only register and macro clock pins were held to 60 ps. The
-trees were not routed.
+trees were not routed in detail.
+
+The tree of balance-384f was routed globally with the committed flow (run
+revert-384b). The following table compares it with revert-384a, whose tree
+is the baseline's. The balance costs no routing, so it is now part of the
+flow.
+
+============================== ==================== ====================
+Figure                         revert-384a          revert-384b
+============================== ==================== ====================
+Overflow (M2 / M4 / M6)        27,765               27,844
+                               (3,042 / 14,022 /    (3,277 / 13,750 /
+                               10,446)              10,579)
+Wire                           2,549,368 um         2,549,339 um
+Hold buffers                   2,478                1,916
+Setup WNS / TNS at global      -533.7 ps /          -519.0 ps /
+route                          -842.9 ns            -825.0 ns
+Worst hold at global route     -75.6 ps             -65.2 ps
+============================== ==================== ====================
 

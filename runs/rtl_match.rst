@@ -49,10 +49,21 @@ which rest on the random runs. The diagonal bits of ``entry_same_bank`` are
 reported as present in the RTL only, because ``first_pick`` masks them and
 no output can observe them.
 
-4 Not checked
+4 Arbiter of commit abe27e8
+--------------------------
+
+The check was run again in the same way on the floorplan database of run
+revert-384a, whose arbiter is that of commit abe27e8. It passed its seven
+items in 288 s: 14,910 of 14,918 registers' next states, 235 of 235
+outputs and 1,206 of 1,206 macro inputs proved equal to the RTL, every
+register's clock, edge and reset proved, and 64 random runs of 20,000
+cycles without a difference. The same eight ``entry_older`` bits rest on the
+random runs.
+
+5 Not checked
 -------------
 
-No routed database of this netlist exists yet, so the check has not run on
-a final netlist with stitched chains and lockup latches, and the ``equiv``
+No routed database of either netlist exists yet, so the check has not run
+on a final netlist with stitched chains and lockup latches, and the ``equiv``
 check was not run. Timing with the duplicated registers kept apart is that
 of run reorder-384a.

@@ -47,15 +47,15 @@ of trees-384c come from the RTL of commit abe27e8 with an earlier flow.
 | Placed cells | about 50,000, an estimate | 113,136 synthesized cells at `QUEUES` = 384, of which 11,269 synthesis buffers are removed at floorplan (revert-384a); 108,586 and 113,224 at the freeze | runs/congestion.rst |
 | Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.99% at floorplan at the freeze; 51.14% for the current netlist and flow (revert-384a) | runs/rtl_freeze.rst, runs/congestion.rst |
 | Clock, core | 900 MHz at SS | -264.1 ps after the tree and repair and -533.7 ps with global route parasitics, in the arbiter's correction flag and class choice (revert-384a, the committed flow, flow constraints, propagated clocks); -223.5 ps at detailed placement in that run; -148.0 ps after the tree with the arbiter of commit 15aeb5a (reorder-384a), which overflowed four times as much; -1,759.8 ps in the routed pass of the frozen RTL with extracted parasitics; not met | runs/congestion.rst, runs/routed_pass.rst |
-| Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input) in the routed pass; +14.1 ps after the tree with 2,478 hold buffers (revert-384a); not met | runs/routed_pass.rst, runs/congestion.rst |
-| Insertion delay, skew | 350 ps, 80 ps | 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; 306.8 to 416.9 ps and 110 ps of spread at SS on the tree of floorplan-384c (estimated parasitics); 221.7 to 309.1 ps and 87.4 to 90.8 ps with the clock gates copied next to their registers (clockgate-384b, not adopted, setup -391.3 ps); not met | runs/routed_pass.rst, runs/clock_tree.rst |
+| Hold | SS and FF, 8 ps uncertainty | -70.9 ps at SS, -170.7 ps at FF (lockup latch into a scan input) in the routed pass; 1,916 hold buffers after the balanced tree (balance-384f) against 2,478 before it (revert-384a), and -65.2 ps with global route parasitics (revert-384b); not met | runs/routed_pass.rst, runs/clock_tree.rst |
+| Insertion delay, skew | 350 ps, 80 ps | 290.5 to 328.3 ps on clk and 37.8 ps of spread at SS in func, 342.5 ps at most and 40.7 ps in shift, 39.5 and 53.1 ps of spread at FF, with estimated parasitics on the balanced tree of the committed flow (balance-384f), not yet routed; 552.4 ps and 200.8 ps at SS, 442.1 and 256.9 ps at FF in func, on the routed tree of the frozen RTL; not met until routed | runs/clock_tree.rst, runs/routed_pass.rst |
 | Scan | 16 chains, lengths within one | 16 chains of 923 and 924 flops and 6 lockup latches, traced from the final netlist of the routed pass; shift, capture, BIST through the TAP and TAP simulations pass on that netlist; the chains are now reordered along the built tree | runs/routed_pass.rst, runs/netlist_test.rst, runs/scan_reorder.rst |
 | Modes | func, shift, capture, bist | every mode timed at SS, TT and FF in the routed pass; constraints, exceptions and corners checks pass | runs/routed_pass.rst |
 | Routing | no overflow, M1 to M7 | 27,765 overflowing edges in the global route of the current RTL and the committed flow (revert-384a), over staging banks 1 and 2 and the arbiter band above them; 114,313 with the arbiter of commit 15aeb5a (reorder-384a); 54,652 in global route, 249,142 detailed-route violations and 778 shorts at LVS in the routed pass of the frozen RTL; not met | runs/congestion.rst, runs/routed_pass.rst |
 | Power | workload at full rate | 67.45 mW at SS, an estimate (macro power as stated) | runs/routed_pass.rst |
 | Static IR drop | 3% at 1.25x power (2.4% at the workload) | 9.24% on VDD, 9.61% on VSS in the routed pass; the new grid gives an estimated 2.21% and 1.98% on that layout with the earlier bump array; the bumps now stand inside the die and the dropped register-file vias are placed, not yet analysed; not met | runs/routed_pass.rst, runs/power_grid.rst |
 | Port budgets | 40 to 55% external, by interface | four `rf_qid` outputs -64.4 ps and `dsp_tready` -93.9 ps (derated, SS) in the routed pass; port registers now stand at their pins, not yet routed; not met | runs/handoff.rst |
-| RTL equivalence | every register matched | 14,899 of 14,907 registers proved on the floorplan database of the synthesis with the arbiter of commit 15aeb5a, the other 8 on random runs; 4,364 of 14,666 unproved in the routed pass; open until a routed database exists | runs/rtl_match.rst |
+| RTL equivalence | every register matched | 14,910 of 14,918 registers proved on the floorplan database of the current synthesis (revert-384a), the other 8 on random runs; 4,364 of 14,666 unproved in the routed pass; open until a routed database exists | runs/rtl_match.rst |
 | SLVT share | at most 35% of cells | 9.83% of final logic cells (12,390 of 126,019) | scripts/check_slvt.tcl on the final database |
 
 ## Open items
@@ -66,15 +66,15 @@ the run that gave it and its cause. Each also stands in signoff/pending.
 | Item | Best figure | Run | Cause |
 |---|---|---|---|
 | Setup at SS | -264.1 ps after the tree (flow constraints), -1,759.8 ps routed | revert-384a, routed-384 | The correction flag gathers the last flags of every request after this cycle's strobes, and with the class choice it crosses the arbiter band two or three times, so its margin moves by about 160 ps with placement; the routed figure rests on an overflowing route |
-| Hold | +14.1 ps after the tree, -170.7 ps routed at FF | revert-384a, routed-384 | Routed figures come from an overflowing route; 2,478 hold buffers remain against a target of 2,000, most of them from clock skew between neighbouring flops |
+| Hold | -65.2 ps at global route, -170.7 ps routed at FF | revert-384b, routed-384 | Routed figures come from an overflowing route; the balanced tree needs 1,916 hold buffers, within the target of 2,000 |
 | Port budgets | `rf_qid` -64.4 ps, `dsp_tready` -93.9 ps | routed-384 | Port registers stood away from their pins; they are now moved to them, not yet routed |
 | Global route overflow | 27,765 | revert-384a | The bank read and write data cross banks 1 and 2 on M6 alone to and from the centre gap, and the arbiter band above them asks for more horizontal track than M2 and M4 give |
 | Detailed route, DRC, LVS | 249,142 violations, 17 rules, 778 shorts | routed-384 | Detailed routing started from an overflowing global route |
-| Clock insertion and skew | 309.1 ps and 87.4 ps at SS (estimated) | clockgate-384b | Clock gates far from their registers; the copies that fix it cost setup and are not adopted |
-| Clock slew at TT | 62.4 ps (estimated), 163.6 ps routed | clockgate-384b, routed-384 | Register tree leaves and the unbuffered clk_csr net |
+| Clock insertion and skew | 342.5 ps and 40.7 ps at SS, 53.1 ps at FF (estimated, within the limits) | balance-384f | Not yet measured on a routed tree; the balance costs 3.9% of setup TNS and the enable paths of the fed gates |
+| Clock slew at TT | 49.5 ps (estimated), 163.6 ps routed | balance-384f, routed-384 | Routed figure of the frozen RTL; slew inside the tree reaches 149 ps at one tree cell input |
 | Slew, capacitance, fanout | 14,545 pins, 117 drivers | routed-384 | Nets lengthened by the overflowing route, no repair after the route |
 | Static IR drop | 9.24% and 9.61% (2.21% and 1.98% estimated on the new grid) | routed-384, runs/power_grid.rst | The routed pass had the old grid; the new grid and bumps are not yet analysed on a routed layout |
-| RTL equivalence | 14,899 of 14,907 registers on the floorplan database | runs/rtl_match.rst | No routed database of the new synthesis yet |
+| RTL equivalence | 14,910 of 14,918 registers on the floorplan database | runs/rtl_match.rst | No routed database of the new synthesis yet |
 
 ## Layout of the tree
 
