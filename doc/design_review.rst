@@ -150,7 +150,12 @@ paths. The staging bank input paths of R11 meet by
 run. With the floorplan and scan changes that followed the congestion
 analysis (runs/congestion.rst), the same RTL places at -116.0 ps and
 reaches -148.0 ps after the clock tree and repair, again in the pick loop
-(run reorder-384a). Neither has been routed in detail.
+(run reorder-384a), but overflows global route by 114,313 edges. The
+arbiter therefore went back to the state of commit abe27e8, which
+overflows by 27,765 and places at -223.5 ps, -264.1 ps after the tree (run
+revert-384a). Its worst path is the correction flag, whose slack moved by
+about 160 ps between placements of netlists that differ elsewhere. None of
+these has been routed in detail, and R9 stays open.
 
 The bench's ``+test=limits`` also walks every queue through its last credit
 and its last command in each of the four classes, and sends an urgent
