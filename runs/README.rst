@@ -55,6 +55,7 @@ balance-384d       384    clock tree     -244   -334,800   n/a  n/a      n/a    
 balance-384e       384    clock tree     -241   -335,200   n/a  n/a      n/a     n/a       clock_tree.rst
 balance-384f       384    clock tree     -241   -332,700   n/a  n/a      n/a     n/a       clock_tree.rst
 revert-384b        384    global route   -241   -332,700   n/a  27,844   n/a     n/a       clock_tree.rst
+pairs-384b         384    global route   -369   -803,104   n/a  19,105   n/a     n/a       congestion.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the

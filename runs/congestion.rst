@@ -297,6 +297,16 @@ number, because pairs-384a was stopped before global route. hybrid-384a
 places 43 ps better than revert-384a but overflows by half as much again,
 and misses utilization. None of the three is adopted.
 
+After the clock balance was adopted, the pair mux and the winner number
+were run alone on the current RTL and flow (run pairs-384b, the netlist of
+pairs-384a). Global route overflows by 19,105 edges (M2 2,122, M4 8,338, M6
+8,400) against 27,844 for revert-384b, with 2,634,112 um of wire against
+2,549,339. Setup is worse: -385.9 ps placed, -369.0 ps after the tree and
+-1,002.9 ps with global route parasitics (hold -145.9 ps), against -519.0 and
+-65.2 ps, on the correction flag from a staging strobe. The change is not
+adopted, because the slack of that flag moves with placement by more than
+the change could be judged by.
+
 7 Not checked
 -------------
 
