@@ -236,12 +236,25 @@ $(IR_MODES)/bist/bist.vcd: $(CHECK_NETLIST) tests/bist_tap_tb.sv tests/tap_acces
 	NETLIST_SIM_OUT=$(@D) NETLIST_SIM_ARGS="+vcd=$@ +vcd_cycles=500" \
 	  scripts/netlist_sim.sh bist $(CHECK_NETLIST)
 
+# Tables of setup, hold, port slack, clock arrival and IR drop by mode, from
+# the sign-off run in build/signoff and the IR tables of make ir-modes. RUN
+# names the run in the record's title.
+RESULTS_RUN    ?= $(notdir $(FLOW_WORK))
+RESULTS_RECORD  = runs/results_by_mode.rst
+
+.PHONY: results-by-mode
+results-by-mode:
+	python3 scripts/mode_results.py build/signoff --ir-modes $(IR_MODES) \
+	  --run $(RESULTS_RUN) --commit $$(git rev-parse --short HEAD) > $(RESULTS_RECORD).new
+	mv $(RESULTS_RECORD).new $(RESULTS_RECORD)
+
 # ------------------------------------------------------------------------------
 # Full sign-off (outside CI)
 # ------------------------------------------------------------------------------
 
-# Every stage to GDS, the whole sign-off run, the own checks and the views.
-# Every step runs, and the target fails if any of them failed.
+# Every stage to GDS, the whole sign-off run, the own checks, the views, the
+# IR drop by mode and the tables by mode. Every step runs, and the target
+# fails if any of them failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) final
@@ -249,4 +262,6 @@ signoff:
 	$(SIGNOFF) --out build/signoff || status=1; \
 	$(MAKE) -k signoff-checks checks || status=1; \
 	$(MAKE) handoff check-abstract || status=1; \
+	$(MAKE) ir-modes || status=1; \
+	$(MAKE) results-by-mode || status=1; \
 	exit $$status
