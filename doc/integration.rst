@@ -172,45 +172,47 @@ and is bounded to one ``clk`` period from its pin, with no hold check.
 3.3 Measured port slack
 -----------------------
 
-The worst setup slack of each interface in ``func`` is given in the
-following table, in ps, from the hand-off port timing of the routed pass
-(run routed-384, Hand-off views of the routed pass, section 3). That pass
-is of the frozen RTL and did not meet sign-off, so these figures are to be
-measured again on the final database. The derated column is the one that
-sign-off judges. The nominal columns have the variation of the Liberty
-views, and the view column is the abstract check's reading of the view.
-``bist`` reads as ``func``, and ``capture`` adds the ``scan_`` outputs at
-413.4 ps nominal at SS.
+The worst slack of each interface on the current routed database (run
+rowbus-384a) is given in the following table, in ps, from the sign-off run
+with extracted parasitics and the 5% derates. Setup is at SS and hold at
+FF, both in ``func``. ``capture`` and ``bist`` read the same, except that
+``capture`` adds the ``scan_out`` outputs. The table of every mode is in
+runs/results_by_mode.rst. The sign-off run lists one path for each
+endpoint, its worst, so a port path that is not its endpoint's worst does
+not appear, and n/a marks an interface with no such path.
 
-========= ==== ======== ======== ======== ========
-Interface Side Derated  Nominal  Nominal  View
-               SS       SS       FF       SS
-========= ==== ======== ======== ======== ========
-stg\_     in   376.2    425.1    534.1    425.3
-stg\_     out  389.6    401.2    506.1    401.3
-rf\_      out  -64.4    -31.2    226.6    -17.1
-dsp\_     in   -93.9    -43.0    251.6    -41.2
-dsp\_     out  199.2    219.9    419.9    220.2
-ka\_      in   270.8    322.8    461.4    324.7
-ka\_      out  430.9    440.5    543.7    440.7
-cpl\_     in   208.8    254.6    347.5    255.9
-cpl\_     out  318.4    325.5    402.7    325.8
-csr\_     in   688.3    734.7    886.3    735.7
-csr\_     out  874.1    882.2    962.2    882.4
-scan\_    in   454.1    498.2    559.4    500.0
-tap       in   22,208.7 22,245.3 22,534.0 22,248.3
-tap       out  2,651.2  2,658.3  2,725.8  2,655.5
-reset     in   413.8    467.0    591.1    468.7
-========= ==== ======== ======== ======== ========
+========= ==== ======== ========
+Interface Side Setup SS Hold FF
+========= ==== ======== ========
+stg\_     in   346.0    0.1
+stg\_     out  322.4    140.5
+rf\_      out  310.0    43.4
+dsp\_     in   -99.2    32.5
+dsp\_     out  321.3    29.4
+ka\_      in   314.1    n/a
+ka\_      out  454.0    28.7
+cpl\_     in   171.6    -0.7
+cpl\_     out  347.4    34.6
+csr\_     in   709.3    16.6
+csr\_     out  835.8    52.2
+scan\_    in   390.7    -219.9
+scan\_    out  314.4    -6.9
+tap       out  2,545.3  20,120.3
+reset     in   390.3    -10.8
+========= ==== ======== ========
 
-Two interfaces miss their budget at SS. The refill outputs miss by up to
-64.4 ps (``rf_qid[2]``), because global placement pulled their port
-registers toward the logic behind them and left long nets to the pins. The
-flow now moves every port register beside its pin after global placement,
-which no recorded run has tried yet. The only ``dsp_`` input is
-``dsp_tready``, which drives the load enable of the dispatch output
-register directly, and it misses by 93.9 ps. No cause is recorded for that
-miss.
+The ``scan_out`` row is from ``capture`` for setup and from ``shift`` for
+hold. Four interfaces miss. ``dsp_tready`` drives the load enable of the
+dispatch output register along the east edge, and misses its setup budget
+by 99.2 ps. ``scan_in[9]`` misses hold by 219.9 ps into the first flop of
+its chain, a keep-alive time flop whose clock arrives 204.5 ps after the
+reference register at FF, and ``scan_out[5]`` misses by 6.9 ps from
+another such flop at a chain end (section 3.4). The input registers of
+``rst_n`` and ``cpl_tdata[64]`` are clocked 32.6 and 14.0 ps after the
+reference register, and miss hold by 10.8 and 0.7 ps with the minimum
+input delay of 0. The refill outputs, which missed by 64.4 ps in the routed
+pass of the frozen RTL, now meet by 310.0 ps, since the flow moves every
+port register beside its pin.
 
 3.4 Clock insertion delay
 -------------------------

@@ -61,6 +61,9 @@ rowbus-384a-route  384    sign-off       -887   -1,471,000 -241 953      30,404 
 rowbus-384a-eco    384    ECO, stopped   -887   -1,472,819 -200 953      n/a     n/a       routed_rowbus.rst
 rootlane-384a      384    global route   -199   -334,520   4    11,814   n/a     n/a       congestion.rst
 rootlane-384b      384    global route   -193   -231,381   -12  11,127   n/a     n/a       congestion.rst
+leafspan-384a      384    global route   -679   -737,773   -95  1,056    n/a     n/a       leaf_span.rst
+leafspan-384b      384    global route   -926   -888,484   -128 979      n/a     n/a       leaf_span.rst
+rowbus-384a-eco2   384    ECO, stopped   -557   n/a        15   953      140,677 n/a       leaf_span.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -119,3 +122,13 @@ now runs after detailed placement, where all 23 items pass. The layout picture s
 run after global placement: macros in blue, standard cells in green. Cells still stand
 over the staging banks at this stage, because global placement is not
 legalized.
+
+The leafspan runs rebuild the tree of rowbus-384a on its placed database
+with the keep-alive leaves split by span, and go on to global route. Their
+WNS, TNS and hold are the flow's report at global route, with the flow
+constraints, estimated parasitics and propagated clocks. The run
+rowbus-384a-eco2 is the second post-route ECO trial on a copy of the routed
+database of rowbus-384a. Its WNS and hold are the flow's estimate after
+repair and before the reroute, and its DRC count is the router's
+violations after the first pass of the reroute, which was stopped in its
+second.

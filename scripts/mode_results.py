@@ -57,13 +57,13 @@ def read_view(path):
             checks.setdefault(check, []).append(slack)
             if check in ("setup", "hold", "output setup", "output hold"):
                 side = "hold" if check.endswith("hold") else "setup"
-                for pin in (startpoint, endpoint):
+                for pin, direction in ((startpoint, "in"), (endpoint, "out")):
                     if "/" in pin:
                         continue
                     label = interface_of(pin)
                     if label is None:
                         continue
-                    key = (label, side)
+                    key = (label, direction, side)
                     if key not in ports or slack < ports[key][0]:
                         ports[key] = (slack, pin)
         elif fields[0] == "sink":
@@ -130,18 +130,21 @@ def main():
 
     # Ports
     out += ["2 Port budgets", "--------------", ""]
-    out += ["The worst slack of each interface is given below for every path that starts or ends at one of its ports, "
-            "at the slow corner for setup and the fast corner for hold.", ""]
-    rows = [("Interface", "Mode", "Setup", "Worst setup port", "Hold", "Worst hold port")]
+    out += ["The worst slack of each interface is given below for the paths that start at its inputs (in) "
+            "or end at its outputs (out), at the slow corner for setup and the fast corner for hold. "
+            "The sign-off run lists the worst path of each endpoint only, so a port path that is not its "
+            "endpoint's worst is not seen here, and n/a marks an interface with no such worst path.", ""]
+    rows = [("Interface", "Side", "Mode", "Setup", "Worst setup port", "Hold", "Worst hold port")]
     for label, _ in INTERFACES:
-        for mode in MODES:
-            setup = views[(mode, "SS")][1].get((label, "setup"))
-            hold = views[(mode, "FF")][1].get((label, "hold"))
-            if setup is None and hold is None:
-                continue
-            rows.append((label, mode,
-                         f"{setup[0] * 1000:.1f}" if setup else "none", setup[1] if setup else "",
-                         f"{hold[0] * 1000:.1f}" if hold else "none", hold[1] if hold else ""))
+        for direction in ("in", "out"):
+            for mode in MODES:
+                setup = views[(mode, "SS")][1].get((label, direction, "setup"))
+                hold = views[(mode, "FF")][1].get((label, direction, "hold"))
+                if setup is None and hold is None:
+                    continue
+                rows.append((label, direction, mode,
+                             f"{setup[0] * 1000:.1f}" if setup else "n/a", setup[1] if setup else "",
+                             f"{hold[0] * 1000:.1f}" if hold else "n/a", hold[1] if hold else ""))
     out += table(rows) + [""]
 
     # Clocks

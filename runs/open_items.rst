@@ -1,0 +1,144 @@
+.. ==========================================================================
+.. open_items.rst
+.. Open items of sign-off and the attempts made on each
+.. ==========================================================================
+
+===============================
+Open items and their attempts
+===============================
+
+1 Scope
+-------
+
+Every item that the best routed database (run rowbus-384a, commit addb85e)
+does not meet is listed below with the attempts made on it, its best figure
+and what limits it. An attempt counts here when it changed the design or
+the flow for a cause found in a report, and was measured at global route or
+later. Figures are at SS unless a corner is named. The records named in the
+last column hold the report lines.
+
+2 Setup at 900 MHz
+------------------
+
+The pick loop (``u_arb.win_onehot`` to ``u_arb.win_group``) and the
+correction flag from the staging valids (``u_stage.drain0_target`` to
+``u_arb.g_choice[*].correct_copy``) miss in ``func``, ``capture`` and
+``bist``. The dispatch ready input ``dsp_tready`` misses its budget by
+99.2 ps on the same run. The following table gives the attempts.
+
+============== ================================================ ========== ========== ========== ============================
+Run            Change                                           Placed     Global     Routed     Record
+                                                                (ps)       route (ps) (ps)
+============== ================================================ ========== ========== ========== ============================
+routed-384     frozen RTL                                       -1,198     -676       -1,759.8   routed_pass.rst
+trees-384c     arbiter changes for the placed paths, buffer     -191       -204       not routed placed_trees.rst
+               trees and setup repair in placement
+nextstate-384a pickable vector, admin flags and correction      -36.1      -154       not routed placed_next_state.rst
+               flag from next-state values
+rowbus-384a    staging buses along the bank pairs, winner       -282.1     -627.5     -887.3     congestion.rst section 7,
+               number from the arbiter                                                           routed_rowbus.rst
+rootlane-384a  staging valids joined at the root of the         -171.1     -561.6     not routed congestion.rst section 7
+               correction flag
+============== ================================================ ========== ========== ========== ============================
+
+The best routed figure is -887.3 ps (rowbus-384a). Both loops cross the
+arbiter band two or three times, and the band's congestion lengthens them
+at global route and again in the route. The same placement read -627.5,
+-678.6 and -925.6 ps at global route with three clock trees (runs
+leafspan-384a and leafspan-384b, leaf_span.rst), so a figure before the
+route predicts the routed one only to a few hundred picoseconds. A change
+of the pick loop's cycle behaviour (a registered class choice or a
+correction flag one cycle later) is an architecture change that needs its
+own review, and none was made.
+
+3 Hold
+------
+
+The worst hold misses of rowbus-384a are scan links into keep-alive time
+flops, whose clock leaves are late and slow. The following table gives the
+attempts.
+
+=================== ============================================= ====================================== =====================
+Run                 Change                                        Figure                                 Record
+=================== ============================================= ====================================== =====================
+routed-384 ECO      hold repair on the routed pass                -112.6 ps left after 88 minutes        routed_pass.rst
+scanorder-384b      chains reordered after the tree               hold buffers 13,078 to 3,431           scan_reorder.rst
+rowbus-384a         (routed, no ECO)                              -238.0 ps SS, -241.2 ps FF             routed_rowbus.rst
+rowbus-384a-eco     hold and setup repair on the routed database  -199.5 ps, router stopped (DRT-1231)   routed_rowbus.rst
+leafspan-384a, -b   keep-alive leaves split by span               -95.1 and -128.4 ps at global route    leaf_span.rst
+rowbus-384a-eco2    slew, hold and setup repair, router retried   +15.0 ps estimated before the reroute; leaf_span.rst
+                                                                  reroute not finished
+=================== ============================================= ====================================== =====================
+
+The best routed figure is -170.7 ps at FF (routed-384, frozen RTL) and
+-241.2 ps at FF on the current RTL (rowbus-384a). No routed database with a
+completed hold repair exists. The hold buffer count after the tree, under
+2,000 as a goal, is 2,180 in rowbus-384a and 2,228 to 2,363 in the leafspan
+runs.
+
+4 Clock insertion, skew and slew
+--------------------------------
+
+The following table gives the attempts on the ``clk`` tree.
+
+============== ============================================== ================================== =================
+Run            Change                                         Figure                             Record
+============== ============================================== ================================== =================
+routed-384     stock tree with the macro pins on the          552.4 ps insertion, 200.8 ps       routed_pass.rst
+               register tree                                  spread; slew 163.6 ps on 367 pins
+clockgate-384b clock gates copied next to their register      221.7-309.1 ps and 87.4 to 90.8 ps clock_tree.rst
+               clusters                                       spread estimated; setup -391.3 ps
+balance-384f   branch delays, gate feeds from the root,       342.5 ps and 53.1 ps estimated;    clock_tree.rst
+               slow leaves split                              leaf slew 49.5 ps estimated
+rowbus-384a    (routed, same tree script)                     628.7 ps and 318.9 ps; slew        routed_rowbus.rst
+                                                              768.2 ps at TT on 120 pins
+leafspan-384b  wide leaves split                              no gated leaf wider than 49.9 um;  leaf_span.rst
+                                                              hold -128.4 ps at global route
+============== ============================================== ================================== =================
+
+The best routed figure is 552.4 ps and 200.8 ps (routed-384); on the
+current RTL it is 628.7 ps and 318.9 ps, with the port register skew at
+211.6 ps against 55.6 ps. The latest sinks are the keep-alive time flops,
+whose 28 flops a controller are placed by bit and not by controller, so a
+gate's branch spans the crowded east half of the staging row.
+
+5 Slew and capacitance
+----------------------
+
+routed-384 had 14,545 pins over the slew limit and 117 drivers over their
+capacitance, and rowbus-384a has 6,486 and 38, on nets lengthened by the
+route. The only repair after a route is the second ECO trial
+(rowbus-384a-eco2, leaf_span.rst), which fixed 1,399 slew and 39
+capacitance misses in the flow's view and did not finish its reroute. This
+item has fewer than three attempts.
+
+6 Overflow, detailed route, DRC and LVS
+---------------------------------------
+
+The following table gives the global-route overflow and the routed results.
+
+=============== ============================================ ========== ====================================== ======================
+Run             Change                                       Overflow   Routed                                 Record
+=============== ============================================ ========== ====================================== ======================
+routed-384      frozen RTL, three placement attempts         54,652     249,142 violations, 17 DRC rules,      routed_pass.rst,
+                                                                        778 shorts                             global_route.rst
+floorplan-384c  floorplan and pin changes                    115,632    not routed                             congestion.rst
+revert-384b     arbiter of commit abe27e8, balanced tree     27,844     258,603 after pass 0, stopped          congestion.rst,
+                                                                                                               routed_rowbus.rst
+rowbus-384a     staging buses along the bank pairs           953        30,404 violations, 14 DRC rules        congestion.rst,
+                                                                        (1,128 markers), 839 shorts            routed_rowbus.rst
+rootlane-384a   correction flag joined at the root           11,814     not routed                             congestion.rst
+=============== ============================================ ========== ====================================== ======================
+
+The best figure is rowbus-384a. Its remaining violations are end-of-line
+and cut spacing on M2 to M4 in the arbiter band, where global route asked
+for 90 to 99% of the M2 tracks. Lower cell density in the band and more
+router passes were not tried.
+
+7 Abstract port timing
+----------------------
+
+The hand-off views of rowbus-384a differ from the block's own port slack
+by more than 10 ps on 27 of 615 ports at SS and 12 at FF, up to 14.3 ps on
+staging data inputs. The check passed on the routed pass after its reference
+latencies were corrected (runs/handoff.rst). This item has one attempt.
