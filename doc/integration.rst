@@ -476,7 +476,7 @@ placement with lengths within one flop, and a lockup latch (``DLLx1``)
 stands wherever a chain passes from one clock to another. Once the clock
 tree is built, each chain is reordered so that neighbours share a clock
 leaf where they can. The reordering keeps each chain's flops, its ends and
-its lockup latches. The 143 clock gates take the gated scan enable as their
+its lockup latches. The 79 clock gates take the gated scan enable as their
 test enable, so every gated flop takes each shift edge.
 
 The chains of the routed pass and of the first reordered tree are given

@@ -142,12 +142,14 @@ Unit             Gates Flops behind each gate
 ================ ===== ========================================================
 ``sqs_stage``    8     One write buffer entry (queue, slot, bank, descriptor)
 ``sqs_dispatch`` 7     One output FIFO entry behind the ``dsp_`` register
-``sqs_ka``       64    Last transmit time of one controller
 ``sqs_ka``       64    Admin entry of one controller (queue and valid)
-Total            143
+Total            79
 ================ ===== ========================================================
 
-The keep-alive gates are also enabled while the core is in reset, so that
+The last transmit times of the controllers are loaded through an enable
+instead. Their flops are placed by bit, next to the scanner's read, so the
+flops of one controller lie too far apart for one gated leaf. The
+keep-alive gates are also enabled while the core is in reset, so that
 their flops see the synchronous reset. The write buffer and output FIFO
 entries have no reset, and their gates open only to load an entry. The test
 enable of every gate is the gated scan enable (section 7.1).
@@ -476,7 +478,7 @@ reordered so that neighbours share a clock leaf where they can, and where the
 leaf changes the data passes from the later-clocked flop to the earlier one.
 The reordering keeps each chain's flops, ends and lockup latches. A lockup
 latch (``DLLx1``) is inserted wherever a chain passes from one clock to
-another. The 143 clock gates of section 2.4 are
+another. The 79 clock gates of section 2.4 are
 ``ICGx1`` cells behind ``sqs_icg`` in the netlist, and the flow makes them
 ``ICGx4`` SLVT cells before the clock tree is built. Their test enable is the gated scan
 enable, so every gated flop takes each shift edge, and in ``capture`` the

@@ -80,7 +80,7 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   end
 
   // ---------------------------------------------------------------------------
-  // Last transmit times, one clock gate per controller
+  // Last transmit times
   // ---------------------------------------------------------------------------
 
   logic                 tx_seen;
@@ -96,25 +96,20 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
     end
   end
 
-  // The gates open during reset so that the synchronous reset can act.
+  // These flops have a load enable and no clock gate. Placement puts each
+  // bit next to the scanner's read of that bit, so one controller's flops
+  // spread over the east half of the staging row, and a gated leaf over
+  // them routed to 768 ps of clock slew.
   for (genvar ctrl = 0; ctrl < 64; ctrl++) begin : g_last
     logic        load;
-    logic        gclk;
     logic [27:0] stamp;
 
-    assign load = (tx_seen & (tx_seen_ctrl == 6'(ctrl))) | !rst_n;
+    assign load = tx_seen & (tx_seen_ctrl == 6'(ctrl));
 
-    sqs_icg u_icg (
-      .clk     (clk),
-      .en      (load),
-      .test_en (test_en),
-      .gclk    (gclk)
-    );
-
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n)
         stamp <= '0;
-      else
+      else if (load)
         stamp <= time_now;
     end
 
@@ -131,6 +126,7 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
     logic                 valid;
     logic [QI-1:0]        qid;
 
+    // The gate opens during reset so that the synchronous reset can act.
     assign load = (adm_valid & (adm_ctrl == 6'(ctrl))) | !rst_n;
 
     sqs_icg u_icg (

@@ -64,6 +64,7 @@ rootlane-384b      384    global route   -193   -231,381   -12  11,127   n/a    
 leafspan-384a      384    global route   -679   -737,773   -95  1,056    n/a     n/a       leaf_span.rst
 leafspan-384b      384    global route   -926   -888,484   -128 979      n/a     n/a       leaf_span.rst
 rowbus-384a-eco2   384    ECO, stopped   -557   n/a        15   953      140,677 n/a       leaf_span.rst
+ungated-384a       384    global route   -696   -1,006,597 -120 1,342    n/a     n/a       ungated_times.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -132,3 +133,6 @@ database of rowbus-384a. Its WNS and hold are the flow's estimate after
 repair and before the reroute, and its DRC count is the router's
 violations after the first pass of the reroute, which was stopped in its
 second.
+The run ungated-384a is the RTL with the keep-alive time flops on the
+register tree, from synthesis through global route at 4 threads. Its WNS,
+TNS and hold are the flow's report at global route.
