@@ -133,6 +133,7 @@ database of rowbus-384a. Its WNS and hold are the flow's estimate after
 repair and before the reroute, and its DRC count is the router's
 violations after the first pass of the reroute, which was stopped in its
 second.
+
 The run ungated-384a is the RTL with the keep-alive time flops on the
 register tree, from synthesis through global route at 4 threads. Its WNS,
 TNS and hold are the flow's report at global route.
