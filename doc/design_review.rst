@@ -158,7 +158,10 @@ about 160 ps between placements of netlists that differ elsewhere. With the
 staging row's buses laid out along the bank pairs (commit addb85e, run
 rowbus-384a) the netlist was routed in detail, and it misses by -887.3 ps at
 SS in ``func``, ``capture`` and ``bist`` with extracted parasitics, in the
-pick loop (runs/routed_rowbus.rst). R9 stays open.
+pick loop (runs/routed_rowbus.rst). Three clock trees built on that one
+placement read -627.5, -678.6 and -925.6 ps at global route on the same
+paths (runs/leaf_span.rst), so the loop's margin also moves with the
+global route of nets beside it. R9 stays open.
 
 The bench's ``+test=limits`` also walks every queue through its last credit
 and its last command in each of the four classes, and sends an urgent

@@ -563,11 +563,11 @@ with the database.
 11 Open items
 =============
 
-The block is not signed off. The sign-off run of rowbus-384a failed in
-rtl, ir and record on rows of the pending list that it had made obsolete,
-and left slack, clocks, electrical, routing, DRC and LVS open. Each miss
-stands in signoff/pending with its figure. The open items that bear on
-integration are given in the following table.
+The block is not signed off. The sign-off run of release 1.0, on the
+database of rowbus-384a, leaves slack, clocks, electrical, routing, DRC and
+LVS open (runs/release.rst). Each miss stands in signoff/pending with its
+figure. The open items that bear on integration are given in the following
+table.
 
 ========================= ========================================= ========================================== ==================
 Item                      Figure                                    Cause and status                           Run
@@ -577,9 +577,10 @@ Item                      Figure                                    Cause and st
                           endpoints at SS
 ``sqs:slack``, hold       -238.0 ps at SS and -241.2 ps at FF in    Scan links between keep-alive time flops   rowbus-384a
                           every mode                                on detoured gated clock leaves
-Port budgets              ``scan_out[5]`` output hold -6.9 ps at FF Keep-alive time flop at a chain end on a   rowbus-384a
-                          in shift and capture; outputs meet setup  detoured leaf
-                          by 310.0 ps at SS
+Port budgets              ``dsp_tready`` setup -99.2 ps at SS;      Load enable of the dispatch output         rowbus-384a
+                          hold at FF ``scan_in[9]`` -219.9 ps,      register; late keep-alive flops at chain
+                          ``scan_out[5]`` -6.9 ps, ``rst_n``        ends; input registers clocked after the
+                          -10.8 ps, ``cpl_tdata[64]`` -0.7 ps       reference register (section 3.3)
 ``clock_tree``            Section 3.4                               Keep-alive gated leaves detoured in the    rowbus-384a
                                                                     route
 ``sqs:clocks``            Clock slew up to 768.2 ps at TT on 120 of The same leaves                            rowbus-384a

@@ -65,6 +65,7 @@ leafspan-384a      384    global route   -679   -737,773   -95  1,056    n/a    
 leafspan-384b      384    global route   -926   -888,484   -128 979      n/a     n/a       leaf_span.rst
 rowbus-384a-eco2   384    ECO, stopped   -557   n/a        15   953      140,677 n/a       leaf_span.rst
 ungated-384a       384    global route   -696   -1,006,597 -120 1,342    n/a     n/a       ungated_times.rst
+release-1.0        384    sign-off       -887   -1,470,725 -241 953      30,404  17,303    release.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -137,3 +138,6 @@ second.
 The run ungated-384a is the RTL with the keep-alive time flops on the
 register tree, from synthesis through global route at 4 threads. Its WNS,
 TNS and hold are the flow's report at global route.
+
+The run release-1.0 is ``make signoff`` on commit d7da33e with the routed
+database of rowbus-384a, whose figures it repeats.

@@ -68,13 +68,16 @@ rowbus-384a-eco     hold and setup repair on the routed database  -199.5 ps, rou
 leafspan-384a, -b   keep-alive leaves split by span               -95.1 and -128.4 ps at global route    leaf_span.rst
 rowbus-384a-eco2    slew, hold and setup repair, router retried   +15.0 ps estimated before the reroute; leaf_span.rst
                                                                   reroute not finished
+ungated-384a        keep-alive time flops on the register tree    1,847 hold buffers; -119.9 ps at       ungated_times.rst
+                                                                  global route, none on keep-alive flops
 =================== ============================================= ====================================== =====================
 
 The best routed figure is -170.7 ps at FF (routed-384, frozen RTL) and
 -241.2 ps at FF on the current RTL (rowbus-384a). No routed database with a
 completed hold repair exists. The hold buffer count after the tree, under
-2,000 as a goal, is 2,180 in rowbus-384a and 2,228 to 2,363 in the leafspan
-runs.
+2,000 as a goal, is 2,180 in rowbus-384a, 2,228 to 2,363 in the leafspan
+runs and 1,847 in ungated-384a, whose RTL is the current one and has not
+been routed.
 
 4 Clock insertion, skew and slew
 --------------------------------
@@ -94,13 +97,17 @@ rowbus-384a    (routed, same tree script)                     628.7 ps and 318.9
                                                               768.2 ps at TT on 120 pins
 leafspan-384b  wide leaves split                              no gated leaf wider than 49.9 um;  leaf_span.rst
                                                               hold -128.4 ps at global route
+ungated-384a   keep-alive time flops without clock gates      288.5-329.5 ps estimated at the    ungated_times.rst
+                                                              tree, 806 delay cells
 ============== ============================================== ================================== =================
 
 The best routed figure is 552.4 ps and 200.8 ps (routed-384); on the
 current RTL it is 628.7 ps and 318.9 ps, with the port register skew at
 211.6 ps against 55.6 ps. The latest sinks are the keep-alive time flops,
 whose 28 flops a controller are placed by bit and not by controller, so a
-gate's branch spans the crowded east half of the staging row.
+gate's branch spans the crowded east half of the staging row. The current
+RTL loads these flops through an enable, so they hang on the register tree
+(ungated-384a), and it has not been routed yet.
 
 5 Slew and capacitance
 ----------------------
