@@ -28,7 +28,8 @@ gate, so they hang on the register tree, whose leaves the tree builder
 clusters by position. The enable is the old gate enable without the reset
 term, and the synchronous reset keeps its priority, so each flop takes the
 same value in every cycle as before. No proof of equivalence between the
-two RTL versions was run; only the bench checks the behaviour at the ports. The 64 admin entry gates stay, and the
+two RTL versions was run; only the bench checks the behaviour at the
+ports. The 64 admin entry gates stay, and the
 core has 79 clock gates instead of 143 (specification section 2.4).
 The bench (17 of 17 items), coverage (100% of 1,451 lines and 599 branches),
 mutants (30 of 30 and 20 of 20 in control), the
