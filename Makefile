@@ -254,14 +254,19 @@ results-by-mode:
 
 # Every stage to GDS, the whole sign-off run, the own checks, the views, the
 # IR drop by mode and the tables by mode. Every step runs, and the target
-# fails if any of them failed.
-.PHONY: signoff
+# fails if any of them failed. After the final stage the sign-off run, the
+# simulations, the views and the IR drop by mode write separate folders, so
+# they run side by side in SIGNOFF_JOBS jobs.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-run
 signoff:
 	$(MAKE) final
 	status=0; \
-	$(SIGNOFF) --out build/signoff || status=1; \
-	$(MAKE) -k signoff-checks checks || status=1; \
-	$(MAKE) handoff check-abstract || status=1; \
-	$(MAKE) ir-modes || status=1; \
+	$(MAKE) -j$(SIGNOFF_JOBS) -k -Otarget signoff-run signoff-checks checks check-abstract ir-modes \
+	  || status=1; \
 	$(MAKE) results-by-mode || status=1; \
 	exit $$status
+
+signoff-run:
+	$(SIGNOFF) --out build/signoff
