@@ -167,6 +167,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # stock repair of this netlist's setup misses would take hours.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Slew and capacitance are repaired again on the global route. The margin,
+# in percent of the limits, covers the routed slew of a net, which was 1.10
+# to 1.46 times its global-route estimate (10th to 99th percentile of the
+# pins over the limit in rowbus-384a).
+export SQS_GRT_SLEW_MARGIN = 30
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ------------------------------------------------------------------------------

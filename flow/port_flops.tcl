@@ -6,9 +6,12 @@
 # Every data port is registered next to its pin. Global placement pulls a
 # register toward the logic behind it, which left four refill outputs
 # 64.4 ps outside their budget in the routed pass, so each port register is
-# moved to the core boundary beside its pin before legalization.
-# Scan ports are left out, because their flops are chosen when the chains are
-# stitched, and so are clock ports.
+# moved to the core boundary beside its pin before legalization. The port
+# buffers between the pin and the register go with it. Left where global
+# placement put them, they stood up to 112 um from their pins, and the pin
+# net of a staging data input carried 21 fF.
+# Scan ports keep their flops, which are chosen when the chains are
+# stitched, and clock ports are left out.
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -17,8 +20,10 @@ proc port_flop_sequential {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 
-# The flop that drives an output, through buffers and inverters only
-proc port_flop_driver {net} {
+# The flop that drives an output, through buffers and inverters only,
+# which are added to the list named by path
+proc port_flop_driver {net path} {
+  upvar $path cells
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -31,14 +36,17 @@ proc port_flop_driver {net} {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       return NULL
     }
+    lappend cells $inst
     set net [[$inst findITerm A] getNet]
   }
   return NULL
 }
 
 # The flops that an input feeds at their D pins, through buffers and
-# inverters, when it feeds nothing else
-proc port_flop_loads {net} {
+# inverters, when it feeds nothing else. The buffers and inverters are added
+# to the list named by path.
+proc port_flop_loads {net path} {
+  upvar $path cells
   set flops {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -48,7 +56,8 @@ proc port_flop_loads {net} {
     if {[port_flop_sequential $inst] && [[$iterm getMTerm] getName] eq "D"} {
       lappend flops $inst
     } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      set more [port_flop_loads [[$inst findITerm Y] getNet]]
+      lappend cells $inst
+      set more [port_flop_loads [[$inst findITerm Y] getNet] cells]
       if {![llength $more]} {
         return {}
       }
@@ -60,39 +69,71 @@ proc port_flop_loads {net} {
   return $flops
 }
 
+proc port_flop_place {inst bterm core} {
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+}
+
 set moved 0
+set buffers 0
+set others {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* $name]} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk clk_csr tck}} {
     continue
   }
+  if {[string match scan_* $name]} {
+    lappend others $bterm
+    continue
+  }
+  set path {}
   if {[$bterm getIoType] eq "OUTPUT"} {
-    set flops [port_flop_driver $net]
+    set flops [port_flop_driver $net path]
     if {$flops eq "NULL"} {
       set flops {}
     }
   } else {
-    set flops [port_flop_loads $net]
+    set flops [port_flop_loads $net path]
   }
   if {![llength $flops] || [llength $flops] > 2} {
+    lappend others $bterm
     continue
   }
+  incr moved [llength $flops]
+  incr buffers [llength $path]
+  foreach inst [concat $flops $path] {
+    port_flop_place $inst $bterm $core
+  }
+}
 
-  set pin [$bterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  foreach inst $flops {
-    set width  [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-    $inst setLocation $x $y
-    incr moved
+# Ports without a register, such as the TAP inputs and scan enable, keep
+# their logic where it is, and only the port buffer goes to the pin.
+foreach bterm $others {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    set iterms [expr {$driver eq "NULL" ? {} : [list $driver]}]
+  } else {
+    set iterms [$net getITerms]
+  }
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    port_flop_place $inst $bterm $core
+    incr buffers
   }
 }
 
 if {$moved == 0} {
   error "port_flops: no port register found"
 }
-puts "port_flops: $moved port registers moved to their pins"
+puts "port_flops: $moved port registers and $buffers port buffers moved to their pins"

@@ -66,6 +66,9 @@ leafspan-384b      384    global route   -926   -888,484   -128 979      n/a    
 rowbus-384a-eco2   384    ECO, stopped   -557   n/a        15   953      140,677 n/a       leaf_span.rst
 ungated-384a       384    global route   -696   -1,006,597 -120 1,342    n/a     n/a       ungated_times.rst
 release-1.0        384    sign-off       -887   -1,470,725 -241 953      30,404  17,303    release.rst
+portbuf-384a       384    global route   -600   -950,687   -60  1,192    n/a     n/a       port_buffers.rst
+grtrep-384a        384    global route   -687   -1,014,833 -184 1,355    n/a     n/a       grt_repair.rst
+grtrep-384b        384    global route   -591   -673,927   -69  1,326    n/a     n/a       grt_repair.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -141,3 +144,10 @@ TNS and hold are the flow's report at global route.
 
 The run release-1.0 is ``make signoff`` on commit d7da33e with the routed
 database of rowbus-384a, whose figures it repeats.
+
+The run portbuf-384a is the RTL of ungated-384a with the port buffers moved
+to their pins, from global placement through global route at 4 threads.
+The grtrep runs repair slew and capacitance on the first global route of
+ungated-384a and route the die again, without and with a 30% margin. Their
+WNS, TNS and hold are the flow's report at the end of the global route
+stage.

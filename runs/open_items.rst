@@ -114,10 +114,25 @@ RTL loads these flops through an enable, so they hang on the register tree
 
 routed-384 had 14,545 pins over the slew limit and 117 drivers over their
 capacitance, and rowbus-384a has 6,486 and 38, on nets lengthened by the
-route. The only repair after a route is the second ECO trial
-(rowbus-384a-eco2, leaf_span.rst), which fixed 1,399 slew and 39
-capacitance misses in the flow's view and did not finish its reroute. This
-item has fewer than three attempts.
+route. The following table gives the attempts.
+
+================ ============================================ ====================================== ==================
+Run              Change                                       Figure                                 Record
+================ ============================================ ====================================== ==================
+rowbus-384a-eco2 slew, hold and setup repair on the routed    1,399 slew and 39 capacitance misses   leaf_span.rst
+                 database, router retried                     fixed in the flow's view; reroute not
+                                                              finished
+grtrep-384a      repair on the global route, second global    2,145 to 800 pins at global route      grt_repair.rst
+                 route
+grtrep-384b      the same with a 30% margin for the route's   2,145 to 152 pins (at most 591 ps),    grt_repair.rst
+                 lengthening                                  no capacitance miss, at global route
+================ ============================================ ====================================== ==================
+
+The best routed figure is 6,486 pins and 38 drivers (rowbus-384a). No
+database with the repair on the global route has been routed in detail.
+The routed slew of a net was 1.10 to 1.46 times its global-route estimate
+in rowbus-384a, so the 152 pins left at global route bound what the route
+can reach with this flow.
 
 6 Overflow, detailed route, DRC and LVS
 ---------------------------------------
@@ -148,4 +163,9 @@ router passes were not tried.
 The hand-off views of rowbus-384a differ from the block's own port slack
 by more than 10 ps on 27 of 615 ports at SS and 12 at FF, up to 14.3 ps on
 staging data inputs. The check passed on the routed pass after its reference
-latencies were corrected (runs/handoff.rst). This item has one attempt.
+latencies were corrected (runs/handoff.rst). The failing ports have long pin
+nets, because their port buffers stood up to 112.6 um from their pins. Run
+portbuf-384a moved those buffers to the pins, which took the pin nets over
+10 fF of wire from 60 to 4 at global route (runs/port_buffers.rst). The
+check needs extracted parasitics, and no routed database with the change
+exists, so this item has two attempts and stays open.
