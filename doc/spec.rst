@@ -668,7 +668,8 @@ completion input sits at the north. The head bank stands in the north-east
 corner, so that it does not block the arbiter band's horizontal routes, and
 the tail bank, controller map and interval macro stand at the east, facing
 the dispatch pipeline. CSR, BIST and TAP sit above the centre gaps. Every
-port register stands at its pin.
+port register stands at its pin, with the buffers between them, and every
+other port buffer stands at its pin as well.
 
 The pins follow the interface: staging and refill on the west edge, dispatch
 and keep-alive on the east, completions on the north, and AXI4-Lite, TAP,

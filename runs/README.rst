@@ -69,6 +69,7 @@ release-1.0        384    sign-off       -887   -1,470,725 -241 953      30,404 
 portbuf-384a       384    global route   -600   -950,687   -60  1,192    n/a     n/a       port_buffers.rst
 grtrep-384a        384    global route   -687   -1,014,833 -184 1,355    n/a     n/a       grt_repair.rst
 grtrep-384b        384    global route   -591   -673,927   -69  1,326    n/a     n/a       grt_repair.rst
+pbgr-384a          384    global route   -604   -912,167   -119 1,262    n/a     n/a       port_buffers.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -148,6 +149,7 @@ database of rowbus-384a, whose figures it repeats.
 The run portbuf-384a is the RTL of ungated-384a with the port buffers moved
 to their pins, from global placement through global route at 4 threads.
 The grtrep runs repair slew and capacitance on the first global route of
-ungated-384a and route the die again, without and with a 30% margin. Their
-WNS, TNS and hold are the flow's report at the end of the global route
-stage.
+ungated-384a and route the die again, without and with a 30% margin. The
+run pbgr-384a is the committed flow of both changes on the same RTL, from
+global placement through global route at 4 threads. The WNS, TNS and hold
+of these runs are the flow's report at the end of the global route stage.

@@ -69,7 +69,10 @@ over again. With 30%, 152 pins were over, at most 591 ps, and the setup
 TNS fell by a third. The hold figures move with the route by the amounts
 of runs/leaf_span.rst and are not credited to the repair.
 
-The flow keeps the 30% margin.
+The flow keeps the 30% margin. With the port buffers at their pins, run
+pbgr-384a repaired 1,885 nets with 4,466 buffers and left 141 pins over
+the limit, at most 860.9 ps, and one driver over its capacitance
+(runs/port_buffers.rst section 4).
 
 4 Not done
 ----------

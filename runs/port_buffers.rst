@@ -82,7 +82,38 @@ tree is therefore over the goal of 2,000 again. Setup and hold at global
 route moved by amounts that the same placement shows from one tree to the
 next (runs/leaf_span.rst), and are not credited to the change.
 
-4 Not done
+4 Combined run
+--------------
+
+Run pbgr-384a took the committed form of the change, which also moves the
+port buffers of the TAP, reset, scan and AXI4-Lite pins, together with
+the slew repair on the global route (runs/grt_repair.rst), from global
+placement through global route at 4 threads. Its copy of
+flow/port_flops.tcl differed from the committed one in a comment only.
+The following table gives its figures at the end of the global route
+stage beside those of ungated-384a.
+
+===================================== ============ ============
+Quantity                              ungated-384a pbgr-384a
+===================================== ============ ============
+Port buffers moved                    0            706
+Pins with a load beyond 20 um         93           0
+Pin nets over 5 fF of wire            76           0
+Largest pin net (fF)                  21.35        2.82
+Hold buffers after the tree           1,847        2,187
+Buffers of the global-route repair    --           4,466
+Pins over the slew limit              2,145        141
+Overflow                              1,342        1,262
+Setup WNS (ps)                        -695.7       -604.3
+Setup TNS (ns)                        -1,006.6     -912.2
+Hold WNS (ps)                         -119.9       -118.9
+===================================== ============ ============
+
+The first global route of pbgr-384a, before the repair, overflowed on
+1,121 edges and read -706.6 ps, so the same placement again moved by about
+100 ps between two routes.
+
+5 Not done
 ----------
 
 The abstract check itself needs extracted parasitics of a routed database
