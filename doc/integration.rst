@@ -20,12 +20,12 @@ edge. The function, ports and registers are given in the specification and
 the interface document. This document gives what chip integration needs
 beyond them.
 
-The block is not signed off. Its current routed database (run rowbus-384a,
-commit addb85e) fails sign-off, with the figures of section 11. Some tables
-below still come from the routed pass of the frozen RTL (run routed-384,
-commit c8c35a9) or from runs with estimated parasitics, as each table says.
-The hand-off views of section 10 were written from rowbus-384a and must be
-written again from a final database that passes.
+The block is not signed off. The routed database of release 1.0 (commit
+21415df) fails sign-off, with the figures of section 11. Some tables below
+still come from earlier routed databases (runs rowbus-384a and routed-384)
+or from runs with estimated parasitics, as each table says. The hand-off
+views of section 10 were written from release 1.0 and must be written
+again from a final database that passes.
 
 The outline and the use of the metal layers are given in the following
 table. The outline was fixed at RTL freeze (RTL freeze, section 2).
@@ -172,47 +172,46 @@ and is bounded to one ``clk`` period from its pin, with no hold check.
 3.3 Measured port slack
 -----------------------
 
-The worst slack of each interface on the current routed database (run
-rowbus-384a) is given in the following table, in ps, from the sign-off run
-with extracted parasitics and the 5% derates. Setup is at SS and hold at
-FF, both in ``func``. ``capture`` and ``bist`` read the same, except that
+The worst slack of each interface on the routed database of release 1.0
+is given in the following table, in ps, from the sign-off run with
+extracted parasitics and the 5% derates. Setup is at SS and hold at FF,
+both in ``func``. ``capture`` and ``bist`` read the same, except that
 ``capture`` adds the ``scan_out`` outputs. The table of every mode is in
 runs/results_by_mode.rst. The sign-off run lists one path for each
 endpoint, its worst, so a port path that is not its endpoint's worst does
-not appear, and n/a marks an interface with no such path.
+not appear.
 
 ========= ==== ======== ========
 Interface Side Setup SS Hold FF
 ========= ==== ======== ========
-stg\_     in   346.0    0.1
-stg\_     out  322.4    140.5
-rf\_      out  310.0    43.4
-dsp\_     in   -99.2    32.5
-dsp\_     out  321.3    29.4
-ka\_      in   314.1    n/a
-ka\_      out  454.0    28.7
-cpl\_     in   171.6    -0.7
-cpl\_     out  347.4    34.6
-csr\_     in   709.3    16.6
-csr\_     out  835.8    52.2
-scan\_    in   390.7    -219.9
-scan\_    out  314.4    -6.9
-tap       out  2,545.3  20,120.3
-reset     in   390.3    -10.8
+stg\_     in   369.2    -39.1
+stg\_     out  243.8    193.6
+rf\_      out  448.9    69.7
+dsp\_     in   -490.4   32.7
+dsp\_     out  56.6     39.2
+ka\_      in   323.7    19.0
+ka\_      out  450.8    45.0
+cpl\_     in   181.4    -43.7
+cpl\_     out  319.4    54.3
+csr\_     in   722.3    11.2
+csr\_     out  820.2    52.7
+scan\_    in   354.4    -10.5
+scan\_    out  471.2    -32.6
+tap       in   895.5    40.9
+tap       out  2,524.8  20,112.5
+reset     in   427.4    -29.0
 ========= ==== ======== ========
 
 The ``scan_out`` row is from ``capture`` for setup and from ``shift`` for
-hold. Four interfaces miss. ``dsp_tready`` drives the load enable of the
+hold. Five interfaces miss. ``dsp_tready`` drives the load enable of the
 dispatch output register along the east edge, and misses its setup budget
-by 99.2 ps. ``scan_in[9]`` misses hold by 219.9 ps into the first flop of
-its chain, a keep-alive time flop whose clock arrives 204.5 ps after the
-reference register at FF, and ``scan_out[5]`` misses by 6.9 ps from
-another such flop at a chain end (section 3.4). The input registers of
-``rst_n`` and ``cpl_tdata[64]`` are clocked 32.6 and 14.0 ps after the
-reference register, and miss hold by 10.8 and 0.7 ps with the minimum
-input delay of 0. The refill outputs, which missed by 64.4 ps in the routed
-pass of the frozen RTL, now meet by 310.0 ps, since the flow moves every
-port register beside its pin.
+by 490.4 ps. At FF, ``cpl_tdata[71]``, ``stg_tdata[8]``, ``scan_out[3]``,
+``rst_n`` and ``scan_in[9]`` miss hold by 43.7, 39.1, 32.6, 29.0 and
+10.5 ps. The minimum input and output delays are 0, so a port path meets
+hold only when its register's clock arrives near the reference register's
+(section 3.4). The flow after release 1.0 places the port buffers at their
+pins and repairs hold against those arrivals, and has been run through
+global route only (runs/port_buffers.rst).
 
 3.4 Clock insertion delay
 -------------------------
@@ -229,6 +228,10 @@ The measured figures are given in the following table.
 ================== =========== ============ ================= ========
 Run                Parasitics  Mode, corner Insertion         Spread
 ================== =========== ============ ================= ========
+release-1.0        extracted   func, SS     534.8 ps          236.0 ps
+release-1.0        extracted   func, FF     407.6 ps          222.5 ps
+release-1.0        extracted   shift, SS    534.8 ps          230.6 ps
+release-1.0        extracted   shift, FF    418.8 ps          228.4 ps
 rowbus-384a        extracted   func, SS     628.7 ps          318.9 ps
 rowbus-384a        extracted   func, FF     471.5 ps          269.7 ps
 rowbus-384a        extracted   shift, SS    655.6 ps          336.9 ps
@@ -242,9 +245,11 @@ balance-384f       estimated   func, FF     226.6 ps          39.5 ps
 balance-384f       estimated   shift, FF    n/a               53.1 ps
 ================== =========== ============ ================= ========
 
-``capture`` and ``bist`` read as ``func``. The latest sinks of
-rowbus-384a are keep-alive time flops behind their clock gates, whose
-leaves span up to 56 by 47 um. The latest sink of the routed
+``capture`` and ``bist`` read as ``func``. The latest sink of release 1.0
+is an arbiter flop behind a clock trunk that detours at global route. The
+latest sinks of rowbus-384a are keep-alive time flops behind their clock
+gates, whose leaves span up to 56 by 47 um, and which the RTL of release
+1.0 moved onto the register tree. The latest sink of the routed
 pass is a staging entry register, and its routed clock nets detour through
 the congested middle of the die. The balance-384f rows are the balanced
 tree of the current flow on the current netlist, before routing.
@@ -550,8 +555,11 @@ and holds each port's setup slack to the block's nominal slack within
 10 ps. The tolerance is under a third of the 33.4 ps setup uncertainty, so
 a view within it cannot hide a miss that the uncertainty would not cover.
 
-On rowbus-384a the check fails on 27 of 615 ports at SS and 12 at FF in
-every mode, by up to 14.3 ps, mostly on ``stg_tdata`` inputs. On the routed
+On release 1.0 the check fails on 25 of 615 ports at SS and 19 at FF in
+func, by up to 15.4 ps, on ``stg_tdata`` and ``cpl_tdata`` inputs, and on
+rowbus-384a it failed on 27 and 12. The flow after release 1.0 moves the
+port buffers to their pins, which takes these pin nets under 3 fF
+(runs/port_buffers.rst), and has not been routed. On the routed
 pass it failed on 7 of 615 ports in every mode and
 corner, and every other port is within 9.3 ps. The view is up to 16.5 ps
 optimistic on ``rf_qid`` bits 0, 1, 2, 4, 6 and 8, and 14.6 ps pessimistic
@@ -563,41 +571,42 @@ with the database.
 11 Open items
 =============
 
-The block is not signed off. The sign-off run of release 1.0, on the
-database of rowbus-384a, leaves slack, clocks, electrical, routing, DRC and
-LVS open (runs/release.rst). Each miss stands in signoff/pending with its
-figure. The open items that bear on integration are given in the following
-table.
+The block is not signed off. The sign-off runs of release 1.0 leave slack,
+clocks, electrical, routing, DRC and LVS open (runs/release.rst). Each miss
+stands in signoff/pending with its figure. The open items that bear on
+integration are given in the following table.
 
 ========================= ========================================= ========================================== ==================
 Item                      Figure                                    Cause and status                           Run
 ========================= ========================================= ========================================== ==================
-``sqs:slack``, setup      -887.3 ps at SS and -223.5 ps at FF in    Arbiter pick loop and correction flag with rowbus-384a
-                          func, capture and bist, 7,692 of 31,051   routed wire, no repair after the route
+``sqs:slack``, setup      -941.2 ps at SS and -309.6 ps at FF in    Arbiter pick loop and correction flag with release-1.0
+                          func, capture and bist, 8,292 of 31,232   routed wire
                           endpoints at SS
-``sqs:slack``, hold       -238.0 ps at SS and -241.2 ps at FF in    Scan links between keep-alive time flops   rowbus-384a
-                          every mode                                on detoured gated clock leaves
-Port budgets              ``dsp_tready`` setup -99.2 ps at SS;      Load enable of the dispatch output         rowbus-384a
-                          hold at FF ``scan_in[9]`` -219.9 ps,      register; late keep-alive flops at chain
-                          ``scan_out[5]`` -6.9 ps, ``rst_n``        ends; input registers clocked after the
-                          -10.8 ps, ``cpl_tdata[64]`` -0.7 ps       reference register (section 3.3)
-``clock_tree``            Section 3.4                               Keep-alive gated leaves detoured in the    rowbus-384a
-                                                                    route
-``sqs:clocks``            Clock slew up to 768.2 ps at TT on 120 of The same leaves                            rowbus-384a
-                          14,902 clock pins (limit 60 ps), port
-                          register skew 211.6 ps (limit 55.6 ps)
-``sqs:electrical``        6,486 pins over the slew limit (1.15 ns   Nets lengthened by the route, no repair    rowbus-384a
-                          against 0.32 ns) and 38 drivers over      after the route
+``sqs:slack``, hold       -109.1 ps at SS and -144.6 ps at FF in    clk_csr to clk paths of the AXI4-Lite      release-1.0
+                          every mode                                bridge, whose clk leaves arrive late
+Port budgets              ``dsp_tready`` setup -490.4 ps at SS;     Load enable of the dispatch output         release-1.0
+                          hold at FF ``cpl_tdata[71]`` -43.7 ps,    register; port registers clocked away from
+                          ``stg_tdata[8]`` -39.1 ps,                the reference register (section 3.3)
+                          ``scan_out[3]`` -32.6 ps, ``rst_n``
+                          -29.0 ps, ``scan_in[9]`` -10.5 ps
+``clock_tree``            Section 3.4                               Clock trunks detoured at global route      release-1.0
+``sqs:clocks``            Clock slew up to 75.9 ps at TT on 28 of   Dispatch store flop leaves                 release-1.0
+                          14,904 clock pins (limit 60 ps), port
+                          register skew 85.0 ps (limit 55.6 ps)
+``sqs:electrical``        5,718 pins over the slew limit (1.727 ns  Nets lengthened by the route; repaired on  release-1.0
+                          against 0.32 ns) and 26 drivers over      the global route after release 1.0
                           their capacitance limit at SS
-``sqs:routing``           953 overflowing edges at global route,    End-of-line and cut spacing on M2 to M4 in rowbus-384a
-                          30,404 router violations after four       the arbiter band
+``sqs:routing``           1,342 overflowing edges at global route,  End-of-line and cut spacing on M2 to M4 in release-1.0
+                          26,507 router violations after four       the arbiter band
                           passes
-``sqs:drc``               14 rules, 1,128 markers (M4.S.2 509)      The detailed route's violations            rowbus-384a
-``sqs:lvs``               839 shorts, ``VDD`` to ``VSS`` among them The detailed route's short markers         rowbus-384a
-Cell count                112,737 synthesized and 121,241 placed    The statement of work estimated about      rowbus-384a
+``sqs:drc``               13 rules, 1,033 markers (M4.S.2 450)      The detailed route's violations            release-1.0
+``sqs:lvs``               860 shorts, ``VDD`` to ``VSS`` among them The detailed route's short markers         release-1.0
+Cell count                117,673 synthesized and 123,678 placed    The statement of work estimated about      release-1.0
                           cells against about 50,000                50,000 placed cells
-Hold buffers              2,180 after the tree against a goal of    Hold repair after the tree                 rowbus-384a
+Hold buffers              1,847 after the tree (2,187 with the port Hold repair after the tree                 release-1.0,
+                          buffers at their pins) against a goal of                                             pbgr-384a
                           fewer than 2,000
-Hand-off views            27 of 615 ports outside 10 ps at SS, 12   Section 10. The views come from a          rowbus-384a
-                          at FF                                     database that fails sign-off
+Hand-off views            25 of 615 ports outside 10 ps at SS, 19   Long pin nets (runs/port_buffers.rst). The release-1.0
+                          at FF                                     views come from a database that fails
+                                                                    sign-off
 ========================= ========================================= ========================================== ==================

@@ -65,11 +65,12 @@ leafspan-384a      384    global route   -679   -737,773   -95  1,056    n/a    
 leafspan-384b      384    global route   -926   -888,484   -128 979      n/a     n/a       leaf_span.rst
 rowbus-384a-eco2   384    ECO, stopped   -557   n/a        15   953      140,677 n/a       leaf_span.rst
 ungated-384a       384    global route   -696   -1,006,597 -120 1,342    n/a     n/a       ungated_times.rst
-release-1.0        384    sign-off       -887   -1,470,725 -241 953      30,404  17,303    release.rst
+release-d7da33e    384    sign-off       -887   -1,470,725 -241 953      30,404  17,303    release.rst
 portbuf-384a       384    global route   -600   -950,687   -60  1,192    n/a     n/a       port_buffers.rst
 grtrep-384a        384    global route   -687   -1,014,833 -184 1,355    n/a     n/a       grt_repair.rst
 grtrep-384b        384    global route   -591   -673,927   -69  1,326    n/a     n/a       grt_repair.rst
 pbgr-384a          384    global route   -604   -912,167   -119 1,262    n/a     n/a       port_buffers.rst
+release-1.0        384    sign-off       -941   -1,837,243 -145 1,342    26,507  17,559    release.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -143,8 +144,12 @@ The run ungated-384a is the RTL with the keep-alive time flops on the
 register tree, from synthesis through global route at 4 threads. Its WNS,
 TNS and hold are the flow's report at global route.
 
-The run release-1.0 is ``make signoff`` on commit d7da33e with the routed
-database of rowbus-384a, whose figures it repeats.
+The run release-d7da33e is ``make signoff`` on commit d7da33e with the
+routed database of rowbus-384a, whose figures it repeats. The run
+release-1.0 is ``make signoff`` on commit 21415df from an empty build
+folder, the RTL of ungated-384a routed in detail. Its WNS and TNS are the
+sign-off run's func mode at SS and its hold the worst over the modes at
+FF, with extracted parasitics.
 
 The run portbuf-384a is the RTL of ungated-384a with the port buffers moved
 to their pins, from global placement through global route at 4 threads.

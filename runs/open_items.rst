@@ -10,9 +10,9 @@ Open items and their attempts
 1 Scope
 -------
 
-Every item that the best routed database (run rowbus-384a, commit addb85e)
-does not meet is listed below with the attempts made on it, its best figure
-and what limits it. An attempt counts here when it changed the design or
+Every item that the routed databases of rowbus-384a (commit addb85e) and
+release 1.0 (commit 21415df, the current RTL) do not meet is listed below
+with the attempts made on it, its best figure and what limits it. An attempt counts here when it changed the design or
 the flow for a cause found in a report, and was measured at global route or
 later. Figures are at SS unless a corner is named. The records named in the
 last column hold the report lines.
@@ -39,9 +39,12 @@ rowbus-384a    staging buses along the bank pairs, winner       -282.1     -627.
                number from the arbiter                                                           routed_rowbus.rst
 rootlane-384a  staging valids joined at the root of the         -171.1     -561.6     not routed congestion.rst section 7
                correction flag
+release-1.0    keep-alive time flops on the register tree       -229.4     -695.7     -941.2     release.rst
+               (ungated-384a, routed)
 ============== ================================================ ========== ========== ========== ============================
 
-The best routed figure is -887.3 ps (rowbus-384a). Both loops cross the
+The best routed figure is -887.3 ps (rowbus-384a); release 1.0 reads
+-941.2 ps on the same two loops. Both loops cross the
 arbiter band two or three times, and the band's congestion lengthens them
 at global route and again in the route. The same placement read -627.5,
 -678.6 and -925.6 ps at global route with three clock trees (runs
@@ -70,14 +73,19 @@ rowbus-384a-eco2    slew, hold and setup repair, router retried   +15.0 ps estim
                                                                   reroute not finished
 ungated-384a        keep-alive time flops on the register tree    1,847 hold buffers; -119.9 ps at       ungated_times.rst
                                                                   global route, none on keep-alive flops
+release-1.0         (ungated-384a routed, no ECO)                 -109.1 ps SS, -144.6 ps FF on clk_csr  release.rst
+                                                                  to clk paths of the AXI4-Lite bridge
 =================== ============================================= ====================================== =====================
 
-The best routed figure is -170.7 ps at FF (routed-384, frozen RTL) and
--241.2 ps at FF on the current RTL (rowbus-384a). No routed database with a
+The best routed figure is -144.6 ps at FF (release 1.0, current RTL),
+where the clk leaves of the bridge's address registers arrive up to
+212.7 ps after the clk_csr tree. The worst misses are no longer on the
+keep-alive scan links of rowbus-384a. No routed database with a
 completed hold repair exists. The hold buffer count after the tree, under
 2,000 as a goal, is 2,180 in rowbus-384a, 2,228 to 2,363 in the leafspan
-runs and 1,847 in ungated-384a, whose RTL is the current one and has not
-been routed.
+runs, 1,847 in ungated-384a and release 1.0, and 2,187 in pbgr-384a, whose
+port buffers at their pins no longer lend their long wires to the input
+hold budgets (runs/port_buffers.rst).
 
 4 Clock insertion, skew and slew
 --------------------------------
@@ -99,15 +107,17 @@ leafspan-384b  wide leaves split                              no gated leaf wide
                                                               hold -128.4 ps at global route
 ungated-384a   keep-alive time flops without clock gates      288.5-329.5 ps estimated at the    ungated_times.rst
                                                               tree, 806 delay cells
+release-1.0    (ungated-384a routed)                          534.8 ps and 236.0 ps; slew 75.9   release.rst
+                                                              ps at TT on 28 pins
 ============== ============================================== ================================== =================
 
-The best routed figure is 552.4 ps and 200.8 ps (routed-384); on the
-current RTL it is 628.7 ps and 318.9 ps, with the port register skew at
-211.6 ps against 55.6 ps. The latest sinks are the keep-alive time flops,
-whose 28 flops a controller are placed by bit and not by controller, so a
-gate's branch spans the crowded east half of the staging row. The current
-RTL loads these flops through an enable, so they hang on the register tree
-(ungated-384a), and it has not been routed yet.
+The best routed figure is 552.4 ps and 200.8 ps (routed-384). On the RTL
+of rowbus-384a it was 628.7 ps and 318.9 ps, with the keep-alive time flops
+behind their clock gates as the latest sinks. The current RTL loads these
+flops through an enable, so they hang on the register tree, and release
+1.0 reads 534.8 ps and 236.0 ps, with the port register skew at 85.0 ps
+against 55.6 ps. Its latest sinks are arbiter flops behind clock trunks
+that detour at global route.
 
 5 Slew and capacitance
 ----------------------
@@ -128,7 +138,9 @@ grtrep-384b      the same with a 30% margin for the route's   2,145 to 152 pins 
                  lengthening                                  no capacitance miss, at global route
 ================ ============================================ ====================================== ==================
 
-The best routed figure is 6,486 pins and 38 drivers (rowbus-384a). No
+The best routed figure is 5,718 pins and 26 drivers (release 1.0, with
+no repair after placement). Run pbgr-384a, the committed flow, leaves 141
+pins and one driver at global route. No
 database with the repair on the global route has been routed in detail.
 The routed slew of a net was 1.10 to 1.46 times its global-route estimate
 in rowbus-384a, so the 152 pins left at global route bound what the route
@@ -150,9 +162,12 @@ revert-384b     arbiter of commit abe27e8, balanced tree     27,844     258,603 
 rowbus-384a     staging buses along the bank pairs           953        30,404 violations, 14 DRC rules        congestion.rst,
                                                                         (1,128 markers), 839 shorts            routed_rowbus.rst
 rootlane-384a   correction flag joined at the root           11,814     not routed                             congestion.rst
+release-1.0     keep-alive time flops on the register tree   1,342      26,507 violations, 13 DRC rules        release.rst
+                                                                        (1,033 markers), 860 shorts
 =============== ============================================ ========== ====================================== ======================
 
-The best figure is rowbus-384a. Its remaining violations are end-of-line
+The best overflow is rowbus-384a's, and the fewest router violations are
+release 1.0's. The remaining violations are end-of-line
 and cut spacing on M2 to M4 in the arbiter band, where global route asked
 for 90 to 99% of the M2 tracks. Lower cell density in the band and more
 router passes were not tried.
@@ -168,4 +183,5 @@ nets, because their port buffers stood up to 112.6 um from their pins. Run
 portbuf-384a moved those buffers to the pins, which took the pin nets over
 10 fF of wire from 60 to 4 at global route (runs/port_buffers.rst). The
 check needs extracted parasitics, and no routed database with the change
-exists, so this item has two attempts and stays open.
+exists, so this item has two attempts and stays open. Release 1.0, built
+before the change, misses on 25 ports at SS and 19 at FF, up to 15.4 ps.

@@ -10,75 +10,123 @@ Release 1.0 sign-off runs
 1 Runs
 ------
 
-Release 1.0 is commit d7da33e. Its RTL is that of commit addb85e, and its
-flow that of run rowbus-384a with the post-route ECO script of commit
-d7da33e, which stays switched off. Two runs were made on it.
+Release 1.0 is commit 21415df. Its RTL is that of commit f7a687b, with the
+keep-alive time flops on the register tree, and its flow that of
+ungated-384a. The port buffer and global-route repair changes came later
+and are not in it. The following runs were made on it.
 
-- ``make signoff``, as one command, in a checkout of d7da33e whose flow
-  folder was a copy of rowbus-384a's. The stages through detailed routing
-  matched their content keys and were not run again. The ECO and final
-  stages ran again, because flow/eco.tcl had changed, and gave the same
-  database: every figure of the sign-off run equals the one of
-  rowbus-384a, except the bench's simulation time.
-- ``signoff run signoff/sqs.toml --release`` on the same final database,
-  in parallel with the first.
+- ``make signoff``, as one command, in a fresh clone with an empty build
+  folder. It ran every stage from synthesis to the final database (2 hours
+  57 minutes, routing at 12 threads and the rest at 8) and then every step
+  after it, in 231 minutes in all. Its sign-off run was killed by the
+  kernel's out-of-memory handler about 15 minutes after it started, because two
+  more sign-off runs with their timing sessions were started beside it on
+  the 47 GB machine. Every other step ran to its end, and the command
+  exited with an error.
+- ``signoff run signoff/sqs.toml --release -j 4`` in a second clone of the
+  same commit on the same build folder, in 77 minutes.
+- ``make signoff-run`` in the first checkout, on the same database, at 4
+  jobs (``SIGNOFF="signoff run signoff/sqs.toml -j 4"``), to repeat the
+  killed step. It stopped after about 45 minutes with a full disk (OSError
+  28), as did a run with ``--record`` in a third clone that was meant to
+  renew runs/signoff.csv. Older build folders were then removed, and
+  ``make signoff-run`` was started again at 8 jobs.
 
-A run of ``make signoff`` from an empty build folder, which rebuilds every
-stage and takes about five and a half hours, has not been made. Neither run
-compared the locked limits (``lock`` read N/A in the checkout used); the
+Every stage through global route gave the same figures as ungated-384a,
+which ran at 4 threads. Neither sign-off run compared the locked limits
+(``lock`` read N/A in the clones, which have no sibling lock folder); the
 project's own copy of the limits is checked by ``make test``.
 
 2 Verdicts
 ----------
 
-The sign-off run of ``make signoff`` took 64 minutes and ended::
+The release run ended::
 
-    SIGNOFF OPEN sqs (not signed off): 22 passed; open: routing, drc, lvs,
-    slack, clocks, electrical; not applicable: lock, frozen, antenna,
+    SIGNOFF FAIL sqs (not signed off): 21 passed; failed: routing, drc, lvs,
+    slack, clocks, electrical, record; not applicable: lock, frozen, antenna,
     rebuilt, levels, faults
 
-The release run took 64 minutes 11 seconds and ended::
+The repeated sign-off run of ``make signoff`` had not ended when this
+record was written, so the verdict of release 1.0 is the release run's.
+Six of its failed checks stand on the pending list with its figures. The record check failed on four of its 18 figures, because
+runs/signoff.csv of the release commit held the figures of rowbus-384a:
+setup slack -941.2 ps against -887.3 ps, hold slack -144.6 ps against
+-241.2 ps, power 70.45 mW against 68.36 mW and 117,673 synthesized cells
+against 112,737. The record was not renewed, because the run with
+``--record`` stopped on the full disk, so runs/signoff.csv still holds the
+figures of rowbus-384a.
 
-    SIGNOFF FAIL sqs (not signed off): 22 passed; failed: routing, drc, lvs,
-    slack, clocks, electrical; not applicable: lock, frozen, antenna,
-    rebuilt, levels, faults
+The following table gives the main figures of the release against those
+of rowbus-384a, the database of the earlier candidate.
 
-The six open checks are the items of signoff/pending, with the figures of
-runs/routed_rowbus.rst. The record check passed all 18 of its figures
-against runs/signoff.csv.
+============================== ================= =================
+Figure                         rowbus-384a       release-1.0
+============================== ================= =================
+Synthesized cells              112,737           117,673
+Placed cells                   121,241           123,678
+Overflow at global route       953               1,342
+Router violations              30,404            26,507
+Setup WNS at SS (ps)           -887.3            -941.2
+Setup TNS at SS (ns)           -1,471            -1,837
+Hold WNS at SS, FF (ps)        -238.0, -241.2    -109.1, -144.6
+Clock slew at TT (ps)          768.2 on 120 pins 75.9 on 28 pins
+Port register skew (ps)        211.6             85.0
+Pins over the slew limit (SS)  6,486             5,718
+Drivers over capacitance (SS)  38                26
+DRC rules, markers             14, 1,128         13, 1,033
+LVS shorts                     839               860
+Power (mW)                     68.36             70.45
+IR drop, workload (VDD)        2.10%             2.13%
+============================== ================= =================
 
 3 Own checks
 ------------
 
-The following table gives the steps of ``make signoff`` after the sign-off
-run, in the order they ran.
+The following table gives the steps of the first ``make signoff`` after
+the sign-off run.
 
 ======================= ======= ===================================================
 Step                    Result  Figure
 ======================= ======= ===================================================
-SLVT share              PASS    16.77% (20,332 of 121,241 cells)
+SLVT share              PASS    16.20% (20,037 of 123,678 cells)
 Outline                 PASS    outline, aspect and utilization as recorded
-Clock tree, SS          FAIL    628.7 ps insertion, 318.9 ps spread (655.6, 336.9 ps
-                                in shift), at u_ka.g_last[58].stamp[5]
-Clock tree, FF          FAIL    471.5 ps insertion, 269.7 ps spread (513.5, 305.3 ps
-                                in shift)
-Scan shift              PASS    16 chains of 928 flops, 976 shift cycles, 303 s
-Chain order             PASS    16 chains, 4 lockup latches, every link as listed
-Scan capture            PASS    2 patterns of 14,848 flops against the RTL, 1,700 s
-BIST through the TAP    PASS    clean run, and an injected cell read back, 705 s
-TAP                     PASS    31 checks, 15 s
+Clock tree, SS          FAIL    534.8 ps insertion, 236.0 ps spread (230.6 ps in
+                                shift), at u_arb.staged_inverted[1104]
+Clock tree, FF          FAIL    407.6 ps insertion, 222.5 ps spread (418.8 and
+                                228.4 ps in shift)
+Scan shift              PASS    16 chains of 928 flops, 976 shift cycles, 323 s
+Chain order             PASS    16 chains, 6 lockup latches, every link as listed
+Scan capture            PASS    2 patterns of 14,848 flops against the RTL, 1,719 s
+BIST through the TAP    PASS    clean run, and an injected cell read back, 732 s
+TAP                     PASS    31 checks, 16 s
 BIST backgrounds        PASS    no word or bit pair short in 8 passes
 Queue counts            PASS    384, 448 and 512 queues
 Four-state check        PASS
 Hand-off views          PASS    every view written
-Abstract port timing    FAIL    27 of 615 ports at SS, 12 or 13 at FF beyond 10 ps
-IR drop by mode         FAIL    func and capture 3.69% and 3.13% (VDD, VSS) on an
-                                assumed 0.1 toggle rate; shift 0.65% and 0.56%,
-                                bist 1.37% and 1.29% from netlist simulations
-Tables by mode          PASS    runs/results_by_mode.rst
+Abstract port timing    FAIL    25 of 615 ports at SS and 19 at FF beyond 10 ps, up
+                                to 15.4 ps, on staging and completion data inputs
+IR drop by mode         PASS    func and capture 1.27% and 1.16% (VDD, VSS) on an
+                                assumed 0.1 toggle rate; shift 0.50% and 0.45%,
+                                bist 1.17% and 1.07% from netlist simulations
+Tables by mode          FAIL    no sign-off report, after the killed run; written
+                                from the release run's report instead
 ======================= ======= ===================================================
 
-``make signoff`` took 205 minutes 23 seconds from its start to its end and
-exited with an error, as every failed step makes it do. The tables by mode
-of runs/results_by_mode.rst were written again from the same sign-off run
-with the script of the later commit, which adds the side of each port.
+runs/results_by_mode.rst was written by ``scripts/mode_results.py`` from
+the report of the release run, which timed the same database with the same
+checks. The abstract port timing misses lie on the long pin nets that
+runs/port_buffers.rst describes, which the release's flow still has.
+
+4 Earlier candidate
+-------------------
+
+Commit d7da33e was first named release 1.0. ``make signoff`` ran on it
+with the flow stages through detailed routing taken from run rowbus-384a,
+whose content keys they matched, and gave SIGNOFF OPEN (22 passed, six
+open, record 18 of 18). The release run on the same database gave SIGNOFF
+FAIL on the same six checks. Its own checks failed the clock tree (628.7
+ps insertion and 318.9 ps spread at SS), the abstract port timing (27 of
+615 ports at SS) and the IR drop by mode (3.69% in func on the assumed
+activity), and passed the netlist simulations. Because no run of that
+commit started from an empty build folder, release 1.0 was moved to the
+commit whose ``make signoff`` did.
