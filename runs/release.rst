@@ -30,7 +30,7 @@ and are not in it. The following runs were made on it.
   killed step. It stopped after about 45 minutes with a full disk (OSError
   28), as did a run with ``--record`` in a third clone that was meant to
   renew runs/signoff.csv. Older build folders were then removed, and
-  ``make signoff-run`` was started again at 8 jobs.
+  ``make signoff-run`` was started again at 8 jobs and ran in 60 minutes.
 
 Every stage through global route gave the same figures as ungated-384a,
 which ran at 4 threads. Neither sign-off run compared the locked limits
@@ -46,9 +46,14 @@ The release run ended::
     slack, clocks, electrical, record; not applicable: lock, frozen, antenna,
     rebuilt, levels, faults
 
-The repeated sign-off run of ``make signoff`` had not ended when this
-record was written, so the verdict of release 1.0 is the release run's.
-Six of its failed checks stand on the pending list with its figures. The record check failed on four of its 18 figures, because
+The sign-off run of ``make signoff-run`` at 8 jobs ended::
+
+    SIGNOFF FAIL sqs (not signed off): 21 passed; failed: record; open:
+    routing, drc, lvs, slack, clocks, electrical; not applicable: lock,
+    frozen, antenna, rebuilt, levels, faults
+
+The six open checks stand on the pending list with the release run's
+figures, and only the record check keeps this run from SIGNOFF OPEN. The record check failed on four of its 18 figures, because
 runs/signoff.csv of the release commit held the figures of rowbus-384a:
 setup slack -941.2 ps against -887.3 ps, hold slack -144.6 ps against
 -241.2 ps, power 70.45 mW against 68.36 mW and 117,673 synthesized cells

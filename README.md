@@ -96,7 +96,9 @@ by mode and the netlist simulations of scan shift, scan capture, BIST
 through the TAP and the TAP, and failed the clock tree and the abstract
 port timing. Its sign-off run was killed for memory while two more runs
 shared the machine, and its first repeat with `make signoff-run` stopped
-on a full disk (runs/release.rst). The results of each mode are in
+on a full disk. The second repeat gave SIGNOFF FAIL on the record check
+alone, with the six other failed checks open on the pending list
+(runs/release.rst). The results of each mode are in
 runs/results_by_mode.rst. To rebuild the release (about six hours):
 
     git checkout 21415df
