@@ -668,8 +668,10 @@ completion input sits at the north. The head bank stands in the north-east
 corner, so that it does not block the arbiter band's horizontal routes, and
 the tail bank, controller map and interval macro stand at the east, facing
 the dispatch pipeline. CSR, BIST and TAP sit above the centre gaps. Every
-port register stands at its pin, with the buffers between them, and every
-other port buffer stands at its pin as well.
+port register stands at its pin, with the buffers between them and, for an
+output, the gates that feed only its data input. Every other port buffer
+stands at its pin as well, the scan outputs' buffers after their scan-mode
+gates among them.
 
 The pins follow the interface: staging and refill on the west edge, dispatch
 and keep-alive on the east, completions on the north, and AXI4-Lite, TAP,

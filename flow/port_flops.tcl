@@ -69,6 +69,39 @@ proc port_flop_loads {net path} {
   return $flops
 }
 
+# The gates that feed an output register's D pin and nothing else, up to
+# depth levels back. An output register at its pin otherwise keeps its input
+# mux where global placement put it: the dispatch data mux stood up to
+# 150 um from its register, and that wire lay on the dsp_tready path.
+proc port_flop_cone {flop depth} {
+  set cells {}
+  set nets [list [[$flop findITerm D] getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[port_flop_sequential $inst] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      lappend cells $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
 proc port_flop_place {inst bterm core} {
   set pin [$bterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -82,6 +115,7 @@ proc port_flop_place {inst bterm core} {
 
 set moved 0
 set buffers 0
+set gates 0
 set others {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -106,9 +140,16 @@ foreach bterm [$block getBTerms] {
     lappend others $bterm
     continue
   }
+  set cone {}
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    foreach flop $flops {
+      lappend cone {*}[port_flop_cone $flop 2]
+    }
+  }
   incr moved [llength $flops]
   incr buffers [llength $path]
-  foreach inst [concat $flops $path] {
+  incr gates [llength $cone]
+  foreach inst [concat $flops $path $cone] {
     port_flop_place $inst $bterm $core
   }
 }
@@ -136,4 +177,5 @@ foreach bterm $others {
 if {$moved == 0} {
   error "port_flops: no port register found"
 }
-puts "port_flops: $moved port registers and $buffers port buffers moved to their pins"
+puts "port_flops: $moved port registers, $buffers port buffers and $gates gates of their\
+  input cones moved to their pins"

@@ -264,8 +264,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ------------------------------------------------------------------------------
 
 set vt [lindex [split [[[lindex $flops 0 0] getMaster] getName] _] end]
-set latch_master [$db findMaster DLLx1_ASAP7_75t_$vt]
-set gate_master  [$db findMaster AND2x2_ASAP7_75t_$vt]
+set latch_master  [$db findMaster DLLx1_ASAP7_75t_$vt]
+set gate_master   [$db findMaster AND2x2_ASAP7_75t_$vt]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt]
 
 proc place_at {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -354,11 +355,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_mode
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated
   lassign [center $launch] x y
   place_at $gate $x $y
+
+  # Every port is driven through a port buffer, placed at its pin
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  port_flop_place $buffer $port $core
+  $buffer setPlacementStatus PLACED
 }
 close $report
 global_connect

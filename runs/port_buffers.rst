@@ -122,3 +122,51 @@ parasitics the view writer gives every port a 7.1 ps input slew, because
 the estimate leaves the pin out of the net's network, so the check there
 shows only the two longest completion inputs (``cpl_tdata[66]`` and
 ``[68]``, 12.4 and 13.3 ps at SS) and cannot stand in for the routed one.
+
+6 Output register cones and scan output buffers
+-----------------------------------------------
+
+An output register at its pin still takes its data from a mux that
+global placement left beside the logic behind it. In release 1.0 the
+dispatch data mux stood about 150 um from its register, and that wire lay
+on the ``dsp_tready`` path, which missed by 490.4 ps (runs/routed_pbgr.rst
+section 5). flow/port_flops.tcl now also moves the gates that feed only
+an output register's D pin, two levels back, with the register, 464 gates
+in all. Run cone-384a took this change from global placement through
+global route at 4 threads, on the RTL and floorplan of pbgr-384a. The
+following table compares the two.
+
+===================================== ============ ============
+Quantity                              pbgr-384a    cone-384a
+===================================== ============ ============
+Gates moved with output registers     0            464
+Worst dsp_tready path (ps)            -269.9       -103.6
+Its endpoint                          dsp_tdata[9] store entry 6
+                                                   clock gate
+Hold buffers after the tree           2,187        2,173
+Overflow                              1,262        1,374
+Setup WNS (ps)                        -604.3       -908.2
+Setup TNS (ns)                        -912.2       -967.1
+Hold WNS (ps)                         -118.9       -75.8
+===================================== ============ ============
+
+The output register paths of ``dsp_tready`` no longer appear among its
+three worst, which now end at the enables of the store entries' clock
+gates (``u_dispatch.g_store[6].u_icg``), whose gated clock arrives about
+200 ps before the register tree's. The worst setup path moved to the pick
+loop's group register ``u_arb.win_group[0]``, whose output drives 28.1 fF
+with a 363.8 ps slew. Placement changes elsewhere have moved that loop by
+100 to 300 ps before (runs/leaf_span.rst), so the setup and overflow
+figures are not credited to the change.
+
+The sign-off run of pbgr-384a also failed the port buffer item of the
+electrical check on the 16 scan outputs, which the scan stitching drives
+straight from their scan-mode gates. flow/scan_stitch.tcl now puts a
+``BUFx2`` between each gate and its pin and places it at the pin, and
+scripts/check_floorplan.tcl follows that buffer from the gate to the port.
+Run cone-384b took both changes through detailed placement. Its
+floorplan check passed 23 of 23 items and the chain order check every
+link, the early sign-off run on its global placement passed, and its
+placed worst slack is the -221.1 ps of cone-384a. The floorplan check
+fails, as it must, on a copy of that database in which one scan output is
+cut from its buffer and tied low. Neither change has been routed.

@@ -315,6 +315,23 @@ proc successors {net} {
   return $found
 }
 
+# The net that a net reaches through a single chain of buffers
+proc through_buffers {net} {
+  while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+      }
+    }
+    if {$load eq "" || ![string match BUF* [[$load getMaster] getName]]} {
+      break
+    }
+    set net [[$load findITerm Y] getNet]
+  }
+  return $net
+}
+
 proc distance {inst bterm} {
   set a [$inst getBBox]
   set b [$bterm getBBox]
@@ -354,7 +371,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lassign [lindex $next 0] kind inst
     if {$kind eq "gate"} {
-      if {[[$inst findITerm Y] getNet] ne [$out_port getNet]} {
+      if {[through_buffers [[$inst findITerm Y] getNet]] ne [$out_port getNet]} {
         lappend chain_faults "chain $chain ends on a gate that does not drive scan_out\[$chain\]"
       }
       break
