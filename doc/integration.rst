@@ -210,8 +210,9 @@ by 490.4 ps. At FF, ``cpl_tdata[71]``, ``stg_tdata[8]``, ``scan_out[3]``,
 10.5 ps. The minimum input and output delays are 0, so a port path meets
 hold only when its register's clock arrives near the reference register's
 (section 3.4). The flow after release 1.0 places the port buffers at their
-pins and repairs hold against those arrivals, and has been run through
-global route only (runs/port_buffers.rst).
+pins. Routed in detail (run pbgr-384a-route), it takes ``dsp_tready`` to
+-331.8 ps, while the input hold misses grow to 76.4 ps at ``stg_tdata[2]``
+(runs/routed_pbgr.rst).
 
 3.4 Clock insertion delay
 -------------------------
@@ -559,7 +560,8 @@ On release 1.0 the check fails on 25 of 615 ports at SS and 19 at FF in
 func, by up to 15.4 ps, on ``stg_tdata`` and ``cpl_tdata`` inputs, and on
 rowbus-384a it failed on 27 and 12. The flow after release 1.0 moves the
 port buffers to their pins, which takes these pin nets under 3 fF
-(runs/port_buffers.rst), and has not been routed. On the routed
+(runs/port_buffers.rst). Routed in detail (run pbgr-384a-route), it
+passes on every port in every mode at both corners, within 3.2 ps. On the routed
 pass it failed on 7 of 615 ports in every mode and
 corner, and every other port is within 9.3 ps. The view is up to 16.5 ps
 optimistic on ``rf_qid`` bits 0, 1, 2, 4, 6 and 8, and 14.6 ps pessimistic

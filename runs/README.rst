@@ -71,6 +71,12 @@ grtrep-384a        384    global route   -687   -1,014,833 -184 1,355    n/a    
 grtrep-384b        384    global route   -591   -673,927   -69  1,326    n/a     n/a       grt_repair.rst
 pbgr-384a          384    global route   -604   -912,167   -119 1,262    n/a     n/a       port_buffers.rst
 release-1.0        384    sign-off       -941   -1,837,243 -145 1,342    26,507  17,559    release.rst
+pbgr-384a-route    384    sign-off       -813   -1,652,000 -144 1,262    25,327  18,168    routed_pbgr.rst
+clkm4-384a         384    global route   -707   -997,362   -66  1,121    n/a     n/a       clock_layers.rst
+clkm5-384a         384    global route   -625   -1,076,320 -51  1,545    n/a     n/a       clock_layers.rst
+clkm6-384a         384    global route   -698   -1,025,107 -21  1,793    n/a     n/a       clock_layers.rst
+cone-384a          384    global route   -908   -967,095   -76  1,374    n/a     n/a       port_buffers.rst
+cone-384b          384    detailed place -221   n/a        n/a  n/a      n/a     n/a       port_buffers.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -158,3 +164,13 @@ ungated-384a and route the die again, without and with a 30% margin. The
 run pbgr-384a is the committed flow of both changes on the same RTL, from
 global placement through global route at 4 threads. The WNS, TNS and hold
 of these runs are the flow's report at the end of the global route stage.
+
+The run pbgr-384a-route is pbgr-384a routed in detail by the committed
+stages and timed by the sign-off run of ``make signoff``, whose WNS and TNS
+are func mode at SS and whose hold is the worst over the modes at FF. The
+clkm runs route the tree database of pbgr-384a globally once, with the
+clock nets on M4, M5 or M6 to M7, and report that route without the
+repair pass. The run cone-384a adds the move of the output registers'
+input gates to pbgr-384a, from global placement through global route at
+4 threads. The run cone-384b adds the scan output buffers and stops
+after detailed placement.

@@ -10,8 +10,9 @@ Open items and their attempts
 1 Scope
 -------
 
-Every item that the routed databases of rowbus-384a (commit addb85e) and
-release 1.0 (commit 21415df, the current RTL) do not meet is listed below
+Every item that the routed databases of rowbus-384a (commit addb85e),
+release 1.0 (commit 21415df, the current RTL) and pbgr-384a-route (the
+flow of commit 35edf3e on the same RTL) do not meet is listed below
 with the attempts made on it, its best figure and what limits it. An attempt counts here when it changed the design or
 the flow for a cause found in a report, and was measured at global route or
 later. Figures are at SS unless a corner is named. The records named in the
@@ -41,10 +42,17 @@ rootlane-384a  staging valids joined at the root of the         -171.1     -561.
                correction flag
 release-1.0    keep-alive time flops on the register tree       -229.4     -695.7     -941.2     release.rst
                (ungated-384a, routed)
+pbgr-384a      port buffers at their pins, slew repair on the   -221.1     -604.3     -812.9     routed_pbgr.rst
+               global route
+cone-384a      output registers' input gates at their pins      -221.1     -908.2     not routed port_buffers.rst section 6
 ============== ================================================ ========== ========== ========== ============================
 
-The best routed figure is -887.3 ps (rowbus-384a); release 1.0 reads
--941.2 ps on the same two loops. Both loops cross the
+The best routed figure is -812.9 ps (pbgr-384a-route), on the correction
+flag from ``u_stage.write_qid[6]``; release 1.0 reads -941.2 ps on the
+same two loops. ``dsp_tready``, which missed by 490.4 ps in release 1.0,
+reads -269.9 ps at the global route of pbgr-384a and -103.6 ps in
+cone-384a, where it ends at a store entry's clock gate instead of the
+output register. Both loops cross the
 arbiter band two or three times, and the band's congestion lengthens them
 at global route and again in the route. The same placement read -627.5,
 -678.6 and -925.6 ps at global route with three clock trees (runs
@@ -75,9 +83,14 @@ ungated-384a        keep-alive time flops on the register tree    1,847 hold buf
                                                                   global route, none on keep-alive flops
 release-1.0         (ungated-384a routed, no ECO)                 -109.1 ps SS, -144.6 ps FF on clk_csr  release.rst
                                                                   to clk paths of the AXI4-Lite bridge
+pbgr-384a-route     (port buffers at their pins, routed, no ECO)  -108.4 ps SS, -144.0 ps FF, the same    routed_pbgr.rst
+                                                                  bridge paths (u_csr.req_wdata)
+clkm6-384a          clock trunks on M6 and M7                     -20.6 ps at global route against       clock_layers.rst
+                                                                  -65.8 ps, overflow 1,121 to 1,793
 =================== ============================================= ====================================== =====================
 
-The best routed figure is -144.6 ps at FF (release 1.0, current RTL),
+The best routed figure is -144.0 ps at FF (pbgr-384a-route; -144.6 ps in
+release 1.0),
 where the clk leaves of the bridge's address registers arrive up to
 212.7 ps after the clk_csr tree. The worst misses are no longer on the
 keep-alive scan links of rowbus-384a. No routed database with a
@@ -109,6 +122,11 @@ ungated-384a   keep-alive time flops without clock gates      288.5-329.5 ps est
                                                               tree, 806 delay cells
 release-1.0    (ungated-384a routed)                          534.8 ps and 236.0 ps; slew 75.9   release.rst
                                                               ps at TT on 28 pins
+pbgr-384a      (routed, same tree script)                     552.5 ps and 255.0 ps; slew 145.5  routed_pbgr.rst
+                                                              ps at TT on 53 pins
+clkm6-384a     clock trunks on M6 and M7 at global route      372.4 ps and 84.2 ps at global     clock_layers.rst
+                                                              route against 460.8 and 151.0 ps;
+                                                              overflow 1,121 to 1,793
 ============== ============================================== ================================== =================
 
 The best routed figure is 552.4 ps and 200.8 ps (routed-384). On the RTL
@@ -117,7 +135,13 @@ behind their clock gates as the latest sinks. The current RTL loads these
 flops through an enable, so they hang on the register tree, and release
 1.0 reads 534.8 ps and 236.0 ps, with the port register skew at 85.0 ps
 against 55.6 ps. Its latest sinks are arbiter flops behind clock trunks
-that detour at global route.
+that detour at global route. pbgr-384a-route reads 552.5 ps and 255.0 ps
+with the same tree script, and its port register skew of 84.2 ps now
+spreads over 161 of 402 port registers. The global route already puts the
+latest sink at 460.8 ps, on two detoured trunk nets (runs/clock_layers.rst).
+Trunks restricted to M6 and M7 took it to 372.4 ps at that stage, but
+raised the overflow by 60% on M6, which the detailed route cannot absorb,
+so the flow keeps M4 to M7.
 
 5 Slew and capacitance
 ----------------------
@@ -136,12 +160,17 @@ grtrep-384a      repair on the global route, second global    2,145 to 800 pins 
                  route
 grtrep-384b      the same with a 30% margin for the route's   2,145 to 152 pins (at most 591 ps),    grt_repair.rst
                  lengthening                                  no capacitance miss, at global route
+pbgr-384a-route  the committed repair, routed in detail       338 pins (at most 1.062 ns) and 2      routed_pbgr.rst
+                                                              drivers, against 5,718 and 26
 ================ ============================================ ====================================== ==================
 
-The best routed figure is 5,718 pins and 26 drivers (release 1.0, with
-no repair after placement). Run pbgr-384a, the committed flow, leaves 141
-pins and one driver at global route. No
-database with the repair on the global route has been routed in detail.
+The best routed figure is 338 pins and 2 drivers (pbgr-384a-route, the
+committed repair on the global route), against 5,718 and 26 in release
+1.0 without it. The same database leaves 141 pins and one driver at
+global route. The electrical check also fails its port buffer item on
+the 16 scan outputs, which release 1.0 failed too; the flow after commit
+35edf3e puts a buffer at each of their pins (runs/port_buffers.rst
+section 6), not yet routed.
 The routed slew of a net was 1.10 to 1.46 times its global-route estimate
 in rowbus-384a, so the 152 pins left at global route bound what the route
 can reach with this flow.
@@ -164,10 +193,14 @@ rowbus-384a     staging buses along the bank pairs           953        30,404 v
 rootlane-384a   correction flag joined at the root           11,814     not routed                             congestion.rst
 release-1.0     keep-alive time flops on the register tree   1,342      26,507 violations, 13 DRC rules        release.rst
                                                                         (1,033 markers), 860 shorts
+pbgr-384a-route port buffers at their pins, slew repair on   1,262      25,327 violations, 13 DRC rules        routed_pbgr.rst
+                the global route                                        (957 markers), 905 shorts
 =============== ============================================ ========== ====================================== ======================
 
-The best overflow is rowbus-384a's, and the fewest router violations are
-release 1.0's. The remaining violations are end-of-line
+The best overflow is rowbus-384a's, and the fewest router violations and
+DRC markers are pbgr-384a-route's. Its overflow sits in one column at x 120
+to 140 um, from the staging row's centre gap up through the arbiter band,
+mostly on M6 and M4, while M7 carries 11% of its capacity. The remaining violations are end-of-line
 and cut spacing on M2 to M4 in the arbiter band, where global route asked
 for 90 to 99% of the M2 tracks. Lower cell density in the band and more
 router passes were not tried.
@@ -175,13 +208,24 @@ router passes were not tried.
 7 Abstract port timing
 ----------------------
 
-The hand-off views of rowbus-384a differ from the block's own port slack
+The hand-off views of rowbus-384a differed from the block's own port slack
 by more than 10 ps on 27 of 615 ports at SS and 12 at FF, up to 14.3 ps on
-staging data inputs. The check passed on the routed pass after its reference
-latencies were corrected (runs/handoff.rst). The failing ports have long pin
-nets, because their port buffers stood up to 112.6 um from their pins. Run
-portbuf-384a moved those buffers to the pins, which took the pin nets over
-10 fF of wire from 60 to 4 at global route (runs/port_buffers.rst). The
-check needs extracted parasitics, and no routed database with the change
-exists, so this item has two attempts and stays open. Release 1.0, built
-before the change, misses on 25 ports at SS and 19 at FF, up to 15.4 ps.
+staging data inputs, and release 1.0 on 25 ports at SS and 19 at FF, up
+to 15.4 ps. The failing ports had long pin nets, because their port
+buffers stood up to 112.6 um from their pins. The following table gives
+the attempts.
+
+================ ============================================ ====================================== ======================
+Run              Change                                       Figure                                 Record
+================ ============================================ ====================================== ======================
+routed-384       reference latencies of the view corrected    pass                                   handoff.rst
+release-1.0      (flow without the port buffer move, routed)  25 of 615 ports at SS beyond 10 ps,    release.rst
+                                                              up to 15.4 ps
+portbuf-384a     port buffers moved to their pins             pin nets over 10 fF from 60 to 4 at    port_buffers.rst
+                                                              global route
+pbgr-384a-route  the committed flow, routed in detail         pass, 615 ports in every mode at both  routed_pbgr.rst
+                                                              corners within 3.2 ps
+================ ============================================ ====================================== ======================
+
+The item is met on pbgr-384a-route, the first routed database with the
+port buffers at their pins.

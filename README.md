@@ -11,16 +11,20 @@ block has full scan, memory BIST on every macro and an IEEE 1149.1 TAP, and is
 built flat in ASAP7 at 900 MHz with OpenROAD-flow-scripts. It is **not signed
 off**. Release 1.0 (section "Release 1.0") is commit 21415df, built by
 `make signoff` from an empty build folder, and its sign-off leaves setup,
-hold, clocks, electrical rules, routing, DRC and LVS open. Every open item
-is listed with its best figure and cause in section "Open items" below,
-and runs/open_items.rst gives the attempts made on each.
+hold, clocks, electrical rules, routing, DRC and LVS open. The latest
+routed database, run pbgr-384a-route (the release RTL with the flow of
+commit 35edf3e), gives SIGNOFF OPEN with the same six checks open, and
+fails the own clock tree and scan capture checks (runs/routed_pbgr.rst).
+Every open item is listed with its best figure and cause in section "Open
+items" below, and runs/open_items.rst gives the attempts made on each.
 
-![Routed sqs, QUEUES = 384, release 1.0: signal wires on M2 to M7, with the six staging banks along the south edge](runs/sqs_route_release_384.png)
+![Routed sqs, QUEUES = 384, run pbgr-384a-route: signal wires on M2 to M7, with the six staging banks along the south edge](runs/sqs_route_pbgr_384.png)
 
 The block is built with `QUEUES` = 384 (six staging banks, ten macros).
 The statement estimated about 50,000 placed cells. At 384 queues, the
 accepted value nearest that estimate, synthesis gives 117,673 cells and the
-final database holds 123,678 placed cells (release 1.0). RTL freeze is
+final database holds 123,678 placed cells in release 1.0 and 128,559 in
+pbgr-384a-route, whose flow adds the repair buffers of the global route. RTL freeze is
 declared at commit c8c35a9 (runs/rtl_freeze.rst), with the outline of
 runs/outline.txt, which stays fixed. After the freeze, commits 0cb1efc,
 abe27e8 and 15aeb5a changed the arbiter for placed timing, commit f36318d
@@ -31,17 +35,21 @@ f7a687b loads the keep-alive time flops through an enable instead of 64
 clock gates, because their gated leaves caused the routed clock misses
 (runs/ungated_times.rst). Port behaviour is unchanged throughout. The
 commits after the release move the port buffers to their pins and repair
-slew on the global route (runs/port_buffers.rst, runs/grt_repair.rst);
-that flow has been run through global route only (run pbgr-384a). The
-picture shows the routed database of release 1.0.
+slew on the global route (runs/port_buffers.rst, runs/grt_repair.rst),
+which run pbgr-384a-route routed in detail. The flow after commit 35edf3e
+also moves the output registers' input gates to the pins and buffers the
+scan outputs (runs/port_buffers.rst section 6), and has been run through
+global route only (run cone-384a). The picture shows the routed database
+of pbgr-384a-route.
 
 ## Targets and results
 
 The following table gives each target with the figure measured so far and the
-run that measured it. Unless stated, figures come from release 1.0: the
-RTL and flow of commit 21415df, built from an empty build folder, routed
-in detail and measured by the `signoff` command and the own checks on its
-final database (runs/release.rst, runs/results_by_mode.rst).
+run that measured it. Unless stated, figures come from run
+pbgr-384a-route: the RTL of release 1.0 with the flow of commit 35edf3e,
+routed in detail and measured by the `signoff` command and the own checks
+of `make signoff` on its final database (runs/routed_pbgr.rst,
+runs/results_by_mode.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,37 +60,43 @@ final database (runs/release.rst, runs/results_by_mode.rst).
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (the last-flag survivor of this draw is caught by `+test=limits`) | `make test` |
 | Credit counts at arbitration | 6 cycles after the completion register | 5 by design (C5) | bench `+test=limits`, `+test=forward` |
 | BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
-| Placed cells | about 50,000, an estimate | 117,673 synthesized and 123,678 placed at `QUEUES` = 384 | release 1.0 |
-| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.66% at floorplan | release 1.0, scripts/check_outline.tcl |
-| Clock, core | 900 MHz at SS | -941.2 ps at SS and -309.6 ps at FF in func, capture and bist, extracted parasitics, in the pick loop and the correction flag; shift meets by 2,524.8 ps; not met | release 1.0 |
-| Hold | SS and FF, 8 ps uncertainty | -109.1 ps at SS and -144.6 ps at FF, on clk_csr to clk paths of the AXI4-Lite bridge; 1,847 hold buffers after the tree (2,187 with the port buffers at their pins, pbgr-384a); not met | release 1.0 |
-| Insertion delay, skew | 350 ps, 80 ps | 534.8 ps and 236.0 ps at SS, 407.6 ps and 222.5 ps at FF, at arbiter flops behind detoured clock trunks; 288.5 to 329.5 ps on the clk registers after the tree with estimated parasitics; not met | release 1.0, scripts/check_clock_tree.tcl |
-| Scan | 16 chains, lengths within one | 16 chains of 928 flops and 6 lockup latches; shift, capture, BIST through the TAP and TAP simulations pass on the final netlist | release 1.0 |
-| Modes | func, shift, capture, bist | every mode timed at SS, TT and FF; constraints, exceptions and corners checks pass | release 1.0 |
-| Routing | no overflow, M1 to M7 | 1,342 overflowing edges at global route, 26,507 router violations after four passes; not met | release 1.0 |
-| Power | workload at full rate | 70.45 mW at SS, an estimate (macro power as stated) | release 1.0 |
-| Static IR drop | 3% at 1.25x power (2.4% at the workload) | 2.13% (13.39 mV) at the workload; by mode 0.50% in shift and 1.17% in bist on VDD (scripts/ir_by_mode.tcl) | release 1.0 |
-| Port budgets | 40 to 55% external, by interface | dsp_tready misses setup by 490.4 ps at SS; hold at FF misses on cpl_tdata[71] (-43.7 ps), stg_tdata[8] (-39.1 ps), scan_out[3] (-32.6 ps), rst_n (-29.0 ps) and scan_in[9] (-10.5 ps); every other interface meets; port register skew 85.0 ps against 55.6 ps at dispatch store flops; not met | release 1.0, runs/results_by_mode.rst |
-| RTL equivalence | every register matched | every register proved on the final database | release 1.0 |
-| SLVT share | at most 35% of cells | 16.20% (20,037 of 123,678) | scripts/check_slvt.tcl on the final database |
+| Placed cells | about 50,000, an estimate | 117,673 synthesized and 128,559 placed at `QUEUES` = 384 (123,678 in release 1.0) | pbgr-384a-route |
+| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.66% at floorplan | pbgr-384a-route, scripts/check_outline.tcl |
+| Clock, core | 900 MHz at SS | -812.9 ps at SS and -226.4 ps at FF in func, capture and bist, extracted parasitics, in the correction flag of the pick loop; shift meets by 2,646.5 ps; not met | pbgr-384a-route |
+| Hold | SS and FF, 8 ps uncertainty | -108.4 ps at SS and -144.0 ps at FF, on clk_csr to clk paths of the AXI4-Lite bridge; 2,187 hold buffers after the tree; not met | pbgr-384a-route |
+| Insertion delay, skew | 350 ps, 80 ps | 552.5 ps and 255.0 ps at SS, 425.9 ps and 240.1 ps at FF, at arbiter flops behind detoured clock trunks (534.8 and 236.0 ps at SS in release 1.0); 460.8 ps and 151.0 ps already at global route; not met | pbgr-384a-route, scripts/check_clock_tree.tcl |
+| Clock slew | 60 ps at TT | 145.5 ps on 53 of 14,904 clock pins, at gated dispatch store leaves; not met | pbgr-384a-route |
+| Scan | 16 chains, lengths within one | 16 chains of 928 flops and 6 lockup latches; shift, BIST through the TAP and TAP simulations pass on the final netlist; capture fails on 153 flops that the RTL leaves unknown from an unreachable pointer value (runs/routed_pbgr.rst section 4); it passed on release 1.0 | pbgr-384a-route |
+| Modes | func, shift, capture, bist | every mode timed at SS, TT and FF; constraints, exceptions and corners checks pass | pbgr-384a-route |
+| Routing | no overflow, M1 to M7 | 1,262 overflowing edges at global route, 25,327 router violations after four passes, 13 DRC rules with 957 markers, 905 LVS shorts; not met | pbgr-384a-route |
+| Slew, capacitance | Liberty limits | 338 pins and 2 drivers over (5,718 and 26 in release 1.0); the 16 scan outputs have no port buffer; not met | pbgr-384a-route |
+| Power | workload at full rate | 70.54 mW at SS, an estimate (macro power as stated) | pbgr-384a-route |
+| Static IR drop | 3% at 1.25x power (2.4% at the workload) | 2.13% (13.39 mV) at the workload; by mode 0.50% in shift and 1.05% in bist on VDD (scripts/ir_by_mode.tcl) | pbgr-384a-route |
+| Port budgets | 40 to 55% external, by interface | dsp_tready misses setup by 331.8 ps at SS; hold at FF misses on stg_tdata[2] (-76.4 ps), cpl_tdata[67] (-75.6 ps), rst_n (-72.3 ps) and scan_out[6] (-16.7 ps); every other interface meets; port register skew 84.2 ps against 55.6 ps on 161 of 402 port registers; not met | pbgr-384a-route, runs/results_by_mode.rst |
+| Abstract port timing | views within 10 ps of the block | 615 ports within 3.2 ps in every mode at both corners | pbgr-384a-route, scripts/check_abstract.tcl |
+| RTL equivalence | every register matched | every register proved on the final database | pbgr-384a-route |
+| SLVT share | at most 35% of cells | 16.10% (20,701 of 128,559) | scripts/check_slvt.tcl on the final database |
 
 ## Open items
 
 The following table lists every item that is not met, with its best figure,
 the run that gave it, its cause and the number of attempts made on it
 (runs/open_items.rst). Each also stands in signoff/pending, with the
-figures of release 1.0.
+figures of pbgr-384a-route.
 
 | Item | Best figure | Run | Cause | Attempts |
 |---|---|---|---|---|
-| Setup at SS | -887.3 ps routed (-941.2 ps in release 1.0), -199.1 ps after the tree with the staging valids joined at the root | rowbus-384a, rootlane-384a | The pick loop and the correction flag cross the arbiter band two or three times, and their margin moves by 100 to 160 ps with placement and by up to 300 ps with the clock tree at global route | 4 |
-| Hold | -109.1 ps at SS, -144.6 ps at FF routed | release 1.0 | clk_csr to clk paths into the AXI4-Lite bridge, whose clk leaves arrive up to 212.7 ps after the clk_csr tree; the worst misses are no longer on the keep-alive scan links of rowbus-384a | 6 |
-| Clock insertion and skew | 534.8 ps and 236.0 ps routed | release 1.0 | Clock trunks detour at global route in the congested arbiter band; the keep-alive time flops, which were the latest sinks before, now hang on the register tree | 4 |
-| Clock slew at TT | 75.9 ps on 28 pins | release 1.0 | Dispatch store flop leaves; the gated keep-alive leaves of rowbus-384a (768.2 ps) are gone | 4 |
-| Slew, capacitance | 5,718 pins, 26 drivers routed; 141 pins at global route with the repair | release 1.0, pbgr-384a | Nets lengthened by the route; the repair on the global route (runs/grt_repair.rst) has not been routed yet | 3 |
-| Global route overflow | 953 | rowbus-384a | One column at x 120 to 140 um above the centre gap; the release placement overflowed by 1,342 | 5 |
-| Detailed route, DRC, LVS | 26,507 violations, 13 rules (1,033 markers), 860 shorts | release 1.0 | M2 to M4 end-of-line and cut spacing in the arbiter band | 3 |
-| Abstract port timing | 25 of 615 ports beyond 10 ps, up to 15.4 ps | release 1.0 | Port buffers up to 112.6 um from their pins; moved to the pins after the release (runs/port_buffers.rst), not yet routed | 2 |
+| Setup at SS | -812.9 ps routed, -199.1 ps after the tree with the staging valids joined at the root; dsp_tready -103.6 ps at global route with the output registers' input gates at the pins | pbgr-384a-route, rootlane-384a, cone-384a | The pick loop and the correction flag cross the arbiter band two or three times, and their margin moves by 100 to 300 ps with placement and with the clock tree at global route | 5 |
+| Hold | -108.4 ps at SS, -144.0 ps at FF routed | pbgr-384a-route | clk_csr to clk paths into the AXI4-Lite bridge, with the clk_csr tree 76.5 ps before the mean clk arrival at SS; input ports at FF, whose hold buffers were sized before the route | 6 |
+| Clock insertion and skew | 534.8 ps and 236.0 ps routed; 372.4 ps and 84.2 ps at global route with the trunks on M6 and M7 | release 1.0, clkm6-384a | Clock trunks detour at global route in the congested arbiter band; trunks on M6 and M7 raise the overflow by 60% | 5 |
+| Clock slew at TT | 75.9 ps on 28 pins | release 1.0 | Gated dispatch store leaves (145.5 ps on 53 pins in pbgr-384a-route) | 4 |
+| Slew, capacitance | 338 pins, 2 drivers routed; 16 scan outputs without a port buffer | pbgr-384a-route | Nets lengthened by the route beyond the 30% margin of the repair on the global route; the scan output buffers are in the flow after commit 35edf3e, not routed | 3 |
+| Global route overflow | 953 | rowbus-384a | One column at x 120 to 140 um from the centre gap up through the arbiter band, on M6 and M4; pbgr-384a overflowed by 1,262 | 5 |
+| Detailed route, DRC, LVS | 25,327 violations, 13 rules (957 markers), 905 shorts | pbgr-384a-route | M2 to M4 end-of-line and cut spacing in the arbiter band, from the overflowing global route | 3 |
+| Scan capture | 153 flops unknown in the RTL | pbgr-384a-route | A random load of an unreachable value into the store's read pointer, which the RTL reads beyond its array; the netlist captured known values | 0 |
+
+The abstract port timing, open on release 1.0, passes on
+pbgr-384a-route (runs/open_items.rst section 7).
 
 ## Release 1.0
 
@@ -150,8 +164,8 @@ floorplan and scan check after detailed placement.
 | `make bumps` | Regenerates signoff/sqs.bumps.toml, the bump feed points, from the floorplan |
 
 Open items stand in signoff/pending with their figures: the sign-off
-command's failed checks of release 1.0 under its own keys, and the
-clock tree under the project's. Items of the project's own floorplan check
+command's open checks of pbgr-384a-route under its own keys, and the
+clock tree and the scan capture under the project's. Items of the project's own floorplan check
 are listed as `floorplan.NAME`, and none is open.
 
 The statement of work estimated about 50,000 placed cells. `QUEUES` is set
