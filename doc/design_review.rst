@@ -163,7 +163,9 @@ placement read -627.5, -678.6 and -925.6 ps at global route on the same
 paths (runs/leaf_span.rst), so the loop's margin also moves with the
 global route of nets beside it. Release 1.0 (commit 21415df), whose RTL
 differs only in the keep-alive time flops, misses by -941.2 ps on the same
-paths (runs/release.rst). R9 stays open.
+paths (runs/release.rst), and the same RTL with the port buffers at their
+pins and slew repair on the global route by -812.9 ps, in the correction
+flag (run pbgr-384a-route, runs/routed_pbgr.rst). R9 stays open.
 
 The bench's ``+test=limits`` also walks every queue through its last credit
 and its last command in each of the four classes, and sends an urgent

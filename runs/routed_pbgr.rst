@@ -149,9 +149,14 @@ seven entries and a 3-bit read pointer, so a random load of 7 into
 ``store_read``, which reset and normal operation never reach, reads
 beyond the array. The RTL then gives an unknown value, and the netlist the
 value of its decode. The pattern depends on the chain order, which
-changed with the placement, so release 1.0 passed the same check. The
-pointer value was inferred from the RTL and not read from a dump. The
-check stays as it is and is listed as open.
+changed with the placement, so release 1.0 passed the same check. A run
+of one pattern with a copy of the bench that prints the RTL's dispatch
+state after the load read::
+
+    DEBUG pattern 0 rtl store_read 7 store_count 3 dsp_tvalid 1 dsp_tready 1
+
+so the head register loads from the eighth entry of a seven-entry array.
+The check stays as it is and is listed as open.
 
 5 Dispatch ready input
 ----------------------
