@@ -142,6 +142,7 @@ module sqs_dispatch #(parameter int QUEUES = 512, localparam int QI = $clog2(QUE
   logic [STORE-1:0][127:0]      store_data;
   logic [STORE-1:0][25:0]       store_user;
   logic [2:0]                   store_read;
+  logic [2:0]                   head_index;
   logic [STORE-1:0]             store_write;
   logic [3:0]                   store_count;
   logic                         head_load;
@@ -407,11 +408,15 @@ module sqs_dispatch #(parameter int QUEUES = 512, localparam int QI = $clog2(QUE
     end
   end
 
+  // A read pointer past the last entry is reached only by a scan load. It
+  // reads the last entry, so that capture has a defined result.
+  assign head_index = (store_read < 3'(STORE)) ? store_read : 3'(STORE - 1);
+
   always_ff @(posedge clk) begin
     if (head_load) begin
       if (store_count != 4'd0) begin
-        dsp_tdata <= store_data[store_read];
-        dsp_tuser <= store_user[store_read];
+        dsp_tdata <= store_data[head_index];
+        dsp_tuser <= store_user[head_index];
       end else begin
         dsp_tdata <= a4_data;
         dsp_tuser <= push_user;
