@@ -441,9 +441,10 @@ module scan_capture_tb;
     $finish;
   end
 
-  // TAP setup takes about 50 tck cycles, each shift pass MAP_LONGEST
+  // TAP setup takes about 50 tck cycles, each shift pass MAP_LONGEST, and
+  // the flush pass comes ahead of the PATTERN_LIMIT + 1 pattern passes
   initial begin
-    #(PERIOD * (RESET_CYCLES + 200 + (PATTERN_LIMIT + 1) * (MAP_LONGEST + 4)));
+    #(PERIOD * (RESET_CYCLES + 200 + (PATTERN_LIMIT + 2) * (MAP_LONGEST + 4)));
     $display("CAPTURE FAIL: watchdog");
     $finish;
   end
