@@ -76,7 +76,8 @@ clkm4-384a         384    global route   -707   -997,362   -66  1,121    n/a    
 clkm5-384a         384    global route   -625   -1,076,320 -51  1,545    n/a     n/a       clock_layers.rst
 clkm6-384a         384    global route   -698   -1,025,107 -21  1,793    n/a     n/a       clock_layers.rst
 cone-384a          384    global route   -908   -967,095   -76  1,374    n/a     n/a       port_buffers.rst
-cone-384b          384    detailed place -221   n/a        n/a  n/a      n/a     n/a       port_buffers.rst
+cone-384b          384    global route   -634   -759,782   -150 1,378    n/a     n/a       port_buffers.rst
+store-384a         384    global route   -748   -1,088,934 -161 2,018    n/a     n/a       scan_capture.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -172,5 +173,7 @@ clkm runs route the tree database of pbgr-384a globally once, with the
 clock nets on M4, M5 or M6 to M7, and report that route without the
 repair pass. The run cone-384a adds the move of the output registers'
 input gates to pbgr-384a, from global placement through global route at
-4 threads. The run cone-384b adds the scan output buffers and stops
-after detailed placement.
+4 threads. The run cone-384b adds the scan output buffers, and its clock
+tree and global route ran at 8 threads. The run store-384a is the RTL of
+commit 1d209e6, whose dispatch store reads a defined entry for every
+pointer value, through global route with the same flow at 4 threads.
