@@ -163,8 +163,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(SQS_FLOW)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
-# Timing is repaired after the tree, not again at global route, where the
-# stock repair of this netlist's setup misses would take hours.
+# Setup is repaired after the tree, not again at global route, where the
+# stock repair of this netlist's setup misses would take hours. Hold is
+# repaired again on the global route by grt_hold.tcl.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Slew and capacitance are repaired again on the global route. The margin,

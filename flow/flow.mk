@@ -69,7 +69,8 @@ GPL_KEY       := $(call flow_key,$(FLOORPLAN_KEY),$(GPL_INPUTS))
 PLACE_KEY     := $(call flow_key,$(GPL_KEY),$(PLACE_INPUTS))
 CTS_KEY       := $(call flow_key,$(PLACE_KEY) $(CTS_SETTINGS),$(CTS_INPUTS))
 GRT_KEY       := $(call flow_key,$(CTS_KEY) $(GRT_SETTINGS),$(FLOW_ROOT)/flow/fastroute.tcl \
-                   $(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/grt_repair.tcl)
+                   $(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/grt_repair.tcl \
+                   $(FLOW_ROOT)/flow/grt_hold.tcl)
 ROUTE_KEY     := $(call flow_key,$(GRT_KEY) $(ROUTE_SETTINGS),)
 ECO_KEY       := $(call flow_key,$(ROUTE_KEY) $(ECO_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl)
 FINAL_KEY     := $(call flow_key,$(ECO_KEY) $(FINAL_SETTINGS),)
@@ -127,9 +128,10 @@ $(FLOW_STAMPS)/cts.$(CTS_KEY): | $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	$(ORFS) do-4_1_cts do-4_cts
 	touch $@
 
-# Global route and antenna repair, then slew and capacitance repair on the
-# routed lengths and a second global route. The ORFS run target tees the
-# log, so each step is judged by the database that it writes.
+# Global route and antenna repair, slew and capacitance repair on the
+# routed lengths and a second global route, then hold repair on that route.
+# The ORFS run target tees the log, so each step is judged by the database
+# that it writes.
 $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
 	rm -f $(FLOW_STAMPS)/grt.*
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/route.guide
@@ -137,6 +139,9 @@ $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
 	test -f $(FLOW_RESULTS)/5_1_grt.odb
 	mv $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_first.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	test -f $(FLOW_RESULTS)/5_1_grt.odb
+	mv $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_repaired.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 	test -f $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
 
