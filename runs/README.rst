@@ -77,7 +77,9 @@ clkm5-384a         384    global route   -625   -1,076,320 -51  1,545    n/a    
 clkm6-384a         384    global route   -698   -1,025,107 -21  1,793    n/a     n/a       clock_layers.rst
 cone-384a          384    global route   -908   -967,095   -76  1,374    n/a     n/a       port_buffers.rst
 cone-384b          384    global route   -634   -759,782   -150 1,378    n/a     n/a       port_buffers.rst
+cone-384b-route    384    sign-off       -825   -1,198,000 -185 1,378    27,693  18,199    routed_cone.rst
 store-384a         384    global route   -748   -1,088,934 -161 2,018    n/a     n/a       scan_capture.rst
+store-384a-hold    384    global route   -748   -1,088,934 -14  n/a      n/a     n/a       grt_hold.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -177,3 +179,8 @@ input gates to pbgr-384a, from global placement through global route at
 tree and global route ran at 8 threads. The run store-384a is the RTL of
 commit 1d209e6, whose dispatch store reads a defined entry for every
 pointer value, through global route with the same flow at 4 threads.
+The run cone-384b-route is cone-384b routed in detail and timed by the
+sign-off run of ``make signoff``, as pbgr-384a-route. The run
+store-384a-hold applies the hold repair of flow/grt_hold.tcl to the global
+route of store-384a. The incremental route of that step reports no
+overflow.

@@ -152,7 +152,7 @@ floorplan and scan check after detailed placement.
 | `make ci` | `make test`, the flow through placement, early constraint check, floorplan check |
 | `make model` | Murphi models of the credit protocol and pipelines (outside CI) |
 | `make formal` | Proofs of two arbiter terms that the bench cannot reach (outside CI): the configuration-load term of the correction flag at 64 and 384 queues, and the left-zero term of a landing last command at 64 and 128 |
-| `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages, each rerun only when its inputs change; `make grt` routes globally, repairs slew and capacitance on that route and routes again; `make eco` runs the post-route ECO when config.mk turns it on, then places the filler cells |
+| `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages, each rerun only when its inputs change; `make grt` routes globally, repairs slew and capacitance on that route, routes again and repairs hold on the second route; `make eco` runs the post-route ECO when config.mk turns it on, then places the filler cells |
 | `make placed-timing-check` | Worst setup slack after detailed placement in func, capture and bist at SS with estimated parasitics, against -56 ps (five percent of the period) |
 | `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, the chain order against the scan connections, and the netlist simulations of scan shift, scan capture, BIST through the TAP and the TAP (`CHECK_NETLIST` names another netlist) |
 | `make signoff` | Every stage to GDS, then the whole `signoff` run, the own checks, the hand-off views and their check and the IR drop by mode in four parallel jobs (`SIGNOFF_JOBS`), then the tables by mode; fails if any of them fails. With two more sign-off runs beside it, the 47 GB machine ran out of memory |
