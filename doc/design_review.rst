@@ -165,7 +165,11 @@ global route of nets beside it. Release 1.0 (commit 21415df), whose RTL
 differs only in the keep-alive time flops, misses by -941.2 ps on the same
 paths (runs/release.rst), and the same RTL with the port buffers at their
 pins and slew repair on the global route by -812.9 ps, in the correction
-flag (run pbgr-384a-route, runs/routed_pbgr.rst). R9 stays open.
+flag (run pbgr-384a-route, runs/routed_pbgr.rst). With the output
+registers' input gates also at the pins it misses by -824.7 ps, in the
+pick loop itself (run cone-384b-route, runs/routed_cone.rst), and two
+netlists that differ in one read decode of the dispatch store read -634.4
+and -747.8 ps at global route. R9 stays open.
 
 The bench's ``+test=limits`` also walks every queue through its last credit
 and its last command in each of the four classes, and sends an urgent

@@ -212,7 +212,12 @@ hold only when its register's clock arrives near the reference register's
 (section 3.4). The flow after release 1.0 places the port buffers at their
 pins. Routed in detail (run pbgr-384a-route), it takes ``dsp_tready`` to
 -331.8 ps, while the input hold misses grow to 76.4 ps at ``stg_tdata[2]``
-(runs/routed_pbgr.rst).
+(runs/routed_pbgr.rst). The flow of commit bd2507f also moves the output
+registers' input gates to the pins and buffers the scan outputs. Routed
+(run cone-384b-route), it takes ``dsp_tready`` to -201.4 ps, and the
+input hold misses to 14.9 ps at ``cpl_tdata[84]``, with every port
+register but one within 55.6 ps of the mean arrival
+(runs/routed_cone.rst).
 
 3.4 Clock insertion delay
 -------------------------
@@ -561,7 +566,8 @@ func, by up to 15.4 ps, on ``stg_tdata`` and ``cpl_tdata`` inputs, and on
 rowbus-384a it failed on 27 and 12. The flow after release 1.0 moves the
 port buffers to their pins, which takes these pin nets under 3 fF
 (runs/port_buffers.rst). Routed in detail (run pbgr-384a-route), it
-passes on every port in every mode at both corners, within 3.2 ps. On the routed
+passes on every port in every mode at both corners, within 3.2 ps, and
+within 2.9 ps on cone-384b-route. On the routed
 pass it failed on 7 of 615 ports in every mode and
 corner, and every other port is within 9.3 ps. The view is up to 16.5 ps
 optimistic on ``rf_qid`` bits 0, 1, 2, 4, 6 and 8, and 14.6 ps pessimistic

@@ -11,8 +11,9 @@ Open items and their attempts
 -------
 
 Every item that the routed databases of rowbus-384a (commit addb85e),
-release 1.0 (commit 21415df, the current RTL) and pbgr-384a-route (the
-flow of commit 35edf3e on the same RTL) do not meet is listed below
+release 1.0 (commit 21415df), pbgr-384a-route (the flow of commit
+35edf3e on the release RTL) and cone-384b-route (the flow of commit
+bd2507f on the same RTL) do not meet is listed below
 with the attempts made on it, its best figure and what limits it. An attempt counts here when it changed the design or
 the flow for a cause found in a report, and was measured at global route or
 later. Figures are at SS unless a corner is named. The records named in the
@@ -45,6 +46,7 @@ release-1.0    keep-alive time flops on the register tree       -229.4     -695.
 pbgr-384a      port buffers at their pins, slew repair on the   -221.1     -604.3     -812.9     routed_pbgr.rst
                global route
 cone-384a      output registers' input gates at their pins      -221.1     -908.2     not routed port_buffers.rst section 6
+cone-384b      the same with the scan output buffers, routed    -221.1     -634.4     -824.7     routed_cone.rst
 ============== ================================================ ========== ========== ========== ============================
 
 The best routed figure is -812.9 ps (pbgr-384a-route), on the correction
@@ -52,7 +54,10 @@ flag from ``u_stage.write_qid[6]``; release 1.0 reads -941.2 ps on the
 same two loops. ``dsp_tready``, which missed by 490.4 ps in release 1.0,
 reads -269.9 ps at the global route of pbgr-384a and -103.6 ps in
 cone-384a, where it ends at a store entry's clock gate instead of the
-output register. Both loops cross the
+output register, and -201.4 ps routed in cone-384b-route. The RTL of
+commit 1d209e6, which differs in one read decode of the dispatch store,
+read -747.8 ps at global route against -634.4 ps for cone-384b (run
+store-384a), with the worst path in the pick loop both times. Both loops cross the
 arbiter band two or three times, and the band's congestion lengthens them
 at global route and again in the route. The same placement read -627.5,
 -678.6 and -925.6 ps at global route with three clock trees (runs
@@ -87,6 +92,12 @@ pbgr-384a-route     (port buffers at their pins, routed, no ECO)  -108.4 ps SS, 
                                                                   bridge paths (u_csr.req_wdata)
 clkm6-384a          clock trunks on M6 and M7                     -20.6 ps at global route against       clock_layers.rst
                                                                   -65.8 ps, overflow 1,121 to 1,793
+cone-384b-route     (output register cones at their pins, routed) -92.8 ps SS, -184.6 ps FF, on write    routed_cone.rst
+                                                                  buffer entries into staging bank data
+                                                                  inputs; input hold -14.9 ps at FF
+store-384a-hold     hold repair on the global route, with the     -161.1 to -14.1 ps at FF at global     grt_hold.rst
+                    port reference read after its parasitics      route, 30 endpoints left, 1,856
+                                                                  buffers; not routed
 =================== ============================================= ====================================== =====================
 
 The best routed figure is -144.0 ps at FF (pbgr-384a-route; -144.6 ps in
@@ -127,6 +138,9 @@ pbgr-384a      (routed, same tree script)                     552.5 ps and 255.0
 clkm6-384a     clock trunks on M6 and M7 at global route      372.4 ps and 84.2 ps at global     clock_layers.rst
                                                               route against 460.8 and 151.0 ps;
                                                               overflow 1,121 to 1,793
+cone-384b      (routed, same tree script)                     609.8 ps and 303.6 ps; slew 131.8  routed_cone.rst
+                                                              ps at TT on 22 pins; port register
+                                                              skew 60.4 ps on 1 of 418
 ============== ============================================== ================================== =================
 
 The best routed figure is 552.4 ps and 200.8 ps (routed-384). On the RTL
@@ -162,15 +176,16 @@ grtrep-384b      the same with a 30% margin for the route's   2,145 to 152 pins 
                  lengthening                                  no capacitance miss, at global route
 pbgr-384a-route  the committed repair, routed in detail       338 pins (at most 1.062 ns) and 2      routed_pbgr.rst
                                                               drivers, against 5,718 and 26
+cone-384b-route  the same repair, scan outputs buffered       389 pins (at most 0.741 ns), no        routed_cone.rst
+                                                              capacitance or port buffer miss
 ================ ============================================ ====================================== ==================
 
 The best routed figure is 338 pins and 2 drivers (pbgr-384a-route, the
 committed repair on the global route), against 5,718 and 26 in release
 1.0 without it. The same database leaves 141 pins and one driver at
-global route. The electrical check also fails its port buffer item on
-the 16 scan outputs, which release 1.0 failed too; the flow after commit
-35edf3e puts a buffer at each of their pins (runs/port_buffers.rst
-section 6), not yet routed.
+global route. cone-384b-route has 389 pins and no capacitance miss, and
+its scan output buffers pass the port buffer item, which release 1.0 and
+pbgr-384a-route failed.
 The routed slew of a net was 1.10 to 1.46 times its global-route estimate
 in rowbus-384a, so the 152 pins left at global route bound what the route
 can reach with this flow.
@@ -195,6 +210,8 @@ release-1.0     keep-alive time flops on the register tree   1,342      26,507 v
                                                                         (1,033 markers), 860 shorts
 pbgr-384a-route port buffers at their pins, slew repair on   1,262      25,327 violations, 13 DRC rules        routed_pbgr.rst
                 the global route                                        (957 markers), 905 shorts
+cone-384b-route output register cones at their pins, scan    1,378      27,693 violations, 13 DRC rules        routed_cone.rst
+                output buffers                                          (1,051 markers), 888 shorts
 =============== ============================================ ========== ====================================== ======================
 
 The best overflow is rowbus-384a's, and the fewest router violations and
@@ -229,3 +246,24 @@ pbgr-384a-route  the committed flow, routed in detail         pass, 615 ports in
 
 The item is met on pbgr-384a-route, the first routed database with the
 port buffers at their pins.
+
+8 Scan capture
+--------------
+
+The capture simulation of pbgr-384a-route failed on the dispatch head
+register, which the RTL loads from past the end of the seven-entry store
+when a scan load puts 7 into its read pointer. The following table gives
+the attempts.
+
+================ ============================================ ====================================== ======================
+Run              Change                                       Figure                                 Record
+================ ============================================ ====================================== ======================
+pbgr-384a-route  (release RTL, routed)                        153 flops unknown in the RTL           routed_pbgr.rst
+store-384a       the store reads its last entry for a pointer 26 patterns pass on the placed         scan_capture.rst
+                 past it (commit 1d209e6)                     netlist, three of them with the load
+                                                              that failed before
+================ ============================================ ====================================== ======================
+
+cone-384b-route, on the release RTL, passed its two patterns because
+they did not load that pointer value. The fix has not been run on a
+routed database.

@@ -12,19 +12,22 @@ built flat in ASAP7 at 900 MHz with OpenROAD-flow-scripts. It is **not signed
 off**. Release 1.0 (section "Release 1.0") is commit 21415df, built by
 `make signoff` from an empty build folder, and its sign-off leaves setup,
 hold, clocks, electrical rules, routing, DRC and LVS open. The latest
-routed database, run pbgr-384a-route (the release RTL with the flow of
-commit 35edf3e), gives SIGNOFF OPEN with the same six checks open, and
-fails the own clock tree and scan capture checks (runs/routed_pbgr.rst).
+routed database, run cone-384b-route (the release RTL with the flow of
+commit bd2507f), gives SIGNOFF OPEN with the same six checks open, and
+fails the own clock tree check (runs/routed_cone.rst). The RTL and flow of
+the current commit have been built through global route only (runs
+store-384a and store-384a-hold).
 Every open item is listed with its best figure and cause in section "Open
 items" below, and runs/open_items.rst gives the attempts made on each.
 
-![Routed sqs, QUEUES = 384, run pbgr-384a-route: signal wires on M2 to M7, with the six staging banks along the south edge](runs/sqs_route_pbgr_384.png)
+![Routed sqs, QUEUES = 384, run cone-384b-route: signal wires on M2 to M7, with the six staging banks along the south edge](runs/sqs_route_cone_384.png)
 
 The block is built with `QUEUES` = 384 (six staging banks, ten macros).
 The statement estimated about 50,000 placed cells. At 384 queues, the
 accepted value nearest that estimate, synthesis gives 117,673 cells and the
-final database holds 123,678 placed cells in release 1.0 and 128,559 in
-pbgr-384a-route, whose flow adds the repair buffers of the global route. RTL freeze is
+final database holds 123,678 placed cells in release 1.0 and 128,829 in
+cone-384b-route, whose flow adds the repair buffers of the global route.
+The RTL of commit 1d209e6 synthesizes to 118,508 cells (run store-384a). RTL freeze is
 declared at commit c8c35a9 (runs/rtl_freeze.rst), with the outline of
 runs/outline.txt, which stays fixed. After the freeze, commits 0cb1efc,
 abe27e8 and 15aeb5a changed the arbiter for placed timing, commit f36318d
@@ -36,19 +39,22 @@ clock gates, because their gated leaves caused the routed clock misses
 (runs/ungated_times.rst). Port behaviour is unchanged throughout. The
 commits after the release move the port buffers to their pins and repair
 slew on the global route (runs/port_buffers.rst, runs/grt_repair.rst),
-which run pbgr-384a-route routed in detail. The flow after commit 35edf3e
+which run pbgr-384a-route routed in detail. The flow of commit bd2507f
 also moves the output registers' input gates to the pins and buffers the
-scan outputs (runs/port_buffers.rst section 6), and has been run through
-global route only (run cone-384a). The picture shows the routed database
-of pbgr-384a-route.
+scan outputs (runs/port_buffers.rst section 6), which run cone-384b-route
+routed in detail. Commit 1d209e6 makes the dispatch store's read defined
+for every pointer value, which the scan capture check needs
+(runs/scan_capture.rst), and commit 8f9de89 repairs hold on the global
+route (runs/grt_hold.rst). The picture shows the routed database of
+cone-384b-route.
 
 ## Targets and results
 
 The following table gives each target with the figure measured so far and the
 run that measured it. Unless stated, figures come from run
-pbgr-384a-route: the RTL of release 1.0 with the flow of commit 35edf3e,
+cone-384b-route: the RTL of release 1.0 with the flow of commit bd2507f,
 routed in detail and measured by the `signoff` command and the own checks
-of `make signoff` on its final database (runs/routed_pbgr.rst,
+of `make signoff` on its final database (runs/routed_cone.rst,
 runs/results_by_mode.rst).
 
 | Target | Limit | Measured | Run |
@@ -60,43 +66,43 @@ runs/results_by_mode.rst).
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (the last-flag survivor of this draw is caught by `+test=limits`) | `make test` |
 | Credit counts at arbitration | 6 cycles after the completion register | 5 by design (C5) | bench `+test=limits`, `+test=forward` |
 | BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
-| Placed cells | about 50,000, an estimate | 117,673 synthesized and 128,559 placed at `QUEUES` = 384 (123,678 in release 1.0) | pbgr-384a-route |
-| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.66% at floorplan | pbgr-384a-route, scripts/check_outline.tcl |
-| Clock, core | 900 MHz at SS | -812.9 ps at SS and -226.4 ps at FF in func, capture and bist, extracted parasitics, in the correction flag of the pick loop; shift meets by 2,646.5 ps; not met | pbgr-384a-route |
-| Hold | SS and FF, 8 ps uncertainty | -108.4 ps at SS and -144.0 ps at FF, on clk_csr to clk paths of the AXI4-Lite bridge; 2,187 hold buffers after the tree; not met | pbgr-384a-route |
-| Insertion delay, skew | 350 ps, 80 ps | 552.5 ps and 255.0 ps at SS, 425.9 ps and 240.1 ps at FF, at arbiter flops behind detoured clock trunks (534.8 and 236.0 ps at SS in release 1.0); 460.8 ps and 151.0 ps already at global route; not met | pbgr-384a-route, scripts/check_clock_tree.tcl |
-| Clock slew | 60 ps at TT | 145.5 ps on 53 of 14,904 clock pins, at gated dispatch store leaves; not met | pbgr-384a-route |
-| Scan | 16 chains, lengths within one | 16 chains of 928 flops and 6 lockup latches; shift, BIST through the TAP and TAP simulations pass on the final netlist; capture fails on 153 flops that the RTL leaves unknown from an unreachable pointer value (runs/routed_pbgr.rst section 4); it passed on release 1.0 | pbgr-384a-route |
-| Modes | func, shift, capture, bist | every mode timed at SS, TT and FF; constraints, exceptions and corners checks pass | pbgr-384a-route |
-| Routing | no overflow, M1 to M7 | 1,262 overflowing edges at global route, 25,327 router violations after four passes, 13 DRC rules with 957 markers, 905 LVS shorts; not met | pbgr-384a-route |
-| Slew, capacitance | Liberty limits | 338 pins and 2 drivers over (5,718 and 26 in release 1.0); the 16 scan outputs have no port buffer; not met | pbgr-384a-route |
-| Power | workload at full rate | 70.54 mW at SS, an estimate (macro power as stated) | pbgr-384a-route |
-| Static IR drop | 3% at 1.25x power (2.4% at the workload) | 2.13% (13.39 mV) at the workload; by mode 0.50% in shift and 1.05% in bist on VDD (scripts/ir_by_mode.tcl) | pbgr-384a-route |
-| Port budgets | 40 to 55% external, by interface | dsp_tready misses setup by 331.8 ps at SS; hold at FF misses on stg_tdata[2] (-76.4 ps), cpl_tdata[67] (-75.6 ps), rst_n (-72.3 ps) and scan_out[6] (-16.7 ps); every other interface meets; port register skew 84.2 ps against 55.6 ps on 161 of 402 port registers; not met | pbgr-384a-route, runs/results_by_mode.rst |
-| Abstract port timing | views within 10 ps of the block | 615 ports within 3.2 ps in every mode at both corners | pbgr-384a-route, scripts/check_abstract.tcl |
-| RTL equivalence | every register matched | every register proved on the final database | pbgr-384a-route |
-| SLVT share | at most 35% of cells | 16.10% (20,701 of 128,559) | scripts/check_slvt.tcl on the final database |
+| Placed cells | about 50,000, an estimate | 117,673 synthesized and 128,829 placed at `QUEUES` = 384 (123,678 in release 1.0); 118,508 synthesized for the RTL of commit 1d209e6 | cone-384b-route, store-384a |
+| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.66% at floorplan (51.72% for the RTL of commit 1d209e6) | cone-384b-route, scripts/check_outline.tcl |
+| Clock, core | 900 MHz at SS | -824.7 ps at SS and -163.0 ps at FF in func, capture and bist, extracted parasitics, in the pick loop (-812.9 ps in pbgr-384a-route); shift meets by 2,638.0 ps; not met | cone-384b-route |
+| Hold | SS and FF, 8 ps uncertainty | -92.8 ps at SS on an arbiter scan link and -184.6 ps at FF on write buffer entries into staging bank data inputs; the hold repair on the global route of commit 8f9de89 reads -14.1 ps at FF at global route, not routed; not met | cone-384b-route, store-384a-hold |
+| Insertion delay, skew | 350 ps, 80 ps | 609.8 ps and 303.6 ps at SS, 478.0 ps and 279.2 ps at FF, at arbiter flops behind detoured clock trunks (534.8 and 236.0 ps at SS in release 1.0); not met | cone-384b-route, scripts/check_clock_tree.tcl |
+| Clock slew | 60 ps at TT | 131.8 ps on 22 of 14,904 clock pins, at gated dispatch store leaves; not met | cone-384b-route |
+| Scan | 16 chains, lengths within one | 16 chains of 928 flops and 6 lockup latches; shift, capture, BIST through the TAP and TAP simulations pass on the final netlist; the capture pass rests on loads that did not reach the store read that failed pbgr-384a-route, and the RTL fix passes 26 patterns on the placed netlist of store-384a (runs/scan_capture.rst) | cone-384b-route, store-384a |
+| Modes | func, shift, capture, bist | every mode timed at SS, TT and FF; constraints, exceptions and corners checks pass | cone-384b-route |
+| Routing | no overflow, M1 to M7 | 1,378 overflowing edges at global route, 27,693 router violations after four passes, 13 DRC rules with 1,051 markers, 888 LVS shorts; not met | cone-384b-route |
+| Slew, capacitance | Liberty limits | 389 pins over the slew limit, no driver over its capacitance, every port buffered (5,718 and 26 in release 1.0); not met | cone-384b-route |
+| Power | workload at full rate | 70.64 mW at SS, an estimate (macro power as stated) | cone-384b-route |
+| Static IR drop | 3% at 1.25x power (2.4% at the workload) | 2.13% (13.39 mV) at the workload; by mode 0.50% in shift and 1.24% in bist on VDD (scripts/ir_by_mode.tcl) | cone-384b-route |
+| Port budgets | 40 to 55% external, by interface | dsp_tready misses setup by 201.4 ps at SS; hold at FF misses on cpl_tdata[84] (-14.9 ps), scan_in[12] (-5.4 ps), stg_tdata[9] (-5.1 ps) and scan_out[3] (-0.7 ps); every other interface meets; port register skew 60.4 ps against 55.6 ps on 1 of 418 port registers in capture; not met | cone-384b-route, runs/results_by_mode.rst |
+| Abstract port timing | views within 10 ps of the block | 615 ports within 2.9 ps in every mode at both corners | cone-384b-route, scripts/check_abstract.tcl |
+| RTL equivalence | every register matched | every register proved on the final database | cone-384b-route |
+| SLVT share | at most 35% of cells | 15.91% (20,497 of 128,829) | scripts/check_slvt.tcl on the final database |
 
 ## Open items
 
 The following table lists every item that is not met, with its best figure,
 the run that gave it, its cause and the number of attempts made on it
 (runs/open_items.rst). Each also stands in signoff/pending, with the
-figures of pbgr-384a-route.
+figures of cone-384b-route.
 
 | Item | Best figure | Run | Cause | Attempts |
 |---|---|---|---|---|
-| Setup at SS | -812.9 ps routed, -199.1 ps after the tree with the staging valids joined at the root; dsp_tready -103.6 ps at global route with the output registers' input gates at the pins | pbgr-384a-route, rootlane-384a, cone-384a | The pick loop and the correction flag cross the arbiter band two or three times, and their margin moves by 100 to 300 ps with placement and with the clock tree at global route | 5 |
-| Hold | -108.4 ps at SS, -144.0 ps at FF routed | pbgr-384a-route | clk_csr to clk paths into the AXI4-Lite bridge, with the clk_csr tree 76.5 ps before the mean clk arrival at SS; input ports at FF, whose hold buffers were sized before the route | 6 |
-| Clock insertion and skew | 534.8 ps and 236.0 ps routed; 372.4 ps and 84.2 ps at global route with the trunks on M6 and M7 | release 1.0, clkm6-384a | Clock trunks detour at global route in the congested arbiter band; trunks on M6 and M7 raise the overflow by 60% | 5 |
-| Clock slew at TT | 75.9 ps on 28 pins | release 1.0 | Gated dispatch store leaves (145.5 ps on 53 pins in pbgr-384a-route) | 4 |
-| Slew, capacitance | 338 pins, 2 drivers routed; 16 scan outputs without a port buffer | pbgr-384a-route | Nets lengthened by the route beyond the 30% margin of the repair on the global route; the scan output buffers are in the flow after commit 35edf3e, not routed | 3 |
-| Global route overflow | 953 | rowbus-384a | One column at x 120 to 140 um from the centre gap up through the arbiter band, on M6 and M4; pbgr-384a overflowed by 1,262 | 5 |
-| Detailed route, DRC, LVS | 25,327 violations, 13 rules (957 markers), 905 shorts | pbgr-384a-route | M2 to M4 end-of-line and cut spacing in the arbiter band, from the overflowing global route | 3 |
-| Scan capture | 153 flops unknown in the RTL | pbgr-384a-route | A random load of an unreachable value into the store's read pointer, which the RTL reads beyond its array; the netlist captured known values | 0 |
+| Setup at SS | -812.9 ps routed, -199.1 ps after the tree with the staging valids joined at the root; dsp_tready -201.4 ps routed with the output registers' input gates at the pins | pbgr-384a-route, rootlane-384a, cone-384b-route | The pick loop and the correction flag cross the arbiter band two or three times, and their margin moves by 100 to 300 ps with placement and with the clock tree at global route (-634.4 and -747.8 ps at global route for two netlists that differ in one read decode) | 6 |
+| Hold | -92.8 ps at SS (cone-384b-route) and -144.0 ps at FF (pbgr-384a-route) routed; -14.1 ps at FF at global route with the hold repair on that route | cone-384b-route, pbgr-384a-route, store-384a-hold | Hold was repaired only on placement parasitics, against a port reference register picked before the tree's branch delays; the routed misses are bridge paths from clk_csr, write buffer entries into staging bank data inputs and input ports. The repair on the global route (commit 8f9de89) is not yet routed | 7 |
+| Clock insertion and skew | 534.8 ps and 236.0 ps routed; 372.4 ps and 84.2 ps at global route with the trunks on M6 and M7 | release 1.0, clkm6-384a | Clock trunks detour at global route in the congested arbiter band (609.8 ps in cone-384b-route); trunks on M6 and M7 raise the overflow by 60% | 5 |
+| Clock slew at TT | 75.9 ps on 28 pins | release 1.0 | Gated dispatch store leaves (131.8 ps on 22 pins in cone-384b-route) | 4 |
+| Slew, capacitance | 338 pins over the slew limit; no capacitance or port buffer miss | pbgr-384a-route, cone-384b-route | Nets lengthened by the route beyond the 30% margin of the repair on the global route (389 pins in cone-384b-route) | 4 |
+| Global route overflow | 953 | rowbus-384a | One column at x 120 to 140 um from the centre gap up through the arbiter band, on M6 and M4; cone-384b overflowed by 1,378 | 5 |
+| Detailed route, DRC, LVS | 25,327 violations, 13 rules (957 markers), 905 shorts | pbgr-384a-route | M2 to M4 end-of-line and cut spacing in the arbiter band, from the overflowing global route (27,693, 1,051 and 888 in cone-384b-route) | 3 |
+| Scan capture | passes on the routed cone-384b-route and on 26 patterns of the placed store-384a, not yet on a routed database of the fixed RTL | cone-384b-route, store-384a | The release RTL read past the seven-entry dispatch store on an unreachable scan load of its read pointer (153 flops unknown in pbgr-384a-route); commit 1d209e6 reads the last entry instead | 1 |
 
 The abstract port timing, open on release 1.0, passes on
-pbgr-384a-route (runs/open_items.rst section 7).
+pbgr-384a-route and cone-384b-route (runs/open_items.rst section 7).
 
 ## Release 1.0
 
@@ -164,13 +170,13 @@ floorplan and scan check after detailed placement.
 | `make bumps` | Regenerates signoff/sqs.bumps.toml, the bump feed points, from the floorplan |
 
 Open items stand in signoff/pending with their figures: the sign-off
-command's open checks of pbgr-384a-route under its own keys, and the
+command's open checks of cone-384b-route under its own keys, and the
 clock tree and the scan capture under the project's. Items of the project's own floorplan check
 are listed as `floorplan.NAME`, and none is open.
 
 The statement of work estimated about 50,000 placed cells. `QUEUES` is set
 to 384, the accepted value nearest that estimate, and the current RTL gives
-117,673 synthesized cells (release 1.0).
+118,508 synthesized cells (run store-384a; 117,673 in release 1.0).
 The locked limits give `cells = 100000`, so the size check allows up to
 150,000 synthesized cells. The die area of the outline frozen at RTL freeze
 (48,556 um2) is a goal of the locked limits.
