@@ -80,6 +80,7 @@ cone-384b          384    global route   -634   -759,782   -150 1,378    n/a    
 cone-384b-route    384    sign-off       -825   -1,198,000 -185 1,378    27,693  18,199    routed_cone.rst
 store-384a         384    global route   -748   -1,088,934 -161 2,018    n/a     n/a       scan_capture.rst
 store-384a-hold    384    global route   -748   -1,088,934 -14  n/a      n/a     n/a       grt_hold.rst
+store-384b         384    global route   -748   -1,084,313 -14  n/a      n/a     n/a       grt_hold.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -183,4 +184,5 @@ The run cone-384b-route is cone-384b routed in detail and timed by the
 sign-off run of ``make signoff``, as pbgr-384a-route. The run
 store-384a-hold applies the hold repair of flow/grt_hold.tcl to the global
 route of store-384a. The incremental route of that step reports no
-overflow.
+overflow. The run store-384b is the committed global route stage of
+commit 8f9de89 on the tree database of store-384a.

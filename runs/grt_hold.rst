@@ -85,3 +85,13 @@ measured. The step has not been routed in detail, and the shift, capture
 and bist modes and the SS corner were not timed separately. The run adds
 to the hold buffers of the tree stage (2,348), which stay above the goal
 of 2,000.
+
+4 Stage run
+-----------
+
+Run store-384b ran the committed global route stage of commit 8f9de89 on
+the tree database of store-384a at 4 threads (``make grt``). Its first
+two steps wrote a database identical to store-384a's global route, and
+its hold step repeated store-384a-hold exactly: 1,856 hold buffers, hold
+WNS -14.1 ps and TNS -135 ps, setup WNS -747.8 ps. Its detailed route has
+not been judged here.
