@@ -81,6 +81,7 @@ cone-384b-route    384    sign-off       -825   -1,198,000 -185 1,378    27,693 
 store-384a         384    global route   -748   -1,088,934 -161 2,018    n/a     n/a       scan_capture.rst
 store-384a-hold    384    global route   -748   -1,088,934 -14  n/a      n/a     n/a       grt_hold.rst
 store-384b         384    global route   -748   -1,084,313 -14  n/a      n/a     n/a       grt_hold.rst
+store-384b-route   384    detailed route n/a    n/a        n/a  2,018    33,924  n/a       grt_hold.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -185,4 +186,5 @@ sign-off run of ``make signoff``, as pbgr-384a-route. The run
 store-384a-hold applies the hold repair of flow/grt_hold.tcl to the global
 route of store-384a. The incremental route of that step reports no
 overflow. The run store-384b is the committed global route stage of
-commit 8f9de89 on the tree database of store-384a.
+commit 8f9de89 on the tree database of store-384a, and store-384b-route
+its detailed route, which was not timed or signed off.

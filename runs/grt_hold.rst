@@ -93,5 +93,15 @@ Run store-384b ran the committed global route stage of commit 8f9de89 on
 the tree database of store-384a at 4 threads (``make grt``). Its first
 two steps wrote a database identical to store-384a's global route, and
 its hold step repeated store-384a-hold exactly: 1,856 hold buffers, hold
-WNS -14.1 ps and TNS -135 ps, setup WNS -747.8 ps. Its detailed route has
-not been judged here.
+WNS -14.1 ps and TNS -135 ps, setup WNS -747.8 ps. Its detailed route (run store-384b-route, 12
+threads, four passes) ended with more violations than cone-384b-route's
+27,693::
+
+    [INFO DRT-0199]   Number of violations = 151020.
+    [INFO DRT-0199]   Number of violations = 76539.
+    [INFO DRT-0199]   Number of violations = 77306.
+    [INFO DRT-0199]   Number of violations = 33924.
+
+Its global route overflowed by 2,018 edges before the hold step, against
+1,378 for cone-384b, so the hold buffers' share of the increase is not
+known. The routed database has not been signed off or timed.

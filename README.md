@@ -15,8 +15,9 @@ hold, clocks, electrical rules, routing, DRC and LVS open. The latest
 routed database, run cone-384b-route (the release RTL with the flow of
 commit bd2507f), gives SIGNOFF OPEN with the same six checks open, and
 fails the own clock tree check (runs/routed_cone.rst). The RTL and flow of
-the current commit have been built through global route only (runs
-store-384a and store-384a-hold).
+the current commit have been routed in detail (run store-384b-route,
+33,924 router violations) but not yet timed or signed off
+(runs/grt_hold.rst).
 Every open item is listed with its best figure and cause in section "Open
 items" below, and runs/open_items.rst gives the attempts made on each.
 
