@@ -94,7 +94,7 @@ figures of cone-384b-route.
 | Item | Best figure | Run | Cause | Attempts |
 |---|---|---|---|---|
 | Setup at SS | -812.9 ps routed, -199.1 ps after the tree with the staging valids joined at the root; dsp_tready -201.4 ps routed with the output registers' input gates at the pins | pbgr-384a-route, rootlane-384a, cone-384b-route | The pick loop and the correction flag cross the arbiter band two or three times, and their margin moves by 100 to 300 ps with placement and with the clock tree at global route (-634.4 and -747.8 ps at global route for two netlists that differ in one read decode) | 6 |
-| Hold | -92.8 ps at SS (cone-384b-route) and -144.0 ps at FF (pbgr-384a-route) routed; -14.1 ps at FF at global route with the hold repair on that route | cone-384b-route, pbgr-384a-route, store-384a-hold | Hold was repaired only on placement parasitics, against a port reference register picked before the tree's branch delays; the routed misses are bridge paths from clk_csr, write buffer entries into staging bank data inputs and input ports. The repair on the global route (commit 8f9de89) is not yet routed | 7 |
+| Hold | -92.8 ps at SS (cone-384b-route) and -144.0 ps at FF (pbgr-384a-route) routed; -14.1 ps at FF at global route with the hold repair on that route | cone-384b-route, pbgr-384a-route, store-384a-hold | Hold was repaired only on placement parasitics, against a port reference register picked before the tree's branch delays; the routed misses are bridge paths from clk_csr, write buffer entries into staging bank data inputs and input ports. The repair on the global route (commit 8f9de89) is routed (store-384b-route) but not yet timed | 7 |
 | Clock insertion and skew | 534.8 ps and 236.0 ps routed; 372.4 ps and 84.2 ps at global route with the trunks on M6 and M7 | release 1.0, clkm6-384a | Clock trunks detour at global route in the congested arbiter band (609.8 ps in cone-384b-route); trunks on M6 and M7 raise the overflow by 60% | 5 |
 | Clock slew at TT | 75.9 ps on 28 pins | release 1.0 | Gated dispatch store leaves (131.8 ps on 22 pins in cone-384b-route) | 4 |
 | Slew, capacitance | 338 pins over the slew limit; no capacitance or port buffer miss | pbgr-384a-route, cone-384b-route | Nets lengthened by the route beyond the 30% margin of the repair on the global route (389 pins in cone-384b-route) | 4 |
