@@ -97,7 +97,7 @@ cone-384b-route     (output register cones at their pins, routed) -92.8 ps SS, -
                                                                   inputs; input hold -14.9 ps at FF
 store-384a-hold     hold repair on the global route, with the     -161.1 to -14.1 ps at FF at global     grt_hold.rst
                     port reference read after its parasitics      route, 30 endpoints left, 1,856
-                                                                  buffers; not routed
+                                                                  buffers; routed, not timed
 =================== ============================================= ====================================== =====================
 
 The best routed figure is -144.0 ps at FF (pbgr-384a-route; -144.6 ps in
