@@ -79,5 +79,6 @@ line after the load and is not part of the repository. The 8-pattern runs
 also show the watchdog change: each ran its flush pass and nine pattern
 passes to the verdict.
 
-The routed database of this RTL has not been built, so the check still
-stands open for the sign-off database.
+The check also passes on the final netlist of store-384b-route, the
+routed database of this RTL with the flow of commit 8f9de89 (2 patterns,
+seed 1, 1,282 s), which has not been signed off.
