@@ -19,7 +19,7 @@ test:
 	$(MAKE) checks
 
 # Everything CI runs, including the flow through global placement
-ci: test gpl early floorplan-check
+ci: test gpl early floorplan-check clock-phase-check
 
 checks: check-backgrounds check-queue-counts check-xprop
 

@@ -31,6 +31,18 @@ set sqs_period(clk_csr) [expr {$sqs_csr_divide * $sqs_period(clk)}]
 set_clock_uncertainty -setup [sqs_setup_margin $sqs_period(clk_csr)] [get_clocks clk_csr]
 set_clock_uncertainty -hold  8.0 [get_clocks clk_csr]
 
+# Phase tolerance at the block pins
+# Chip integration keeps each clk_csr edge within 30 ps of its clk edge, in
+# either direction, and no clock latency models that offset. The paths
+# between the two clocks carry it on top of the capturing clock's margin.
+set sqs_csr_phase 30.0
+set_clock_uncertainty -setup [expr {[sqs_setup_margin $sqs_period(clk_csr)] + $sqs_csr_phase}] \
+  -from [get_clocks clk] -to [get_clocks clk_csr]
+set_clock_uncertainty -setup [expr {[sqs_setup_margin $sqs_period(clk)] + $sqs_csr_phase}] \
+  -from [get_clocks clk_csr] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {8.0 + $sqs_csr_phase}] -from [get_clocks clk] -to [get_clocks clk_csr]
+set_clock_uncertainty -hold [expr {8.0 + $sqs_csr_phase}] -from [get_clocks clk_csr] -to [get_clocks clk]
+
 # ------------------------------------------------------------------------------
 # Test access port clock
 # ------------------------------------------------------------------------------

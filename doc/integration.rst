@@ -138,10 +138,14 @@ Clock       func, capture, bist  shift        Source
 =========== ==================== ============ ===============================================
 
 ``clk_csr`` is a generated clock of ``clk``, and paths between the two are
-timed as synchronous with no synchronizer. Its rising edges must therefore
-coincide with every second rising edge of ``clk`` at the block pins. In
-shift the divider must be bypassed, so that ``clk_csr`` runs at the same
-100 MHz as ``clk``.
+timed as synchronous with no synchronizer. Each rising edge of ``clk_csr``
+must therefore lie within 30 ps, early or late, of every second rising
+edge of ``clk`` at the block pins, and chip timing must check this. The
+block is timed with that tolerance added to the uncertainty of the
+capturing clock on every path between the two clocks: 96.7 ps for setup
+into ``clk_csr``, 63.4 ps for setup into ``clk`` and 38 ps for hold in
+both directions. In shift the divider must be bypassed, so that
+``clk_csr`` runs at the same 100 MHz as ``clk``, with the same tolerance.
 
 3.2 Port budgets
 ----------------

@@ -188,6 +188,11 @@ floorplan-check: place
 	  SQS_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	  $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
+# Phase tolerance between clk and clk_csr in every mode's constraints
+.PHONY: clock-phase-check
+clock-phase-check: synth
+	SQS_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v sta -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_clock_phase.tcl
+
 # Setup slack of the legalized database in the at-speed modes
 .PHONY: placed-timing-check
 placed-timing-check: place
