@@ -34,7 +34,7 @@ R3   A registered ``dsp_tready`` loses a beat high     Ready inputs drive the lo
      same.                                             absorbs the beats in flight.
 R4   Under full-rate completions a register   high     ``cpl_tready`` falls for one cycle,    ``+test=regs`` (head bank writes,
      access to the head bank never gets a              asked for a cycle ahead, and the       response bound)
-     port cycle, so it hangs AXI4-Lite or              access uses that bubble's C1 and C3
+     port cycle, so it hangs AXI4-Lite or              access uses that bubble's C0 and C2
      steals a head write and over-returns              slots.
      credits.
 R5   Writing queue 6's controller overwrites  high     A map write reads the word in one pick ``+test=regs`` (map word neighbour)

@@ -152,7 +152,7 @@ Bits          Field         Use
 ============= ============= ===========================================
 
 A completion is checked against its queue. It is dropped and counted in
-``CPL_DROP`` when the SQ id is ``QUEUES`` or more, the queue is disabled (as read in C1), the
+``CPL_DROP`` when the SQ id is ``QUEUES`` or more, the queue is disabled (as read in C0), the
 head is not below the queue size (limit + 1), or the advance
 (head - last head) mod size exceeds the queue's outstanding commands (limit -
 credits). Picks whose updates land at the edge at which the completion's
@@ -281,7 +281,9 @@ class field reads the class loaded at the last enable.
 
 The limit is 1 to 255 (queue sizes 2 to 256). A limit of 0 gives a queue that
 never gets a credit. Software writes ``Q_TAIL`` and ``Q_HEAD`` with equal
-pointers and the same limit before it enables the queue. The block takes the
+pointers and the same limit before it enables the queue. Software enables a
+queue again only when its controller can post no more completions for earlier
+commands. The block takes the
 limit from ``Q_TAIL`` for the credits at enable and the tail wrap, and from
 ``Q_HEAD`` for the completion checks.
 
@@ -387,7 +389,7 @@ Staging write and dispatch read on one bank       The write goes to the write bu
 Staging write and pick on one queue               Both land at one edge (staged + 1 - 1).
 Pick and completion on one queue                  Both land. The credit load subtracts the landing pick.
 Pick and disable on one queue                     The pick is dispatched. No later pick is made.
-Completion and disable on one queue               A completion that reaches C1 after the edge at which the
+Completion and disable on one queue               A completion that reaches C0 after the edge at which the
                                                   disable lands is dropped. An earlier one is still accepted,
                                                   and its credit load lands on the disabled queue.
 Completions of one queue 1, 2 or 3 cycles apart   Each sees the head and credits left by the one before.
@@ -427,8 +429,10 @@ Reset           Effect at the ports
                 ``csr_arready`` stay low while the core is in reset. A response
                 already presented is kept with its data, and an access accepted
                 but not yet answered is answered SLVERR (read data 0). The core
-                leaves reset three ``clk`` cycles after ``rst_n`` is sampled high,
-                and its readies are high within eight.
+                leaves reset three ``clk`` cycles after ``rst_n`` is sampled high.
+                ``stg_tready``, ``cpl_tready`` and, with their holding registers
+                empty, the AXI4-Lite readies are high within eight ``clk`` cycles
+                after ``rst_n`` is sampled high.
 ``rst_csr_n``   The bridge returns to idle. Its readies, ``csr_bvalid`` and
                 ``csr_rvalid`` fall and any response is dropped. An access that the
                 core is executing completes in the core and is not answered. The

@@ -84,8 +84,11 @@ Reset         Scope                                        Minimum length
 ``trst_n``    The TAP, its registers and the test mode     2 ``tck``
 ============= ============================================ ================
 
-The top registers ``rst_n`` in a pipeline of three flops, and the core reset
-takes effect three cycles after ``rst_n`` is sampled low. Every flop of the
+The top registers ``rst_n`` in a pipeline of three flops that ``rst_n`` clears
+directly, so the core reset is asserted at the first edge at which ``rst_n`` is
+sampled low and takes effect in every core flop at the next edge. Only the
+release passes through the pipeline, and the core leaves reset three cycles
+after ``rst_n`` is sampled high. Every flop of the
 core has a synchronous reset or none. Every clock gate in front of flops with
 a reset is enabled while the core is in reset, so that those flops see a reset
 edge (section 2.4). No port accepts a transfer while the logic behind it is in
@@ -119,10 +122,10 @@ functional use.
 Each minimum length covers the clocks, pipelines and handshakes that its reset
 must clear, with at least a factor of two in hand:
 
-* ``rst_n``: three cycles for the reset pipeline, one edge to clear every flop
-  and both stages of each synchronizer, and up to two ``clk_csr`` cycles (four
-  ``clk`` cycles) for the bridge to see the core in reset and turn a pending
-  access into SLVERR. That is 8 cycles against 16.
+* ``rst_n``: one edge to clear the reset pipeline, one more to clear every
+  flop and both stages of each synchronizer, and up to two ``clk_csr`` cycles
+  (four ``clk`` cycles) for the bridge to see the core in reset and turn a
+  pending access into SLVERR. That is 6 cycles against 16.
 * ``rst_csr_n``: one ``clk_csr`` edge clears the bridge, and one more lets the
   core side see the reset and mark its access unanswered. That is 2 cycles
   against 4.
@@ -258,7 +261,8 @@ queue one and two cycles apart each take the tail left by the one before.
 The output FIFO has eight entries, and its head is the ``dsp_`` port register,
 which ``dsp_tready`` loads directly. The pipeline never stalls. ``pick_allow``
 is a register in the dispatch unit. At every edge it is set only if the FIFO
-entries free after that edge are at least the dispatch picks in A1 to A3, plus
+entries free after that edge, not counting an entry that ``dsp_tready`` takes
+at that edge, are at least the dispatch picks in A1 to A3, plus
 one for a winner that the current ``pick_allow`` may register, plus one for
 the pick it allows (section 8.1). It is also cleared for one cycle for each
 pick bubble asked for by a register access. So ``dsp_tready`` low stalls the
@@ -270,25 +274,31 @@ needs no FIFO room.
 4.4 Staging (S0 to S2)
 ----------------------
 
-S0 is the port register. S1 checks the queue and allocates its slot. A
+S0 is the cycle in which the port register holds the descriptor. S1 checks
+the queue and allocates its slot. A
 descriptor whose queue is absent or disabled, or has four descriptors staged
 or pending, is dropped and counted. Pending descriptors are those of the same
 queue in S2 or in the write buffer. Otherwise the slot is
 (head slot + staged + pending) mod 4, the bank is (q div 64 + slot) mod
-``NB`` and the row is ``{q mod 64, slot}``. S1 uses the queue state after
-every earlier edge. A pick landing in the same cycle does not change the
-slot, because it moves the head slot up and the staged count down by one.
+``NB`` and the row is ``{q mod 64, slot}``. S1 uses the queue state read in
+S0 and corrected for staging writes only, so a pick landing at the edge ending
+S0 is not seen. Such a pick does not change the slot, because it moves the
+head slot up and the staged count down by one. A descriptor sent beyond the
+fetch engine's slots can then be dropped although the pick frees a slot. A
+fetch engine that sends only for slots it owns never meets this.
 
 S2 writes its bank at the edge ending S2, or sends the descriptor to the
 write buffer when its bank is read by dispatch in A2 or when the buffer
 already holds an entry of the same queue. The buffer has eight entries.
-Drains are planned a cycle ahead. Each cycle the two oldest entries that are
-not being tried in that cycle, and whose banks differ, are planned for the
-next cycle. A planned entry is written unless dispatch reads its bank in A2
+Drains are planned a cycle ahead. Each cycle the oldest entry that is not
+being tried, and the oldest of the rest whose bank differs from it, are planned
+for the next cycle, both taken among the entries that the queue order below
+allows. A planned entry is written unless dispatch reads its bank in A2
 or S2 writes it. One that loses its bank is tried again two cycles later
-at the earliest, so the two oldest stuck entries are tried in turn. An entry is planned only together with or after every older entry of
-its queue. The drain order, the data and the cycle in which a buffered entry
-leaves all follow from this plan. A
+at the earliest, so the two oldest stuck entries are tried in turn. An entry
+is planned only when every older entry of its queue has left the buffer or is
+planned together with it. The drain order, the data and the cycle in which a
+buffered entry leaves all follow from this plan. A
 descriptor counts as staged at the edge that writes it, so the staged count
 only ever covers a gap-free run of slots from the head slot, and a pick reads
 only written slots.
@@ -296,26 +306,26 @@ only written slots.
 ``stg_tready`` is a register. It is set for the next cycle only when at least
 four buffer entries are free after the edge (section 8.2).
 
-4.5 Completions (C0 to C5)
+4.5 Completions (C0 to C4)
 --------------------------
 
 The completion pipeline has these stages:
 
-* C0 is the port register.
-* C1 takes the SQ id (DW2 bits 31:16) and head (DW2 bits 15:0) and reads the
-  head bank at the edge ending C1.
-* C2 selects the lane (limit and last head), computes the size
+* C0 is the cycle in which the port register holds the entry. It takes the SQ
+  id (DW2 bits 31:16) and head (DW2 bits 15:0) and reads the head bank at the
+  edge ending C0.
+* C1 selects the lane (limit and last head), computes the size
   (limit + 1) and the advance ((head - last head) mod size), and takes the
-  queue's enable and credits, which were read from the arbiter in C1.
-* C3 checks the completion and either drops it or registers its credit load
+  queue's enable and credits, which were read from the arbiter in C0.
+* C2 checks the completion and either drops it or registers its credit load
   and its head bank write.
-* C4 presents the credit load to the arbiter from flops (``crd_valid``,
+* C3 presents the credit load to the arbiter from flops (``crd_valid``,
   ``crd_qid``, ``crd_value``). The credits load in the arbiter and the head is
-  written into the head bank lane at the edge ending C4.
-* C5 is the first cycle in which the returned credits count at arbitration.
+  written into the head bank lane at the edge ending C3.
+* C4 is the first cycle in which the returned credits are in the queue state.
 
-The last head is forwarded in C2 from the completion checked in C3, from the
-write held in C4, and otherwise from the write made at the edge before. So
+The last head is forwarded in C1 from the completion checked in C2, from the
+write held in C3, and otherwise from the write made at the edge before. So
 completions of one queue one and two cycles apart each see the head left by
 the one before.
 
@@ -326,26 +336,26 @@ outstanding window cannot be told from a new one, and would return credits
 for entries that the controller has not fetched. The credit protocol model
 shows this case, so ordering is a requirement on the receive path.
 
-C3 applies the completion checks of the interface document (section 5,
+C2 applies the completion checks of the interface document (section 5,
 Completions) with the credits after every earlier edge. The values read in
-C1 are corrected in C2 and C3 for the credit loads and picks of the same
+C0 are corrected in C0 to C2 for the credit loads and picks of the same
 queue that land in the meantime. A disable is not corrected for. A
-completion that is in C1 to C3 when its queue is disabled is checked against
-the enable read in C1, so it can still be accepted and load credits into the
+completion that is in C0 to C2 when its queue is disabled is checked against
+the enable read in C0, so it can still be accepted and load credits into the
 disabled queue. The queue cannot be picked while it is disabled, and the
 enable that follows loads the credits from the limit, taking precedence over
 a credit load at the same edge. A credit load
-presented in C3 lands at the edge ending C3 and replaces the credits, so
+presented in C2 lands at the edge ending C2 and replaces the credits, so
 completions of one queue in consecutive cycles each see the credits left by
 the one before. The outstanding count is limit - credits. Picks that land at
-the edges ending C3 and C4 are not counted, because their commands are still
+the edges ending C2 and C3 are not counted, because their commands are still
 inside the block and no genuine completion can report them, so a completion
 whose advance needs such a pick is dropped. An accepted completion registers
 ``crd_value`` = (credits + advance - p) mod 256, where p is 1 if a pick of the
-queue lands at the edge ending C3. The arbiter loads it at the edge ending C4
+queue lands at the edge ending C2. The arbiter loads it at the edge ending C3
 and subtracts 1 if a pick of the queue lands at the same edge, which restores
-the true count. The credits then count at arbitration in C5, five cycles after
-C0, within the six allowed.
+the true count. The credits are then in the queue state from C4, within the
+six cycles allowed (section 8.3).
 
 ``cpl_tready`` is a register, high whenever the core is out of reset, except
 for the one-cycle head bank bubble of section 4.7.
@@ -388,8 +398,8 @@ functional path yields:
   clears ``pick_allow`` for one cycle. The read uses the bubble's A2 slot and
   a write its A4 slot.
 * Head bank (``Q_HEAD``). ``cpl_tready`` falls for one cycle, asked for a cycle
-  ahead. The read uses the bubble's C1 slot. A write is registered in the
-  bubble's C3 slot and reaches the macro at the edge ending C4, as a
+  ahead. The read uses the bubble's C0 slot. A write is registered in the
+  bubble's C2 slot and reaches the macro at the edge ending C3, as a
   completion's head write does.
 * Controller map (``Q_CTRLR``). A read takes one pick bubble. The map has no
   write mask, so a write reads the word in one bubble and writes the merged
@@ -558,10 +568,14 @@ reaches the FIFO four edges later, so ``pick_allow`` must count every pick
 that may still arrive. At the edge ending cycle t, these are the dispatch
 picks in A1 to A3 (at most 3), a winner registered at that edge if
 ``pick_allow`` was set (1), and the pick that the new value allows (1). The
-FIFO therefore needs 5 free entries after the edge. With ``dsp_tready`` high
-one entry is in use after every edge, so 6 entries keep the full rate. Eight
-entries are used, which also rides out two cycles of ``dsp_tready`` low
-without a lost pick. Keep-alive picks are counted as dispatch picks while they
+FIFO therefore needs 5 free entries after the edge. The entry that
+``dsp_tready`` takes at the edge is not counted, which keeps ``dsp_tready`` off
+the ``pick_allow`` path, so with ``dsp_tready`` high two entries count as in
+use after every edge and 7 entries keep the full rate. Eight entries are used,
+which also ride out one cycle of ``dsp_tready`` low without a lost pick. A
+longer stall costs one pick for each further cycle, and ``dsp_tvalid`` stays
+high in every cycle after it, so no dispatch cycle is lost beyond the stall
+itself. Keep-alive picks are counted as dispatch picks while they
 are not yet known, which costs nothing, because there is only one in flight.
 
 8.2 Write buffer and stg_tready
@@ -582,12 +596,14 @@ arriving descriptors for many cycles.
 8.3 Credit latency
 ------------------
 
-A completion's credits load at the edge ending C4 and count in A0 in C5, five
-cycles after the input register C0, against the six allowed. C1 to C3 read the
-head bank, form the advance and make the check. The credit load is then
-registered, so that it leaves the completion unit from flops in C4 and the
-check and the arbiter's decode of ``crd_qid`` to every queue fall in separate
-cycles. One cycle is left in hand.
+A completion's credits load at the edge ending C3 and are in the queue state
+from C4, four cycles after the input register is loaded (C0), against the six
+allowed. C0 to C2 read the head bank, form the advance and make the check. The
+credit load is then registered, so that it leaves the completion unit from
+flops in C3 and the check and the arbiter's decode of ``crd_qid`` to every
+queue fall in separate cycles. The class flags are a cycle old (section 4.2),
+so a queue whose class had no other pickable queue can win from C5, which
+still leaves one cycle in hand.
 
 8.4 Loop and macro paths
 ------------------------

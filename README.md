@@ -65,7 +65,7 @@ runs/results_by_mode.rst).
 | Bench | 12 runs pass | 12 of 12 (17 of 17 items) | `make test` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (the last-flag survivor of this draw is caught by `+test=limits`) | `make test` |
-| Credit counts at arbitration | 6 cycles after the completion register | 5 by design (C5) | bench `+test=limits`, `+test=forward` |
+| Credit counts at arbitration | 6 cycles after the completion register | 4 by design (C4), 5 for a queue alone in its class (class flags a cycle old) | bench `+test=limits`, `+test=forward` |
 | BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
 | Placed cells | about 50,000, an estimate | 117,673 synthesized and 128,829 placed at `QUEUES` = 384 (123,678 in release 1.0); 118,508 synthesized for the RTL of commit 1d209e6 | cone-384b-route, store-384a |
 | Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.66% at floorplan (51.72% for the RTL of commit 1d209e6) | cone-384b-route, scripts/check_outline.tcl |
