@@ -120,6 +120,7 @@ module sqs #(parameter int QUEUES = 384) (
   logic                   ka_req;
   logic [QI-1:0]          ka_req_qid;
   logic                   ka_ack;
+  logic                   ka_refuse;
   logic                   ka_busy;
   logic                   win_valid;
   logic                   win_ka;
@@ -178,6 +179,7 @@ module sqs #(parameter int QUEUES = 384) (
   logic [27:0]            ki_last;
   logic [QI:0]            ki_admin;
   logic [15:0]            prescale;
+  logic                   prescale_wr;
   logic [27:0]            time_now;
 
   // BIST
@@ -224,6 +226,7 @@ module sqs #(parameter int QUEUES = 384) (
     .ka_req        (ka_req),
     .ka_qid        (ka_req_qid),
     .ka_ack        (ka_ack),
+    .ka_refuse     (ka_refuse),
     .win_valid     (win_valid),
     .win_ka        (win_ka),
     .win_onehot    (win_onehot),
@@ -362,6 +365,7 @@ module sqs #(parameter int QUEUES = 384) (
     .rst_n        (core_rst_n),
     .test_en      (scan_en_int),
     .prescale     (prescale),
+    .prescale_wr  (prescale_wr),
     .time_now     (time_now),
     .tx_valid     (tx_valid),
     .tx_ctrl      (tx_ctrl),
@@ -369,6 +373,7 @@ module sqs #(parameter int QUEUES = 384) (
     .ka_req       (ka_req),
     .ka_qid       (ka_req_qid),
     .ka_ack       (ka_ack),
+    .ka_refuse    (ka_refuse),
     .ka_event     (ka_event),
     .ki_req       (ki_req),
     .ki_write     (ki_write),
@@ -465,6 +470,7 @@ module sqs #(parameter int QUEUES = 384) (
     .adm_qid_q     (adm_qid_q),
     .last_tx       (last_tx),
     .prescale      (prescale),
+    .prescale_wr   (prescale_wr),
     .time_now      (time_now),
     .stg_drop      (stg_drop),
     .cpl_drop      (cpl_drop),

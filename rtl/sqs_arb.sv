@@ -23,6 +23,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   input  logic                       ka_req,
   input  logic [QI-1:0]              ka_qid,
   output logic                       ka_ack,
+  output logic                       ka_refuse,
   output logic                       win_valid,
   output logic                       win_ka,
   output logic [QUEUES-1:0]          win_onehot,
@@ -332,7 +333,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // The admin queue's enable and credit are read from the state flops one
   // cycle after the request, which gives the state after the edge that the
   // request saw without a lookup of next-state values. This holds because
-  // ka_qid does not change while ka_req is high and not yet acknowledged.
+  // ka_qid does not change while ka_req is high.
   logic                      ka_req_before;
   logic                      win_ka_before;
   logic                      admin_ok;
@@ -361,7 +362,22 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   assign admin_last     = |(admin_hit_before & credit_one);
   assign admin_ready    = ka_req_before && !win_ka_before && admin_ok;
   assign admin_won      = win_group_wide[ka_qid[QI-1:4]] && win_slot[ka_qid[3:0]];
-  assign ka_fire        = pick_allow && ka_req && admin_ready && !win_ka && !(admin_last && admin_won);
+  assign ka_fire        = pick_allow && ka_req && admin_ready && !win_ka && !ka_refuse && !(admin_last && admin_won);
+
+  // A request whose admin queue is disabled or has no credit is refused.
+  // The refusal is registered, so admin_ok, which also feeds the pick,
+  // drives only one more flop. It is presented a cycle after the check, and
+  // the request cannot fire in that cycle even if a credit has landed.
+  logic                      refuse_next;
+
+  assign refuse_next = ka_req && ka_req_before && !win_ka_before && !win_ka && !ka_refuse && !admin_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ka_refuse <= 1'b0;
+    else
+      ka_refuse <= refuse_next;
+  end
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++)

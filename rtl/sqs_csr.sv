@@ -71,6 +71,7 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   input  logic [63:0][QI-1:0]        adm_qid_q,
   input  logic [63:0][27:0]          last_tx,
   output logic [15:0]                prescale,
+  output logic                       prescale_wr,
   input  logic [27:0]                time_now,
   input  logic                       stg_drop,
   input  logic                       cpl_drop,
@@ -406,9 +407,11 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       weight_medium <= 8'd0;
       weight_low    <= 8'd0;
       prescale      <= 16'd899;
+      prescale_wr   <= 1'b0;
     end else begin
-      cfg_valid <= 1'b0;
-      adm_valid <= 1'b0;
+      cfg_valid   <= 1'b0;
+      adm_valid   <= 1'b0;
+      prescale_wr <= 1'b0;
 
       case (core_state)
         C_IDLE: begin
@@ -455,8 +458,10 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
             weight_low    <= wdata_q[23:16];
           end
 
-          if (op_q == OP_PRESCALE)
-            prescale <= wdata_q[15:0];
+          if (op_q == OP_PRESCALE) begin
+            prescale    <= wdata_q[15:0];
+            prescale_wr <= 1'b1;
+          end
         end
 
         // An enable loads the limit it just read from the tail bank lane as

@@ -8,6 +8,7 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   input  logic                       rst_n,
   input  logic                       test_en,
   input  logic [15:0]                prescale,
+  input  logic                       prescale_wr,
   output logic [27:0]                time_now,
   input  logic                       tx_valid,
   input  logic [5:0]                 tx_ctrl,
@@ -15,6 +16,7 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   output logic                       ka_req,
   output logic [QI-1:0]              ka_qid,
   input  logic                       ka_ack,
+  input  logic                       ka_refuse,
   output logic                       ka_event,
   input  logic                       ki_req,
   input  logic                       ki_write,
@@ -53,11 +55,15 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   logic [15:0]          prescale_seen;
   logic                 prescale_end;
   logic                 restart;
+  logic                 cancel;
   logic                 tick;
 
-  // a new prescale value restarts the count and cancels a tick in flight
+  // Every write restarts the count and cancels a tick in flight. A write of
+  // 0 cancels nothing, because with 0 each of those ticks is also one of
+  // the new count.
   assign prescale_end = (prescale_count == prescale_seen);
-  assign restart      = (prescale != prescale_seen);
+  assign restart      = prescale_wr;
+  assign cancel       = prescale_wr & (prescale != 16'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,14 +73,14 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
       time_now       <= '0;
     end else begin
       prescale_seen <= prescale;
-      tick          <= prescale_end & !restart;
+      tick          <= prescale_end & !cancel;
 
       if (prescale_end | restart)
         prescale_count <= '0;
       else
         prescale_count <= prescale_count + 16'd1;
 
-      if (tick & !restart)
+      if (tick & !cancel)
         time_now <= time_now + 28'd1;
     end
   end
@@ -167,14 +173,18 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   logic                 ki_issue;
   logic                 ki_return;
   logic                 ki_busy;
+  logic                 raise;
+  logic [5:0]           ctrl_5;
 
   assign ki_busy  = ki_issue | ki_return | ki_ack;
   assign ki_start = ki_req & !ki_busy;
   assign scan_run = !ka_req & (hold_count == 3'd0) & !ka_busy & !bist_mode;
-  assign scan_go  = scan_run & !ki_start;
+  assign scan_go  = scan_run & !ki_start & !raise;
 
   // The scanner stops while a keep-alive is pending or in flight, and for
-  // the one cycle that a register access takes the port.
+  // the one cycle that a register access takes the port. A raised request
+  // cancels the visits behind it, so the scan goes on after it from the
+  // controller that follows the raising one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_ce    <= 1'b0;
@@ -200,7 +210,9 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
         mem_addr  <= scan_ptr;
       end
 
-      if (scan_go)
+      if (raise)
+        scan_ptr <= ctrl_5 + 6'd1;
+      else if (scan_go)
         scan_ptr <= scan_ptr + 6'd1;
 
       if (ki_return)
@@ -227,15 +239,20 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   // Scanner pipeline
   // ---------------------------------------------------------------------------
 
-  // A candidate is dropped when its controller transmits, since the time it
-  // read is then stale, and every candidate is dropped when an interval or
-  // admin entry is written under it.
-  logic                 flush;
+  // A visit is dropped when its controller transmits, or when its
+  // controller's interval or admin entry is written, since what it read is
+  // then stale. Visits of other controllers go on.
+  logic                 interval_write;
   logic                 tx_hit_1;
   logic                 tx_hit_2;
   logic                 tx_hit_3;
   logic                 tx_hit_4;
   logic                 tx_hit_5;
+  logic                 drop_1;
+  logic                 drop_2;
+  logic                 drop_3;
+  logic                 drop_4;
+  logic                 drop_5;
 
   logic                 visit_0;
   logic                 visit_1;
@@ -259,19 +276,25 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   logic [26:0]          half_4;
   logic [QI-1:0]        qid_4;
   logic                 due_5;
-  logic [5:0]           ctrl_5;
   logic [QI-1:0]        qid_5;
 
   logic [27:0]          last_pick;
   logic                 admin_pick;
   logic [QI-1:0]        qid_pick;
 
-  assign flush    = (mem_ce & mem_we) | adm_valid;
+  assign interval_write = mem_ce & mem_we;
+
   assign tx_hit_1 = tx_seen & (tx_seen_ctrl == ctrl_1);
   assign tx_hit_2 = tx_seen & (tx_seen_ctrl == ctrl_2);
   assign tx_hit_3 = tx_seen & (tx_seen_ctrl == ctrl_3);
   assign tx_hit_4 = tx_seen & (tx_seen_ctrl == ctrl_4);
   assign tx_hit_5 = tx_seen & (tx_seen_ctrl == ctrl_5);
+
+  assign drop_1 = tx_hit_1 | (interval_write & (mem_addr == ctrl_1)) | (adm_valid & (adm_ctrl == ctrl_1));
+  assign drop_2 = tx_hit_2 | (interval_write & (mem_addr == ctrl_2)) | (adm_valid & (adm_ctrl == ctrl_2));
+  assign drop_3 = tx_hit_3 | (interval_write & (mem_addr == ctrl_3)) | (adm_valid & (adm_ctrl == ctrl_3));
+  assign drop_4 = tx_hit_4 | (interval_write & (mem_addr == ctrl_4)) | (adm_valid & (adm_ctrl == ctrl_4));
+  assign drop_5 = tx_hit_5 | (interval_write & (mem_addr == ctrl_5)) | (adm_valid & (adm_ctrl == ctrl_5));
 
   always_comb begin
     last_pick  = '0;
@@ -284,7 +307,7 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
     end
   end
 
-  // valid bits
+  // valid bits, all cleared when a request is raised
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       visit_0 <= 1'b0;
@@ -295,11 +318,11 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
       due_5   <= 1'b0;
     end else begin
       visit_0 <= scan_go;
-      visit_1 <= visit_0;
-      visit_2 <= visit_1 & !tx_hit_1 & !flush;
-      visit_3 <= visit_2 & !tx_hit_2 & !flush & admin_2 & (interval_2 != 28'd0);
-      visit_4 <= visit_3 & !tx_hit_3 & !flush;
-      due_5   <= visit_4 & !tx_hit_4 & !flush & (elapsed_4 >= {1'b0, half_4});
+      visit_1 <= visit_0 & !raise;
+      visit_2 <= visit_1 & !drop_1 & !raise;
+      visit_3 <= visit_2 & !drop_2 & !raise & admin_2 & (interval_2 != 28'd0);
+      visit_4 <= visit_3 & !drop_3 & !raise;
+      due_5   <= visit_4 & !drop_4 & !raise & (elapsed_4 >= {1'b0, half_4});
     end
   end
 
@@ -341,9 +364,10 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   // Request
   // ---------------------------------------------------------------------------
 
-  logic                 raise;
-
-  assign raise = due_5 & !tx_hit_5 & !flush & !ka_req & (hold_count == 3'd0);
+  // A request ends when the arbiter takes it (ka_ack) or refuses it
+  // (ka_refuse). No visit is in flight while it is held, so ka_qid stays
+  // fixed and ka_req is low for at least one cycle between two requests.
+  assign raise = due_5 & !drop_5 & !ka_req & (hold_count == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,7 +378,7 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
     end else begin
       ka_event <= ka_ack;
 
-      if (ka_ack)
+      if (ka_ack | ka_refuse)
         ka_req <= 1'b0;
       else if (raise)
         ka_req <= 1'b1;
