@@ -36,6 +36,7 @@ module arb_tb #(parameter int QUEUES = 384);
   logic                   ka_req = 1'b0;
   logic [QI-1:0]          ka_qid = '0;
   logic                   ka_ack;
+  logic                   ka_refuse;
   logic                   win_valid;
   logic                   win_ka;
   logic [QUEUES-1:0]      win_onehot;
@@ -75,6 +76,7 @@ module arb_tb #(parameter int QUEUES = 384);
   bit                     expect_valid;
   bit                     expect_ka;
   int                     expect_queue;
+  bit                     expect_refuse;
   bit                     ka_req_before;
   bit                     pick_allow_before;
 
@@ -84,6 +86,7 @@ module arb_tb #(parameter int QUEUES = 384);
   bit                     log_ka    [$];
   bit                     log_last  [$];
   int                     idle_picks;
+  int                     refusals;
 
   task automatic fail(input string text);
     errors++;
@@ -119,6 +122,7 @@ module arb_tb #(parameter int QUEUES = 384);
     expect_valid      = 1'b0;
     expect_ka         = 1'b0;
     expect_queue      = 0;
+    expect_refuse     = 1'b0;
     ka_req_before     = 1'b0;
     pick_allow_before = 1'b0;
   endtask
@@ -177,6 +181,10 @@ module arb_tb #(parameter int QUEUES = 384);
     if (win_valid != expect_valid || win_ka != expect_ka || (expect_valid && queue != expect_queue))
       fail($sformatf("winner valid %0d ka %0d queue %0d, model expects %0d %0d %0d",
                      win_valid, win_ka, queue, expect_valid, expect_ka, expect_queue));
+    if (ka_refuse != expect_refuse)
+      fail($sformatf("ka_refuse %0d, model expects %0d", ka_refuse, expect_refuse));
+    if (ka_refuse)
+      refusals++;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -193,6 +201,7 @@ module arb_tb #(parameter int QUEUES = 384);
     bit        reload;
     bit        next_valid;
     bit        next_ka;
+    bit        next_refuse;
     int        next_queue;
     int        chosen;
     int        presented;
@@ -219,7 +228,13 @@ module arb_tb #(parameter int QUEUES = 384);
     next_queue = 0;
     admin      = int'(ka_qid);
 
-    if (pick_allow && ka_req && ka_req_before && !expect_ka && ref_enable[admin] != 0 &&
+    // A request is refused from its second cycle when its admin queue is
+    // disabled or has no credit, and does not fire while the refusal is
+    // presented.
+    next_refuse = ka_req && ka_req_before && !expect_ka && !expect_refuse &&
+                  (ref_enable[admin] == 0 || ref_credits[admin] == 0);
+
+    if (pick_allow && ka_req && ka_req_before && !expect_ka && !expect_refuse && ref_enable[admin] != 0 &&
         (ref_credits[admin] >= 2 || (ref_credits[admin] == 1 && presented != admin))) begin
       next_valid = 1'b1;
       next_ka    = 1'b1;
@@ -282,6 +297,7 @@ module arb_tb #(parameter int QUEUES = 384);
     expect_valid      = next_valid;
     expect_ka         = next_ka;
     expect_queue      = next_queue;
+    expect_refuse     = next_refuse;
     ka_req_before     = ka_req && !win_ka;
     pick_allow_before = pick_allow;
   endtask
@@ -385,14 +401,18 @@ module arb_tb #(parameter int QUEUES = 384);
     end
   endtask
 
-  // Strobes last one cycle. The keep-alive request is held until acknowledged.
+  // Strobes last one cycle. The keep-alive request is held until
+  // acknowledged, or until the end of the cycle that presents its refusal,
+  // as the keep-alive unit holds it.
   task automatic step();
+    bit refused;
+    refused = ka_refuse;
     @(posedge clk);
     #0.1;
     cfg_valid     = 1'b0;
     crd_valid     = 1'b0;
     stg_inc_valid = '0;
-    if (ka_ack && ka_auto_drop)
+    if ((ka_ack || refused) && ka_auto_drop)
       ka_req = 1'b0;
     drive_background();
   endtask
@@ -434,6 +454,7 @@ module arb_tb #(parameter int QUEUES = 384);
     log_ka.delete();
     log_last.delete();
     idle_picks = 0;
+    refusals   = 0;
   endtask
 
   task automatic quiesce();
@@ -745,9 +766,18 @@ module arb_tb #(parameter int QUEUES = 384);
     quiesce();
   endtask
 
+  function automatic int count_keepalives();
+    int total;
+    total = 0;
+    foreach (log_ka[n])
+      total += int'(log_ka[n]);
+    return total;
+  endfunction
+
   // Keep-alive picks of an admin queue with and without credit.
   task automatic test_keepalive();
     int wait_cycles;
+    int keepalives;
     $display("test keep-alive");
     weight_high   = 8'd3;
     weight_medium = 8'd1;
@@ -783,18 +813,33 @@ module arb_tb #(parameter int QUEUES = 384);
     if (ref_credits[9] != 0 || ref_staged[9] != 0 || ref_head[9] != 0)
       fail("keep-alive changed more than one credit");
 
-    // no credit: the request waits for a credit load
+    // No credit: the refusal is presented in the third cycle of the request.
+    // A credit landing after the check does not turn it into a win.
+    keepalives = count_keepalives();
     ka_req = 1'b1;
-    run(20);
-    if (!ka_req)
-      fail("keep-alive taken without a credit");
+    step();
+    if (ka_refuse || !ka_req)
+      fail("refusal in the second cycle of a request");
     crd_valid = 1'b1;
     crd_qid   = QI'(9);
     crd_value = 8'd1;
     step();
+    if (!ka_refuse || !ka_req)
+      fail("no refusal in the third cycle of a request without a credit");
+    step();
+    if (ka_req || ka_refuse)
+      fail("refusal not a single cycle at the end of the request");
+    run(4);
+    if (count_keepalives() != keepalives)
+      fail("keep-alive taken for a refused request");
+
+    // the credit serves the next request
+    ka_req = 1'b1;
     run(4);
     if (ka_req)
       fail("keep-alive not taken after a credit load");
+    if (count_keepalives() != keepalives + 1)
+      fail("keep-alive missing after a credit load");
     run(10);
 
     // the pattern of class picks is unchanged by keep-alives
@@ -826,12 +871,14 @@ module arb_tb #(parameter int QUEUES = 384);
 
     // disabled admin queue
     disable_queue(9);
+    keepalives = count_keepalives();
     ka_req = 1'b1;
-    run(20);
-    if (!ka_req)
+    run(3);
+    if (ka_req)
+      fail("request on a disabled admin queue not refused");
+    run(4);
+    if (count_keepalives() != keepalives)
       fail("keep-alive taken on a disabled admin queue");
-    ka_req = 1'b0;
-    step();
     quiesce();
   endtask
 
@@ -840,7 +887,9 @@ module arb_tb #(parameter int QUEUES = 384);
     int pool [24] = '{0, 1, 2, 15, 16, 17, 31, 32, 63, 64, 127, 128, 200, 255, 256, 300, QUEUES - 129, QUEUES - 128,
                       QUEUES - 112, QUEUES - 65, QUEUES - 64, QUEUES - 17, QUEUES - 2, QUEUES - 1};
     int held;
+    bit ka_idle;
     $display("test random, %0d cycles", cycles);
+    ka_idle = 1'b1;
     clear_log();
     held = 0;
     for (int n = 0; n < cycles; n++) begin
@@ -894,8 +943,8 @@ module arb_tb #(parameter int QUEUES = 384);
         crd_value = 8'($urandom_range(ref_limit[q], ref_credits[q]));
       end
 
-      // keep-alive
-      if (!ka_req && $urandom_range(99) < 5) begin
+      // keep-alive, low for at least one cycle between two requests
+      if (!ka_req && ka_idle && $urandom_range(99) < 5) begin
         ka_qid = QI'(pool[$urandom_range(23)]);
         ka_req = 1'b1;
         held   = 0;
@@ -906,6 +955,7 @@ module arb_tb #(parameter int QUEUES = 384);
         end
       end
 
+      ka_idle = !ka_req;
       step();
     end
     pick_allow = 1'b1;
@@ -916,7 +966,9 @@ module arb_tb #(parameter int QUEUES = 384);
       keepalives = 0;
       foreach (log_ka[n])
         keepalives += int'(log_ka[n]);
-      $display("  %0d picks, %0d of them keep-alive", log_queue.size(), keepalives);
+      $display("  %0d picks, %0d of them keep-alive, %0d keep-alives refused", log_queue.size(), keepalives, refusals);
+      if (refusals == 0)
+        fail("no keep-alive refused in the random run");
     end
     quiesce();
   endtask

@@ -107,6 +107,7 @@ module csr_tb;
   logic [63:0][QI-1:0]        adm_qid_q = '0;
   logic [63:0][27:0]          last_tx = '0;
   logic [15:0]                prescale;
+  logic                       prescale_wr;
   logic [27:0]                time_now = '0;
   logic                       stg_drop = 1'b0;
   logic                       cpl_drop = 1'b0;
@@ -246,6 +247,24 @@ module csr_tb;
       adm_enable_q[adm_ctrl] <= adm_enable;
       adm_qid_q[adm_ctrl]    <= adm_qid;
     end
+  end
+
+  // The prescale strobe is a single cycle in the first cycle of the new value
+  logic [15:0] prescale_before = 16'd899;
+  logic        prescale_wr_before = 1'b0;
+  logic        rst_n_before = 1'b0;
+
+  always @(posedge clk) begin
+    prescale_before    <= prescale;
+    prescale_wr_before <= prescale_wr;
+    rst_n_before       <= rst_n;
+    if (rst_n && prescale_wr) begin
+      if (prescale_wr_before)
+        fail("prescale_wr high for two cycles");
+      effects.push_back($sformatf("prescale %0d", prescale));
+    end
+    if (rst_n && rst_n_before && prescale !== prescale_before && !prescale_wr)
+      fail("prescale changed without prescale_wr");
   end
 
   // ---------------------------------------------------------------------------
@@ -523,6 +542,8 @@ module csr_tb;
       endcase
       if (write && addr[9:2] != 8'h04 && addr[9:2] != 8'h05)
         resp = SLVERR;
+      if (write && addr[9:2] == 8'h05)
+        expected.push_back($sformatf("prescale %0d", data[15:0]));
     end else if (addr[15:10] == 1) begin
       case (addr[3:2])
         2'd0: begin
@@ -1048,7 +1069,7 @@ module csr_tb;
                     cfg_valid, cfg_qid, cfg_enable, cfg_class, cfg_credits, weight_high, weight_medium, weight_low,
                     probe_qid, tb_req, tb_write, tb_qid, tb_wdata, hb_req, hb_write, hb_qid, hb_wdata,
                     mp_req, mp_write, mp_qid, mp_wdata, ki_req, ki_write, ki_ctrl, ki_wdata,
-                    adm_valid, adm_ctrl, adm_enable, adm_qid, prescale}) === 1'bx)
+                    adm_valid, adm_ctrl, adm_enable, adm_qid, prescale, prescale_wr}) === 1'bx)
       fail("an output is unknown after reset");
     repeat (4) @(negedge clk);
 

@@ -14,6 +14,7 @@ module ka_tb;
   logic                 rst_n = 1'b0;
   logic                 test_en = 1'b0;
   logic [15:0]          prescale = 16'd899;
+  logic                 prescale_wr = 1'b0;
   logic [27:0]          time_now;
   logic                 tx_valid = 1'b0;
   logic [5:0]           tx_ctrl = '0;
@@ -21,6 +22,7 @@ module ka_tb;
   logic                 ka_req;
   logic [QI-1:0]        ka_qid;
   logic                 ka_ack = 1'b0;
+  logic                 ka_refuse = 1'b0;
   logic                 ka_event;
   logic                 ki_req = 1'b0;
   logic                 ki_write = 1'b0;
@@ -65,6 +67,11 @@ module ka_tb;
   int                   requests [64];
   int                   events = 0;
   int                   acks = 0;
+  int                   refusals = 0;
+  int                   last_requested = -1;
+  int                   repeats = 0;
+  int                   request_cycle [64];
+  int                   gap_max [64];
   int                   due_wait [64];
   int                   due_wait_limit = 4000;
 
@@ -73,6 +80,9 @@ module ka_tb;
   int                   busy_rise = 1;
   int                   busy_extra_max = 6;
   int                   traffic_pct = 0;
+  int                   refuse_pct = 0;
+  logic                 refuse_one = 1'b0;
+  logic [QI-1:0]        refuse_qid = '0;
   logic                 inflight = 1'b0;
 
   task automatic fail(input string text);
@@ -105,13 +115,15 @@ module ka_tb;
 
   // Model updates happen on the edge, from the values seen before it.
   logic                 ka_req_seen = 1'b0;
+  logic                 ka_req_ended = 1'b0;
   logic [QI-1:0]        ka_qid_seen;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
       clear_model();
-      ka_req_seen <= 1'b0;
+      ka_req_seen  <= 1'b0;
+      ka_req_ended <= 1'b0;
     end else begin
       if (tx_pending)
         last_model[tx_pending_ctrl] = time_now;
@@ -134,14 +146,19 @@ module ka_tb;
 
       if (ka_req & ka_ack)
         acks++;
+      if (ka_req & ka_refuse)
+        refusals++;
 
-      // held until taken
-      if (ka_req_seen && !ka_req && !ka_ack)
-        fail("ka_req fell without ka_ack");
+      // held until taken or refused, then low for at least one cycle
+      if (ka_req_seen && !ka_req && !ka_ack && !ka_refuse)
+        fail("ka_req fell without ka_ack or ka_refuse");
       if (ka_req_seen && ka_req && ka_qid != ka_qid_seen)
         fail("ka_qid changed while ka_req was held");
-      ka_req_seen <= ka_req & !ka_ack;
-      ka_qid_seen <= ka_qid;
+      if (ka_req_ended && ka_req)
+        fail("ka_req not low for a cycle after a request ended");
+      ka_req_seen  <= ka_req & !ka_ack & !ka_refuse;
+      ka_req_ended <= ka_req & (ka_ack | ka_refuse);
+      ka_qid_seen  <= ka_qid;
     end
   end
 
@@ -166,6 +183,12 @@ module ka_tb;
           fail($sformatf("request for queue %0d, no controller has it as admin queue", ka_qid));
         else begin
           requests[ctrl]++;
+          if (ctrl == last_requested)
+            repeats++;
+          last_requested = ctrl;
+          if (cycle - request_cycle[ctrl] > gap_max[ctrl])
+            gap_max[ctrl] = cycle - request_cycle[ctrl];
+          request_cycle[ctrl] = cycle;
           if (!due(ctrl))
             fail($sformatf("request for controller %0d that is not due (time %0d, last %0d, interval %0d)",
                            ctrl, time_now, last_model[ctrl], interval_model[ctrl]));
@@ -194,10 +217,20 @@ module ka_tb;
   // Dispatch model: ack, busy window, transmit in A4, background traffic
   // ---------------------------------------------------------------------------
 
+  // A refusal is presented in the third cycle of the request, as the
+  // arbiter's registered refusal is.
   initial begin
     forever begin
       @(negedge clk);
-      if (rst_n && ka_req && !ka_ack) begin
+      if (rst_n && ka_req && !ka_ack && !ka_refuse &&
+          ((refuse_one && ka_qid == refuse_qid) || $urandom_range(99) < refuse_pct)) begin
+        repeat (2) @(negedge clk);
+        if (!rst_n || !ka_req)
+          continue;
+        ka_refuse <= 1'b1;
+        @(negedge clk);
+        ka_refuse <= 1'b0;
+      end else if (rst_n && ka_req && !ka_ack && !ka_refuse) begin
         int ctrl;
         repeat ($urandom_range(ack_delay_max)) @(negedge clk);
         if (!rst_n || !ka_req)
@@ -314,35 +347,51 @@ module ka_tb;
   // Tests
   // ---------------------------------------------------------------------------
 
-  // A changed prescale restarts the count: the first tick lands three edges
-  // after value + 1 cycles, then one every value + 1 cycles.
+  // The register block strobes prescale_wr in the first cycle of the value
+  task automatic set_prescale(input int value);
+    @(negedge clk);
+    prescale    <= 16'(value);
+    prescale_wr <= 1'b1;
+    @(negedge clk);
+    prescale_wr <= 1'b0;
+  endtask
+
+  // Every write restarts the count, the value already there included. The
+  // first tick lands three edges after value + 1 cycles, then one every
+  // value + 1 cycles. A write of 0 cancels no tick in flight, so 0 written
+  // over 0 keeps a tick in every cycle.
   task automatic test_tick();
-    int values [4] = '{0, 4, 37, 5};
+    int values [10] = '{0, 0, 4, 4, 37, 37, 5, 0, 0, 2};
+    int old_value;
     int change;
-    int last_change;
-    int count;
+    int since;
+    bit ticked;
+    bit expected;
     logic [27:0] previous;
+    old_value = int'(prescale);
     foreach (values[i]) begin
-      repeat (i * 3) @(negedge clk);
-      prescale <= 16'(values[i]);
+      @(negedge clk);
+      prescale    <= 16'(values[i]);
+      prescale_wr <= 1'b1;
       change = cycle;
       previous = time_now;
-      last_change = -1;
-      count = 0;
-      while (count < 5) begin
+      for (int n = 0; n < 5 * (values[i] + 1) + 3 + 3 * i; n++) begin
         @(negedge clk);
-        if (time_now != previous) begin
-          if (time_now != previous + 1)
-            fail("time_now skipped a value");
-          if (last_change < 0 && cycle - change != values[i] + 3)
-            fail($sformatf("first tick %0d cycles after prescale became %0d", cycle - change, values[i]));
-          if (last_change >= 0 && cycle - last_change != values[i] + 1)
-            fail($sformatf("tick gap %0d with prescale %0d", cycle - last_change, values[i]));
-          last_change = cycle;
-          previous = time_now;
-          count++;
-        end
+        prescale_wr <= 1'b0;
+        ticked = (time_now != previous);
+        if (ticked && time_now != previous + 1)
+          fail("time_now skipped a value");
+        previous = time_now;
+        since = cycle - change;
+        if (values[i] != 0)
+          expected = (since >= values[i] + 3) && ((since - values[i] - 3) % (values[i] + 1) == 0);
+        else
+          expected = (since >= 3) || (old_value == 0) || ticked;
+        if (ticked != expected)
+          fail($sformatf("tick %0d, expected %0d, %0d cycles after prescale %0d was written over %0d",
+                         ticked, expected, since, values[i], old_value));
       end
+      old_value = values[i];
     end
   endtask
 
@@ -375,7 +424,7 @@ module ka_tb;
   // one controller, one tick per scan round: about one request per half interval
   task automatic test_single();
     int base;
-    prescale <= 16'd63;
+    set_prescale(63);
     interval_write(9, 28'd20);
     admin_write(9, 1'b1, 300);
     base = requests[9];
@@ -404,7 +453,7 @@ module ka_tb;
       interval_write(ctrl, '0);
       admin_write(ctrl, 1'b0, 0);
     end
-    prescale <= 16'd199;
+    set_prescale(199);
     admin_write(21, 1'b1, 121);
     interval_write(21, 28'd2);
     due_wait_limit = 100;
@@ -420,7 +469,7 @@ module ka_tb;
 
   // admin entries rewritten under a due controller
   task automatic test_admin_change();
-    prescale <= 16'd0;
+    set_prescale(0);
     interval_write(30, 28'd2);
     for (int i = 0; i < 300; i++) begin
       admin_write(30, 1'($urandom_range(1)), (i % 2) ? 130 : 230);
@@ -433,7 +482,7 @@ module ka_tb;
   // many controllers  // many controllers, random dispatch traffic, random ack and busy timing
   task automatic test_random(input int rounds);
     int total;
-    prescale <= 16'd1;
+    set_prescale(1);
     for (int ctrl = 0; ctrl < 64; ctrl++) begin
       admin_write(ctrl, 1'b1, 64 + ctrl);
       interval_write(ctrl, 28'($urandom_range(40, 300)));
@@ -443,6 +492,7 @@ module ka_tb;
       busy_rise      = $urandom_range(1, 3);
       busy_extra_max = $urandom_range(0, 40);
       ack_delay_max  = $urandom_range(0, 8);
+      refuse_pct     = $urandom_range(0, 1) * $urandom_range(0, 40);
       repeat (400) @(negedge clk);
       interval_write($urandom_range(63), 28'($urandom_range(0, 300)));
       begin
@@ -452,16 +502,17 @@ module ka_tb;
       end
     end
     traffic_pct = 0;
+    refuse_pct  = 0;
     total = total_requests();
     if (total < 100)
       fail($sformatf("only %0d keep-alives in the random run", total));
-    $display("random run: %0d keep-alives, %0d events", total, events);
+    $display("random run: %0d requests, %0d events, %0d refused", total, events, refusals);
   endtask
 
   // due controller whose interval is cleared or whose controller transmits
   task automatic test_refresh();
     int base;
-    prescale <= 16'd0;
+    set_prescale(0);
     for (int ctrl = 0; ctrl < 64; ctrl++) begin
       interval_write(ctrl, '0);
       admin_write(ctrl, 1'b0, 0);
@@ -484,6 +535,132 @@ module ka_tb;
       fail("no keep-alive after the refresh stopped");
   endtask
 
+  task automatic clear_controllers();
+    for (int ctrl = 0; ctrl < 64; ctrl++) begin
+      interval_write(ctrl, '0);
+      admin_write(ctrl, 1'b0, 0);
+    end
+  endtask
+
+  function automatic void clear_gaps();
+    for (int ctrl = 0; ctrl < 64; ctrl++) begin
+      request_cycle[ctrl] = cycle;
+      gap_max[ctrl]       = 0;
+    end
+  endfunction
+
+  // A controller whose requests are always refused (its admin queue has no
+  // credit) holds back no other controller, and is raised again each scan
+  // loop.
+  task automatic test_blocked();
+    int base_a;
+    int base_b;
+    int base_refused;
+    int acks_before;
+    set_prescale(3);
+    clear_controllers();
+    admin_write(10, 1'b1, 110);
+    interval_write(10, 28'd8);
+    admin_write(50, 1'b1, 150);
+    interval_write(50, 28'd8);
+    refuse_qid = QI'(110);
+    refuse_one = 1'b1;
+    repeat (200) @(negedge clk);
+    base_a       = requests[10];
+    base_b       = requests[50];
+    base_refused = refusals;
+    acks_before  = acks;
+    clear_gaps();
+    repeat (3000) @(negedge clk);
+    refuse_one = 1'b0;
+    if (requests[50] - base_b < 25)
+      fail($sformatf("controller 50 got %0d keep-alives in 3000 cycles beside a refused controller", requests[50] - base_b));
+    if (requests[10] - base_a < 25 || refusals - base_refused != requests[10] - base_a)
+      fail($sformatf("controller 10 raised %0d requests and %0d were refused in 3000 cycles",
+                     requests[10] - base_a, refusals - base_refused));
+    if (acks - acks_before != requests[50] - base_b)
+      fail("keep-alives taken other than those of controller 50");
+    if (gap_max[10] > 120 || gap_max[50] > 120)
+      fail($sformatf("request gaps of %0d and %0d cycles, expected about a scan loop", gap_max[10], gap_max[50]));
+    $display("blocked controller: %0d refused, %0d taken beside it", requests[10] - base_a, requests[50] - base_b);
+    clear_controllers();
+  endtask
+
+  // Two controllers always due, five apart: the raised request cancels the
+  // visits behind it and the scan goes on after the raising controller, so
+  // both are served in turn.
+  task automatic test_adjacent();
+    int base_32;
+    int base_37;
+    int repeats_before;
+    set_prescale(0);
+    clear_controllers();
+    admin_write(32, 1'b1, 132);
+    interval_write(32, 28'd1);
+    admin_write(37, 1'b1, 137);
+    interval_write(37, 28'd1);
+    repeat (200) @(negedge clk);
+    base_32 = requests[32];
+    base_37 = requests[37];
+    repeats_before = repeats;
+    repeat (4000) @(negedge clk);
+    if (requests[32] - base_32 < 30 || requests[37] - base_37 < 30)
+      fail($sformatf("controllers 32 and 37 got %0d and %0d keep-alives in 4000 cycles",
+                     requests[32] - base_32, requests[37] - base_37));
+    if (repeats != repeats_before)
+      fail("one of two due controllers served twice in a row");
+    $display("adjacent controllers: %0d and %0d keep-alives", requests[32] - base_32, requests[37] - base_37);
+    clear_controllers();
+  endtask
+
+  // An interval access to another controller costs the scanner one cycle
+  // and an admin write none, at whatever phase of the loop of a controller
+  // that is always due.
+  task automatic test_write_phase();
+    int period;
+    int first;
+    set_prescale(0);
+    clear_controllers();
+    ack_delay_max  = 0;
+    busy_extra_max = 0;
+    busy_rise      = 1;
+    admin_write(20, 1'b1, 120);
+    interval_write(20, 28'd1);
+    repeat (300) @(negedge clk);
+    clear_gaps();
+    repeat (600) @(negedge clk);
+    period = gap_max[20];
+    first  = requests[20];
+    for (int offset = 0; offset < period + 3; offset++) begin
+      wait_request(20);
+      repeat (offset) @(negedge clk);
+      interval_write(45, '0);
+    end
+    wait_request(20);
+    if (gap_max[20] != period + 1)
+      fail($sformatf("loop of %0d cycles with interval writes, %0d without", gap_max[20], period));
+    clear_gaps();
+    for (int offset = 0; offset < period + 3; offset++) begin
+      wait_request(20);
+      repeat (offset) @(negedge clk);
+      admin_write(45, 1'b0, 0);
+    end
+    wait_request(20);
+    if (gap_max[20] != period)
+      fail($sformatf("loop of %0d cycles with admin writes, %0d without", gap_max[20], period));
+    $display("write phases: loop of %0d cycles, %0d keep-alives", period, requests[20] - first);
+    ack_delay_max  = 6;
+    busy_extra_max = 6;
+    clear_controllers();
+  endtask
+
+  task automatic wait_request(input int ctrl);
+    int count;
+    count = requests[ctrl];
+    while (requests[ctrl] == count)
+      @(negedge clk);
+  endtask
+
   function automatic int total_requests();
     int total;
     total = 0;
@@ -494,7 +671,7 @@ module ka_tb;
 
   task automatic test_bist();
     int base;
-    prescale <= 16'd0;
+    set_prescale(0);
     for (int ctrl = 0; ctrl < 64; ctrl++) begin
       admin_write(ctrl, 1'b1, ctrl);
       interval_write(ctrl, 28'd2);
@@ -541,7 +718,7 @@ module ka_tb;
       bist_fail_count <= bist_fail_count + 1;
 
   task automatic test_reset();
-    prescale <= 16'd0;
+    set_prescale(0);
     admin_write(3, 1'b1, 77);
     interval_write(3, 28'd2);
     ack_delay_max = 30;
@@ -557,8 +734,11 @@ module ka_tb;
   endtask
 
   initial begin
-    foreach (requests[i])
-      requests[i] = 0;
+    foreach (requests[i]) begin
+      requests[i]      = 0;
+      request_cycle[i] = 0;
+      gap_max[i]       = 0;
+    end
     foreach (interval_model[i])
       interval_model[i] = 'x;
     clear_model();
@@ -576,12 +756,17 @@ module ka_tb;
     test_random(30);
     test_prompt();
     test_admin_change();
+    test_blocked();
+    test_adjacent();
+    test_write_phase();
     test_bist();
     if (bist_fail_count != 1)
       fail($sformatf("bist_fail pulsed %0d times, expected once", bist_fail_count));
     repeat (10) @(negedge clk);
     if (events != acks)
       fail($sformatf("%0d ka_event pulses for %0d acks", events, acks));
+    if (total_requests() != acks + refusals)
+      fail($sformatf("%0d requests, %0d taken and %0d refused", total_requests(), acks, refusals));
     test_reset();
 
     repeat (50) @(negedge clk);
