@@ -132,9 +132,12 @@ it uses no staging slot. It leaves on ``ka_`` with ``ka_qid`` the admin queue,
 ``ka_tail`` its SQ entry index and ``ka_ctrl`` the controller mapped to the
 admin queue. Software must therefore set the admin queue's ``Q_CTRLR`` to the
 controller that names it. At most one keep-alive is in flight, and the next is
-requested only after ``ka_ready`` has taken it. A pending keep-alive waits
-until its admin queue is enabled and has a credit, and no other keep-alive is
-requested meanwhile. The completion of a keep-alive returns its credit like
+requested only after ``ka_ready`` has taken it. A keep-alive whose admin queue
+is enabled and has a credit is sent within a few cycles while picks are
+allowed. One whose admin queue is disabled or has no credit is withdrawn
+without being sent or charged, and the controller is due again at the
+scanner's next visit, one scan loop later. Meanwhile the other controllers
+get their keep-alives. The completion of a keep-alive returns its credit like
 any other.
 
 5 Completions
@@ -226,8 +229,10 @@ Offset Name          Access Bits    Reset         Description
 ====== ============= ====== ======= ============= ==========================================
 
 A weight of value w gives its class w + 1 picks in each round. A new weight
-applies from the next round. A write to ``KA_PRESCALE`` restarts the
-prescaler, so the next tick comes value + 1 cycles after the write lands.
+applies from the next round. Every write to ``KA_PRESCALE`` restarts the
+prescaler, also when it writes the value already there, so the next tick comes
+value + 1 cycles after the write lands. With value 0 there is a tick in every
+cycle, and a write of 0 drops none.
 ``STATUS`` reads 1 in every OKAY response, because the bridge accepts no
 access while the core is in reset.
 
@@ -250,8 +255,16 @@ A keep-alive is due when ``KA_INTERVAL`` is not 0, ``KA_ADMIN`` is valid, and
 (``KA_TIME`` - ``KA_LAST``) mod 2^28 is at least ``KA_INTERVAL`` / 2 rounded
 down. ``KA_LAST`` is set to ``KA_TIME`` by each dispatch to the controller and
 by each keep-alive, in the last stage of the dispatch pipeline. Software must
-write ``KA_INTERVAL`` before it sets ``KA_ADMIN`` valid. A keep-alive already
-pending when ``KA_ADMIN`` is cleared is still sent.
+write ``KA_INTERVAL`` before it sets ``KA_ADMIN`` valid.
+
+The scanner visits the controllers in turn, one a cycle, and requests a
+keep-alive for a due controller. While that request waits, the scanner stops,
+and when it is sent or withdrawn (section 4) the scan goes on with the next
+controller. A transmit to a controller while the scanner visits it cancels
+that visit. A write of the controller's ``KA_INTERVAL`` or ``KA_ADMIN`` also
+cancels its visit in progress, and no other visit. A keep-alive already
+pending when ``KA_ADMIN`` is cleared is still sent to the queue it named,
+unless that queue is disabled or has no credit.
 
 7.3 Queue registers
 -------------------
@@ -323,6 +336,9 @@ Access                           Yield of the functional path
 ``KA_ADMIN`` or ``KA_LAST`` read The keep-alive scanner yields one cycle
 Any other access                 None
 ================================ =============================================
+
+A ``KA_ADMIN`` write costs the scanner nothing beyond the visit of its own
+controller (section 7.2).
 
 8 Test access port
 ==================

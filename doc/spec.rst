@@ -217,8 +217,12 @@ this order:
    a credit and is not masked, and no keep-alive winner is being presented.
    The arbiter registers ``ka_req`` and ``ka_qid`` and reads the admin queue's
    enable and credits from the state flops in the next cycle, so a keep-alive
-   wins at the earliest in the second cycle of its request, and ``ka_qid``
-   must stay fixed while ``ka_req`` waits for ``ka_ack``.
+   wins at the earliest in the second cycle of its request. ``ka_qid`` is
+   fixed while ``ka_req`` is high. When that read finds the admin queue
+   disabled or without a credit, and no keep-alive winner is being presented,
+   the arbiter registers a refusal. ``ka_refuse`` is high for one cycle, in
+   which the request cannot win, and the keep-alive unit then withdraws the
+   request.
 2. Otherwise the class is chosen (section 5) from per-class flags that are
    registered from the previous cycle's pickable vector. For each class the
    flags say whether any queue, and whether exactly one queue, was pickable.
@@ -360,12 +364,25 @@ it.
 Dispatches and keep-alives both pass A4 one per cycle, so two updates never
 meet.
 
-A scanner visits one controller a cycle. It reads the controller's interval
-from the interval macro, and one cycle later applies the due rule of the
-interface document (section 7.2, Controller registers). A due controller
-raises ``ka_req`` with its admin queue, held until ``ka_ack``. The scanner
-waits while a request is pending or a keep-alive is busy (in A1 to A4 or in
-the ``ka_`` register), and then goes on with the next controller.
+A scanner visits one controller a cycle, in order. It reads the controller's
+interval from the interval macro, and five stages later applies the due rule
+of the interface document (section 7.2, Controller registers). A due
+controller whose admin entry is valid raises ``ka_req`` with its admin queue
+on ``ka_qid``. The visits of the controllers behind it, already in the
+scanner's pipeline, are cancelled, and no visit starts while the request is
+held. The request ends with ``ka_ack`` or ``ka_refuse`` (section 4.2), and the
+scan then goes on from the controller after the one that raised it. So a
+waiting request delays the other controllers only while it waits, and a
+refused controller is due again at its next visit, a scan loop later. A
+refused request sends nothing and takes no credit. After ``ka_ack`` the scanner
+also waits while the keep-alive is busy (in A1 to A4 or in the ``ka_``
+register) and until its transmit has set the last transmit time.
+
+A visit is cancelled when its controller transmits, or when its controller's
+interval or admin entry is written, while the visit is in the pipeline,
+because what it read is then stale. Visits of other controllers are not
+affected. A register access to the interval macro takes its port for one
+cycle, in which the scanner neither starts a visit nor advances.
 
 The keep-alive is an admin command. It is taken in A0 ahead of every class as
 a pick of the admin queue that needs and takes a credit and advances the tail,
