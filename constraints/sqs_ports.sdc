@@ -96,13 +96,16 @@ set_false_path -hold -from [get_ports trst_n]
 # Crossings between tck and the core
 # ------------------------------------------------------------------------------
 
-# tck is asynchronous to clk. The TAP's BIST start reaches the core through a
-# synchronizer and its mode outputs are static while the core runs, so these
-# paths are bounded to one core period instead of being timed.
+# tck is asynchronous to clk. The TAP's BIST start and synchronized done reach
+# the core through synchronizers and its mode outputs are static while the
+# core runs, so these paths are bounded to one core period instead of being
+# timed. The bound holds from both tck edges, because the mode and start
+# registers update on the falling edge.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $sqs_period(clk)
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# BIST done enters the TAP through a synchronizer, and the status fields are
-# stable while done is high, so these paths are bounded the same way.
+# BIST done enters the TAP through a synchronizer, and the status fields do
+# not change while the TAP can capture them, so these paths are bounded the
+# same way.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $sqs_period(clk)
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -328,9 +328,11 @@ Any other access                 None
 ==================
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-``4'b0101`` in Capture-IR. ``tdo`` changes on the falling edge of ``tck`` and
-is driven 0 outside Shift-IR and Shift-DR. The instructions are listed in the
-following table.
+``4'b0101`` in Capture-IR. The instruction and the ``MODE`` and ``BIST_CTRL``
+registers are updated on the falling edge of ``tck`` in Update-IR and
+Update-DR, and reset on the falling edge in Test-Logic-Reset. ``tdo`` changes
+on the falling edge of ``tck`` and is driven 0 outside Shift-IR and Shift-DR.
+The instructions are listed in the following table.
 
 =========== ====== ====== ========================================================
 Instruction Code   DR     Data register
@@ -344,33 +346,36 @@ BYPASS      1111   1      Bypass, also selected by every unlisted code
 
 The IDCODE value holds version 1, part 0x5351, manufacturer 0x000 and the
 mandatory 1 in bit 0. The test mode is 0 for functional operation, 1 for scan
-and 2 for BIST, and 3 is treated as functional. Scan enable reaches the flops
-only in scan mode, and the scan outputs are 0 in every other mode. Test mode
-must change only while the core is idle, and the core needs ``rst_n`` before
-functional use after scan or BIST.
+and 2 for BIST, and 3 is treated as functional. A written 3 reads back as 3
+but drives the test-mode nets as 0, so a change between 0 and 3 or a TAP reset
+from 3 leaves them unchanged. Scan enable reaches the flops only in scan mode,
+and the scan outputs are 0 in every other mode. Test mode must change only
+while the core is idle, and the core needs ``rst_n`` before functional use
+after scan or BIST.
 
 ``BIST_STATUS`` holds the fields in the following table. It is shifted out
 least significant bit first. Every field other than done reads 0 until done is
-1.
+1, and no other field changes while done reads 1.
 
-======= ============ ===============================================================
+======= ============ ============================================================================
 Bits    Field        Description
-======= ============ ===============================================================
-[0]     done         Run finished, held until the next start or reset
+======= ============ ============================================================================
+[0]     done         Run finished, held until the next start or ``rst_n`` (``trst_n`` keeps it)
 [1]     fail         A read mismatched
 [5:2]   fail_macro   Macro id of the first failure
 [13:6]  fail_addr    Word address of the first failure
 [17:14] fail_step    Pass 1 to 8 of the tiled test, or March element 9 to 14
 [18]    (spare)      Reads 0
-======= ============ ===============================================================
+======= ============ ============================================================================
 
 The macro ids are 0 to 7 for staging banks 0 to 7, 8 for the tail bank, 9 for
 the head bank, 10 for the controller map and 11 for the keep-alive intervals.
 Ids of banks that do not exist at the chosen ``QUEUES`` never fail. A run
 is made as follows: ``MODE`` = 2, ``BIST_CTRL`` = 1 (the rising start begins
 the run), ``BIST_STATUS`` read until done is 1, then ``BIST_CTRL`` = 0. A run
-takes about 6,700 ``clk`` cycles. Leaving BIST mode during a run abandons it
-with done 0.
+takes about 6,700 ``clk`` cycles. A start that finds an earlier result begins
+its run up to three ``tck`` cycles later, once that result is cleared. Leaving
+BIST mode during a run abandons it with done 0.
 
 9 Requests that meet
 ====================

@@ -531,21 +531,39 @@ down from 255 to 0. The tiled passes take 8 x 512 = 4,096 cycles and the March
 2,560, so a run takes about 6,700 cycles, within the 20,000 required.
 
 A run starts at a rising edge of the synchronized start bit while test mode is
-BIST, and always runs to its end. The first failure is held: its macro id
-(the lowest id if several fail in one cycle), its word address and its step
-(passes 1 to 8, March elements 9 to 14). Done is set at the end and stays set
-until the next start or reset. Leaving BIST mode abandons a run with done 0.
+BIST, and always runs to its end. A rising edge during a run is ignored. The
+first failure is held: its macro id (the lowest id if several fail in one
+cycle), its word address and its step (passes 1 to 8, March elements 9 to 14).
+Done is set at the end and stays set until the next start or ``rst_n``.
+Leaving BIST mode abandons a run with done 0.
+
+A start or ``rst_n`` clears done at once, but the other fields are cleared
+only when the TAP's synchronized done, returned into ``clk``, reads 0. That
+synchronizer resets to 1, and after a start its two samples taken before done
+fell are skipped. A start that finds a result held or being cleared begins its
+run after the clear, at most three ``tck`` cycles (108 ``clk`` cycles) later,
+which leaves the report well within 20,000 cycles. A core reset in BIST mode
+with the start bit at 1 starts a new run once the core has left reset and the
+fields are cleared.
 
 7.3 Test access port
 --------------------
 
 The TAP has a 4-bit instruction register with ``IDCODE`` (after reset),
-``BYPASS``, ``MODE``, ``BIST_CTRL`` and ``BIST_STATUS``. The mode register
-drives the test-mode nets directly. The start bit crosses into ``clk`` through
-``sqs_sync`` in the top. The done bit crosses into ``tck`` through ``sqs_sync``
-in the TAP, and the other status fields are stable while done is 1, so they
-are captured without a synchronizer and read 0 until the synchronized done is
-1. The 19-bit status register has its top bit spare.
+``BYPASS``, ``MODE``, ``BIST_CTRL`` and ``BIST_STATUS``. The instruction, the
+mode register and the start bit are updated on the falling edge of ``tck``, as
+IEEE 1149.1 requires. The mode register drives the test-mode nets directly.
+Mode 3 is stored there as 0, so no functional mode ever holds two set bits,
+and a separate flop that drives nothing else gives its read-back. The start
+bit crosses into ``clk`` through ``sqs_sync`` in the top. The done bit crosses
+into ``tck`` through ``sqs_sync`` in the TAP, and the synchronized done returns
+into ``clk`` through ``sqs_sync`` in the BIST engine. The other status fields
+are captured without a synchronizer. They read 0 until two successive
+synchronized samples of done are 1, and they never change while the TAP can
+capture them (section 7.2). The second sample covers a done that falls while
+its first sample is still in the synchronizer, which can then still reach the
+synchronized done after the core has read it at 0. The 19-bit status register
+has its top bit spare.
 
 8 Sizes and margins
 ===================

@@ -193,6 +193,7 @@ module sqs #(parameter int QUEUES = 384) (
   logic                   ka_bist_fail;
   logic [11:0]            bist_fail;
   logic                   bist_done;
+  logic                   bist_done_sync;
   logic                   bist_result;
   logic [3:0]             bist_fail_macro;
   logic [7:0]             bist_fail_addr;
@@ -507,6 +508,7 @@ module sqs #(parameter int QUEUES = 384) (
     .bist_bg    (bist_bg),
     .bist_fail  (bist_fail),
     .done       (bist_done),
+    .tap_done   (bist_done_sync),
     .fail       (bist_result),
     .fail_macro (bist_fail_macro),
     .fail_addr  (bist_fail_addr),
@@ -526,6 +528,7 @@ module sqs #(parameter int QUEUES = 384) (
     .test_mode       (test_mode),
     .bist_start      (bist_start_tck),
     .bist_done       (bist_done),
+    .bist_done_sync  (bist_done_sync),
     .bist_fail       (bist_result),
     .bist_fail_macro (bist_fail_macro),
     .bist_fail_addr  (bist_fail_addr),

@@ -14,6 +14,7 @@ module sqs_bist (
   output logic [1:0]  bist_bg,
   input  logic [11:0] bist_fail,
   output logic        done,
+  input  logic        tap_done,
   output logic        fail,
   output logic [3:0]  fail_macro,
   output logic [7:0]  fail_addr,
@@ -70,6 +71,12 @@ module sqs_bist (
   logic       running;
   logic       finishing;
   logic [1:0] drain;
+  logic       accept;
+  logic       clearing;
+  logic       pending;
+  logic [1:0] settle;
+  logic       tap_done_clk;
+  logic       clear_status;
   logic       begin_run;
 
   always_ff @(posedge clk) begin
@@ -80,7 +87,45 @@ module sqs_bist (
   end
 
   assign start_rise = start & ~start_q;
-  assign begin_run  = bist_mode & start_rise & ~running & ~finishing;
+  assign accept     = bist_mode & start_rise & ~running & ~finishing;
+
+  // The TAP's synchronized done, returned into clk. It resets to 1, because
+  // a core reset cannot tell whether the TAP still shows the old result.
+  sqs_sync #(
+    .WIDTH  (1),
+    .STAGES (2),
+    .RESET  (1'b1)
+  ) u_tap_done_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (tap_done),
+    .q     (tap_done_clk)
+  );
+
+  // A start that finds a result held, or still being cleared, waits for the
+  // clear. The two samples that the synchronizer holds when a start clears
+  // done were taken before done fell, so settle skips them.
+  assign clear_status = clearing & (settle == 2'd0) & ~tap_done_clk & ~accept;
+  assign begin_run    = bist_mode & ((accept & ~done & ~clearing) | (pending & clear_status));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      pending  <= 1'b0;
+      settle   <= 2'd0;
+    end else if (accept && (done || clearing)) begin
+      clearing <= 1'b1;
+      pending  <= 1'b1;
+      settle   <= 2'd2;
+    end else begin
+      if (clear_status)
+        clearing <= 1'b0;
+      if (clear_status || !bist_mode)
+        pending <= 1'b0;
+      if (settle != 2'd0)
+        settle <= settle - 2'd1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Sequencer
@@ -212,41 +257,41 @@ module sqs_bist (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      finishing  <= 1'b0;
-      drain      <= 2'd0;
-      done       <= 1'b0;
-      fail       <= 1'b0;
-      fail_macro <= 4'd0;
-      fail_addr  <= 8'h00;
-      fail_step  <= 4'd0;
-    end else if (begin_run) begin
-      finishing  <= 1'b0;
-      drain      <= 2'd0;
-      done       <= 1'b0;
-      fail       <= 1'b0;
-      fail_macro <= 4'd0;
-      fail_addr  <= 8'h00;
-      fail_step  <= 4'd0;
+      finishing <= 1'b0;
+      drain     <= 2'd0;
+      done      <= 1'b0;
+    end else if (accept) begin
+      finishing <= 1'b0;
+      drain     <= 2'd0;
+      done      <= 1'b0;
     end else if (!bist_mode) begin
       finishing <= 1'b0;
       drain     <= 2'd0;
-    end else begin
-      if (running && end_run) begin
-        finishing <= 1'b1;
-        drain     <= DRAIN;
-      end else if (finishing && drain != 2'd0) begin
-        drain <= drain - 2'd1;
-      end else if (finishing) begin
-        finishing <= 1'b0;
-        done      <= 1'b1;
-      end
+    end else if (running && end_run) begin
+      finishing <= 1'b1;
+      drain     <= DRAIN;
+    end else if (finishing && drain != 2'd0) begin
+      drain <= drain - 2'd1;
+    end else if (finishing) begin
+      finishing <= 1'b0;
+      done      <= 1'b1;
+    end
+  end
 
-      if (recording && !fail && fail_in != 12'h000) begin
-        fail       <= 1'b1;
-        fail_macro <= first_macro;
-        fail_addr  <= trace_addr[2];
-        fail_step  <= trace_step[2];
-      end
+  // The fields have no reset of their own. rst_n and a start leave them
+  // untouched until the TAP no longer shows done (clear_status), so that the
+  // TAP never reads a result that is being cleared.
+  always_ff @(posedge clk) begin
+    if (begin_run || clear_status) begin
+      fail       <= 1'b0;
+      fail_macro <= 4'd0;
+      fail_addr  <= 8'h00;
+      fail_step  <= 4'd0;
+    end else if (bist_mode && recording && !fail && fail_in != 12'h000) begin
+      fail       <= 1'b1;
+      fail_macro <= first_macro;
+      fail_addr  <= trace_addr[2];
+      fail_step  <= trace_step[2];
     end
   end
 

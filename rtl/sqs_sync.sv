@@ -4,8 +4,9 @@
 // -----------------------------------------------------------------------------
 
 module sqs_sync #(
-  parameter int WIDTH  = 1,
-  parameter int STAGES = 2
+  parameter int               WIDTH  = 1,
+  parameter int               STAGES = 2,
+  parameter logic [WIDTH-1:0] RESET  = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,7 +18,7 @@ module sqs_sync #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage <= '0;
+      stage <= {STAGES{RESET}};
     end else begin
       stage[0] <= d;
       for (int index = 1; index < STAGES; index++)

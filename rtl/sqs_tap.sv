@@ -12,6 +12,7 @@ module sqs_tap (
   output logic [1:0] test_mode,
   output logic       bist_start,
   input  logic       bist_done,
+  output logic       bist_done_sync,
   input  logic       bist_fail,
   input  logic [3:0] bist_fail_macro,
   input  logic [7:0] bist_fail_addr,
@@ -94,14 +95,13 @@ module sqs_tap (
       ir_shift <= {tdi, ir_shift[3:1]};
   end
 
-  // Reset and update take effect on the edge that enters the state, so the
-  // outputs are already valid while the controller sits in it.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // IEEE 1149.1 latches the instruction on the falling edge in Update-IR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       ir <= IDCODE;
-    else if (next_state == TEST_LOGIC_RESET)
+    else if (state == TEST_LOGIC_RESET)
       ir <= IDCODE;
-    else if (next_state == UPDATE_IR)
+    else if (state == UPDATE_IR)
       ir <= ir_shift;
   end
 
@@ -109,10 +109,14 @@ module sqs_tap (
   // BIST status from the clk domain
   // ---------------------------------------------------------------------------
 
-  // The other status fields settle before done rises and hold while it is
-  // high, so they are sampled without synchronizers once done is seen.
+  // The BIST engine changes the other fields only once done_sync, returned
+  // into clk, reads 0 after done fell. If done falls while its first sample
+  // is still in the synchronizer, done_sync can rise once more after that
+  // reading, so the fields are passed only after two successive samples of 1.
   // Bit 18 of the 19-bit register is spare and reads 0.
   logic        done_sync;
+  logic        done_held;
+  logic        status_valid;
   logic [18:0] status;
 
   sqs_sync #(
@@ -125,7 +129,16 @@ module sqs_tap (
     .q     (done_sync)
   );
 
-  assign status = done_sync ? {1'b0, bist_fail_step, bist_fail_addr, bist_fail_macro, bist_fail, 1'b1} : 19'h00000;
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      done_held <= 1'b0;
+    else
+      done_held <= done_sync;
+  end
+
+  assign bist_done_sync = done_sync;
+  assign status_valid   = done_sync & done_held;
+  assign status         = status_valid ? {1'b0, bist_fail_step, bist_fail_addr, bist_fail_macro, bist_fail, 1'b1} : 19'h00000;
 
   // ---------------------------------------------------------------------------
   // Data registers
@@ -134,6 +147,7 @@ module sqs_tap (
   // One shift register serves every data register. Each instruction shifts
   // in at its own length, and TDO always takes bit 0.
   logic [31:0] dr_shift;
+  logic        mode_three;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -141,7 +155,7 @@ module sqs_tap (
     end else if (state == CAPTURE_DR) begin
       case (ir)
         IDCODE:      dr_shift <= ID_VALUE;
-        MODE:        dr_shift <= {30'h0, test_mode};
+        MODE:        dr_shift <= {30'h0, test_mode | {2{mode_three}}};
         BIST_CTRL:   dr_shift <= {31'h0, bist_start};
         BIST_STATUS: dr_shift <= {13'h0, status};
         default:     dr_shift <= 32'h0000_0000;
@@ -156,16 +170,22 @@ module sqs_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Mode 3 is kept as functional (0) in test_mode, so that a change between
+  // functional encodings or a reset never moves both decoded bits at once.
+  // mode_three only restores the value read back through MODE.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode  <= 2'd0;
+      mode_three <= 1'b0;
       bist_start <= 1'b0;
-    end else if (next_state == TEST_LOGIC_RESET) begin
+    end else if (state == TEST_LOGIC_RESET) begin
       test_mode  <= 2'd0;
+      mode_three <= 1'b0;
       bist_start <= 1'b0;
-    end else if (next_state == UPDATE_DR && ir == MODE) begin
-      test_mode <= dr_shift[1:0];
-    end else if (next_state == UPDATE_DR && ir == BIST_CTRL) begin
+    end else if (state == UPDATE_DR && ir == MODE) begin
+      test_mode  <= (dr_shift[1:0] == 2'd3) ? 2'd0 : dr_shift[1:0];
+      mode_three <= dr_shift[1:0] == 2'd3;
+    end else if (state == UPDATE_DR && ir == BIST_CTRL) begin
       bist_start <= dr_shift[0];
     end
   end

@@ -138,7 +138,12 @@ reason = "the test reset clears the done synchroniser, which is clocked by tck"
 scheme = "qualified"
 from   = ["u_bist.fail", "u_bist.fail_addr", "u_bist.fail_macro", "u_bist.fail_step"]
 to     = ["u_tap.dr_shift"]
-reason = "BIST status is held once done is set, and the TAP captures it only behind the synchronized done"
+reason = "BIST status changes only while the TAP's synchronized done, returned into clk, has read 0 since done fell, and the TAP captures it only after two successive synchronized samples of done"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.u_done_sync.stage"]
+reason = "the TAP's synchronized BIST done back into the core through a two-stage sqs_sync, before the status is cleared"
 
 [[crossing]]
 scheme = "other"

@@ -17,6 +17,7 @@ module tap_tb;
   logic [1:0] test_mode;
   logic       bist_start;
   logic       bist_done = 1'b0;
+  logic       bist_done_sync;
   logic       bist_fail = 1'b0;
   logic [3:0] bist_fail_macro = 4'd0;
   logic [7:0] bist_fail_addr = 8'd0;
@@ -35,6 +36,7 @@ module tap_tb;
     .test_mode       (test_mode),
     .bist_start      (bist_start),
     .bist_done       (bist_done),
+    .bist_done_sync  (bist_done_sync),
     .bist_fail       (bist_fail),
     .bist_fail_macro (bist_fail_macro),
     .bist_fail_addr  (bist_fail_addr),
@@ -162,15 +164,20 @@ module tap_tb;
     data(2, 32'h2, out);
     check("MODE captures 3", out[1:0], 2'd3);
 
-    // update seen while the controller is still in Update-DR
+    // update on the falling edge in Update-DR, not on the edge entering it
     move(1'b1);
     move(1'b0);
     move(1'b0);
     clock(1'b0, 1'b1, out[0]);
     clock(1'b1, 1'b0, out[1]);
     move(1'b1);
-    check("test_mode in Update-DR", {30'h0, test_mode}, 32'd1);
-    move(1'b0);
+    check("test_mode on entering Update-DR", {30'h0, test_mode}, 32'd2);
+    @(negedge tck);
+    tms = 1'b0;
+    #1;
+    check("test_mode after falling edge in Update-DR", {30'h0, test_mode}, 32'd1);
+    @(posedge tck);
+    #1;
     data(2, 64'h2, out);
 
     // start bit
@@ -215,6 +222,9 @@ module tap_tb;
     move(1'b0);
     move(1'b0);
     repeat (5) move(1'b1);
+    check("test_mode on entering Test-Logic-Reset", {30'h0, test_mode}, 32'd2);
+    @(negedge tck);
+    #1;
     check("test_mode after TMS reset", {30'h0, test_mode}, 32'd0);
     check("bist_start after TMS reset", {31'h0, bist_start}, 32'd0);
     move(1'b0);
