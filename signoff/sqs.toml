@@ -140,9 +140,11 @@ from   = ["u_bist.fail", "u_bist.fail_addr", "u_bist.fail_macro", "u_bist.fail_s
 to     = ["u_tap.dr_shift"]
 reason = "BIST status changes only while the TAP's synchronized done, returned into clk, has read 0 since done fell, and the TAP captures it only after two successive synchronized samples of done"
 
+# Like the start, the returned done crosses only outside shift mode.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tap.u_done_sync.stage"]
+modes  = ["func", "capture", "bist"]
 reason = "the TAP's synchronized BIST done back into the core through a two-stage sqs_sync, before the status is cleared"
 
 [[crossing]]
