@@ -49,8 +49,9 @@ Setup uncertainty is 3% of each period and hold uncertainty is 8 ps.
 ``clk_csr`` is a generated clock of ``clk`` (divide by 2) defined on its own
 port, so paths between the two are timed as synchronous and carry no
 synchronizer. Its tree is balanced to the ``clk`` tree. The only crossings
-to ``tck`` are the BIST start and done bits, each through ``sqs_sync``, and
-the test-mode nets, which are static while the core runs.
+between ``tck`` and ``clk`` are the BIST start and done bits and the TAP's
+synchronized done returned into ``clk``, each through ``sqs_sync``, and the
+test-mode nets, which are static while the core runs.
 
 2.2 Modes
 ---------
@@ -99,7 +100,8 @@ and ``rf_valid`` are not driven, until the core reset pipeline has cleared.
 ``rst_n`` alone clears every queue, pipeline, counter and flop register of the
 core. Descriptors in staging, commands in the dispatch pipeline and output
 FIFO, and completions in flight are lost. Macro contents are kept. The BIST
-engine returns to idle with done 0, and the TAP and test mode are not
+engine returns to idle with done 0 and clears its status fields once the
+TAP no longer shows done (section 7.2), and the TAP and test mode are not
 affected. The bridge keeps ``csr_bvalid``, ``csr_rvalid`` and the data of any
 response already presented. It accepts no address while the core is in reset.
 An access accepted but not answered when the reset reaches the core is
