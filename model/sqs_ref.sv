@@ -60,7 +60,33 @@ package sqs_ref;
   // SQ entries by which a keep-alive may overtake dispatches in the FIFO.
   localparam int ENTRY_WINDOW = 12;
 
+  // A scanner visit starts in the cycle that issues the interval read, one
+  // controller a cycle. Counted from that cycle, a due controller's request
+  // is high from cycle 7, since the due rule is applied five stages after
+  // the read. With its admin queue ready it is picked in its second cycle and
+  // acknowledged in A1 (cycle 9), and the scanner holds seven cycles more for
+  // the transmit to reach the last transmit time, so the next visit starts
+  // in cycle 17. A refusal is registered from the state read in the
+  // request's second cycle and presented in its third (cycle 9), the request
+  // is then withdrawn, and the next visit starts once it is low (cycle 10).
+  // The scanner may take up to KA_RESUME_SLACK cycles more to resume after
+  // either.
+  localparam int KA_SERVED_STALL  = 16;
+  localparam int KA_REFUSED_STALL = 9;
+  localparam int KA_RESUME_SLACK  = 2;
+  localparam int KA_VISIT_TO_PORT = 14;   // visit start to the edge that sees ka_valid
+
   typedef enum int { REG_NONE, REG_GLOBAL, REG_CTRL, REG_QUEUE } reg_kind_e;
+
+  // One scan loop visits every controller once. Each served or refused
+  // request stalls it, and each interval macro access costs at most a cycle.
+  function automatic int ka_loop_least(int served, int refused);
+    return CONTROLLERS + served * KA_SERVED_STALL + refused * KA_REFUSED_STALL;
+  endfunction
+
+  function automatic int ka_loop_most(int served, int refused, int accesses);
+    return ka_loop_least(served, refused) + (served + refused) * KA_RESUME_SLACK + accesses;
+  endfunction
 
   typedef struct {
     reg_kind_e kind;

@@ -245,6 +245,12 @@ module sqs_tb;
   longint       cpl_taken_cycle[$];
   int           cpl_taken_qid[$];
   longint       dsp_first_valid[int];   // first cycle dsp_tvalid showed a queue, per wait
+  longint       aw_taken_cycle = -1;    // AXI4-Lite handshakes, by the clk edge that took them
+  longint       w_taken_cycle  = -1;
+  longint       b_taken_cycle  = -1;
+  longint       ar_taken_cycle = -1;
+  longint       r_taken_cycle  = -1;
+  int           csr_edge_parity = 1;    // parity of the clk edges that are clk_csr rising edges
 
   // write buffer drain model
   typedef struct {
@@ -509,8 +515,10 @@ module sqs_tb;
     dsp_queue_last = dsp_tuser[9:0];
 
     // bridge side on the coincident clk_csr edge
-    if (clk_csr)
+    if (clk_csr) begin
+      csr_edge_parity = int'(cycle % 2);
       check_csr_ports();
+    end
   end
 
   task automatic take_dispatch();
@@ -646,6 +654,19 @@ module sqs_tb;
       if (ar_open && csr_arready)
         fail("csr_arready high before the read response was taken");
     end
+    if (rst_csr_n) begin
+      if (csr_awvalid && csr_awready)
+        aw_taken_cycle = cycle;
+      if (csr_wvalid && csr_wready)
+        w_taken_cycle = cycle;
+      if (csr_bvalid && csr_bready)
+        b_taken_cycle = cycle;
+      if (csr_arvalid && csr_arready)
+        ar_taken_cycle = cycle;
+      if (csr_rvalid && csr_rready)
+        r_taken_cycle = cycle;
+    end
+
     if (!rst_csr_n) begin
       aw_open = 1'b0;
       w_open  = 1'b0;
@@ -2737,6 +2758,8 @@ module sqs_tb;
     longint start;
     longint last_dispatch;
     longint held;
+    longint returned;
+    longint rise;
     logic [31:0] data;
     logic [31:0] time_value;
     int     resp;
@@ -2820,7 +2843,10 @@ module sqs_tb;
     if (ka_beats != held + 1)
       fail($sformatf("%0d keep-alives taken when ka_ready rose, expected 1", ka_beats - held));
 
-    // an admin queue without credit holds every keep-alive back
+    // An admin queue without credit holds back only its own controller,
+    // whose request is refused at each visit. Controller 1 stays due every
+    // half interval and is served within a loop of two served requests and
+    // one refused.
     remote_hold.push_back(admin2);
     setup_queue(admin2, 3, 1, 2, 1);
     reg_write(ctrl_reg(2, KA_INTERVAL), 40);
@@ -2831,19 +2857,29 @@ module sqs_tb;
     if (model.queue[admin2].keepalives != 1)
       fail("controller 2 sent no keep-alive");
     held = cycle;
-    wait_cycles(600);
+    wait_cycles(1000);
     if (ka_count_since(2, held + 1) != 0)
       fail("controller 2 sent a keep-alive without a credit on its admin queue");
-    if (ka_count_since(-1, held + 20 * (prescale + 1) + 2 * CONTROLLERS + 40) != 0)
-      fail("a keep-alive was sent while another waited for a credit");
-    remote_release(admin2);
+    ka_check_window(1, held, cycle, (60 / 2 - 1) * (prescale + 1), (60 / 2 + 1) * (prescale + 1) + ka_loop_most(2, 1, 0),
+                    "controller 2 without a credit", count);
+    if (count < 3)
+      fail($sformatf("controller 1 sent %0d keep-alives in 1000 cycles while controller 2 waited for a credit", count));
+
+    // the returned credit counts within CREDIT_BOUND, and controller 2 is
+    // served at its next visit
     start = cycle;
-    while (model.queue[admin2].keepalives < 2 && cycle - start < 200)
-      @(posedge clk);
-    if (model.queue[admin2].keepalives != 2)
+    remote_release(admin2);
+    returned = -1;
+    while (returned < 0 && cycle - start < 200) begin
+      @(negedge clk);
+      returned = cpl_taken_after(admin2, start);
+    end
+    ka_wait_rise(2, start, 1000, rise);
+    if (returned < 0 || rise < 0)
       fail("controller 2 keep-alive did not follow the returned credit");
-    else if (cycle - start > CREDIT_BOUND + PICK_TO_PORT + 24)
-      fail($sformatf("controller 2 keep-alive took %0d cycles after its credit", cycle - start));
+    else if (rise - returned > CREDIT_BOUND + ka_loop_most(2, 1, 0) + KA_VISIT_TO_PORT)
+      fail($sformatf("controller 2 keep-alive came %0d cycles after its credit returned, expected at most %0d",
+                     rise - returned, CREDIT_BOUND + ka_loop_most(2, 1, 0) + KA_VISIT_TO_PORT));
     wait_cycles(200);
 
     // admin commands share the tail with keep-alives
@@ -2899,6 +2935,610 @@ module sqs_tb;
     check_counters();
     for (int c = 0; c < CONTROLLERS; c += 9)
       check_queue_state(admin[c]);
+  endtask
+
+  // ==========================================================================
+  // Keep-alive timing helpers
+  // ==========================================================================
+
+  // first keep-alive rise of a controller after an edge, -1 when none yet
+  function automatic longint ka_rise_after(int ctrl, longint since);
+    longint found;
+    found = -1;
+    for (int i = ka_rise_cycle.size() - 1; i >= 0 && ka_rise_cycle[i] > since; i--)
+      if (ctrl < 0 || ka_rise_ctrl[i] == ctrl)
+        found = ka_rise_cycle[i];
+    return found;
+  endfunction
+
+  function automatic longint cpl_taken_after(int qid, longint since);
+    longint found;
+    found = -1;
+    for (int i = cpl_taken_cycle.size() - 1; i >= 0 && cpl_taken_cycle[i] > since; i--)
+      if (cpl_taken_qid[i] == qid)
+        found = cpl_taken_cycle[i];
+    return found;
+  endfunction
+
+  function automatic bit csr_edge(longint edge_index);
+    return (edge_index % 2) == csr_edge_parity;
+  endfunction
+
+  task automatic ka_wait_rise(input int ctrl, input longint since, input int timeout, output longint rise);
+    longint start;
+    start = cycle;
+    rise = ka_rise_after(ctrl, since);
+    while (rise < 0 && cycle - start < timeout) begin
+      @(negedge clk);
+      rise = ka_rise_after(ctrl, since);
+    end
+  endtask
+
+  // Keep-alive rises of one controller in a window must be spaced within
+  // [least, most], and the first and last may lie at most `most` cycles
+  // from the window's ends. One error sums up every spacing out of range.
+  task automatic ka_check_window(input int ctrl, input longint from, input longint stop, input int least,
+                                 input int most, input string label, output int count);
+    longint previous;
+    longint spacing;
+    longint shortest;
+    longint longest;
+    longint first_bad;
+    int     bad;
+    previous  = from;
+    count     = 0;
+    bad       = 0;
+    shortest  = -1;
+    longest   = 0;
+    first_bad = -1;
+    foreach (ka_rise_cycle[i]) begin
+      if (ka_rise_ctrl[i] != ctrl || ka_rise_cycle[i] <= from || ka_rise_cycle[i] > stop)
+        continue;
+      spacing = ka_rise_cycle[i] - previous;
+      if (spacing > most || (count > 0 && spacing < least)) begin
+        bad++;
+        if (first_bad < 0)
+          first_bad = ka_rise_cycle[i];
+      end
+      if (count > 0 && (shortest < 0 || spacing < shortest))
+        shortest = spacing;
+      if (spacing > longest)
+        longest = spacing;
+      previous = ka_rise_cycle[i];
+      count++;
+    end
+    if (stop - previous > most) begin
+      bad++;
+      if (first_bad < 0)
+        first_bad = stop;
+    end
+    if (stop - previous > longest)
+      longest = stop - previous;
+    if (bad > 0)
+      fail($sformatf("%s: controller %0d has %0d keep-alives from cycle %0d to %0d, %0d spacings outside %0d to %0d cycles (first at cycle %0d, longest %0d%s)",
+                     label, ctrl, count, from, stop, bad, least, most, first_bad, longest,
+                     (shortest < 0) ? "" : $sformatf(", shortest %0d", shortest)));
+    else
+      $display("%s: controller %0d has %0d keep-alives %0d to %0d cycles apart, allowed %0d to %0d",
+               label, ctrl, count, shortest, longest, least, most);
+  endtask
+
+  // The arbiter registers ka_req and ka_qid, so a request must keep its queue
+  // until it ends and must fall for a cycle after its acknowledge. Requests
+  // are counted by admin queue, since a refused one leaves no trace at the
+  // ports.
+  bit           ka_probe_on    = 1'b0;
+  logic         ka_probe_req   = 1'b0;
+  logic         ka_probe_ack   = 1'b0;
+  logic [9:0]   ka_probe_qid   = '0;
+  int           ka_raised[int];
+
+  always @(posedge clk) begin
+    if (ka_probe_on && rst_n) begin
+      if (dut.u_ka.ka_req && !ka_probe_req)
+        ka_raised[int'(dut.u_ka.ka_qid)] = ka_raised.exists(int'(dut.u_ka.ka_qid)) ?
+                                           ka_raised[int'(dut.u_ka.ka_qid)] + 1 : 1;
+      if (ka_probe_req && dut.u_ka.ka_req && !ka_probe_ack && 10'(dut.u_ka.ka_qid) != ka_probe_qid)
+        fail($sformatf("ka_qid changed from %0d to %0d while ka_req was held", ka_probe_qid, dut.u_ka.ka_qid));
+      if (ka_probe_ack && dut.u_ka.ka_req)
+        fail("ka_req still high in the cycle after its acknowledge");
+      if (dut.u_ka.ka_ack && !dut.u_ka.ka_req)
+        fail("ka_ack without a keep-alive request");
+    end
+    ka_probe_req = dut.u_ka.ka_req;
+    ka_probe_ack = dut.u_ka.ka_ack;
+    ka_probe_qid = 10'(dut.u_ka.ka_qid);
+  end
+
+  // ==========================================================================
+  // Run: keep-alive with a refused request
+  // ==========================================================================
+
+  task automatic run_keepalive_refused();
+    int     prescale;
+    int     interval;
+    int     stuck;
+    int     served;
+    int     stuck_admin;
+    int     served_admin;
+    int     least;
+    int     most;
+    int     count;
+    longint start;
+    longint first;
+    longint returned;
+    longint rise;
+    int     stuck_sent;
+    int     raised;
+
+    prescale = 3;
+    interval = 8;
+    stuck = 12;
+    served = 45;
+    stuck_admin = spread_queue(60);
+    served_admin = spread_queue(61);
+    ka_probe_on = 1'b1;
+    remote_on = 1'b1;
+    remote_delay = 8;
+    reg_write(ADDR_KA_PRESCALE, prescale);
+
+    // controller 45 with credits to spare, controller 12 with one credit
+    // whose completions are held back
+    setup_queue(served_admin, 0, 63, served, 0);
+    reg_write(ctrl_reg(served, KA_INTERVAL), interval);
+    set_admin(served, served_admin, 1'b1);
+    remote_hold.push_back(stuck_admin);
+    setup_queue(stuck_admin, 0, 1, stuck, 0);
+    reg_write(ctrl_reg(stuck, KA_INTERVAL), interval);
+    set_admin(stuck, stuck_admin, 1'b1);
+
+    start = cycle;
+    while (model.queue[stuck_admin].keepalives < 1 && cycle - start < 2000)
+      @(posedge clk);
+    if (model.queue[stuck_admin].keepalives != 1) begin
+      fail("controller 12 sent no keep-alive on its admin queue");
+      return;
+    end
+    first = cycle;
+
+    // Controller 12 is due at every visit from half an interval on and is
+    // refused each time, so each loop holds one refused and one served
+    // request. Controller 45 is due at every visit as well, since the loop is
+    // longer than half its interval.
+    raised = ka_raised.exists(stuck_admin) ? ka_raised[stuck_admin] : 0;
+    wait_cycles(3000);
+    least = ka_loop_least(1, 1);
+    if (least < (interval / 2) * (prescale + 1))
+      least = (interval / 2) * (prescale + 1);
+    most = ka_loop_most(1, 1, 0);
+    ka_check_window(served, first, cycle, least, most, "refused admin queue", count);
+    raised = ka_raised[stuck_admin] - raised;
+    $display("keepalive_refused: controller 45 got %0d keep-alives and controller 12 raised %0d refused requests in %0d cycles",
+             count, raised, cycle - first);
+    if (raised < (cycle - first) / most - 1 || raised > (cycle - first) / least + 1)
+      fail($sformatf("controller 12 raised %0d requests in %0d cycles without a credit, expected one a loop (%0d to %0d)",
+                     raised, cycle - first, (cycle - first) / most - 1, (cycle - first) / least + 1));
+    stuck_sent = model.queue[stuck_admin].keepalives;
+    if (stuck_sent != 1)
+      fail($sformatf("controller 12 sent %0d keep-alives on one credit", stuck_sent));
+    reg_check(queue_reg(stuck_admin, Q_CTRL), 1'b1);
+
+    // The returned credit counts within CREDIT_BOUND of the completion, and
+    // controller 12 is due at its next visit, at most one loop later.
+    start = cycle;
+    remote_release(stuck_admin);
+    returned = -1;
+    while (returned < 0 && cycle - start < 200) begin
+      @(negedge clk);
+      returned = cpl_taken_after(stuck_admin, start);
+    end
+    ka_wait_rise(stuck, returned, 1000, rise);
+    if (returned < 0)
+      fail("the completion of controller 12's admin queue was not taken");
+    else if (rise < 0)
+      fail("controller 12 sent no keep-alive after its credit returned");
+    else if (rise - returned > CREDIT_BOUND + ka_loop_most(1, 1, 0) + KA_VISIT_TO_PORT)
+      fail($sformatf("controller 12 keep-alive came %0d cycles after its credit returned, expected at most %0d",
+                     rise - returned, CREDIT_BOUND + ka_loop_most(1, 1, 0) + KA_VISIT_TO_PORT));
+    else
+      $display("keepalive_refused: controller 12 keep-alive %0d cycles after its credit returned", rise - returned);
+
+    // both served once credits flow again
+    start = cycle;
+    wait_cycles(1000);
+    ka_check_window(served, start, cycle, ka_loop_least(2, 0), ka_loop_most(2, 0, 0), "credits returned", count);
+    ka_check_window(stuck, start, cycle, ka_loop_least(2, 0), ka_loop_most(2, 0, 0), "credits returned", count);
+
+    set_admin(stuck, 0, 1'b0);
+    set_admin(served, 0, 1'b0);
+    ka_probe_on = 1'b0;
+    wait_cycles(2 * CONTROLLERS + 40);
+    drain(4000);
+    check_counters();
+    check_queue_state(stuck_admin);
+    check_queue_state(served_admin);
+  endtask
+
+  // ==========================================================================
+  // Run: keep-alive scan order and register access cost
+  // ==========================================================================
+
+  // Starts a checked write whose address and data are taken at a given
+  // clk_csr edge, and returns 0 when that edge could not be met.
+  task automatic write_at_edge(input longint target, input int address, input logic [31:0] data, output bit met);
+    int resp;
+    met = 1'b0;
+    csr_lock();
+    while (cycle < target - 2)
+      @(negedge clk);
+    if (cycle == target - 2 && clk_csr) begin
+      model.write_begin(address);
+      axi_write(16'(address), data, 4'b1111, resp);
+      model.write_apply(address, data, 4'b1111, resp);
+      met = (aw_taken_cycle == target && w_taken_cycle == target);
+    end
+    csr_unlock();
+  endtask
+
+  // Two controllers always due, the second `distance` controllers after the
+  // first. Each must be served once in every loop, in scan order.
+  task automatic ka_pair(input int first, input int distance, input int window);
+    int     second;
+    int     order[$];
+    longint when[$];
+    longint start;
+    int     most;
+    int     least;
+    int     count;
+    int     passed;
+    longint passed_at;
+    passed = 0;
+    passed_at = -1;
+    second = (first + distance) % CONTROLLERS;
+    reg_write(ctrl_reg(second, KA_INTERVAL), 1);
+    set_admin(second, spread_queue(70 + second), 1'b1);
+    wait_cycles(4 * ka_loop_most(2, 0, 0));
+    start = cycle;
+    wait_cycles(window);
+    foreach (ka_rise_cycle[i])
+      if (ka_rise_cycle[i] > start) begin
+        order.push_back(ka_rise_ctrl[i]);
+        when.push_back(ka_rise_cycle[i]);
+      end
+    for (int i = 0; i < order.size(); i++) begin
+      if (order[i] != first && order[i] != second) begin
+        fail($sformatf("keep-alive for controller %0d, which is not due", order[i]));
+        continue;
+      end
+      if (i == 0)
+        continue;
+      if (order[i] == order[i - 1]) begin
+        passed++;
+        if (passed_at < 0)
+          passed_at = when[i];
+        continue;
+      end
+      least = ((order[i] == second) ? distance : CONTROLLERS - distance) + KA_SERVED_STALL;
+      most  = least + KA_RESUME_SLACK;
+      if (when[i] - when[i - 1] < least || when[i] - when[i - 1] > most)
+        fail($sformatf("controller %0d served %0d cycles after controller %0d, expected %0d to %0d",
+                       order[i], when[i] - when[i - 1], order[i - 1], least, most));
+    end
+    if (passed > 0)
+      fail($sformatf("controllers %0d and %0d always due: one was passed over %0d times in %0d keep-alives (first at cycle %0d)",
+                     first, second, passed, order.size(), passed_at));
+    ka_check_window(first, start, cycle, ka_loop_least(2, 0), ka_loop_most(2, 0, 0),
+                    $sformatf("controllers %0d and %0d due", first, second), count);
+    ka_check_window(second, start, cycle, ka_loop_least(2, 0), ka_loop_most(2, 0, 0),
+                    $sformatf("controllers %0d and %0d due", first, second), count);
+    $display("keepalive_scan: controllers %0d and %0d got %0d and %0d keep-alives in %0d cycles", first, second,
+             ka_count_since(first, start), count, cycle - start);
+    set_admin(second, 0, 1'b0);
+  endtask
+
+  task automatic run_keepalive_scan();
+    int     due;
+    int     other;
+    int     loop;
+    int     phase;
+    int     offset;
+    int     left;
+    int     bad;
+    int     tried;
+    int     shortest;
+    int     longest;
+    int     worst;
+    int     delayed;
+    string  what;
+    string  label;
+    int     address;
+    int     spacing;
+    int     total;
+    int     extra;
+    bit     met;
+    bit     covered[];
+    longint rise[4];
+    logic [31:0] data;
+
+    ka_probe_on = 1'b1;
+    remote_on = 1'b1;
+    remote_delay = 4;
+    reg_write(ADDR_KA_PRESCALE, 0);
+    for (int c = 0; c < CONTROLLERS; c++)
+      if (c == 32 || (c >= 33 && c <= 38))
+        setup_queue(spread_queue(70 + c), 0, 7, c, 0);
+
+    // controllers 32 and 37 always due, then 32 with each of the next six
+    due = 32;
+    reg_write(ctrl_reg(due, KA_INTERVAL), 1);
+    set_admin(due, spread_queue(70 + due), 1'b1);
+    ka_pair(due, 5, 4000);
+    for (int distance = 1; distance <= 6; distance++)
+      if (distance != 5)
+        ka_pair(due, distance, 6 * ka_loop_most(2, 0, 0));
+
+    // one due controller: the loop without accesses
+    wait_cycles(4 * ka_loop_most(1, 0, 0));
+    ka_wait_rise(due, cycle, 1000, rise[0]);
+    for (int i = 1; i < 4; i++)
+      ka_wait_rise(due, rise[i - 1], 1000, rise[i]);
+    loop = int'(rise[1] - rise[0]);
+    for (int i = 2; i < 4; i++)
+      if (rise[i] - rise[i - 1] != loop)
+        fail($sformatf("scan loop of one due controller is %0d and %0d cycles", loop, rise[i] - rise[i - 1]));
+    if (loop < ka_loop_least(1, 0) || loop > ka_loop_most(1, 0, 0))
+      fail($sformatf("scan loop of one due controller is %0d cycles, expected %0d to %0d",
+                     loop, ka_loop_least(1, 0), ka_loop_most(1, 0, 0)));
+    $display("keepalive_scan: scan loop of one due controller is %0d cycles", loop);
+    if (loop < 8 || loop > 200) begin
+      fail("no scan loop to sweep");
+      return;
+    end
+
+    // A KA_INTERVAL write, then a KA_ADMIN write, to controller 9 at every
+    // phase of controller 32's loop. An interval access delays the loop by
+    // at most one cycle and an admin write by none.
+    other = 9;
+    reg_write(ctrl_reg(other, KA_INTERVAL), 0);
+    set_admin(other, 0, 1'b0);
+    for (int kind = 0; kind < 2; kind++) begin
+      address = ctrl_reg(other, (kind == 0) ? KA_INTERVAL : KA_ADMIN);
+      covered = new[loop];
+      left = loop;
+      bad = 0;
+      worst = 0;
+      delayed = 0;
+      ka_wait_rise(due, cycle, 1000, rise[0]);
+      tried = 0;
+      for (int trial = 0; trial < 4 * loop && left > 0; trial++) begin
+        tried++;
+        phase = -1;
+        for (int p = loop - 1; p >= 0; p--)
+          if (!covered[p] && csr_edge(rise[0] + p + ((p < 4) ? loop : 0)))
+            phase = p;
+
+        // an interval read moves the loop against clk_csr by one cycle
+        if (phase < 0) begin
+          what = "KA_INTERVAL read";
+          extra = 1;
+          offset = loop / 2;
+          while (cycle < rise[0] + offset)
+            @(negedge clk);
+          reg_read(ctrl_reg(other, KA_INTERVAL), 1'b1, data);
+        end else begin
+          what = (kind == 0) ? "KA_INTERVAL write" : "KA_ADMIN write";
+          extra = (kind == 0) ? 1 : 0;
+          offset = phase + ((phase < 4) ? loop : 0);
+          write_at_edge(rise[0] + offset, address, 32'h0, met);
+          if (met) begin
+            covered[phase] = 1'b1;
+            left--;
+          end else
+            fail($sformatf("could not time the %s %0d cycles after a keep-alive", what, offset));
+        end
+
+        // the three loops around the access
+        shortest = 0;
+        longest  = 0;
+        for (int i = 1; i < 4; i++) begin
+          ka_wait_rise(due, rise[i - 1], 1000, rise[i]);
+          if (rise[i] < 0) begin
+            fail($sformatf("controller %0d got no keep-alive after a %s %0d cycles after a keep-alive",
+                           due, what, offset));
+            rise[i] = cycle;
+          end
+          spacing = int'(rise[i] - rise[i - 1]);
+          if (i == 1 || spacing < shortest)
+            shortest = spacing;
+          if (spacing > longest)
+            longest = spacing;
+        end
+        total = int'(rise[3] - rise[0]);
+        if (phase >= 0 && total > 3 * loop)
+          delayed++;
+        if (shortest < loop || longest > loop + extra || total > 3 * loop + extra) begin
+          bad++;
+          worst = (longest > worst) ? longest : worst;
+          $display("keepalive_scan: %s %0d cycles after a keep-alive of controller %0d: loops of %0d to %0d cycles, three in %0d",
+                   what, offset, due, shortest, longest, total);
+        end
+        rise[0] = rise[3];
+      end
+      label = (kind == 0) ? "KA_INTERVAL write" : "KA_ADMIN write";
+      if (bad > 0)
+        fail($sformatf("%s to controller %0d: %0d of %0d accesses changed controller %0d's loop of %0d cycles by more than %0d, longest %0d",
+                       label, other, bad, tried, due, loop, (kind == 0) ? 1 : 0, worst));
+      else
+        $display("keepalive_scan: %0d accesses, %s to controller %0d at all %0d phases: controller %0d's loop kept within %0d to %0d cycles, %0d loops one cycle longer",
+                 tried, label, other, loop, due, loop, loop + ((kind == 0) ? 1 : 0), delayed);
+      foreach (covered[p])
+        if (!covered[p])
+          fail($sformatf("%s not tried at phase %0d of the loop", label, p));
+    end
+
+    set_admin(due, 0, 1'b0);
+    ka_probe_on = 1'b0;
+    wait_cycles(2 * CONTROLLERS + 40);
+    drain(4000);
+    check_counters();
+    check_queue_state(spread_queue(70 + due));
+  endtask
+
+  // ==========================================================================
+  // Run: prescaler restart
+  // ==========================================================================
+
+  typedef struct {
+    longint taken;
+    longint answered;
+    longint value;
+  } time_read_t;
+
+  // KA_TIME read back to back from now, until it changes or `limit` cycles
+  // pass. The tick lies after the last unchanged read was taken and no
+  // later than the first changed one was answered.
+  task automatic time_watch(input int limit, output time_read_t prior, output time_read_t next);
+    time_read_t  read;
+    logic [31:0] data;
+    int          resp;
+    longint      start;
+    bit          first;
+    start = cycle;
+    first = 1'b1;
+    prior.value = -1;
+    next.value  = -1;
+    csr_lock();
+    while (cycle - start < limit) begin
+      axi_read(16'(ADDR_KA_TIME), data, resp);
+      read.taken    = ar_taken_cycle;
+      read.answered = r_taken_cycle;
+      read.value    = longint'(data);
+      if (resp != RESP_OKAY)
+        fail($sformatf("KA_TIME read answered %0d", resp));
+      if (!first && read.value != prior.value) begin
+        next = read;
+        break;
+      end
+      prior = read;
+      first = 1'b0;
+    end
+    csr_unlock();
+  endtask
+
+  // A write of `value` taken at `written` and answered at `answered` lands in
+  // between, and the next tick is due value + 1 cycles after it lands, so
+  // KA_TIME steps one cycle after the tick.
+  task automatic check_next_tick(input string label, input int value, input longint written, input longint answered,
+                                 input time_read_t prior, input time_read_t next, input longint previous);
+    longint least;
+    longint most;
+    least = written + value + 1;
+    most  = answered + value + 2;
+    if (next.value < 0) begin
+      fail($sformatf("%s: KA_TIME stayed %0d for %0d cycles after the write", label, prior.value,
+                     prior.answered - written));
+      return;
+    end
+    if (previous >= 0 && prior.value != previous)
+      fail($sformatf("%s: KA_TIME moved from %0d to %0d across the write", label, previous, prior.value));
+    if (next.value != prior.value + 1)
+      fail($sformatf("%s: KA_TIME stepped from %0d to %0d", label, prior.value, next.value));
+    if (next.answered < least || prior.taken + 1 > most)
+      fail($sformatf("%s: tick %0d to %0d cycles after the write was taken, expected %0d to %0d",
+                     label, prior.taken + 1 - written, next.answered - written, least - written, most - written));
+    else
+      $display("prescale_restart: %s: tick %0d to %0d cycles after the write, expected %0d to %0d",
+               label, prior.taken + 1 - written, next.answered - written, least - written, most - written);
+  endtask
+
+  task automatic prescale_write(input int value, output longint written, output longint answered);
+    int resp;
+    csr_lock();
+    model.write_begin(ADDR_KA_PRESCALE);
+    axi_write(16'(ADDR_KA_PRESCALE), 32'(value), 4'b1111, resp);
+    model.write_apply(ADDR_KA_PRESCALE, 32'(value), 4'b1111, resp);
+    written  = (aw_taken_cycle > w_taken_cycle) ? aw_taken_cycle : w_taken_cycle;
+    answered = b_taken_cycle;
+    csr_unlock();
+  endtask
+
+  // Two KA_TIME reads around `writes` rewrites of 0: with a tick every cycle
+  // the time must advance by exactly the cycles between the reads.
+  task automatic time_pair(input int writes, input string label);
+    logic [31:0] first;
+    logic [31:0] second;
+    longint      first_taken;
+    longint      written;
+    longint      answered;
+    int          resp;
+    csr_lock();
+    axi_read(16'(ADDR_KA_TIME), first, resp);
+    first_taken = ar_taken_cycle;
+    csr_unlock();
+    for (int i = 0; i < writes; i++)
+      prescale_write(0, written, answered);
+    csr_lock();
+    axi_read(16'(ADDR_KA_TIME), second, resp);
+    csr_unlock();
+    if (longint'(second) - longint'(first) != ar_taken_cycle - first_taken)
+      fail($sformatf("%s: KA_TIME advanced %0d in %0d cycles at prescale 0", label,
+                     longint'(second) - longint'(first), ar_taken_cycle - first_taken));
+    else
+      $display("prescale_restart: %s: KA_TIME advanced %0d in %0d cycles at prescale 0", label,
+               longint'(second) - longint'(first), ar_taken_cycle - first_taken);
+  endtask
+
+  task automatic run_prescale_restart();
+    int         value;
+    int         delays[3];
+    longint     written;
+    longint     answered;
+    longint     first_written;
+    longint     previous;
+    int         resp;
+    time_read_t prior;
+    time_read_t next;
+    time_read_t following_prior;
+    time_read_t following_next;
+    logic [31:0] data;
+
+    // a new value restarts the count, and ticks follow value + 1 apart
+    value = 738;
+    prescale_write(value, written, answered);
+    time_watch(2 * (value + 1), prior, next);
+    check_next_tick("KA_PRESCALE 899 to 738", value, written, answered, prior, next, -1);
+    time_watch(2 * (value + 1), following_prior, following_next);
+    if (following_next.value != next.value + 1 || following_prior.taken - next.answered >= value + 1 ||
+        following_next.answered - prior.taken <= value + 1)
+      fail($sformatf("ticks after the restart %0d to %0d cycles apart, expected %0d",
+                     following_prior.taken - next.answered + 1, following_next.answered - prior.taken - 1, value + 1));
+
+    // The same value written again restarts it too. Each case begins with a
+    // new value, so that the earlier phase is known.
+    delays = '{400, 150, 650};
+    foreach (delays[i]) begin
+      prescale_write(100, first_written, answered);
+      prescale_write(value, first_written, answered);
+      while (cycle < first_written + delays[i] - 20)
+        @(posedge clk);
+      csr_lock();
+      axi_read(16'(ADDR_KA_TIME), data, resp);
+      csr_unlock();
+      previous = longint'(data);
+      prescale_write(value, written, answered);
+      time_watch(2 * (value + 1), prior, next);
+      check_next_tick($sformatf("KA_PRESCALE 738 again %0d cycles later", written - first_written), value,
+                      written, answered, prior, next, previous);
+    end
+    reg_check(ADDR_KA_PRESCALE, 1'b1);
+
+    // a tick every cycle, kept across rewrites of 0
+    prescale_write(0, written, answered);
+    wait_cycles(8);
+    time_pair(0, "no write");
+    time_pair(1, "one rewrite of 0");
+    time_pair(3, "three rewrites of 0");
+    reg_check(ADDR_KA_PRESCALE, 1'b1);
   endtask
 
   // ==========================================================================
@@ -4284,8 +4924,8 @@ module sqs_tb;
     init_block();
     init_done = 1'b1;
     case (test_name)
-      "workload", "reset", "limits", "wrr", "keepalive", "tap", "bist", "order", "forward", "handshake",
-      "regs", "random": ;
+      "workload", "reset", "limits", "wrr", "keepalive", "keepalive_refused", "keepalive_scan", "prescale_restart",
+      "tap", "bist", "order", "forward", "handshake", "regs", "random": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -4335,6 +4975,33 @@ module sqs_tb;
       @(posedge clk);
     if (test_name == "keepalive") begin
       run_keepalive();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "keepalive_refused") begin
+      run_keepalive_refused();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "keepalive_scan") begin
+      run_keepalive_scan();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (test_name == "prescale_restart") begin
+      run_prescale_restart();
       finish_run();
     end
   end
