@@ -229,3 +229,52 @@ A2   Credit load on the only request when it  Arbiter unit bench, ``test_credit_
 
 The drain phase that reproduces M1 was found by a search over the drain plan,
 and it is arranged for six staging banks, so it runs at 384 queues only.
+
+5 Review of the keep-alive refusal
+==================================
+
+A keep-alive request used to stop the scanner until it was taken, so one
+controller whose admin queue had no credit held back every other
+controller's keep-alives. The request is now refused when its admin queue is
+disabled or has no credit, and the scanner goes on. The change was reviewed
+by a reviewer who had only the statement of work, the specification, the
+interface and the proposed rules, and who worked the cases below cycle by
+cycle. The findings and their outcome are given in the following table.
+
+==== ======================================== ======== ====================================== ========================================
+Id   Failing case                             Severity Fix or reason for none                 Covered by
+==== ======================================== ======== ====================================== ========================================
+K1   A credit of the admin queue returns in   high     The refusal is registered and          tests/unit/arb_tb.sv (credit landing
+     the cycle in which the request is                 decided once, whatever ``pick_allow``  at the refusal edge),
+     refused. If the arbiter acts again on             is. The request cannot win in the      ``+test=keepalive_refused``
+     its registered copy of the request, the           cycle in which the refusal is
+     withdrawn request wins, and a second              presented, and ``ka_req`` falls at
+     keep-alive goes out.                              the end of that cycle.
+K2   If the scanner resumed once a keep-alive high     The scanner still waits while a        ``+test=handshake`` (``ka_ready``
+     reached A4, a second keep-alive could             keep-alive is in A1 to A4 or in the    random), ``+test=keepalive``
+     reach A4 while ``ka_ready`` is low and            ``ka_`` register.
+     the ``ka_`` register still full.
+K3   The due rule gives no latency bound.     medium   None in the design. A due controller   ``+test=keepalive_refused``,
+     With ``KA_PRESCALE`` 0 and all 64                 waits at most one scan loop, which is  ``+test=keepalive_scan`` (loop lengths)
+     controllers due at an interval of 400             64 cycles plus the stall of each
+     ticks, most keep-alives leave after               request and register access. Software
+     their interval has passed.                        chooses intervals whose half is long
+                                                       against that loop.
+K4   The admin queue is the presented winner  low      None. A keep-alive takes no staged     ``+test=keepalive_class``
+     on its last staged command. Which mask            command, so only the last-credit mask
+     applies to the keep-alive?                        applies to it (specification section
+                                                       4.2).
+K5   A visit cancelled by a transmit lies in  low      The rewind makes every cancelled visit ``+test=keepalive_scan``
+     the scanner's pipeline when a request is          again with fresh reads.
+     raised. Is it made again?
+K6   An admin queue without credit for 2^28   low      None. ``KA_TIME`` and ``KA_LAST`` are  Not covered (2^28 ticks is too long to
+     ticks: the elapsed time wraps and the             28-bit, and the due rule works modulo  simulate)
+     controller is no longer due.                      2^28, as for any controller idle that
+                                                       long.
+K7   ``KA_PRESCALE`` rewritten with its value low      None. Every write restarts the         ``+test=prescale_restart``
+     more often than its period stops the              prescaler, as the interface defines.
+     tick.
+K8   Two controllers name one admin queue.    low      None. The interface requires the admin ``+test=keepalive``
+     The second's keep-alives go to the                queue's ``Q_CTRLR`` to be the
+     first controller and it never gets one.           controller that names it.
+==== ======================================== ======== ====================================== ========================================
