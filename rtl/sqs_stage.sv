@@ -96,7 +96,6 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
   logic [ENTRIES-1:0]               insert_onehot;
   logic [ENTRIES-1:0]               insert_same_queue;
   logic [ENTRIES-1:0]               insert_same_bank;
-  logic [3:0]                       remain_count;
 
   // drain plan and attempt
   logic [ENTRIES-1:0]           candidate;
@@ -123,6 +122,13 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
   logic [NB-1:0]                drain1_go_bank;
   logic                         drain0_go;
   logic                         drain1_go;
+
+  // ready
+  logic [3:0]                   held_count;
+  logic                         held_within;
+  logic [3:1]                   held_over;
+  logic [NB:0]                  ready_by_read;
+  logic                         ready_next;
 
   // banks
   logic [NB-1:0]                bank_ce;
@@ -495,19 +501,52 @@ module sqs_stage #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES
 
   // Four descriptors can still reach the buffer once ready is set: those in
   // the three registers after this edge and the beat it lets in. The count
-  // takes every entry and the write register as staying, which keeps the
-  // bank outcome of this cycle off the ready path.
+  // is of the entries left after this edge, so a drain that writes its bank
+  // leaves it and the write register joins it only when it goes to the
+  // buffer.
+  //
+  // The dispatch read is the only late input and selects at most one bank.
+  // The verdict is formed from flops for no read and for a read of each
+  // bank, and the read only selects one of them ahead of the register. The
+  // entries and the write register are counted once, as a tree of pairs
+  // (an accumulating loop was built as a chain), and each case then needs as
+  // many of its three writes to leave as the count is over the limit.
   always_comb begin
-    remain_count = 4'(write_valid);
-    for (int index = 0; index < ENTRIES; index++)
-      remain_count = remain_count + 4'(entry_valid[index]);
+    logic [3:0][1:0] pair_sum;
+    logic [1:0][2:0] quad_sum;
+    for (int pair = 0; pair < 4; pair++)
+      pair_sum[pair] = 2'(entry_valid[2*pair]) + 2'(entry_valid[2*pair+1]);
+    for (int quad = 0; quad < 2; quad++)
+      quad_sum[quad] = 3'(pair_sum[2*quad]) + 3'(pair_sum[2*quad+1]);
+    held_count  = 4'(quad_sum[0]) + 4'(quad_sum[1]) + 4'(write_valid);
+    held_within = (held_count <= 4'(ENTRIES - 4));
+    for (int over = 1; over <= 3; over++)
+      held_over[over] = (held_count == 4'(ENTRIES - 4 + over));
+  end
+
+  always_comb begin
+    for (int bank = 0; bank <= NB; bank++) begin
+      logic [NB-1:0] read;
+      logic          write_leaves;
+      logic          drain0_leaves;
+      logic          drain1_leaves;
+      read          = (bank < NB) ? (NB'(1) << bank) : '0;
+      write_leaves  = |(write_target & ~read);
+      drain0_leaves = |(drain0_target & ~read & ~write_target);
+      drain1_leaves = |(drain1_target & ~read & ~write_target) & !(drain1_follows & !drain0_leaves);
+      ready_by_read[bank] = held_within
+                          | (held_over[1] & (write_leaves | drain0_leaves | drain1_leaves))
+                          | (held_over[2] & ((write_leaves & drain0_leaves) | (write_leaves & drain1_leaves) | (drain0_leaves & drain1_leaves)))
+                          | (held_over[3] & write_leaves & drain0_leaves & drain1_leaves);
+    end
+    ready_next = (!(|rd_bank_sel) & ready_by_read[NB]) | |(rd_bank_sel & ready_by_read[NB-1:0]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stg_tready <= 1'b0;
     end else begin
-      stg_tready <= (remain_count <= 4'(ENTRIES - 4));
+      stg_tready <= ready_next;
     end
   end
 
