@@ -409,6 +409,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [QUEUES-1:0]         pickable;
   logic [3:0][QUEUES-1:0]    class_pickable;
   logic [3:0]                class_any;
+  logic [3:0]                class_any_without_admin;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -424,7 +425,23 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       assign class_pickable[c][q] = pickable[q] && (q_class[q] == 2'(c));
     end
     assign class_any[c] = |class_pickable[c];
+    assign class_any_without_admin[c] = |(class_pickable[c] & ~admin_hit_before);
   end
+
+  // A keep-alive winner is masked in the next cycle when it is left with one
+  // credit. That credit is formed from the admin queue's registered flags
+  // rather than selected from the next-state vector, which would put a select
+  // over every queue in front of the correction flag. No configuration load
+  // is included, because an enabled queue is never loaded.
+  logic                      admin_two;
+  logic                      admin_load;
+  logic                      admin_last_next;
+  logic                      admin_correct;
+
+  assign admin_two       = |(admin_hit_before & credit_two);
+  assign admin_load      = crd_valid && (crd_qid == ka_qid);
+  assign admin_last_next = admin_load ? crd_load_one : (admin_won ? admin_two : admin_last);
+  assign admin_correct   = ka_fire && admin_last_next;
 
   // ---------------------------------------------------------------------------
   // Class choice registers
@@ -433,6 +450,8 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // The class of the next cycle is chosen here and registered twice: as is,
   // and with the class of this pick taken as empty. The second is used when
   // the pick was the only pickable queue of its class and is masked next.
+  // For a keep-alive winner the second is chosen from the class flags
+  // without the admin queue, and used when the admin queue is masked next.
   logic [3:0]                chosen_plain;
   logic                      reload_plain;
   logic [3:0]                chosen_fixed;
@@ -730,6 +749,8 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic [4:0]                choice_taken;
   logic [4:0]                choice_fixed;
   logic [4:0]                choice_idle;
+  logic [4:0]                choice_admin;
+  logic [4:0]                fixed_next;
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -743,7 +764,10 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     choice_taken = choose(class_any, credit_taken, pointer_taken);
     choice_fixed = choose(class_any & ~chosen, credit_taken, pointer_taken);
     choice_idle  = choose(class_any, count_nonzero, round_pointer);
+    choice_admin = choose(class_any_without_admin, count_nonzero, round_pointer);
   end
+
+  assign fixed_next = ka_fire ? choice_admin : choice_fixed;
 
   logic                      last_request;
 
@@ -751,7 +775,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   // A request is never a queue being enabled (tests/formal/arb_cfg_term), so
   // the flags without the configuration load are gathered here.
   assign last_request = |(request & last_plain);
-  assign correct_next = take && !several && last_request;
+  assign correct_next = (take && !several && last_request) || admin_correct;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -765,10 +789,10 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     end else begin
       chosen_plain <= plain_next;
       reload_plain <= take ? choice_taken[4] : choice_idle[4];
-      chosen_fixed <= choice_fixed[3:0];
-      reload_fixed <= choice_fixed[4];
-      only_pick    <= take && !several;
-      only_last    <= last_request;
+      chosen_fixed <= fixed_next[3:0];
+      reload_fixed <= fixed_next[4];
+      only_pick    <= (take && !several) || admin_correct;
+      only_last    <= last_request || admin_correct;
       same_plain   <= take && (choice_taken[3:0] == chosen);
     end
   end
@@ -793,7 +817,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
         correct_copy <= 1'b0;
       end else begin
         plain_copy   <= plain_next;
-        fixed_copy   <= choice_fixed[3:0];
+        fixed_copy   <= fixed_next[3:0];
         correct_copy <= correct_next;
       end
     end

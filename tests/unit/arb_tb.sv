@@ -75,6 +75,7 @@ module arb_tb #(parameter int QUEUES = 384);
   bit                     expect_valid;
   bit                     expect_ka;
   int                     expect_queue;
+  bit                     expect_pickable;
   bit                     ka_req_before;
   bit                     pick_allow_before;
 
@@ -119,6 +120,7 @@ module arb_tb #(parameter int QUEUES = 384);
     expect_valid      = 1'b0;
     expect_ka         = 1'b0;
     expect_queue      = 0;
+    expect_pickable   = 1'b0;
     ka_req_before     = 1'b0;
     pick_allow_before = 1'b0;
   endtask
@@ -210,9 +212,10 @@ module arb_tb #(parameter int QUEUES = 384);
     for (int q = 0; q < QUEUES; q++)
       pickable[q] = ref_enable[q] != 0 && ref_staged[q] != 0 && ref_credits[q] != 0 && !(q == presented && masked);
 
-    // a class whose only pickable queue was a masked search winner is empty
+    // a class whose only pickable queue was the masked previous winner is
+    // empty, for a keep-alive winner as for a search winner
     for (int c = 0; c < 4; c++)
-      empty[c] = !flag_any[c] || (flag_one[c] && expect_valid && !expect_ka && ref_class[presented] == c && masked);
+      empty[c] = !flag_any[c] || (flag_one[c] && expect_valid && expect_pickable && ref_class[presented] == c && masked);
 
     next_valid = 1'b0;
     next_ka    = 1'b0;
@@ -282,6 +285,7 @@ module arb_tb #(parameter int QUEUES = 384);
     expect_valid      = next_valid;
     expect_ka         = next_ka;
     expect_queue      = next_queue;
+    expect_pickable   = next_valid && pickable[next_queue];
     ka_req_before     = ka_req && !win_ka;
     pick_allow_before = pick_allow;
   endtask
