@@ -77,6 +77,7 @@ module arb_tb #(parameter int QUEUES = 384);
   bit                     expect_ka;
   int                     expect_queue;
   bit                     expect_refuse;
+  bit                     expect_pickable;
   bit                     ka_req_before;
   bit                     pick_allow_before;
 
@@ -123,6 +124,7 @@ module arb_tb #(parameter int QUEUES = 384);
     expect_ka         = 1'b0;
     expect_queue      = 0;
     expect_refuse     = 1'b0;
+    expect_pickable   = 1'b0;
     ka_req_before     = 1'b0;
     pick_allow_before = 1'b0;
   endtask
@@ -219,9 +221,10 @@ module arb_tb #(parameter int QUEUES = 384);
     for (int q = 0; q < QUEUES; q++)
       pickable[q] = ref_enable[q] != 0 && ref_staged[q] != 0 && ref_credits[q] != 0 && !(q == presented && masked);
 
-    // a class whose only pickable queue was a masked search winner is empty
+    // a class whose only pickable queue was the masked previous winner is
+    // empty, for a keep-alive winner as for a search winner
     for (int c = 0; c < 4; c++)
-      empty[c] = !flag_any[c] || (flag_one[c] && expect_valid && !expect_ka && ref_class[presented] == c && masked);
+      empty[c] = !flag_any[c] || (flag_one[c] && expect_valid && expect_pickable && ref_class[presented] == c && masked);
 
     next_valid = 1'b0;
     next_ka    = 1'b0;
@@ -298,6 +301,7 @@ module arb_tb #(parameter int QUEUES = 384);
     expect_ka         = next_ka;
     expect_queue      = next_queue;
     expect_refuse     = next_refuse;
+    expect_pickable   = next_valid && pickable[next_queue];
     ka_req_before     = ka_req && !win_ka;
     pick_allow_before = pick_allow;
   endtask
