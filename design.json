@@ -48,9 +48,6 @@
       "+test=limits",
       "+test=wrr",
       "+test=keepalive",
-      "+test=keepalive_refused",
-      "+test=keepalive_scan",
-      "+test=prescale_restart",
       "+test=tap",
       "+test=bist",
       "+test=order",
