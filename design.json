@@ -44,13 +44,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset",
+      "+test=reset,mode_functional",
       "+test=limits",
-      "+test=wrr",
+      "+test=wrr,keepalive_class",
       "+test=keepalive",
-      "+test=tap",
-      "+test=bist",
-      "+test=order",
+      "+test=tap,tap_update",
+      "+test=bist,bist_status_reset",
+      "+test=order,stage_ready",
       "+test=forward",
       "+test=handshake",
       "+test=regs",

@@ -24,6 +24,9 @@ module sqs_tb;
   localparam int CREDIT_BOUND       = 6;
   localparam int PICK_TO_PORT       = 5;    // winner in A0 to dsp_tvalid: A1 to A4 and the port register
   localparam int REFILL_AFTER_PICK  = 4;    // winner in A0 to rf_valid, issued in A4
+  localparam int KEEPALIVE_TO_PORT  = 5;    // keep-alive winner in A0 to ka_valid: A1 to A4 and the ka_ register
+  localparam int KEEPALIVE_CLASS_WRITE = 8; // stg_ beat to ka_valid of a keep-alive whose A0 ends at that beat's write
+  localparam int KEEPALIVE_CLASS_LEAD  = 8; // cycles before dsp_tready rises in which that beat may be placed
   localparam int CREDIT_TO_PORT     = 11;   // cpl_ beat to dsp_tvalid of an idle queue: C0 to C5, then PICK_TO_PORT
   localparam int STAGE_TO_PORT      = 10;   // stg_ beat to dsp_tvalid of an idle queue: S0 to S2, flags, then PICK_TO_PORT
   localparam int STAGE_WRITE_BEAT   = 6;    // stg_ beat to the dsp_ beat whose A2 read meets that descriptor's S2
@@ -34,7 +37,15 @@ module sqs_tb;
   localparam int RACE_OFFSETS       = 40;   // dsp_tready release offsets swept against a partner's disable
   localparam int RACE_DEPTH         = 31;   // partner limit, above a full output FIFO and four staged
   localparam int RACE_SETTLE        = 16;   // cycles without a partner refill before the stall is taken as held
+  localparam int BUFFER_ENTRIES     = 8;
+  localparam int BUFFER_READY_FREE  = 4;    // free entries after an edge that set stg_tready for the next cycle
+  localparam int READY_WINDOW       = 20000;
   localparam int BIST_BOUND         = 20000;
+  localparam int MAP_FILL           = 27;   // a controller value that no BIST background writes
+  localparam int UPDATE_STOP_CYCLES = 140;  // trst_n after the start, in clk cycles
+  localparam int STATUS_TRIALS      = 7;
+  localparam real STATUS_FIRST_OFFSET = -10.0;  // clk cycles from rst_n first sampled low to the swept capture
+  localparam real STATUS_OFFSET_STEP  = 16.0;
   localparam int CSR_TIMEOUT        = 2000;
   localparam int IDCODE_VALUE       = 'h1535_1001;
 
@@ -49,6 +60,7 @@ module sqs_tb;
   logic     clk_csr   = 1'b0;
   logic     tck       = 1'b0;
   longint   cycle     = 0;
+  realtime  clk_first_edge = 0.0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -58,6 +70,8 @@ module sqs_tb;
     forever begin
       #(clk_low);
       clk     = 1'b1;
+      if (clk_first_edge == 0.0)
+        clk_first_edge = $realtime;
       clk_csr = ~clk_csr;
       #(clk_high);
       clk     = 1'b0;
@@ -65,10 +79,19 @@ module sqs_tb;
   end
 
   // The TAP clock starts at an odd phase, so its edges drift across clk.
+  // Runs may stretch either phase.
+  realtime  tck_half_low  = 20.0;
+  realtime  tck_half_high = 20.0;
+  bit       tck_random    = 1'b0;  // each half period 18 to 27 clk periods
+
   initial begin
     #(7.3);
     forever begin
-      #(20.0);
+      if (tck_random) begin
+        tck_half_low  = $urandom_range(27, 18) * period_ns;
+        tck_half_high = $urandom_range(27, 18) * period_ns;
+      end
+      #(tck ? tck_half_high : tck_half_low);
       tck = ~tck;
     end
   end
@@ -245,6 +268,11 @@ module sqs_tb;
   longint       cpl_taken_cycle[$];
   int           cpl_taken_qid[$];
   longint       dsp_first_valid[int];   // first cycle dsp_tvalid showed a queue, per wait
+  bit           refill_record  = 1'b0;
+  longint       refill_cycle[$];        // rf_valid pulses while recording
+  int           refill_qid[$];
+  longint       beat_cycle[$];          // stg_ beats while recording
+  int           beat_qid[$];
 
   // write buffer drain model
   typedef struct {
@@ -273,6 +301,14 @@ module sqs_tb;
   longint         drain_timed_sent[$];
   int             drain_entered  = 0;
   int             drain_peak     = 0;
+
+  // stg_tready against the free entries of the drain model
+  bit             ready_watch    = 1'b0;
+  logic           ready_seen[longint];    // stg_tready in the cycle after each edge
+  int             ready_checked  = 0;
+  int             ready_low      = 0;
+  int             ready_wrong    = 0;
+  int             ready_occupied[9];      // edges by entries held after them
 
   // port history for the handshake rules
   logic         dsp_hold       = 1'b0;
@@ -464,6 +500,10 @@ module sqs_tb;
     // handshakes
     if (checks_on && !core_blank && model != null) begin
       if (rf_valid) begin
+        if (refill_record) begin
+          refill_cycle.push_back(cycle);
+          refill_qid.push_back(int'(rf_qid));
+        end
         if (drain_watch)
           drain_note_read(int'(rf_qid));
         model.refill(int'(rf_qid));
@@ -473,6 +513,10 @@ module sqs_tb;
       if (ka_valid && ka_ready)
         take_keepalive();
       if (stg_tvalid && stg_tready) begin
+        if (refill_record) begin
+          beat_cycle.push_back(cycle);
+          beat_qid.push_back(int'(stg_tuser));
+        end
         if (drain_watch)
           drain_note_beat(int'(stg_tuser));
         model.stage(int'(stg_tuser), stg_tdata);
@@ -497,6 +541,8 @@ module sqs_tb;
         ka_rise_cycle.push_back(cycle);
         ka_rise_ctrl.push_back(int'(ka_ctrl));
       end
+      if (drain_watch && ready_watch)
+        ready_seen[cycle] = stg_tready;
       if (drain_watch)
         drain_step(cycle - 2);
     end
@@ -1043,12 +1089,17 @@ module sqs_tb;
   // Test access port
   // ==========================================================================
 
+  longint  tap_steps     = 0;
+  realtime tap_step_time = 0.0;
+
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
     tdo_value = tdo;
+    tap_step_time = $realtime;
+    tap_steps++;
   endtask
 
   task automatic tap_idle_step(input bit tms_value, input string where);
@@ -1250,6 +1301,8 @@ module sqs_tb;
   task automatic init_block();
     logic [31:0] data;
     int resp;
+    int errors_before;
+    errors_before = bench_log::errors;
     // trst_n falls after time 0, so that its asynchronous reset sees an edge.
     rst_n     = 1'b0;
     rst_csr_n = 1'b0;
@@ -1266,7 +1319,7 @@ module sqs_tb;
     wait_cycles(RESET_LEAVES + 2);
     checks_on = 1'b1;
     wait_core_ready();
-    if (bench_log::errors > 0) begin
+    if (bench_log::errors > errors_before) begin
       fail("the block does not answer after reset");
       finish_run();
     end
@@ -1280,6 +1333,54 @@ module sqs_tb;
     model.now = cycle;
     reg_check(ADDR_CONFIG, 1'b1);
     reg_check(ADDR_ID, 1'b1);
+  endtask
+
+  // Between runs of one +test list the ports are quietened, the bench state
+  // is cleared and the block is reset as at the start.
+  task automatic bench_restart();
+    stage_mode      = 0;
+    stage_list.delete();
+    stage_queues.delete();
+    stage_rate      = 1000;
+    stage_bad_rate  = 0;
+    stage_priority  = -1;
+    stage_period    = 2;
+    remote_on       = 1'b0;
+    remote_delay    = 16;
+    remote_jitter   = 0;
+    remote_coalesce = 0;
+    remote_bad_rate = 0;
+    remote_hold.delete();
+    remote_open.delete();
+    remote_open_since.delete();
+    remote_last_head.delete();
+    cpl_list.delete();
+    dsp_ready_rate  = 1000;
+    ka_ready_rate   = 1000;
+    ka_ready_hold   = 1'b0;
+    record_order    = 1'b0;
+    urgent_watch    = -1;
+    drain_watch     = 1'b0;
+    ready_watch     = 1'b0;
+    csr_ready_delay = 0;
+    csr_fixed_delay = -1;
+    csr_bound_check = 1'b1;
+    tck_random      = 1'b0;
+    tck_half_low    = 20.0;
+    tck_half_high   = 20.0;
+    clear_faults();
+    dsp_order.delete();
+    dsp_last_cycle.delete();
+    dsp_first_valid.delete();
+    ka_rise_cycle.delete();
+    ka_rise_ctrl.delete();
+    cpl_taken_cycle.delete();
+    cpl_taken_qid.delete();
+    wait_cycles(40);
+    $display("bench %s: ends at cycle %0d with %0d errors", run_list[run_turn], cycle, total_errors());
+    checks_on = 1'b0;
+    @(negedge clk);
+    init_block();
   endtask
 
   task automatic setup_queue(input int qid, input int klass, input int limit, input int ctrl, input int start);
@@ -2902,6 +3003,149 @@ module sqs_tb;
   endtask
 
   // ==========================================================================
+  // Run: keep-alive class correction
+  // ==========================================================================
+
+  // The pick after a keep-alive winner is timed at the ports. A pick in A0
+  // asks for its refill REFILL_AFTER_PICK cycles later, and a keep-alive
+  // reaches ka_valid KEEPALIVE_TO_PORT cycles after A0, so a dispatch picked
+  // in the cycle after the keep-alive shows rf_valid in the cycle that
+  // ka_valid rises.
+  task automatic class_after_keepalive(input string label, input int ctrl, input int admin, input int expected,
+                                       input int later, input longint from);
+    longint rise;
+    longint first;
+    int     found;
+    rise = -1;
+    foreach (ka_rise_cycle[i])
+      if (rise < 0 && ka_rise_ctrl[i] == ctrl && ka_rise_cycle[i] >= from)
+        rise = ka_rise_cycle[i];
+    if (rise < 0) begin
+      fail($sformatf("%s: no keep-alive for admin queue %0d", label, admin));
+      return;
+    end
+    first = rise - KEEPALIVE_TO_PORT + 1 + REFILL_AFTER_PICK;
+    found = -1;
+    foreach (refill_cycle[i])
+      if (refill_cycle[i] == first)
+        found = refill_qid[i];
+    if (found != expected)
+      fail($sformatf("%s: keep-alive of queue %0d at ka_ in cycle %0d; the pick after it refills %s in cycle %0d, expected queue %0d",
+                     label, admin, rise, (found < 0) ? "nothing" : $sformatf("queue %0d", found), first, expected));
+    if (later < 0)
+      return;
+    found = -1;
+    foreach (refill_cycle[i])
+      if (refill_cycle[i] == first + 1)
+        found = refill_qid[i];
+    if (found != later)
+      fail($sformatf("%s: the second pick after the keep-alive refills %s in cycle %0d, expected queue %0d",
+                     label, (found < 0) ? "nothing" : $sformatf("queue %0d", found), first + 1, later));
+  endtask
+
+  // An admin queue alone in the urgent class holds commands and its last
+  // credit, its controller is always due, and a high queue has commands,
+  // while a full output FIFO holds every pick. When dsp_tready rises the
+  // keep-alive wins first, and in the next cycle the urgent class, whose only
+  // pickable queue was that winner, is treated as empty. In the mirror case
+  // another urgent queue's first descriptor is written at the edge that ends
+  // the keep-alive's A0, so the class is still treated as empty in the next
+  // cycle and that queue follows one cycle later. The first case gives the
+  // cycles from the release to ka_valid, which place the mirror case's
+  // descriptor.
+  task automatic keepalive_class_case(input string label, input int base, input int ctrl, input int delay,
+                                      output int measured);
+    int     admin;
+    int     high;
+    int     other;
+    longint released;
+    longint rise;
+    stage_item_t item;
+
+    admin = spread_queue(base);
+    high  = spread_queue(base + 1);
+    other = (delay >= 0) ? spread_queue(base + 2) : -1;
+    measured = -1;
+    setup_queue(admin, 0, 1, ctrl, 0);
+    setup_queue(high, 1, 63, ctrl + 1, 0);
+    if (other >= 0)
+      setup_queue(other, 0, 1, ctrl + 2, 0);
+
+    // the high queue fills the FIFO, then the admin queue gets two commands
+    dsp_ready_rate = 0;
+    stage_queues = '{high};
+    stage_rate = 1000;
+    stage_mode = 2;
+    wait_cycles(200);
+    stage_mode = 0;
+    stage_burst(admin, 2, 0);
+    wait_stage_list();
+    reg_write(ctrl_reg(ctrl, KA_INTERVAL), 1);
+    set_admin(ctrl, admin, 1'b1);
+    wait_cycles(400);
+    if (ka_count_since(ctrl, 0) != 0)
+      fail($sformatf("%s: a keep-alive left while the output FIFO was full", label));
+
+    refill_cycle.delete();
+    refill_qid.delete();
+    beat_cycle.delete();
+    beat_qid.delete();
+    refill_record = 1'b1;
+    released = -1;
+    item.qid = other;
+    item.gap = 0;
+    for (int step = -KEEPALIVE_CLASS_LEAD; step < 200; step++) begin
+      @(posedge clk);
+      #(0.1);
+      if (other >= 0 && step == delay - KEEPALIVE_CLASS_WRITE - 1) begin
+        stage_list.push_back(item);
+        stage_mode = 1;
+      end
+      if (step == 0) begin
+        dsp_ready_rate = 1000;
+        released = cycle;
+      end
+    end
+    refill_record = 1'b0;
+
+    rise = -1;
+    foreach (ka_rise_cycle[i])
+      if (rise < 0 && ka_rise_ctrl[i] == ctrl && ka_rise_cycle[i] >= released)
+        rise = ka_rise_cycle[i];
+    if (rise >= 0)
+      measured = int'(rise - released);
+    if (other >= 0) begin
+      foreach (beat_qid[i])
+        if (beat_qid[i] == other && beat_cycle[i] != released + delay - KEEPALIVE_CLASS_WRITE)
+          fail($sformatf("%s: the descriptor of queue %0d was taken at cycle %0d, not at %0d", label, other,
+                         beat_cycle[i], released + delay - KEEPALIVE_CLASS_WRITE));
+      if (rise >= 0 && measured != delay)
+        fail($sformatf("%s: ka_valid rose %0d cycles after dsp_tready, %0d in the first case", label, measured, delay));
+    end
+    class_after_keepalive(label, ctrl, admin, high, other, released);
+    set_admin(ctrl, 0, 1'b0);
+    wait_cycles(2 * CONTROLLERS + 40);
+    drain(4000);
+    check_counters();
+  endtask
+
+  task automatic run_keepalive_class();
+    int delay;
+    int unused;
+    reg_write(ADDR_KA_PRESCALE, 32'h0);
+    remote_on = 1'b1;
+    remote_delay = 8;
+    dsp_ready_rate = 1000;
+    ka_ready_rate = 1000;
+    keepalive_class_case("keepalive_class", 50, 21, -1, delay);
+    if (delay < KEEPALIVE_CLASS_WRITE + 1 - KEEPALIVE_CLASS_LEAD) begin
+      fail($sformatf("keepalive_class: ka_valid rose %0d cycles after dsp_tready", delay));
+      return;
+    end
+    keepalive_class_case("keepalive_class mirror", 60, 30, delay, unused);
+  endtask
+
+  // ==========================================================================
   // Run: TAP
   // ==========================================================================
 
@@ -3083,6 +3327,288 @@ module sqs_tb;
     wait_stage_list();
     drain(2000);
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: TAP update edge
+  // ==========================================================================
+
+  // The controller map shows how far a BIST run got. Word w holds the
+  // controllers of queues 2w and 2w + 1, and a BIST write sets every bit b
+  // of a word to bist_bg[b mod 2].
+  function automatic int map_pass_value(int pass, int word);
+    logic [1:0] pair;
+    pair = tiled_background(pass, word);
+    return 42 * int'(pair[1]) + 21 * int'(pair[0]);
+  endfunction
+
+  task automatic map_read(output int values[$]);
+    logic [31:0] data;
+    int          resp;
+    values.delete();
+    for (int word = 0; word < queues / 2; word++) begin
+      csr_access(1'b1, queue_reg(2 * word, Q_CTRLR), 32'h0, 4'h0, data, resp);
+      if (resp != RESP_OKAY)
+        fail($sformatf("tap_update: Q_CTRLR of queue %0d answered %0d", 2 * word, resp));
+      values.push_back(int'(data[5:0]));
+    end
+  endtask
+
+  // Index of the last clk edge at or before a time, the first edge being 0
+  function automatic longint clk_edges_before(realtime when);
+    return longint'($floor((when - clk_first_edge) / period_ns));
+  endfunction
+
+  // The start bit is written to 1 and the run is stopped by trst_n a little
+  // later. The words written before trst_n give the edge of the first BIST
+  // write, which must follow the falling tck edge in Update-DR by the start
+  // synchronizer and the sequencer registers, 2 to 8 clk cycles.
+  task automatic update_start_trial(input int round, output int edges);
+    logic [63:0] captured;
+    logic [63:0] tms_bits;
+    int          values[$];
+    int          words;
+    longint      base;
+    longint      first_write;
+    longint      last_write;
+    realtime     fall_time;
+    realtime     stop_time;
+    real         latency;
+    string       label;
+
+    label = $sformatf("tap_update round %0d start", round);
+    edges = 0;
+    for (int word = 0; word < queues / 2; word++)
+      reg_write(queue_reg(2 * word, Q_CTRLR), MAP_FILL);
+    tap_reset_tms();
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h2, captured);
+    tap_ir(4'b0011);
+    tap_dr(1, 64'h0, captured);
+
+    // BIST_CTRL = 1: Select-DR, Capture-DR, Shift-DR, Exit1-DR, Update-DR, Run-Test/Idle
+    tms_bits = 64'b011001;
+    base = tap_steps;
+    fork
+      tap_sequence(6, tms_bits, 64'b001000, captured);
+      begin
+        wait (tap_steps >= base + 5);
+        @(negedge tck);
+        fall_time = $realtime;
+        while ($realtime < fall_time + UPDATE_STOP_CYCLES * period_ns)
+          @(negedge clk);
+        stop_time = $realtime;
+        trst_n = 1'b0;
+        repeat (RESET_TAP_CYCLES)
+          @(posedge tck);
+        @(negedge tck);
+        #(3.1);
+        trst_n = 1'b1;
+      end
+    join
+    core_reset_pulse(RESET_CORE_CYCLES);
+    wait_core_ready();
+    map_read(values);
+
+    words = 0;
+    while (words < values.size() && values[words] == map_pass_value(1, words))
+      words++;
+    for (int word = words; word < values.size(); word++)
+      if (values[word] != MAP_FILL) begin
+        fail($sformatf("%s: controller map word %0d reads %0d after a write sweep of %0d words", label, word,
+                       values[word], words));
+        break;
+      end
+    if (words == 0 || words == values.size()) begin
+      fail($sformatf("%s: %0d words written before trst_n", label, words));
+      return;
+    end
+    last_write  = clk_edges_before(stop_time);
+    first_write = last_write - (words - 1);
+    latency = (clk_first_edge + first_write * period_ns - fall_time) / period_ns;
+    edges = int'(first_write - clk_edges_before(fall_time));
+    $display("%s: first BIST write %0.1f clk cycles after the falling tck edge in Update-DR, %0d words by trst_n",
+             label, latency, words);
+    if (latency < 2.0 || latency > 8.0)
+      fail($sformatf("%s: the first BIST write came %0.1f clk cycles after the falling tck edge in Update-DR, expected 2 to 8",
+                     label, latency));
+  endtask
+
+  // A run is started and MODE = 0 stops it in the write sweep of a later
+  // tiled pass. The words of that pass give the last write, which must be
+  // the last clk edge before the falling tck edge in Update-DR. The run's
+  // first write is placed as many clk edges after its start as in the start
+  // trial.
+  task automatic update_mode_trial(input int round, input int edges);
+    logic [63:0] captured;
+    logic [63:0] tms_bits;
+    logic [63:0] tdi_bits;
+    int          values[$];
+    bit          newer[$];
+    bit          older[$];
+    int          padding;
+    int          run_cycle;
+    int          pass;
+    int          written;
+    int          nearest;
+    longint      base;
+    longint      first_write;
+    realtime     start_fall;
+    realtime     mode_fall;
+    real         elapsed;
+    string       label;
+
+    label = $sformatf("tap_update round %0d mode", round);
+    tap_tick(1'b0);
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h2, captured);
+    tap_ir(4'b0011);
+    tap_dr(1, 64'h0, captured);
+
+    // BIST_CTRL = 1, then the IR scan to MODE
+    tms_bits = {48'h0, 16'b0110000011011001};
+    tdi_bits = {48'h0, 16'b0000100000001000};
+    base = tap_steps;
+    fork
+      tap_sequence(16, tms_bits, tdi_bits, captured);
+      begin
+        wait (tap_steps >= base + 5);
+        @(negedge tck);
+        start_fall = $realtime;
+      end
+    join
+
+    // Run-Test/Idle steps that put the stop near word 90 of pass 3
+    elapsed = ($realtime - start_fall) / period_ns;
+    padding = int'((2.0 * 512 + 90 - elapsed - edges - 6.5 * 45.0) / 45.0);
+    if (padding < 0)
+      padding = 0;
+    if (padding > 50)
+      padding = 50;
+    tms_bits = 64'b0110001 << padding;
+    base = tap_steps;
+    fork
+      tap_sequence(padding + 7, tms_bits, 64'h0, captured);
+      begin
+        wait (tap_steps >= base + padding + 6);
+        @(negedge tck);
+        mode_fall = $realtime;
+      end
+    join
+    core_reset_pulse(RESET_CORE_CYCLES);
+    wait_core_ready();
+    map_read(values);
+
+    first_write = clk_edges_before(start_fall) + edges;
+    run_cycle = int'(clk_edges_before(mode_fall) - first_write);
+    pass = run_cycle / 512 + 1;
+    written = run_cycle % 512 + 1;
+    if (pass < 2 || pass > 8 || written > queues / 2 - 8) begin
+      fail($sformatf("%s: MODE = 0 came in cycle %0d of the run, outside a write sweep that the map can show",
+                     label, run_cycle));
+      return;
+    end
+
+    // every boundary that the words allow, against the expected one
+    for (int word = 0; word < values.size(); word++) begin
+      newer.push_back(values[word] == map_pass_value(pass, word));
+      older.push_back(values[word] == map_pass_value(pass - 1, word));
+    end
+    nearest = -1;
+    for (int boundary = 0; boundary <= values.size(); boundary++) begin
+      bit fits;
+      fits = 1'b1;
+      foreach (values[word])
+        if (!((word < boundary) ? newer[word] : older[word]))
+          fits = 1'b0;
+      if (fits && (nearest < 0 || (boundary - written) ** 2 < (nearest - written) ** 2))
+        nearest = boundary;
+    end
+    if (nearest < 0)
+      fail($sformatf("%s: the controller map is not a write sweep of pass %0d over pass %0d", label, pass, pass - 1));
+    else begin
+      $display("%s: pass %0d written up to word %0d, the falling tck edge in Update-DR gives %0d",
+               label, pass, nearest, written);
+      if (nearest < written - 2 || nearest > written + 2)
+        fail($sformatf("%s: BIST writes of pass %0d stopped after %0d words, the falling tck edge in Update-DR gives %0d (%0.1f clk cycles apart)",
+                       label, pass, nearest, written, real'(written - nearest)));
+    end
+  endtask
+
+  task automatic run_tap_update();
+    logic [63:0] captured;
+    int          edges;
+    tck_random = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      update_start_trial(round, edges);
+      update_mode_trial(round, edges);
+    end
+    tck_random = 1'b0;
+
+    // functional use after a core reset
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h0, captured);
+    if (captured[1:0] !== 2'd0)
+      fail($sformatf("tap_update: MODE reads %0d after MODE = 0", captured[1:0]));
+    core_reset_pulse(RESET_CORE_CYCLES);
+    wait_core_ready();
+    setup_queue(spread_queue(9), 2, 15, 9, 4);
+    remote_on = 1'b1;
+    dsp_ready_rate = 1000;
+    stage_burst(spread_queue(9), 10, 0);
+    wait_stage_list();
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: functional test modes
+  // ==========================================================================
+
+  // MODE = 3 while traffic runs, then trst_n pulses and passes through
+  // Test-Logic-Reset, with the model checking every port throughout. The
+  // encoding of mode 3 in the test-mode nets is checked by the TAP unit
+  // testbench, because no port shows it.
+  task automatic run_mode_functional();
+    logic [63:0] captured;
+
+    start_traffic(16, 15);
+    tap_reset_tms();
+    wait_cycles(200);
+
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h3, captured);
+    tap_dr(2, 64'h3, captured);
+    if (captured[1:0] !== 2'd3)
+      fail($sformatf("mode_functional: MODE reads %0d after MODE = 3", captured[1:0]));
+    wait_cycles(300);
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      tap_reset_pulse(RESET_TAP_CYCLES);
+      tap_tick(1'b0);
+      tap_ir(4'b0010);
+      tap_dr(2, 64'h3, captured);
+      if (captured[1:0] !== 2'd0)
+        fail($sformatf("mode_functional: MODE reads %0d after trst_n", captured[1:0]));
+      wait_cycles(100);
+    end
+    tap_reset_tms();
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h3, captured);
+    if (captured[1:0] !== 2'd0)
+      fail($sformatf("mode_functional: MODE reads %0d after Test-Logic-Reset", captured[1:0]));
+    tap_dr(2, 64'h0, captured);
+    if (captured[1:0] !== 2'd3)
+      fail($sformatf("mode_functional: MODE reads %0d after MODE = 3", captured[1:0]));
+    tap_dr(2, 64'h3, captured);
+    tap_reset_tms();
+    wait_cycles(200);
+    if (scan_out !== 16'h0)
+      fail($sformatf("mode_functional: scan_out is 0x%04x in functional mode", scan_out));
+
+    drain(4000);
+    check_counters();
+    for (int i = 0; i < 4; i++)
+      check_queue_state(spread_queue(i));
   endtask
 
   // ==========================================================================
@@ -3323,6 +3849,135 @@ module sqs_tb;
   endtask
 
   // ==========================================================================
+  // Run: BIST status across rst_n
+  // ==========================================================================
+
+  // One status value captured by the tester. While done reads 1 every field
+  // must be the held failure, and with done 0 every field must be 0.
+  function automatic void status_check(string label, logic [18:0] value, logic [18:0] held, bit must_clear);
+    if (value[0] === 1'b1 && value !== held)
+      fail($sformatf("%s: BIST_STATUS reads done 1 as 0x%05x (fail %b macro %0d address %0d step %0d), the held failure is 0x%05x",
+                     label, value, value[1], value[5:2], value[13:6], value[17:14], held));
+    else if (value[0] !== 1'b1 && value !== 19'h0)
+      fail($sformatf("%s: BIST_STATUS reads 0x%05x with done 0", label, value));
+    else if (must_clear && value !== 19'h0)
+      fail($sformatf("%s: BIST_STATUS reads 0x%05x after the synchronizer has seen rst_n", label, value));
+  endfunction
+
+  // A failing result is held, then rst_n alone reaches the core while the
+  // tester reads BIST_STATUS. Two scans from Run-Test/Idle run as one
+  // sequence, and rst_n is first sampled low a swept number of clk cycles
+  // before the second Capture-DR, from before it to past the point where
+  // the done synchronizer has seen the reset.
+  task automatic run_bist_status_reset();
+    logic [63:0] captured;
+    logic [63:0] scan_tms;
+    logic [18:0] held;
+    logic [18:0] value;
+    longint      base;
+    realtime     capture_time;
+    realtime     reset_time;
+    realtime     tck_period;
+    realtime     wait_time;
+    real         offset;
+    int          banks;
+    int          unseen;
+    int          cleared;
+    int          read_held;
+    bit          must_clear;
+    string       label;
+
+    banks = queues / 64;
+    tck_period = tck_half_low + tck_half_high;
+    unseen = 0;
+    cleared = 0;
+    read_held = 0;
+
+    // one 19-bit scan is 24 steps: Select-DR, Capture-DR, 19 shifts, Update-DR, Run-Test/Idle
+    scan_tms = '0;
+    for (int scan = 0; scan < 2; scan++) begin
+      scan_tms[24 * scan]      = 1'b1;
+      scan_tms[24 * scan + 21] = 1'b1;
+      scan_tms[24 * scan + 22] = 1'b1;
+    end
+
+    clear_faults();
+    tap_reset_tms();
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h2, captured);
+    for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+      offset = STATUS_FIRST_OFFSET + STATUS_OFFSET_STEP * trial;
+      label = $sformatf("bist_status_reset offset %0.0f", offset);
+      cell_fault($sformatf("g_bank[%0d]", trial % banks), (trial * 29 + 11) % 256, (trial * 37 + 5) % 128, trial % 2);
+      bist_run(label, trial % banks, 256, 128);
+      tap_ir(4'b0100);
+      tap_dr(19, 64'h0, captured);
+      held = captured[18:0];
+      if (held[1:0] !== 2'b11)
+        fail($sformatf("%s: BIST_STATUS reads 0x%05x after a failing run", label, held));
+
+      // scans in one sequence, with rst_n timed from the first capture
+      base = tap_steps;
+      fork
+        tap_sequence(48, scan_tms, 64'h0, captured);
+        begin
+          wait (tap_steps >= base + 3);
+          capture_time = tap_step_time + 24 * tck_period;
+          wait_time = capture_time - $realtime - offset * period_ns - period_ns;
+          #(wait_time);
+          core_reset_begin();
+          @(posedge clk);
+          reset_time = $realtime;
+          repeat (RESET_CORE_CYCLES - 1)
+            @(posedge clk);
+          core_reset_end();
+        end
+      join
+
+      // the first capture is before the reset, the second is swept across it
+      value = captured[21:3];
+      status_check(label, value, held, 1'b0);
+      if (value !== held)
+        fail($sformatf("%s: BIST_STATUS reads 0x%05x before rst_n, the held failure is 0x%05x", label, value, held));
+      value = captured[45:27];
+      must_clear = capture_time > reset_time + (RESET_TAKES - 1) * period_ns + 2 * tck_period;
+      status_check(label, value, held, must_clear);
+      if (capture_time > reset_time + (RESET_TAKES - 1) * period_ns && capture_time <= reset_time + tck_period)
+        unseen++;
+      if (value === held)
+        read_held++;
+      else if (value === 19'h0)
+        cleared++;
+      $display("%s: capture %0.1f clk cycles after rst_n was first sampled low reads 0x%05x",
+               label, (capture_time - reset_time) / period_ns, value);
+
+      // and a read after that is clear
+      wait_core_ready();
+      tap_dr(19, 64'h0, captured);
+      status_check(label, captured[18:0], held, 1'b1);
+    end
+    $display("bist_status_reset: %0d captures in the synchronizer's window, %0d read the held failure, %0d read clear",
+             unseen, read_held, cleared);
+    if (unseen < 2 || read_held < 1 || cleared < 1)
+      fail($sformatf("bist_status_reset: the sweep put %0d captures inside the synchronizer's window, %0d before rst_n and %0d after",
+                     unseen, read_held, cleared));
+    clear_faults();
+
+    // back to functional use after a core reset
+    tap_ir(4'b0010);
+    tap_dr(2, 64'h0, captured);
+    core_reset_pulse(RESET_CORE_CYCLES);
+    wait_core_ready();
+    setup_queue(spread_queue(9), 2, 15, 9, 4);
+    remote_on = 1'b1;
+    dsp_ready_rate = 1000;
+    stage_burst(spread_queue(9), 10, 0);
+    wait_stage_list();
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Write buffer drain model
   // ==========================================================================
 
@@ -3474,6 +4129,28 @@ module sqs_tb;
       drain_peak = drain_buffer.size();
     if (drain_buffer.size() > 8)
       fail($sformatf("drain model: %0d entries in the write buffer", drain_buffer.size()));
+    if (ready_watch)
+      ready_check(clock_edge);
+  endfunction
+
+  // stg_tready is set for the cycle after an edge exactly when at least four
+  // of the eight buffer entries are free after that edge.
+  function automatic void ready_check(longint clock_edge);
+    bit expected;
+    if (!ready_seen.exists(clock_edge + 1))
+      return;
+    expected = (drain_buffer.size() <= BUFFER_ENTRIES - BUFFER_READY_FREE);
+    ready_checked++;
+    if (drain_buffer.size() <= BUFFER_ENTRIES)
+      ready_occupied[drain_buffer.size()]++;
+    if (!expected)
+      ready_low++;
+    if (ready_seen[clock_edge + 1] !== expected) begin
+      ready_wrong++;
+      fail($sformatf("stg_tready is %b after edge %0d, which leaves %0d of %0d write buffer entries free",
+                     ready_seen[clock_edge + 1], clock_edge, BUFFER_ENTRIES - drain_buffer.size(), BUFFER_ENTRIES));
+    end
+    ready_seen.delete(clock_edge + 1);
   endfunction
 
   // The timed queue is the only urgent one and keeps its credits, so by the
@@ -3533,6 +4210,87 @@ module sqs_tb;
                      drain_timed_sent.size(), expected.size()));
     $display("%s: %0d descriptors, %0d through the write buffer (at most %0d held), %0d urgent picks timed, %0d off",
              label, drain_next_id, drain_entered, drain_peak, expected.size(), wrong);
+  endtask
+
+  // ==========================================================================
+  // Run: staging ready
+  // ==========================================================================
+
+  // Staging at full rate into three queues of one bank group and one queue
+  // of every other group, while dispatch at 85% reads the same banks. The
+  // drain model gives the write buffer after every edge, and stg_tready is
+  // checked against it in every cycle.
+  task automatic ready_window(input string label, input int members[$], input bit fill, input int ready_rate,
+                              input int window, input int held, input int least_held, input int least_low);
+    int full;
+    ready_seen.delete();
+    ready_checked = 0;
+    ready_low     = 0;
+    ready_wrong   = 0;
+    foreach (ready_occupied[k])
+      ready_occupied[k] = 0;
+    wait_idle(40);
+    drain_start(-1);
+    ready_watch = 1'b1;
+    stage_queues = members;
+    stage_rate = 1000;
+    dsp_ready_rate = fill ? 0 : ready_rate;
+    stage_mode = 2;
+    while (fill && model.pending_total() < 4 * members.size() - 8 && cycle < 400000)
+      wait_cycles(16);
+    dsp_ready_rate = ready_rate;
+    wait_cycles(window);
+    stage_mode = 0;
+    wait_idle(60);
+    drain_watch = 1'b0;
+    ready_watch = 1'b0;
+
+    full = 0;
+    for (int k = held; k <= BUFFER_ENTRIES; k++)
+      full += ready_occupied[k];
+    $display("%s: %0d descriptors, %0d through the write buffer, stg_tready checked in %0d cycles, %0d wrong",
+             label, drain_next_id, drain_entered, ready_checked, ready_wrong);
+    $display("%s: edges by entries held after them: %0d %0d %0d %0d %0d %0d %0d %0d %0d", label,
+             ready_occupied[0], ready_occupied[1], ready_occupied[2], ready_occupied[3], ready_occupied[4],
+             ready_occupied[5], ready_occupied[6], ready_occupied[7], ready_occupied[8]);
+    if (ready_checked < window - 100)
+      fail($sformatf("%s: stg_tready checked in %0d cycles only", label, ready_checked));
+    if (full < least_held || ready_low < least_low)
+      fail($sformatf("%s: the write buffer held %0d or more entries after %0d edges and five or more after %0d",
+                     label, held, full, ready_low));
+    drain(6000);
+    check_counters();
+  endtask
+
+  task automatic run_stage_ready();
+    int members[$];
+    int banks;
+
+    banks = queues / 64;
+    remote_on = 1'b1;
+    remote_delay = 12;
+    remote_jitter = 6;
+
+    // three queues of group 0 and one of every other group
+    members = '{3, 17, 42};
+    for (int group = 1; group < banks; group++)
+      members.push_back(64 * group + 9 * group);
+    foreach (members[i])
+      setup_queue(members[i], i % 4, 63, members[i] % CONTROLLERS, 0);
+    ready_window("stage_ready in one group", members, 1'b0, 850, READY_WINDOW, 3, 20, 0);
+    foreach (members[i]) begin
+      check_queue_state(members[i]);
+      disable_queue(members[i]);
+    end
+
+    // every queue of group 0 in lockstep, so that each refill meets a read
+    // and stg_tready must fall
+    members.delete();
+    for (int q = 0; q < 64; q++) begin
+      members.push_back(q);
+      setup_queue(q, 2, 63, q % CONTROLLERS, 0);
+    end
+    ready_window("stage_ready in lockstep", members, 1'b1, 1000, READY_WINDOW / 4, 4, 20, 4);
   endtask
 
   // ==========================================================================
@@ -4274,131 +5032,228 @@ module sqs_tb;
   // Main
   // ==========================================================================
 
-  bit init_done = 1'b0;
+  // +test takes one run or several joined by commas, which follow one
+  // another with every reset applied and the bench state cleared between.
+  bit    init_done = 1'b0;
+  string run_list[$];
+  int    run_turn  = 0;
+
+  function automatic bit run_known(string name);
+    case (name)
+      "workload", "reset", "limits", "wrr", "keepalive", "tap", "bist", "order", "forward", "handshake",
+      "regs", "random", "stage_ready", "keepalive_class", "tap_update", "bist_status_reset",
+      "mode_functional": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit run_listed(string name);
+    foreach (run_list[i])
+      if (run_list[i] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic run_wait(input string name);
+    while (!init_done || run_list[run_turn] != name)
+      @(posedge clk);
+  endtask
+
+  task automatic run_next();
+    if (run_turn + 1 >= run_list.size())
+      finish_run();
+    bench_restart();
+    run_turn++;
+  endtask
 
   initial begin
+    int first;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_list.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
     init_block();
     init_done = 1'b1;
-    case (test_name)
-      "workload", "reset", "limits", "wrr", "keepalive", "tap", "bist", "order", "forward", "handshake",
-      "regs", "random": ;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+    foreach (run_list[i])
+      if (!run_known(run_list[i])) begin
+        fail($sformatf("unknown test %s", run_list[i]));
         finish_run();
       end
-    endcase
   end
 
-  // Each run is its own process, which keeps every compiled routine small.
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "workload") begin
+    if (run_listed("workload")) begin
+      run_wait("workload");
       run_workload();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "reset") begin
+    if (run_listed("reset")) begin
+      run_wait("reset");
       run_reset();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "limits") begin
+    if (run_listed("limits")) begin
+      run_wait("limits");
       run_limits();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "wrr") begin
+    if (run_listed("wrr")) begin
+      run_wait("wrr");
       run_wrr();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "keepalive") begin
+    if (run_listed("keepalive")) begin
+      run_wait("keepalive");
       run_keepalive();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "tap") begin
+    if (run_listed("tap")) begin
+      run_wait("tap");
       run_tap();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "bist") begin
+    if (run_listed("bist")) begin
+      run_wait("bist");
       run_bist();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "order") begin
+    if (run_listed("order")) begin
+      run_wait("order");
       run_order();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "forward") begin
+    if (run_listed("forward")) begin
+      run_wait("forward");
       run_forward();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "handshake") begin
+    if (run_listed("handshake")) begin
+      run_wait("handshake");
       run_handshake();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "regs") begin
+    if (run_listed("regs")) begin
+      run_wait("regs");
       run_regs();
-      finish_run();
+      run_next();
     end
   end
 
   initial begin
     while (!init_done)
       @(posedge clk);
-    if (test_name == "random") begin
+    if (run_listed("random")) begin
+      run_wait("random");
       run_random();
-      finish_run();
+      run_next();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (run_listed("stage_ready")) begin
+      run_wait("stage_ready");
+      run_stage_ready();
+      run_next();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (run_listed("keepalive_class")) begin
+      run_wait("keepalive_class");
+      run_keepalive_class();
+      run_next();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (run_listed("tap_update")) begin
+      run_wait("tap_update");
+      run_tap_update();
+      run_next();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (run_listed("bist_status_reset")) begin
+      run_wait("bist_status_reset");
+      run_bist_status_reset();
+      run_next();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (run_listed("mode_functional")) begin
+      run_wait("mode_functional");
+      run_mode_functional();
+      run_next();
     end
   end
 

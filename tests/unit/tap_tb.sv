@@ -59,6 +59,68 @@ module tap_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Update edges and mode encoding
+  // ---------------------------------------------------------------------------
+
+  // IEEE 1149.1 updates test_mode and the start bit at the falling edge in
+  // Update-DR and the instruction at the falling edge in Update-IR. A reset
+  // through Test-Logic-Reset or trst_n is left aside.
+  localparam logic [3:0] STATE_RESET     = 4'd0;
+  localparam logic [3:0] STATE_UPDATE_DR = 4'd8;
+  localparam logic [3:0] STATE_UPDATE_IR = 4'd15;
+
+  int update_dr_seen = 0;
+  int update_ir_seen = 0;
+
+  always @(posedge tck or negedge tck) begin : update_edges
+    string      edge_name;
+    logic       rising;
+    logic [1:0] mode_before;
+    logic       start_before;
+    logic [3:0] ir_before;
+    logic [3:0] state_before;
+    rising       = tck;
+    mode_before  = test_mode;
+    start_before = bist_start;
+    ir_before    = u_tap.ir;
+    state_before = u_tap.state;
+    edge_name    = rising ? "rising" : "falling";
+    #0.1;
+    if (trst_n && $realtime > 1.0 && state_before != STATE_RESET && u_tap.state != STATE_RESET) begin
+      if (test_mode !== mode_before || bist_start !== start_before) begin
+        if (rising || state_before != STATE_UPDATE_DR) begin
+          $display("ERROR test_mode %0d to %0d or bist_start %b to %b at the %0s edge at %0t, state %0d",
+                   mode_before, test_mode, start_before, bist_start, edge_name, $realtime, state_before);
+          errors++;
+        end else
+          update_dr_seen++;
+      end
+      if (u_tap.ir !== ir_before) begin
+        if (rising || state_before != STATE_UPDATE_IR) begin
+          $display("ERROR instruction %b to %b at the %0s edge at %0t, state %0d", ir_before, u_tap.ir,
+                   edge_name, $realtime, state_before);
+          errors++;
+        end else
+          update_ir_seen++;
+      end
+    end
+  end
+
+  // The core decodes scan from test_mode 1 and BIST from 2, and its two bits
+  // do not switch at once in silicon. So test_mode never holds 3, and it
+  // never moves from one functional value to another, by an update or a reset.
+  logic [1:0] mode_last = 2'd0;
+
+  always @(test_mode) begin
+    if ($realtime > 0.0 && (test_mode === 2'd3 || $isunknown(test_mode) ||
+        (mode_last !== 2'd1 && mode_last !== 2'd2 && test_mode !== 2'd1 && test_mode !== 2'd2))) begin
+      $display("ERROR test_mode %b to %b at %0t", mode_last, test_mode, $realtime);
+      errors++;
+    end
+    mode_last = test_mode;
+  end
+
+  // ---------------------------------------------------------------------------
   // Shift tasks
   // ---------------------------------------------------------------------------
 
@@ -250,6 +312,33 @@ module tap_tb;
     move(1'b0);
     data(32, 32'h0, out);
     check("IDCODE after trst_n again", out, 32'h1535_1001);
+
+    // mode 3 is functional: captured as 3, left by trst_n, Test-Logic-Reset
+    // and an update to 0
+    instruction(4'b0010, captured);
+    data(2, 32'h3, out);
+    data(2, 32'h3, out);
+    check("MODE captures 3 once more", out[1:0], 2'd3);
+    @(negedge tck);
+    #7;
+    trst_n = 1'b0;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+    move(1'b0);
+    instruction(4'b0010, captured);
+    data(2, 32'h3, out);
+    check("MODE after trst_n from mode 3", out[1:0], 2'd0);
+    tms_reset();
+    instruction(4'b0010, captured);
+    data(2, 32'h3, out);
+    check("MODE after Test-Logic-Reset from mode 3", out[1:0], 2'd0);
+    data(2, 32'h0, out);
+    data(2, 32'h0, out);
+    check("MODE after 3 and 0", out[1:0], 2'd0);
+    if (update_dr_seen < 8 || update_ir_seen < 8) begin
+      $display("ERROR %0d Update-DR and %0d Update-IR changes seen", update_dr_seen, update_ir_seen);
+      errors++;
+    end
 
     if (errors == 0)
       $display("BENCH PASS");
