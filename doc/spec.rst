@@ -746,52 +746,73 @@ from the die centre is the fallback if it is over.
 The reference model in the testbench follows this specification and the
 interface document. The self-checking testbench ``tb/sqs_tb.sv`` (top
 ``sqs_tb``) is written from them by a different author than the RTL. Each run
-is selected by a plusarg, has a watchdog, and prints ``BENCH PASS`` as its last
-line only if every check passed (``BENCH FAIL`` otherwise). The runs are
-listed in the following table. Together they take under 40 s.
+is selected by a plusarg, which may list several tests that run one after
+the other with a reset between them. Each run has a watchdog and prints
+``BENCH PASS`` as its last line only if every check passed (``BENCH FAIL``
+otherwise). The runs are listed in the following table. Together they take
+about 40 s.
 
-======================== ===============================================================
-Run                      Checks
-======================== ===============================================================
-``+test=workload``       Every queue eligible, a descriptor and a completion offered every
-                         cycle. Prints ``FIGURE dispatch_per_kcycle N`` and
-                         ``FIGURE completion_per_kcycle N`` over a steady window, both
-                         at least 1000. Also gives the activity for power.
-``+test=reset``          Each reset alone in mid-traffic at its minimum length, all
-                         together, from a random start, in each cycle of a bridge to core
-                         transfer, and an access in the first cycle after each reset
-                         ends (section 2.3).
-``+test=limits``         Full, disabled and absent queues, bad ids, stale and over-advanced
-                         heads, sizes 2 and 256, a last credit or command never winning
-                         twice, credits counting within 6 cycles, every queue alone in
-                         each of the four classes through its last credit and its last
-                         command, a buffered pair of an urgent queue behind 0 to 6
-                         write buffer entries, every queue paired in one class with
-                         the queue picked as its last command lands, and every queue
-                         taking its last command while the only other pickable queue
-                         of its class is disabled at the edge of that pick.
-``+test=wrr``            Weights and urgent priority against the model, and a half-rate
-                         urgent queue (section 4.2).
-``+test=keepalive``      Keep-alive past half the interval, refresh by dispatch,
-                         ``ka_ready`` low, and the admin queue credit.
-``+test=tap``            TAP instructions, IDCODE, BYPASS, MODE, ``trst_n`` and TMS reset.
-``+test=bist``           BIST through the TAP on all 12 macros, clean and with injected
-                         cell and address faults.
-``+test=order``          Back-to-back descriptors of one queue at gaps 0 to 4, the
-                         buffered overtake, and long staging and read collisions. The
-                         edge that writes each descriptor is modelled from the drain
-                         plan, and every pick of an urgent queue is timed from it, in
-                         collisions and behind an older entry at a higher buffer index.
-``+test=forward``        Completions of one queue 1, 2 and 3 cycles apart, and
-                         alternating picks of two queues, with outstanding commands never
-                         above the limit.
-``+test=handshake``      ``dsp_tready`` and ``ka_ready`` random every cycle, with no loss
-                         and no duplicate.
-``+test=regs``           Head bank writes under full-rate completions with the response
-                         bound, the map word neighbour, busy refusals, and the register
-                         rules.
-``+test=random +seed=1`` Mixed random traffic against the model.
-======================== ===============================================================
+====================================== ===============================================================
+Run                                    Checks
+====================================== ===============================================================
+``+test=workload``                     Every queue eligible, a descriptor and a completion offered every
+                                       cycle. Prints ``FIGURE dispatch_per_kcycle N`` and
+                                       ``FIGURE completion_per_kcycle N`` over a steady window, both
+                                       at least 1000. Also gives the activity for power.
+``+test=reset,mode_functional``        Each reset alone in mid-traffic at its minimum length, all
+                                       together, from a random start, in each cycle of a bridge to core
+                                       transfer, and an access in the first cycle after each reset
+                                       ends (section 2.3). Then traffic in mode 3 through ``trst_n``
+                                       pulses and Test-Logic-Reset.
+``+test=limits``                       Full, disabled and absent queues, bad ids, stale and over-advanced
+                                       heads, sizes 2 and 256, a last credit or command never winning
+                                       twice, credits counting within 6 cycles, every queue alone in
+                                       each of the four classes through its last credit and its last
+                                       command, a buffered pair of an urgent queue behind 0 to 6
+                                       write buffer entries, every queue paired in one class with
+                                       the queue picked as its last command lands, and every queue
+                                       taking its last command while the only other pickable queue
+                                       of its class is disabled at the edge of that pick.
+``+test=wrr,keepalive_class``          Weights and urgent priority against the model, and a half-rate
+                                       urgent queue (section 4.2). Then the pick after a keep-alive
+                                       winner on its last credit, which finds its class empty.
+``+test=keepalive``                    Keep-alive past half the interval, refresh by dispatch,
+                                       ``ka_ready`` low, and the admin queue credit. Then other
+                                       controllers served while one admin queue has no credit, scan
+                                       loop lengths with always-due controllers and with
+                                       ``KA_INTERVAL`` and ``KA_ADMIN`` writes at every phase, and
+                                       the prescaler restart on a write of the same value and of 0.
+``+test=tap,tap_update``               TAP instructions, IDCODE, BYPASS, MODE, ``trst_n`` and TMS reset.
+                                       Then the BIST start and mode change timed from the falling
+                                       ``tck`` edge in Update-DR.
+``+test=bist,bist_status_reset``       BIST through the TAP on all 12 macros, clean and with injected
+                                       cell and address faults. Then ``rst_n`` at offsets around a
+                                       Capture-DR of a held failure, which reads either the failure
+                                       or all zeros.
+``+test=order,stage_ready``            Back-to-back descriptors of one queue at gaps 0 to 4, the
+                                       buffered overtake, and long staging and read collisions. The
+                                       edge that writes each descriptor is modelled from the drain
+                                       plan, and every pick of an urgent queue is timed from it, in
+                                       collisions and behind an older entry at a higher buffer index.
+                                       Then ``stg_tready`` against the modelled free entries in every
+                                       cycle of staging into one bank group under dispatch reads.
+``+test=forward``                      Completions of one queue 1, 2 and 3 cycles apart, and
+                                       alternating picks of two queues, with outstanding commands never
+                                       above the limit.
+``+test=handshake``                    ``dsp_tready`` and ``ka_ready`` random every cycle, with no loss
+                                       and no duplicate.
+``+test=regs``                         Head bank writes under full-rate completions with the response
+                                       bound, the map word neighbour, busy refusals, and the register
+                                       rules.
+``+test=random +seed=1``               Mixed random traffic against the model.
+====================================== ===============================================================
+
+The unit testbenches in ``tests/unit`` drive one module each. Among their
+checks, ``tap_tb.sv`` times every update of the instruction, the mode and the
+start bit from the falling ``tck`` edge and holds the stored mode bits away
+from 3, ``ka_tb.sv`` checks each keep-alive request against the due rule, its
+refusal and the scanner's rewind, and ``arb_tb.sv`` checks the refusal timing
+and the class correction after a keep-alive winner.
 
 The credit protocol and the pipeline that reads and writes it are
 model-checked in Murphi (``make model``, outside CI), at two queues and the
