@@ -47,6 +47,7 @@ SOURCES = [
     "rtl/sqs_sram_ctx.sv",
     "rtl/sqs_sram_map.sv",
     "rtl/sqs_sram_ka.sv",
+    "rtl/sqs_sync.sv",
     "rtl/sqs_bist.sv",
     "tests/bist_dump_tb.sv",
 ]

@@ -32,6 +32,15 @@ module bist_dump_tb;
 
   always #(PERIOD_NS / 2) clk = ~clk;
 
+  // done as the TAP synchronizes it, on a 25 MHz tck
+  logic       tck = 1'b0;
+  logic [1:0] tap_done_stage = 2'b00;
+
+  always #20.0 tck = ~tck;
+
+  always @(posedge tck)
+    tap_done_stage <= {tap_done_stage[0], done};
+
   // ---------------------------------------------------------------------------
   // Controller and one wrapper of each shape
   // ---------------------------------------------------------------------------
@@ -47,6 +56,7 @@ module bist_dump_tb;
     .bist_bg    (bist_bg),
     .bist_fail  (bist_fail),
     .done       (done),
+    .tap_done   (tap_done_stage[1]),
     .fail       (fail),
     .fail_macro (fail_macro),
     .fail_addr  (fail_addr),
