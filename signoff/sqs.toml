@@ -92,6 +92,15 @@ name  = "fakeram7_64x28"
 model = ["tb/models/sqs_sram_fault_pkg.sv", "tb/models/fakeram7_64x28.sv"]
 
 # ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "sqs_dispatch"
+text   = ["assign head_index"]
+reason = "the dispatch store's read pointer passes its last entry only after a scan load, which the functional bench never makes; scan capture on the netlist reads that entry"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
