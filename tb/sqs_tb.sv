@@ -367,8 +367,11 @@ module sqs_tb;
     bench_log::fail(message, cycle);
   endfunction
 
+  // errors of models that a later init_block replaced
+  int retired_errors = 0;
+
   function automatic int total_errors();
-    return bench_log::errors + ((model != null) ? model.errors : 0);
+    return bench_log::errors + retired_errors + ((model != null) ? model.errors : 0);
   endfunction
 
   function automatic bit chance(int per_mille);
@@ -1350,6 +1353,8 @@ module sqs_tb;
       queues = 512;
     end else
       queues = int'(data[15:0]);
+    if (model != null)
+      retired_errors += model.errors;
     model = new(queues);
     model.now = cycle;
     reg_check(ADDR_CONFIG, 1'b1);
