@@ -782,6 +782,10 @@ Run                                    Checks
                                        loop lengths with always-due controllers and with
                                        ``KA_INTERVAL`` and ``KA_ADMIN`` writes at every phase, and
                                        the prescaler restart on a write of the same value and of 0.
+                                       Last, a keep-alive of an admin queue in every group that
+                                       holds three staged commands, which must then leave unchanged
+                                       from their own slots with the next SQ entries, the keep-alive
+                                       taking one credit and one entry.
 ``+test=tap,tap_update``               TAP instructions, IDCODE, BYPASS, MODE, ``trst_n`` and TMS reset.
                                        Then the BIST start and mode change timed from the falling
                                        ``tck`` edge in Update-DR.

@@ -279,6 +279,12 @@ module sqs_tb;
   int           refill_qid[$];
   longint       beat_cycle[$];          // stg_ beats while recording
   int           beat_qid[$];
+  bit           pick_record    = 1'b0;
+  int           pick_qid[$];            // dsp_ and ka_ beats while recording, in port order
+  bit           pick_keepalive[$];
+  int           pick_slot[$];
+  int           pick_entry[$];
+  logic [127:0] pick_data[$];
 
   // write buffer drain model
   typedef struct {
@@ -585,6 +591,13 @@ module sqs_tb;
     last_activity = cycle;
     if (record_order)
       dsp_order.push_back(qid);
+    if (pick_record) begin
+      pick_qid.push_back(qid);
+      pick_keepalive.push_back(1'b0);
+      pick_slot.push_back(slot);
+      pick_entry.push_back(entry);
+      pick_data.push_back(dsp_tdata);
+    end
     if (record_order && urgent_watch >= 0) begin
       read_bank[cycle] = (qid / 64 + slot) % (queues / 64);
       if (qid == urgent_watch) begin
@@ -598,6 +611,13 @@ module sqs_tb;
 
   task automatic take_keepalive();
     model.keepalive(int'(ka_ctrl), int'(ka_qid), int'(ka_tail));
+    if (pick_record) begin
+      pick_qid.push_back(int'(ka_qid));
+      pick_keepalive.push_back(1'b1);
+      pick_slot.push_back(-1);
+      pick_entry.push_back(int'(ka_tail));
+      pick_data.push_back('0);
+    end
     ka_beats++;
     last_activity = cycle;
     remote_command(int'(ka_qid), int'(ka_tail));
@@ -3231,6 +3251,188 @@ module sqs_tb;
   endtask
 
   // ==========================================================================
+  // Run: keep-alive on an admin queue that holds commands
+  // ==========================================================================
+
+  // One admin queue in each group of 16. The position steps by 3 from group
+  // to group, so 16 groups or more use every position.
+  function automatic int held_admin(int group);
+    return 16 * group + (3 * group + 7) % 16;
+  endfunction
+
+  // Every admin queue holds three staged commands and seven credits when its
+  // controller becomes due, while urgent fillers take every pick that is not
+  // a keep-alive. The keep-alive must be the queue's first pick, with one
+  // credit and one SQ entry, and the commands must then leave unchanged from
+  // slots 0 to 2 with the next three entries.
+  task automatic run_keepalive_staged();
+    int           staged_count;
+    int           limit;
+    int           size;
+    int           groups;
+    int           admin[$];
+    int           start[$];
+    int           fillers[$];
+    logic [127:0] staged[$];
+    bit           cleared[$];
+    int           left;
+    int           found;
+    int           sent;
+    int           taken;
+    int           qid;
+    int           entry;
+    longint       held;
+    longint       opened;
+    logic [31:0]  data;
+
+    staged_count = 3;
+    limit = 7;
+    size = limit + 1;
+    groups = queues / 16;
+    reg_write(ADDR_KA_PRESCALE, 32'h0);
+    remote_on = 1'b1;
+    remote_delay = 8;
+    ka_ready_rate = 1000;
+
+    // urgent fillers, each beside an admin queue in its group
+    for (int i = 0; i < 4; i++) begin
+      qid = held_admin(i * groups / 4) ^ 8;
+      fillers.push_back(qid);
+      setup_queue(qid, 0, 63, CONTROLLERS - 1 - i, 0);
+    end
+
+    // admin queues in the high, medium and low classes, controller g for group g
+    for (int g = 0; g < groups; g++) begin
+      admin.push_back(held_admin(g));
+      start.push_back((3 * g) % size);
+      cleared.push_back(1'b0);
+      setup_queue(admin[g], 1 + g % 3, limit, g, start[g]);
+      reg_write(ctrl_reg(g, KA_INTERVAL), 1);
+      remote_hold.push_back(admin[g]);
+    end
+
+    // a full output FIFO holds every pick while the commands are staged
+    dsp_ready_rate = 0;
+    stage_queues = fillers;
+    stage_rate = 1000;
+    stage_mode = 2;
+    wait_cycles(100);
+    stage_mode = 0;
+    foreach (admin[g])
+      stage_burst(admin[g], staged_count, 0);
+    wait_stage_list();
+    foreach (admin[g]) begin
+      sqs_queue s;
+      s = model.queue[admin[g]];
+      if (s.pending.size() != staged_count || s.refills != 0 || s.keepalives != 0)
+        fail($sformatf("keepalive_staged: admin queue %0d holds %0d staged commands and %0d picks before its keep-alive, expected %0d and none",
+                       admin[g], s.pending.size(), s.refills + s.keepalives, staged_count));
+      for (int k = 0; k < staged_count; k++) begin
+        if (k < s.pending.size() && !s.pending[k].sure)
+          fail($sformatf("keepalive_staged: admin queue %0d descriptor %0d may have been dropped", admin[g], k));
+        staged.push_back((k < s.pending.size()) ? s.pending[k].data : '0);
+      end
+    end
+    held = cycle;
+    foreach (admin[g])
+      set_admin(g, admin[g], 1'b1);
+    wait_cycles(2 * CONTROLLERS);
+    if (ka_count_since(-1, held) != 0)
+      fail("keepalive_staged: a keep-alive left while the output FIFO was full");
+
+    // Fillers take a quarter of the cycles, so the urgent class is never
+    // empty and the admin queues win only keep-alives. Each admin entry is
+    // cleared once its keep-alive is taken, long before the next scan loop.
+    pick_qid.delete();
+    pick_keepalive.delete();
+    pick_slot.delete();
+    pick_entry.delete();
+    pick_data.delete();
+    pick_record = 1'b1;
+    opened = cycle;
+    stage_mode = 2;
+    dsp_ready_rate = 250;
+    left = groups;
+    while (left > 0 && cycle - opened < 4000) begin
+      found = -1;
+      foreach (admin[g])
+        if (found < 0 && !cleared[g] && model.queue[admin[g]].keepalives > 0)
+          found = g;
+      if (found >= 0) begin
+        set_admin(found, admin[found], 1'b0);
+        cleared[found] = 1'b1;
+        left--;
+      end else
+        @(posedge clk);
+    end
+    if (left > 0)
+      fail($sformatf("keepalive_staged: %0d of %0d controllers sent no keep-alive in 4000 cycles", left, groups));
+
+    // the staged commands leave once the fillers stop
+    stage_mode = 0;
+    dsp_ready_rate = 1000;
+    found = 0;
+    held = cycle;
+    while (found < groups && cycle - held < 1000) begin
+      @(posedge clk);
+      found = 0;
+      foreach (admin[g])
+        if (model.queue[admin[g]].dispatches >= staged_count)
+          found++;
+    end
+    wait_cycles(20);
+    pick_record = 1'b0;
+
+    // first pick the keep-alive, then the commands in staged order
+    foreach (admin[g]) begin
+      taken = 0;
+      sent = 0;
+      foreach (pick_qid[i]) begin
+        if (pick_qid[i] != admin[g])
+          continue;
+        if (pick_keepalive[i]) begin
+          if (pick_entry[i] != start[g])
+            fail($sformatf("keepalive_staged: admin queue %0d keep-alive took SQ entry %0d, expected %0d ahead of its staged commands",
+                           admin[g], pick_entry[i], start[g]));
+          taken++;
+          continue;
+        end
+        entry = (start[g] + 1 + sent) % size;
+        if (sent >= staged_count)
+          fail($sformatf("keepalive_staged: admin queue %0d dispatched command %0d with %0d staged", admin[g], sent, staged_count));
+        else if (pick_data[i] !== staged[g * staged_count + sent] || pick_slot[i] != sent || pick_entry[i] != entry)
+          fail($sformatf("keepalive_staged: admin queue %0d command %0d left with seq %0d slot %0d entry %0d, expected seq %0d slot %0d entry %0d",
+                         admin[g], sent, pick_data[i][31:0], pick_slot[i], pick_entry[i],
+                         staged[g * staged_count + sent][31:0], sent, entry));
+        sent++;
+      end
+      if (taken != 1 || sent != staged_count)
+        fail($sformatf("keepalive_staged: admin queue %0d sent %0d keep-alives and %0d commands, expected 1 and %0d",
+                       admin[g], taken, sent, staged_count));
+    end
+
+    // one credit and one entry for the keep-alive, while completions are held
+    foreach (admin[g]) begin
+      reg_read(queue_reg(admin[g], Q_CTRL), 1'b1, data);
+      if (int'(data[18:16]) != 0 || int'(data[31:24]) != limit - staged_count - 1)
+        fail($sformatf("keepalive_staged: admin queue %0d reads %0d staged and %0d credits, expected 0 and %0d",
+                       admin[g], data[18:16], data[31:24], limit - staged_count - 1));
+      reg_read(queue_reg(admin[g], Q_TAIL), 1'b1, data);
+      if (int'(data[7:0]) != (start[g] + staged_count + 1) % size)
+        fail($sformatf("keepalive_staged: admin queue %0d tail %0d, expected %0d",
+                       admin[g], data[7:0], (start[g] + staged_count + 1) % size));
+    end
+    $display("keepalive_staged: %0d admin queues with %0d staged commands each, keep-alives and dispatches in %0d cycles",
+             groups, staged_count, cycle - opened);
+
+    foreach (admin[g])
+      remote_release(admin[g]);
+    wait_cycles(2 * CONTROLLERS + 40);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run: keep-alive scan order and register access cost
   // ==========================================================================
 
@@ -5747,6 +5949,8 @@ module sqs_tb;
       run_keepalive_scan();
       init_block();
       run_prescale_restart();
+      init_block();
+      run_keepalive_staged();
       run_next();
     end
   end
