@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/sqs.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: test ci model formal checks check-backgrounds check-queue-counts check-xprop early
+.PHONY: test ci model formal checks check-backgrounds check-queue-counts check-xprop check-unit early
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -21,7 +21,7 @@ test:
 # Everything CI runs, including the flow through global placement
 ci: test gpl early floorplan-check clock-phase-check
 
-checks: check-backgrounds check-queue-counts check-xprop
+checks: check-backgrounds check-queue-counts check-xprop check-unit
 
 check-backgrounds:
 	python3 scripts/check_bist_backgrounds.py
@@ -31,6 +31,9 @@ check-queue-counts:
 
 check-xprop:
 	scripts/check_xprop.sh
+
+check-unit:
+	scripts/unit_tests.sh
 
 # Constraints and taps of every mode on the globally placed database
 early: gpl

@@ -14,10 +14,15 @@ off**. Release 1.0 (section "Release 1.0") is commit 21415df, built by
 hold, clocks, electrical rules, routing, DRC and LVS open. The latest
 routed database, run cone-384b-route (the release RTL with the flow of
 commit bd2507f), gives SIGNOFF OPEN with the same six checks open, and
-fails the own clock tree check (runs/routed_cone.rst). The RTL and flow of
-the current commit have been routed in detail (run store-384b-route,
-33,924 router violations) but not yet timed or signed off
-(runs/grt_hold.rst).
+fails the own clock tree check (runs/routed_cone.rst). The RTL of the
+current commit mends the keep-alive scanner and requests, the staging
+ready, the class correction after a keep-alive winner, the TAP update edge,
+the prescaler restart, the BIST status held over a core reset and the
+storage of test mode 3, and the constraints time a 30 ps phase tolerance
+between `clk` and `clk_csr`. That RTL has been laid out to global route
+only (run mend-384a, runs/mend.rst), where it overflows by 27,683 edges,
+and it has not been routed in detail or signed off. The figures below
+therefore come from earlier RTL.
 Every open item is listed with its best figure and cause in section "Open
 items" below, and runs/open_items.rst gives the attempts made on each.
 
@@ -62,13 +67,13 @@ runs/results_by_mode.rst).
 |---|---|---|---|
 | Dispatch rate | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
 | Completion rate | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
-| Bench | 12 runs pass | 12 of 12 (17 of 17 items) | `make test` |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (the last-flag survivor of this draw is caught by `+test=limits`) | `make test` |
+| Bench | 12 runs pass | 12 of 12 (17 of 17 items), 43 s of simulation in all | `make test` |
+| Coverage | 90% of lines and branches | 100% of lines (1,503), 100% of branches (623, with the scan-only read of the dispatch store excluded) | `make test` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (the keep-alive step survivor of this draw is caught by `+test=keepalive`) | `make test` |
 | Credit counts at arbitration | 6 cycles after the completion register | 4 by design (C4), 5 for a queue alone in its class (class flags a cycle old) | bench `+test=limits`, `+test=forward` |
-| BIST report | within 20,000 cycles | 6,661 cycles | tests/unit/bist_tb.sv, bench `+test=bist` |
-| Placed cells | about 50,000, an estimate | 117,673 synthesized and 128,829 placed at `QUEUES` = 384 (123,678 in release 1.0); 118,508 synthesized for the RTL of commit 1d209e6 | cone-384b-route, store-384a |
-| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.66% at floorplan (51.72% for the RTL of commit 1d209e6) | cone-384b-route, scripts/check_outline.tcl |
+| BIST report | within 20,000 cycles | 6,661 cycles for a first run, 6,664 for a run that clears a held result (about 6,900 at most, with the wait for the TAP to drop done) | tests/unit/bist_tb.sv, bench `+test=bist` |
+| Placed cells | about 50,000, an estimate | 117,673 synthesized and 128,829 placed at `QUEUES` = 384 (123,678 in release 1.0); 118,508 synthesized for the RTL of commit 1d209e6 and 121,323 for the current RTL | cone-384b-route, store-384a, mend-384a |
+| Outline | 3:2 at 52%, fixed at freeze | core 264.492 by 176.310 um, 51.66% at floorplan (51.72% for the RTL of commit 1d209e6, 52.33% for the current RTL) | cone-384b-route, mend-384a, scripts/check_outline.tcl |
 | Clock, core | 900 MHz at SS | -824.7 ps at SS and -163.0 ps at FF in func, capture and bist, extracted parasitics, in the pick loop (-812.9 ps in pbgr-384a-route); shift meets by 2,638.0 ps; not met | cone-384b-route |
 | Hold | SS and FF, 8 ps uncertainty | -92.8 ps at SS on an arbiter scan link and -184.6 ps at FF on write buffer entries into staging bank data inputs; the hold repair on the global route of commit 8f9de89 reads -14.1 ps at FF at global route, not routed; not met | cone-384b-route, store-384a-hold |
 | Insertion delay, skew | 350 ps, 80 ps | 609.8 ps and 303.6 ps at SS, 478.0 ps and 279.2 ps at FF, at arbiter flops behind detoured clock trunks (534.8 and 236.0 ps at SS in release 1.0); not met | cone-384b-route, scripts/check_clock_tree.tcl |
@@ -148,18 +153,21 @@ model` also needs rumur (Debian package `rumur`) and gcc.
 ## Use
 
 The test command is `make test`: the lock, design, bench, coverage and mutant
-checks of `signoff`, then the BIST background check, the queue-count check and
-the four-state check. CI runs `make ci`, which adds synthesis, floorplan and
-global placement, `signoff --early` on the placed database, and the
-floorplan and scan check after detailed placement.
+checks of `signoff`, then the BIST background check, the queue-count check,
+the four-state check and the unit testbenches of tests/unit
+(scripts/unit_tests.sh). CI runs `make ci`, which adds synthesis, floorplan and
+global placement, `signoff --early` on the placed database, the
+floorplan and scan check after detailed placement, and the check of the
+`clk` to `clk_csr` phase tolerance in every mode's constraints.
 
 | Target | Action |
 |---|---|
 | `make test` | Sign-off checks on the sources and the own checks |
-| `make ci` | `make test`, the flow through placement, early constraint check, floorplan check |
+| `make ci` | `make test`, the flow through placement, early constraint check, floorplan check, clock phase check |
 | `make model` | Murphi models of the credit protocol and pipelines (outside CI) |
 | `make formal` | Proofs of two arbiter terms that the bench cannot reach (outside CI): the configuration-load term of the correction flag at 64 and 384 queues, and the left-zero term of a landing last command at 64 and 128 |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages, each rerun only when its inputs change; `make grt` routes globally, repairs slew and capacitance on that route, routes again and repairs hold on the second route; `make eco` runs the post-route ECO when config.mk turns it on, then places the filler cells |
+| `make clock-phase-check` | Uncertainty on the paths between `clk` and `clk_csr` in every mode, for setup and hold in both directions, against each clock's own margin plus the 30 ps phase tolerance of integration section 3.1 |
 | `make placed-timing-check` | Worst setup slack after detailed placement in func, capture and bist at SS with estimated parasitics, against -56 ps (five percent of the period) |
 | `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, the chain order against the scan connections, and the netlist simulations of scan shift, scan capture, BIST through the TAP and the TAP (`CHECK_NETLIST` names another netlist) |
 | `make signoff` | Every stage to GDS, then the whole `signoff` run, the own checks, the hand-off views and their check and the IR drop by mode in four parallel jobs (`SIGNOFF_JOBS`), then the tables by mode; fails if any of them fails. With two more sign-off runs beside it, the 47 GB machine ran out of memory |
@@ -177,7 +185,8 @@ are listed as `floorplan.NAME`, and none is open.
 
 The statement of work estimated about 50,000 placed cells. `QUEUES` is set
 to 384, the accepted value nearest that estimate, and the current RTL gives
-118,508 synthesized cells (run store-384a; 117,673 in release 1.0).
+121,323 synthesized cells (run mend-384a; 118,508 in store-384a and 117,673
+in release 1.0).
 The locked limits give `cells = 100000`, so the size check allows up to
 150,000 synthesized cells. The die area of the outline frozen at RTL freeze
 (48,556 um2) is a goal of the locked limits.
