@@ -56,6 +56,10 @@ module sqs #(parameter int QUEUES = 384) (
   localparam int QI = $clog2(QUEUES);
   localparam int NB = QUEUES / 64;
 
+  // Reset value of KA_PRESCALE (interface section 7.1). The keep-alive unit's
+  // copy of the register resets to the same value.
+  localparam logic [15:0] PRESCALE_RESET = 16'd899;
+
   // ---------------------------------------------------------------------------
   // Core reset
   // ---------------------------------------------------------------------------
@@ -361,7 +365,7 @@ module sqs #(parameter int QUEUES = 384) (
   // Keep-alive
   // ---------------------------------------------------------------------------
 
-  sqs_ka #(.QUEUES(QUEUES)) u_ka (
+  sqs_ka #(.QUEUES(QUEUES), .PRESCALE_RESET(PRESCALE_RESET)) u_ka (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_en      (scan_en_int),
@@ -403,7 +407,7 @@ module sqs #(parameter int QUEUES = 384) (
   // Registers
   // ---------------------------------------------------------------------------
 
-  sqs_csr #(.QUEUES(QUEUES)) u_csr (
+  sqs_csr #(.QUEUES(QUEUES), .PRESCALE_RESET(PRESCALE_RESET)) u_csr (
     .clk_csr       (clk_csr),
     .rst_csr_n     (rst_csr_n),
     .clk           (clk),

@@ -3,7 +3,11 @@
 // AXI4-Lite bridge and configuration registers
 // -----------------------------------------------------------------------------
 
-module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) (
+module sqs_csr #(
+  parameter int          QUEUES         = 512,
+  parameter logic [15:0] PRESCALE_RESET = 16'd899,
+  localparam int         QI             = $clog2(QUEUES)
+) (
   input  logic                       clk_csr,
   input  logic                       rst_csr_n,
   input  logic                       clk,
@@ -406,7 +410,7 @@ module sqs_csr #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       weight_high   <= 8'd0;
       weight_medium <= 8'd0;
       weight_low    <= 8'd0;
-      prescale      <= 16'd899;
+      prescale      <= PRESCALE_RESET;
       prescale_wr   <= 1'b0;
     end else begin
       cfg_valid   <= 1'b0;

@@ -3,7 +3,11 @@
 // Keep-alive timer, scanner and requests
 // -----------------------------------------------------------------------------
 
-module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) (
+module sqs_ka #(
+  parameter int          QUEUES         = 512,
+  parameter logic [15:0] PRESCALE_RESET = 16'd899,
+  localparam int         QI             = $clog2(QUEUES)
+) (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       test_en,
@@ -60,7 +64,9 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
 
   // Every write restarts the count and cancels a tick in flight. A write of
   // 0 cancels nothing, because with 0 each of those ticks is also one of
-  // the new count.
+  // the new count. prescale_seen is the register's value a cycle late, so it
+  // resets to the register's own reset value: the first tick then comes
+  // PRESCALE_RESET + 1 cycles after reset, as for any other value.
   assign prescale_end = (prescale_count == prescale_seen);
   assign restart      = prescale_wr;
   assign cancel       = prescale_wr & (prescale != 16'd0);
@@ -68,7 +74,7 @@ module sqs_ka #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES)) 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescale_count <= '0;
-      prescale_seen  <= '0;
+      prescale_seen  <= PRESCALE_RESET;
       tick           <= 1'b0;
       time_now       <= '0;
     end else begin
