@@ -175,8 +175,9 @@ CHECK_FINAL = $(FLOW_RESULTS)/6_final.odb
 .PHONY: signoff-checks check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift \
         check-scan-chains check-scan-capture check-bist-tap check-tap
 
-signoff-checks: check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift \
-                check-scan-chains check-scan-capture check-bist-tap check-tap
+signoff-checks: check-slvt check-outline check-clock-slow check-clock-fast check-clock-pair-slow \
+                check-clock-pair-fast check-scan-shift check-scan-chains check-scan-capture \
+                check-bist-tap check-tap
 
 check-slvt:
 	SQS_ODB=$(CHECK_FINAL) $(CHECK_RUN) scripts/check_slvt.tcl
@@ -188,6 +189,12 @@ check-outline:
 check-clock-slow check-clock-fast: check-clock-%:
 	SQS_CORNER=$* SQS_ODB=$(CHECK_FINAL) SQS_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  $(CHECK_RUN) scripts/check_clock_tree.tcl
+
+# Setup and hold between clk and clk_csr with the phase tolerance, one
+# corner loaded at a time
+check-clock-pair-slow check-clock-pair-fast: check-clock-pair-%:
+	SQS_CORNER=$* SQS_ODB=$(CHECK_FINAL) SQS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  $(CHECK_RUN) scripts/check_clock_pair.tcl
 
 check-scan-shift:
 	scripts/scan_shift.sh $(CHECK_FINAL) $(FLOW_WORK)/sqs_scan_chains.txt
