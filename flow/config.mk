@@ -193,10 +193,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # ------------------------------------------------------------------------------
 
 # Hold repair, then setup repair by sizing and pin swaps, on the extracted
-# routed database, and a detailed route of the changed nets in one pass.
+# routed database, and a detailed route of the changed nets in one pass. The
+# route is tried again, up to the attempts given, while the router stops on
+# pins without an access point.
 export SQS_POST_ROUTE_ECO          = 0
 export SQS_ECO_SETUP_PASSES        = 100
 export SQS_ECO_ROUTE_END_ITERATION = 1
+export SQS_ECO_ROUTE_ATTEMPTS      = 10
 
 # ------------------------------------------------------------------------------
 # Final views

@@ -116,73 +116,8 @@ orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
 # Detailed route of the changed nets
 # ------------------------------------------------------------------------------
 
-# Arguments as in the stock detailed route stage, but with a pass count of
-# its own. The routed database still holds the main route's violations, and
-# each further pass would search and repair all of them again.
-set drt_args ""
-append_env_var drt_args dbProcessNode -db_process_node 1
-append_env_var drt_args OR_SEED -or_seed 1
-append_env_var drt_args OR_K -or_k 1
-append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var drt_args SQS_ECO_ROUTE_END_ITERATION -droute_end_iter 1
-
-# The router can still stop on a pin without an access point on a net that
-# no repair touched (DRT-1231). It then runs again in a new process, with the
-# wires of every net on that pin's cell removed as well, so that those nets
-# are routed again from their guides.
-set route_script [join [list \
-  {source $::env(SCRIPTS_DIR)/load.tcl} \
-  {load_design 5_3_eco_placed.odb 5_1_grt.sdc} \
-  {set block [ord::get_db_block]} \
-  {foreach name $::sqs_cleared_nets { set wire [[$block findNet $name] getWire]; if {$wire ne "NULL"} { odb::dbWire_destroy $wire } }} \
-  "log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt\
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log $drt_args -verbose 1" \
-  {if {![design_is_routed -verbose]} { error "eco: design has unrouted nets after detailed route" }} \
-  "check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log" \
-  {global_connect} \
-  {orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb}] "\n"]
-
-set cleared {}
-set attempts 4
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  set log    $::env(LOG_DIR)/5_3_eco_route_$attempt.log
-  set script $::env(OBJECTS_DIR)/5_3_eco_route_$attempt.tcl
-  set channel [open $script w]
-  puts $channel "set ::sqs_cleared_nets [list $cleared]\n$route_script"
-  close $channel
-  set status [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
-    -exit $script > $log 2>@1} message]
-  if {!$status} {
-    puts "eco: detailed route done in attempt $attempt, [llength $cleared] nets cleared"
-    break
-  }
-  set channel [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {![llength $pins] || $attempt == $attempts} {
-    error "eco: detailed route failed in attempt $attempt (log $log): $message"
-  }
-  foreach {match pin} $pins {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no cell $inst_name for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $cleared} {
-        lappend cleared [$net getName]
-      }
-    }
-    puts "eco: attempt $attempt stopped on $pin without an access point"
-  }
-}
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_detailed_route 5_3_eco_placed.odb 5_3_eco
 
 # ------------------------------------------------------------------------------
 # Timing after the reroute

@@ -72,7 +72,7 @@ GRT_KEY       := $(call flow_key,$(CTS_KEY) $(GRT_SETTINGS),$(FLOW_ROOT)/flow/fa
                    $(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/grt_repair.tcl \
                    $(FLOW_ROOT)/flow/grt_hold.tcl)
 ROUTE_KEY     := $(call flow_key,$(GRT_KEY) $(ROUTE_SETTINGS),)
-ECO_KEY       := $(call flow_key,$(ROUTE_KEY) $(ECO_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl)
+ECO_KEY       := $(call flow_key,$(ROUTE_KEY) $(ECO_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_route.tcl)
 FINAL_KEY     := $(call flow_key,$(ECO_KEY) $(FINAL_SETTINGS),)
 
 POST_ROUTE_ECO := $(shell sed -n 's/^export SQS_POST_ROUTE_ECO *= *//p' $(FLOW_ROOT)/flow/config.mk)
@@ -170,6 +170,29 @@ $(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
 	rm -f $(FLOW_STAMPS)/final.*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
+
+# Routed ECO of run mend-384a. The layout of the current RTL is the detailed
+# route of that run ('make route' at commit 9b91859, whose RTL differs only in
+# the reset value of the keep-alive unit's KA_PRESCALE copy), changed by
+# flow/eco_mend.tcl, with filler cells and the final views. The synthesized
+# netlist is resynthesized from the current RTL for the equivalence check.
+# eco-mend-route takes up a detailed route that ran out of attempts.
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/sqs/base
+
+.PHONY: eco-mend eco-mend-route
+eco-mend: synth
+	test -f $(FLOW_RESULTS)/5_2_drt.odb
+	rm -f $(FLOW_RESULTS)/5_3_eco_mend_placed.odb $(FLOW_LOGS)/5_3_eco_mend_route_*.log
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=5_3_eco_mend
+	test -f $(FLOW_RESULTS)/5_3_eco_mend_placed.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-mend-route
+
+eco-mend-route:
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/6_final.*
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_mend_route.tcl RUN_LOG_NAME_STEM=5_3_eco_mend_route
+	test -f $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Cell count by unit, from a hierarchical synthesis of the same RTL
 synth-units:
