@@ -44,7 +44,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset,mode_functional",
+      "+test=reset,mode_functional,ka_time_reset",
       "+test=limits",
       "+test=wrr,keepalive_class",
       "+test=keepalive",

@@ -752,64 +752,66 @@ the other with a reset between them. Each run has a watchdog and prints
 otherwise). The runs are listed in the following table. Together they take
 about 40 s.
 
-====================================== ===============================================================
-Run                                    Checks
-====================================== ===============================================================
-``+test=workload``                     Every queue eligible, a descriptor and a completion offered every
-                                       cycle. Prints ``FIGURE dispatch_per_kcycle N`` and
-                                       ``FIGURE completion_per_kcycle N`` over a steady window, both
-                                       at least 1000. Also gives the activity for power.
-``+test=reset,mode_functional``        Each reset alone in mid-traffic at its minimum length, all
-                                       together, from a random start, in each cycle of a bridge to core
-                                       transfer, and an access in the first cycle after each reset
-                                       ends (section 2.3). Then traffic in mode 3 through ``trst_n``
-                                       pulses and Test-Logic-Reset.
-``+test=limits``                       Full, disabled and absent queues, bad ids, stale and over-advanced
-                                       heads, sizes 2 and 256, a last credit or command never winning
-                                       twice, credits counting within 6 cycles, every queue alone in
-                                       each of the four classes through its last credit and its last
-                                       command, a buffered pair of an urgent queue behind 0 to 6
-                                       write buffer entries, every queue paired in one class with
-                                       the queue picked as its last command lands, and every queue
-                                       taking its last command while the only other pickable queue
-                                       of its class is disabled at the edge of that pick.
-``+test=wrr,keepalive_class``          Weights and urgent priority against the model, and a half-rate
-                                       urgent queue (section 4.2). Then the pick after a keep-alive
-                                       winner on its last credit, which finds its class empty.
-``+test=keepalive``                    Keep-alive past half the interval, refresh by dispatch,
-                                       ``ka_ready`` low, and the admin queue credit. Then other
-                                       controllers served while one admin queue has no credit, scan
-                                       loop lengths with always-due controllers and with
-                                       ``KA_INTERVAL`` and ``KA_ADMIN`` writes at every phase, and
-                                       the prescaler restart on a write of the same value and of 0.
-                                       Last, a keep-alive of an admin queue in every group that
-                                       holds three staged commands, which must then leave unchanged
-                                       from their own slots with the next SQ entries, the keep-alive
-                                       taking one credit and one entry.
-``+test=tap,tap_update``               TAP instructions, IDCODE, BYPASS, MODE, ``trst_n`` and TMS reset.
-                                       Then the BIST start and mode change timed from the falling
-                                       ``tck`` edge in Update-DR.
-``+test=bist,bist_status_reset``       BIST through the TAP on all 12 macros, clean and with injected
-                                       cell and address faults. Then ``rst_n`` at offsets around a
-                                       Capture-DR of a held failure, which reads either the failure
-                                       or all zeros.
-``+test=order,stage_ready``            Back-to-back descriptors of one queue at gaps 0 to 4, the
-                                       buffered overtake, and long staging and read collisions. The
-                                       edge that writes each descriptor is modelled from the drain
-                                       plan, and every pick of an urgent queue is timed from it, in
-                                       collisions and behind an older entry at a higher buffer index.
-                                       Then ``stg_tready`` against the modelled free entries in every
-                                       cycle of staging into one bank group under dispatch reads.
-``+test=forward``                      Completions of one queue 1, 2 and 3 cycles apart, and
-                                       alternating picks of two queues, with outstanding commands never
-                                       above the limit.
-``+test=handshake``                    ``dsp_tready`` and ``ka_ready`` random every cycle, with no loss
-                                       and no duplicate.
-``+test=regs``                         Head bank writes under full-rate completions with the response
-                                       bound, the map word neighbour, busy refusals, and the register
-                                       rules.
-``+test=random +seed=1``               Mixed random traffic against the model.
-====================================== ===============================================================
+============================================= ===============================================================
+Run                                           Checks
+============================================= ===============================================================
+``+test=workload``                            Every queue eligible, a descriptor and a completion offered every
+                                              cycle. Prints ``FIGURE dispatch_per_kcycle N`` and
+                                              ``FIGURE completion_per_kcycle N`` over a steady window, both
+                                              at least 1000. Also gives the activity for power.
+``+test=reset,mode_functional,ka_time_reset`` Each reset alone in mid-traffic at its minimum length, all
+                                              together, from a random start, in each cycle of a bridge to core
+                                              transfer, and an access in the first cycle after each reset
+                                              ends (section 2.3). Then traffic in mode 3 through ``trst_n``
+                                              pulses and Test-Logic-Reset. Last, ``KA_TIME`` read for 2,000
+                                              cycles after both resets and after ``rst_n`` alone, against the
+                                              reset value of ``KA_PRESCALE``.
+``+test=limits``                              Full, disabled and absent queues, bad ids, stale and over-advanced
+                                              heads, sizes 2 and 256, a last credit or command never winning
+                                              twice, credits counting within 6 cycles, every queue alone in
+                                              each of the four classes through its last credit and its last
+                                              command, a buffered pair of an urgent queue behind 0 to 6
+                                              write buffer entries, every queue paired in one class with
+                                              the queue picked as its last command lands, and every queue
+                                              taking its last command while the only other pickable queue
+                                              of its class is disabled at the edge of that pick.
+``+test=wrr,keepalive_class``                 Weights and urgent priority against the model, and a half-rate
+                                              urgent queue (section 4.2). Then the pick after a keep-alive
+                                              winner on its last credit, which finds its class empty.
+``+test=keepalive``                           Keep-alive past half the interval, refresh by dispatch,
+                                              ``ka_ready`` low, and the admin queue credit. Then other
+                                              controllers served while one admin queue has no credit, scan
+                                              loop lengths with always-due controllers and with
+                                              ``KA_INTERVAL`` and ``KA_ADMIN`` writes at every phase, and
+                                              the prescaler restart on a write of the same value and of 0.
+                                              Last, a keep-alive of an admin queue in every group that
+                                              holds three staged commands, which must then leave unchanged
+                                              from their own slots with the next SQ entries, the keep-alive
+                                              taking one credit and one entry.
+``+test=tap,tap_update``                      TAP instructions, IDCODE, BYPASS, MODE, ``trst_n`` and TMS reset.
+                                              Then the BIST start and mode change timed from the falling
+                                              ``tck`` edge in Update-DR.
+``+test=bist,bist_status_reset``              BIST through the TAP on all 12 macros, clean and with injected
+                                              cell and address faults. Then ``rst_n`` at offsets around a
+                                              Capture-DR of a held failure, which reads either the failure
+                                              or all zeros.
+``+test=order,stage_ready``                   Back-to-back descriptors of one queue at gaps 0 to 4, the
+                                              buffered overtake, and long staging and read collisions. The
+                                              edge that writes each descriptor is modelled from the drain
+                                              plan, and every pick of an urgent queue is timed from it, in
+                                              collisions and behind an older entry at a higher buffer index.
+                                              Then ``stg_tready`` against the modelled free entries in every
+                                              cycle of staging into one bank group under dispatch reads.
+``+test=forward``                             Completions of one queue 1, 2 and 3 cycles apart, and
+                                              alternating picks of two queues, with outstanding commands never
+                                              above the limit.
+``+test=handshake``                           ``dsp_tready`` and ``ka_ready`` random every cycle, with no loss
+                                              and no duplicate.
+``+test=regs``                                Head bank writes under full-rate completions with the response
+                                              bound, the map word neighbour, busy refusals, and the register
+                                              rules.
+``+test=random +seed=1``                      Mixed random traffic against the model.
+============================================= ===============================================================
 
 The unit testbenches in ``tests/unit`` drive one module each. Among their
 checks, ``tap_tb.sv`` times every update of the instruction, the mode and the

@@ -3813,6 +3813,122 @@ module sqs_tb;
   endtask
 
   // ==========================================================================
+  // Run: KA_TIME after reset
+  // ==========================================================================
+
+  localparam int CORE_RESET_EDGES = 3;     // rst_n sampled high to the first core edge out of reset
+  localparam int TIME_WATCH       = 2000;  // cycles of KA_TIME reads after each reset
+  localparam int TIME_STEP_SLACK  = 2;     // either side of a step: the tick register and one cycle in hand
+  localparam int TIME_STEP_NEAR   = 24;    // reads back to back this close to an expected step
+
+  // Ticks counted by KA_TIME as seen at edge `at`, with the core out of reset
+  // from edge `start` and KA_PRESCALE at its reset value. The count steps at
+  // edge start + n * (PRESCALE_RESET + 1).
+  function automatic longint ticks_at(longint start, longint at);
+    if (at <= start)
+      return 0;
+    return (at - 1 - start) / (PRESCALE_RESET + 1);
+  endfunction
+
+  // KA_TIME is read as soon as the bridge takes the address, then every 20 to
+  // 80 cycles, and back to back within TIME_STEP_NEAR cycles of each step.
+  task automatic time_after_reset(input string label, input longint start);
+    time_read_t  read;
+    time_read_t  earlier;
+    logic [31:0] data;
+    int          resp;
+    int          reads;
+    int          wrong;
+    longint      period;
+    longint      least;
+    longint      most;
+    longint      next_step;
+    longint      target;
+    longint      first_taken;
+    string       steps;
+
+    period = PRESCALE_RESET + 1;
+    reads  = 0;
+    wrong  = 0;
+    steps  = "";
+    earlier.taken    = start;
+    earlier.answered = start;
+    earlier.value    = 0;
+    while (cycle < start + TIME_WATCH) begin
+      axi_read(16'(ADDR_KA_TIME), data, resp);
+      read.taken    = ar_taken_cycle;
+      read.answered = r_taken_cycle;
+      read.value    = longint'(data);
+      if (reads == 0)
+        first_taken = read.taken;
+      reads++;
+
+      // A read samples KA_TIME at an edge between the ones that take its
+      // address and its data, at most 16 clk_csr cycles apart (interface
+      // section 6), so any count held in that span, widened by
+      // TIME_STEP_SLACK cycles each side, is accepted.
+      least = ticks_at(start, read.taken - TIME_STEP_SLACK);
+      most  = ticks_at(start, read.answered + TIME_STEP_SLACK);
+      if (resp != RESP_OKAY || read.value < least || read.value > most) begin
+        if (wrong == 0)
+          fail($sformatf("ka_time_reset: %s: KA_TIME read taken %0d and answered %0d cycles after the core left reset returns %0d, expected %0s",
+                         label, read.taken - start, read.answered - start, read.value,
+                         (resp != RESP_OKAY) ? "an OKAY response" :
+                         (least == most) ? $sformatf("%0d", least) : $sformatf("%0d or %0d", least, most)));
+        wrong++;
+      end
+
+      if (read.value != earlier.value)
+        steps = {steps, $sformatf(", %0d to %0d between %0d and %0d (expected %0d)", earlier.value, read.value,
+                                  earlier.taken - start, read.answered - start, read.value * period)};
+      earlier = read;
+
+      next_step = start + period * ((cycle - start) / period + 1);
+      target    = cycle + $urandom_range(80, 20);
+      if (next_step - period > start && cycle < next_step - period + TIME_STEP_NEAR)
+        target = cycle;
+      else if (target > next_step - TIME_STEP_NEAR)
+        target = next_step - TIME_STEP_NEAR;
+      while (cycle < target)
+        @(posedge clk);
+    end
+    if (wrong > 1)
+      fail($sformatf("ka_time_reset: %s: %0d of %0d KA_TIME reads wrong", label, wrong, reads));
+    $display("ka_time_reset: %s: %0d reads %0d to %0d cycles after the core left reset, KA_TIME steps%s",
+             label, reads, first_taken - start, earlier.answered - start,
+             (steps == "") ? " none" : steps.substr(1, steps.len() - 1));
+  endtask
+
+  // Both resets together as at power-up, then rst_n alone in the running
+  // block, each held 16 to 30 cycles. KA_PRESCALE is never written.
+  task automatic run_ka_time_reset();
+    int     length;
+    longint start;
+
+    // power-up
+    length = $urandom_range(30, 16);
+    csr_lock();
+    core_reset_begin();
+    rst_csr_n = 1'b0;
+    csr_abort = 1'b1;
+    wait_cycles(length);
+    core_reset_end();
+    rst_csr_n = 1'b1;
+    csr_abort = 1'b0;
+    start = cycle + 1 + CORE_RESET_EDGES;
+    time_after_reset($sformatf("power-up, resets %0d cycles", length), start);
+
+    // rst_n alone
+    length = $urandom_range(30, 16);
+    core_reset_pulse(length);
+    start = cycle + 1 + CORE_RESET_EDGES;
+    time_after_reset($sformatf("rst_n alone %0d cycles", length), start);
+    csr_unlock();
+
+    reg_check(ADDR_KA_PRESCALE, 1'b1);
+  endtask
+
+  // ==========================================================================
   // Run: keep-alive class correction
   // ==========================================================================
 
@@ -5852,7 +5968,7 @@ module sqs_tb;
     case (name)
       "workload", "reset", "limits", "wrr", "keepalive", "tap", "bist", "order", "forward", "handshake",
       "regs", "random", "stage_ready", "keepalive_class", "tap_update", "bist_status_reset",
-      "mode_functional": return 1'b1;
+      "mode_functional", "ka_time_reset": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -6071,6 +6187,16 @@ module sqs_tb;
     if (run_listed("mode_functional")) begin
       run_wait("mode_functional");
       run_mode_functional();
+      run_next();
+    end
+  end
+
+  initial begin
+    while (!init_done)
+      @(posedge clk);
+    if (run_listed("ka_time_reset")) begin
+      run_wait("ka_time_reset");
+      run_ka_time_reset();
       run_next();
     end
   end
