@@ -65,7 +65,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   if {$reset_net eq ""} {
     set reset_net $b_net
     set location  [$gate getLocation]
-    set inverter  [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_prescale_reset_n]
+    set inverter  [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_prescale_reset_inv]
     set reset_n_net [odb::dbNet_create $block eco_prescale_reset_n]
     [$inverter findITerm A] connect $reset_net
     [$inverter findITerm Y] connect $reset_n_net
