@@ -212,6 +212,13 @@ pbgr-384a-route port buffers at their pins, slew repair on   1,262      25,327 v
                 the global route                                        (957 markers), 905 shorts
 cone-384b-route output register cones at their pins, scan    1,378      27,693 violations, 13 DRC rules        routed_cone.rst
                 output buffers                                          (1,051 markers), 888 shorts
+store-384b      read of a defined store entry, hold repair   2,018      33,924 violations after four passes,   grt_hold.rst
+                on the global route                                     not timed
+mend-384a       keep-alive, staging and TAP mends, class     27,683     102,415 violations after four passes   mend.rst
+                correction after a keep-alive winner
+x4              mend-384a without that class correction      2,746      not routed (trial)                     mend.rst
+mend-384a-eco   mend-384a with the routed ECO of the         27,683     102,286 violations                     mend.rst
+                prescaler copy and the crossing hold
 =============== ============================================ ========== ====================================== ======================
 
 The best overflow is rowbus-384a's, and the fewest router violations and
@@ -220,7 +227,10 @@ to 140 um, from the staging row's centre gap up through the arbiter band,
 mostly on M6 and M4, while M7 carries 11% of its capacity. The remaining violations are end-of-line
 and cut spacing on M2 to M4 in the arbiter band, where global route asked
 for 90 to 99% of the M2 tracks. Lower cell density in the band and more
-router passes were not tried.
+router passes were not tried. The class correction after a keep-alive
+winner (commit e0a74e1) raised the overflow tenfold, over staging banks 0
+to 2 and the arbiter band, and the current layout, mend-384a-eco, carries
+that overflow (runs/mend.rst section 3).
 
 7 Abstract port timing
 ----------------------
