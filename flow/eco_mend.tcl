@@ -85,6 +85,24 @@ if {$reset_net eq ""} {
   error "eco_mend: no prescale_seen bit changed"
 }
 
+# The chain file that the flow hands off names the flops too
+set channel [open $::env(SQS_CHAIN_FILE)]
+set chains  [read $channel]
+close $channel
+for {set bit 0} {$bit < 16} {incr bit} {
+  if {(($prescale_reset >> $bit) & 1)} {
+    set old [format {u_ka.prescale_seen[%d]$_SDFF_PN0_} $bit]
+    set new [format {u_ka.prescale_seen[%d]$_SDFF_PN1_} $bit]
+    if {[string first $old $chains] < 0 && [string first $new $chains] < 0} {
+      error "eco_mend: prescale_seen bit $bit is not in $::env(SQS_CHAIN_FILE)"
+    }
+    set chains [string map [list $old $new] $chains]
+  }
+}
+set channel [open $::env(SQS_CHAIN_FILE) w]
+puts -nonewline $channel $chains
+close $channel
+
 # ------------------------------------------------------------------------------
 # Crossing hold
 # ------------------------------------------------------------------------------

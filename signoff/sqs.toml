@@ -152,7 +152,7 @@ reason = "BIST status changes only while the TAP's synchronized done, returned i
 # Like the start, the returned done crosses only outside shift mode.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tap.u_done_sync.stage"]
+from   = ["u_tap.u_done_sync.q"]
 modes  = ["func", "capture", "bist"]
 reason = "the TAP's synchronized BIST done back into the core through a two-stage sqs_sync, before the status is cleared"
 
