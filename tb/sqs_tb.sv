@@ -1347,9 +1347,15 @@ module sqs_tb;
     int resp;
     int errors_before;
     errors_before = bench_log::errors;
-    // trst_n falls after time 0, so that its asynchronous reset sees an edge.
+
+    // The resets fall at a clk falling edge. A change at the rising edge
+    // races the flops that sample it there, and RTL and gate-level
+    // simulation resolve that race differently.
+    @(negedge clk);
     rst_n     = 1'b0;
     rst_csr_n = 1'b0;
+
+    // trst_n falls after time 0, so that its asynchronous reset sees an edge.
     #(1.0);
     trst_n    = 1'b0;
     repeat (3)
@@ -1425,7 +1431,6 @@ module sqs_tb;
     wait_cycles(40);
     $display("bench %s: ends at cycle %0d with %0d errors", run_list[run_turn], cycle, total_errors());
     checks_on = 1'b0;
-    @(negedge clk);
     init_block();
   endtask
 
