@@ -82,6 +82,10 @@ store-384a         384    global route   -748   -1,088,934 -161 2,018    n/a    
 store-384a-hold    384    global route   -748   -1,088,934 -14  n/a      n/a     n/a       grt_hold.rst
 store-384b         384    global route   -748   -1,084,313 -14  n/a      n/a     n/a       grt_hold.rst
 store-384b-route   384    detailed route n/a    n/a        n/a  2,018    33,924  n/a       grt_hold.rst
+mend-384a          384    detailed route -999   -1,065,877 -59  27,683   102,415 n/a       mend.rst
+x4                 384    global route   -605   n/a        -87  2,746    n/a     n/a       mend.rst
+arb-trial          384    global route   -269   -275,400   n/a  12,992   n/a     n/a       mend.rst
+mend-384a-eco      384    sign-off       -1,203 -1,899,000 -76  27,683   102,286 CELLAREA  mend.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -188,3 +192,18 @@ route of store-384a. The incremental route of that step reports no
 overflow. The run store-384b is the committed global route stage of
 commit 8f9de89 on the tree database of store-384a, and store-384b-route
 its detailed route, which was not timed or signed off.
+
+The run mend-384a is ``make final`` of commit 9b91859, whose WNS, TNS and
+hold are the flow's report after the hold repair on the global route, and
+whose DRC count is the router's violations after its fourth pass. The run
+x4 is the same flow with the class correction of commit e0a74e1 removed,
+and arb-trial the same flow with that correction rebuilt from one flag
+(runs/patches/arb_admin_mate.patch); both stopped after the first global
+route, and their overflow is that route's. The WNS and hold of x4 are the
+first global route's report, and the WNS and TNS of arb-trial the tree
+stage's. The run mend-384a-eco is the routed database of mend-384a with the
+ECO of flow/eco_mend.tcl, the layout of the current RTL. Its WNS and TNS
+are the sign-off run's func mode at SS and its hold the worst over the
+modes at FF, with extracted parasitics, its overflow that of the global
+route of mend-384a, and its DRC count the router's violations after the
+ECO's reroute.

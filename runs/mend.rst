@@ -3,9 +3,9 @@
 .. Layout of the keep-alive, staging and TAP mends
 .. ==========================================================================
 
-=============================================
+===============================================
 Layout of the keep-alive, staging and TAP mends
-=============================================
+===============================================
 
 1 Runs
 ------
@@ -18,15 +18,19 @@ the storage of test mode 3, and the constraints of commit 6f17ec0 time a
 resets the keep-alive unit's copy of ``KA_PRESCALE`` to the register's own
 reset value. The following table lists the runs of this record.
 
-============ ========================================================= ==========================
-Run          What it is                                                Threads
-============ ========================================================= ==========================
-mend-384a    ``make final`` of commit 9b91859 (RTL of 05f40af)          8, detailed route 12
-x4           mend-384a with rtl/sqs_arb.sv of commit e0a74e1 reverted,  6
-             synthesis through global route, not committed
-mend-384a-eco the routed database of mend-384a with ``make eco-mend``    8
-             (flow/eco_mend.tcl), filler cells and the final views
-============ ========================================================= ==========================
+============= ========================================================= =========
+Run           What it is                                                Threads
+============= ========================================================= =========
+mend-384a     ``make final`` of commit 9b91859 (RTL of 05f40af)         8, detailed
+                                                                        route 12
+x4            mend-384a with rtl/sqs_arb.sv of commit e0a74e1           6
+              reverted, synthesis through global route, not committed
+arb-trial     the class correction rebuilt from one flag, synthesis     4
+              through the first global route
+              (runs/patches/arb_admin_mate.patch, not applied)
+mend-384a-eco the routed database of mend-384a with ``make eco-mend``   8
+              (flow/eco_mend.tcl), filler cells and the final views
+============= ========================================================= =========
 
 The layout of the current RTL is mend-384a-eco. It is what ``make
 signoff-run`` and the own checks of section 6 read.
@@ -86,24 +90,38 @@ by ``ka_fire`` in front of every group's ``correct_copy`` and
 ``fixed_copy``. Run x4 repeats mend-384a with only that change of
 rtl/sqs_arb.sv reverted, on the same flow:
 
-=========================== ============= =============
-Figure                      mend-384a     x4
-=========================== ============= =============
-Synthesized cells           121,323       118,930
-Placement repair WNS        -346.4 ps     -155.2 ps
-Tree stage WNS              -391.5 ps     -186.3 ps
-First global route WNS      -870.3 ps     -605.2 ps
-First global route overflow 27,683        2,746
-M4 / M6 overflow            13,606/11,624 889/1,607
-Wire length                 2,547,312 um  2,396,269 um
-=========================== ============= =============
+=========================== ============= ============= =============
+Figure                      mend-384a     arb-trial     x4
+=========================== ============= ============= =============
+Synthesized cells           121,323       121,387       118,930
+Placement repair WNS        -346.4 ps     -248.2 ps     -155.2 ps
+Tree stage WNS              -391.5 ps     -268.9 ps     -186.3 ps
+First global route WNS      -870.3 ps     n/a           -605.2 ps
+First global route overflow 27,683        12,992        2,746
+M4 / M6 overflow            13,606/11,624 5,334/6,654   889/1,607
+Wire length                 2,547,312 um  2,524,657 um  2,396,269 um
+=========================== ============= ============= =============
 
 The correction logic therefore causes the overflow, with its 2,393 cells,
 and the 200 ps it adds to the correction paths, which the timing-driven
 placement pulls together over the banks. The correction is required
 (specification section 4.2), so x4 is a diagnosis only and its change was
-not committed. A form of the correction that keeps the OR trees off these
-paths has not been laid out (section 7).
+not committed.
+
+Trial arb-trial keeps the correction and its cycle behaviour but replaces
+the four class trees by one flag, another pickable queue of the admin
+queue's class, with the admin queue's class registered from the request
+decode, and both keep-alive choices made ahead so that the flag only
+selects between them. The arbiter unit bench at 384 and 512 queues, the
+top-level bench and ``make formal`` with a new proof that the flags equal
+the class flags without the admin queue (64 and 128 queues) passed on it.
+It halved the overflow, to 12,992, but left three quarters of it over the
+same banks, and saved no area: gathering the admin class from every queue
+costs what the removed trees saved. Its worst paths at placement and after
+the tree end at ``correct_copy`` through ``last_request``, from the staging
+and credit decodes. The trial stopped after the first global route, and
+its change stands as runs/patches/arb_admin_mate.patch (for commit
+de357cf), not applied.
 
 4 ECO of the current RTL
 ------------------------
@@ -141,7 +159,10 @@ minutes). The synthesized netlist was made again from the current RTL
 The inverter was first named like its output net, and the final stage's
 SPEF reader then took the net's nodes for the cell's pins (STA-1652). It
 was renamed to ``eco_prescale_reset_inv`` in the routed database, and the
-final stage run again. The committed script names it so from the start.
+final stage run again. The chain file that the flow hands off still named
+the five renamed flops as before, which scripts/check_scan_chains.tcl
+found (7 misses), and they were renamed there too. The committed script
+does both from the start.
 
 5 Clock phase tolerance
 -----------------------
