@@ -12,8 +12,9 @@ Open items and their attempts
 
 Every item that the routed databases of rowbus-384a (commit addb85e),
 release 1.0 (commit 21415df), pbgr-384a-route (the flow of commit
-35edf3e on the release RTL) and cone-384b-route (the flow of commit
-bd2507f on the same RTL) do not meet is listed below
+35edf3e on the release RTL), cone-384b-route (the flow of commit
+bd2507f on the same RTL) and mend-384a-eco (the layout of the current RTL,
+runs/mend.rst) do not meet is listed below
 with the attempts made on it, its best figure and what limits it. An attempt counts here when it changed the design or
 the flow for a cause found in a report, and was measured at global route or
 later. Figures are at SS unless a corner is named. The records named in the
@@ -47,6 +48,10 @@ pbgr-384a      port buffers at their pins, slew repair on the   -221.1     -604.
                global route
 cone-384a      output registers' input gates at their pins      -221.1     -908.2     not routed port_buffers.rst section 6
 cone-384b      the same with the scan output buffers, routed    -221.1     -634.4     -824.7     routed_cone.rst
+mend-384a      keep-alive, staging and TAP mends, with the      -346.4     -870.3     -1,203.4   mend.rst
+               class correction after a keep-alive winner                             (ECO)
+arb-trial      that correction from one flag and a registered   -248.2     not        not routed mend.rst section 3
+               admin class (runs/patches/arb_admin_mate.patch)             reached
 ============== ================================================ ========== ========== ========== ============================
 
 The best routed figure is -812.9 ps (pbgr-384a-route), on the correction
@@ -65,7 +70,11 @@ leafspan-384a and leafspan-384b, leaf_span.rst), so a figure before the
 route predicts the routed one only to a few hundred picoseconds. A change
 of the pick loop's cycle behaviour (a registered class choice or a
 correction flag one cycle later) is an architecture change that needs its
-own review, and none was made.
+own review, and none was made. The class correction after a keep-alive
+winner (commit e0a74e1) added about 200 ps to the correction paths at
+placement and tenfold overflow, and the routed layout of the current RTL
+(mend-384a-eco) misses by 1,203.4 ps on the pick loop into the correction
+registers.
 
 3 Hold
 ------
@@ -98,6 +107,10 @@ cone-384b-route     (output register cones at their pins, routed) -92.8 ps SS, -
 store-384a-hold     hold repair on the global route, with the     -161.1 to -14.1 ps at FF at global     grt_hold.rst
                     port reference read after its parasitics      route, 30 endpoints left, 1,856
                                                                   buffers; routed, not timed
+mend-384a-eco       the same repair, routed, with the crossing    -20.7 ps SS, -75.8 ps FF, 45           mend.rst
+                    hold ECO of flow/eco_mend.tcl                 endpoints, write buffer slots into
+                                                                  the staging drain; clk_csr to clk
+                                                                  met at FF by 9.7 ps
 =================== ============================================= ====================================== =====================
 
 The best routed figure is -144.0 ps at FF (pbgr-384a-route; -144.6 ps in
@@ -272,8 +285,12 @@ pbgr-384a-route  (release RTL, routed)                        153 flops unknown 
 store-384a       the store reads its last entry for a pointer 26 patterns pass on the placed         scan_capture.rst
                  past it (commit 1d209e6)                     netlist, three of them with the load
                                                               that failed before
+mend-384a-eco    (the same fix, routed)                       2 patterns pass on the final netlist,  mend.rst
+                                                              29,712 flops compared
 ================ ============================================ ====================================== ======================
 
 cone-384b-route, on the release RTL, passed its two patterns because
-they did not load that pointer value. The fix has not been run on a
-routed database.
+they did not load that pointer value. mend-384a-eco, the first routed
+database with the fix, passes its two patterns, which are not known to
+load that value either, so the routed proof of the fix rests on the 26
+patterns of the placed store-384a.
