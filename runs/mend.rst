@@ -190,3 +190,67 @@ corner's latency, and saw these paths met. At SS the same endpoints meet
 hold by 1.2 ps or more, and the ``clk`` paths into the bridge flops have
 25.8 to 94.1 ps of setup slack, so the delay went on the crossing branch
 only.
+
+After the ECO, scripts/check_clock_pair.tcl passes at both corners in every
+mode: hold from ``clk_csr`` to ``clk`` is 9.7 ps at FF
+(``scan_lockup_0_98``) and 105.1 ps at SS, setup 60.4 ps at SS, and the
+other direction is unchanged (setup 157.3 ps, hold 82.6 ps).
+
+6 Sign-off
+----------
+
+The whole sign-off run (``signoff run signoff/sqs.toml --record``) ran
+on mend-384a-eco twice. The first, on the sources of commit 240e41c, before the
+two mends below, ended::
+
+    SIGNOFF FAIL sqs (not signed off): 19 passed; failed: gatesim, crossings;
+    open: routing, drc, lvs, slack, clocks, electrical
+
+- gatesim failed the keepalive run on both netlists from every start: a
+  bridge ready read high two ``clk_csr`` edges into a bridge reset. The
+  bench's init_block drove the resets at the ``clk`` rising edge that the
+  bridge samples, so RTL flops saw the reset at that edge and netlist flops,
+  whose reset goes through gates, one edge later. The bench now drives them
+  at a falling edge (commit e0b990d); the RTL was not changed.
+- crossings found the returned BIST done unlisted: it launches from
+  ``u_tap.u_done_sync.q``, the name that synthesis gives the
+  synchronizer's last stage, and the entry named
+  ``u_tap.u_done_sync.stage`` (commit 89107b0).
+
+SECOND_RUN_RESULT
+
+The figures of the sign-off run:
+
+=============================== ==============================================
+Figure                          mend-384a-eco
+=============================== ==============================================
+Synthesized cells               122,156 (108,284 without buffers and ties)
+Placed cells, cell area         139,195, 19,236.8 um2 (61.9% with macros)
+Setup, func                     -1,203.4 ps SS, -782.1 ps TT, -573.0 ps FF
+Hold                            -20.7 ps SS, -75.8 ps FF (45 endpoints)
+Clock slew at TT                70.4 ps on 17 of 14,916 pins
+Slew, capacitance at SS         764 pins, 1 driver
+Router violations               85,154 (30,248 shorts)
+DRC                             15 rules, 3,229 markers
+LVS                             1,143 shorts
+Power                           70.82 mW at SS
+Static IR drop                  2.12% (13.3 mV)
+=============================== ==============================================
+
+The own checks of ``make signoff`` on the same database: the SLVT share
+(13.45%), the outline, the clock phase tolerance (section 5), the chain
+order (after the chain file's rename), the IR drop by mode, and the netlist
+simulations of scan shift, scan capture (2 patterns), BIST through the TAP
+and the TAP pass. The clock tree check fails (insertion 531.9 to 540.1 ps
+and spread 212.1 to 220.3 ps at SS). ABSTRACT_RESULT
+
+7 Not done
+----------
+
+The current RTL has not been laid out from the start: its layout is an
+ECO of the route of commit 9b91859, and a new layout of the same arbiter
+would overflow as mend-384a did. A form of the class correction that keeps
+the global route near the 2,746 edges of x4 has not been found, and
+arb-trial's form, which halves the overflow, has not been routed. No
+timing ECO was run on the routed database beyond the six crossing paths,
+so setup, hold, slew and capacitance stand as the route left them.
