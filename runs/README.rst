@@ -85,7 +85,7 @@ store-384b-route   384    detailed route n/a    n/a        n/a  2,018    33,924 
 mend-384a          384    detailed route -999   -1,065,877 -59  27,683   102,415 n/a       mend.rst
 x4                 384    global route   -605   n/a        -87  2,746    n/a     n/a       mend.rst
 arb-trial          384    global route   -269   -275,400   n/a  12,992   n/a     n/a       mend.rst
-mend-384a-eco      384    sign-off       -1,203 -1,899,000 -76  27,683   102,286 CELLAREA  mend.rst
+mend-384a-eco      384    sign-off       -1,203 -1,899,000 -76  27,683   102,286 19,237    mend.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the

@@ -217,7 +217,18 @@ two mends below, ended::
   synchronizer's last stage, and the entry named
   ``u_tap.u_done_sync.stage`` (commit 89107b0).
 
-SECOND_RUN_RESULT
+The second run, on the sources of commit 6b70a3b, which carry both mends,
+ended in 95 minutes::
+
+    SIGNOFF OPEN sqs (not signed off): 21 passed; open: routing, drc, lvs,
+    slack, clocks, electrical; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+Gatesim passed 24 of 24 items and crossings 12 of 12, and every figure
+equalled the first run's. Its runs/signoff.csv is the first run's record,
+which the second left unchanged. The lock check reads not applicable only
+because the run was made in a checkout outside the project's usual place;
+``make test`` in the main checkout passes it.
 
 The figures of the sign-off run:
 
@@ -242,7 +253,8 @@ The own checks of ``make signoff`` on the same database: the SLVT share
 order (after the chain file's rename), the IR drop by mode, and the netlist
 simulations of scan shift, scan capture (2 patterns), BIST through the TAP
 and the TAP pass. The clock tree check fails (insertion 531.9 to 540.1 ps
-and spread 212.1 to 220.3 ps at SS). ABSTRACT_RESULT
+and spread 212.1 to 220.3 ps at SS). The hand-off views pass their check
+(615 ports within 7.0 ps of the block in every mode at both corners).
 
 7 Not done
 ----------

@@ -19,8 +19,11 @@ and the storage of test mode 3, was laid out and routed in detail by the
 committed flow (run mend-384a). A routed ECO (flow/eco_mend.tcl) then gave
 it the one later RTL change, the reset value of the keep-alive unit's copy
 of `KA_PRESCALE`, and delayed six `clk_csr` to `clk` paths that missed hold
-at FF once the 30 ps phase tolerance between the two clocks was timed with
-one corner loaded. SIGNOFF_VERDICT_PARAGRAPH
+at FF, or came within 5 ps of it, once the 30 ps phase tolerance between the two clocks was timed with
+one corner loaded. Its sign-off run gives **SIGNOFF OPEN**: 21 checks
+pass, gate-level simulation, equivalence, RTL match and crossings among
+them, and routing, DRC, LVS, slack, clocks and electrical rules stand open
+on the pending list.
 The class correction after a keep-alive winner put OR trees over every
 queue on the correction paths, and the global route of mend-384a overflowed
 by 27,683 edges, more than ten times that of the earlier runs, so the
@@ -71,10 +74,10 @@ runs/results_by_mode.rst).
 |---|---|---|---|
 | Dispatch rate | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
 | Completion rate | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
-| Bench | 12 runs pass | 12 of 12 (17 of 17 items), BENCH_SECONDS s of simulation in all | `make test` |
+| Bench | 12 runs pass | 12 of 12 (17 of 17 items), 26 s of simulation in all | `make test` |
 | Coverage | 90% of lines and branches | 100% of lines (1,503), 100% of branches (623, with the scan-only read of the dispatch store excluded) | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | `make test` |
-| Gate-level bench | every run on both netlists, four starts | GATESIM_FIGURE | mend-384a-eco |
+| Gate-level bench | every run on both netlists, four starts | every bench run passes on the synthesized and the final netlist from three random starts and from all ones (24 of 24 items) | mend-384a-eco |
 | Credit counts at arbitration | 6 cycles after the completion register | 4 by design (C4), 5 for a queue alone in its class (class flags a cycle old) | bench `+test=limits`, `+test=forward` |
 | BIST report | within 20,000 cycles | 6,661 cycles for a first run, 6,664 for a run that clears a held result (about 6,900 at most, with the wait for the TAP to drop done) | tests/unit/bist_tb.sv, bench `+test=bist` |
 | Placed cells | about 50,000, an estimate | 122,156 synthesized (108,284 without buffers and ties) and 139,195 placed at `QUEUES` = 384 (117,673 and 123,678 in release 1.0) | mend-384a-eco |
@@ -92,7 +95,7 @@ runs/results_by_mode.rst).
 | Power | workload at full rate | 70.82 mW at SS, an estimate (macro power as stated) | mend-384a-eco |
 | Static IR drop | 3% at 1.25x power (2.4% at the workload) | 2.12% (13.3 mV) at the workload; by mode 0.51% in shift and 1.34% in bist on VDD (scripts/ir_by_mode.tcl) | mend-384a-eco |
 | Port budgets | 40 to 55% external, by interface | `dsp_tready` misses setup by 59.4 ps at SS; every other interface meets setup, and every interface meets hold at FF (worst 5.8 ps on `stg_tdata[104]`); not met | mend-384a-eco, runs/results_by_mode.rst |
-| Abstract port timing | views within 10 ps of the block | ABSTRACT_FIGURE | mend-384a-eco, scripts/check_abstract.tcl |
+| Abstract port timing | views within 10 ps of the block | 615 ports within 7.0 ps in every mode at both corners (largest on `tdo`) | mend-384a-eco, scripts/check_abstract.tcl |
 | RTL equivalence | every register matched | the final netlist proved equal to the synthesized netlist of the current RTL, and matched to the RTL, register by register | mend-384a-eco |
 | SLVT share | at most 35% of cells | 13.45% (18,723 of 139,195) | scripts/check_slvt.tcl on the final database |
 
@@ -115,7 +118,8 @@ figures of mend-384a-eco.
 | Detailed route, DRC, LVS | 25,327 violations, 13 rules (957 markers), 905 shorts | pbgr-384a-route | M2 to M4 end-of-line and cut spacing in the arbiter band, from the overflowing global route (102,286 violations, 15 rules with 3,229 markers and 1,143 shorts in mend-384a-eco) | 3 |
 
 The abstract port timing, open on release 1.0, passed on
-pbgr-384a-route and cone-384b-route (runs/open_items.rst section 7).
+pbgr-384a-route, cone-384b-route and mend-384a-eco (runs/open_items.rst
+section 7).
 Scan capture, open on pbgr-384a-route, passes on mend-384a-eco, the first
 routed database of the RTL whose dispatch store reads a defined entry for
 every pointer value (runs/open_items.rst section 8).
