@@ -225,7 +225,8 @@ ended in 95 minutes::
     rebuilt, levels, faults, record
 
 Gatesim passed 24 of 24 items and crossings 12 of 12, and every figure
-equalled the first run's. Its runs/signoff.csv is the first run's record,
+but the bench's simulation time (26.3 s against 33.9 s) equalled the first
+run's. Its runs/signoff.csv is the first run's record,
 which the second left unchanged. The lock check reads not applicable only
 because the run was made in a checkout outside the project's usual place;
 ``make test`` in the main checkout passes it.
