@@ -357,9 +357,14 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
 
   // The admin queue is selected by its registered decode lines, as an AND-OR
   // over the queues, because a 512-input select on the binary number was the
-  // longest path into the search after placement.
-  assign admin_ok       = |(admin_hit_before & q_enable & credit_nonzero);
-  assign admin_last     = |(admin_hit_before & credit_one);
+  // longest path into the search after placement. Each group gathers its own
+  // 16 queues first (see the class flags below).
+  logic [GROUPS-1:0]         group_admin_ok;
+  logic [GROUPS-1:0]         group_admin_last;
+  logic [GROUPS-1:0]         group_admin_two;
+
+  assign admin_ok       = |group_admin_ok;
+  assign admin_last     = |group_admin_last;
   assign admin_ready    = ka_req_before && !win_ka_before && admin_ok;
   assign admin_won      = win_group_wide[ka_qid[QI-1:4]] && win_slot[ka_qid[3:0]];
   assign ka_fire        = pick_allow && ka_req && admin_ready && !win_ka && !ka_refuse && !(admin_last && admin_won);
@@ -440,8 +445,54 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
     for (genvar q = 0; q < QUEUES; q++) begin : g_queue
       assign class_pickable[c][q] = pickable[q] && (q_class[q] == 2'(c));
     end
-    assign class_any[c] = |class_pickable[c];
-    assign class_any_without_admin[c] = |(class_pickable[c] & ~admin_hit_before);
+  end
+
+  // Flags over every queue are gathered per group of 16 and then across the
+  // groups. The group results are kept, so that synthesis cannot share terms
+  // between queues of different groups. Built as flat reductions, the class
+  // flags with and without the admin queue were factored across the arbiter
+  // and their wires overflowed the global route over the staging banks.
+  logic [GROUPS-1:0][3:0]    group_class_any;
+  logic [GROUPS-1:0][3:0]    group_class_rest;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_flags
+    (* keep *) logic [3:0] class_any_here;
+    (* keep *) logic [3:0] class_rest_here;
+    (* keep *) logic       admin_ok_here;
+    (* keep *) logic       admin_last_here;
+    (* keep *) logic       admin_two_here;
+
+    logic [15:0] admin_here;
+
+    assign admin_here = admin_hit_before[g*16 +: 16];
+
+    for (genvar c = 0; c < 4; c++) begin : g_class
+      assign class_any_here[c]  = |class_pickable[c][g*16 +: 16];
+      assign class_rest_here[c] = |(class_pickable[c][g*16 +: 16] & ~admin_here);
+    end
+
+    assign admin_ok_here   = |(admin_here & q_enable[g*16 +: 16] & credit_nonzero[g*16 +: 16]);
+    assign admin_last_here = |(admin_here & credit_one[g*16 +: 16]);
+    assign admin_two_here  = |(admin_here & credit_two[g*16 +: 16]);
+
+    assign group_class_any[g]  = class_any_here;
+    assign group_class_rest[g] = class_rest_here;
+    assign group_admin_ok[g]   = admin_ok_here;
+    assign group_admin_last[g] = admin_last_here;
+    assign group_admin_two[g]  = admin_two_here;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [GROUPS-1:0] any_column;
+      logic [GROUPS-1:0] rest_column;
+      for (int g = 0; g < GROUPS; g++) begin
+        any_column[g]  = group_class_any[g][c];
+        rest_column[g] = group_class_rest[g][c];
+      end
+      class_any[c]               = |any_column;
+      class_any_without_admin[c] = |rest_column;
+    end
   end
 
   // A keep-alive winner is masked in the next cycle when it is left with one
@@ -454,7 +505,7 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
   logic                      admin_last_next;
   logic                      admin_correct;
 
-  assign admin_two       = |(admin_hit_before & credit_two);
+  assign admin_two       = |group_admin_two;
   assign admin_load      = crd_valid && (crd_qid == ka_qid);
   assign admin_last_next = admin_load ? crd_load_one : (admin_won ? admin_two : admin_last);
   assign admin_correct   = ka_fire && admin_last_next;
