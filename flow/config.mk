@@ -176,6 +176,12 @@ export SQS_GRT_SLEW_MARGIN = 30
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# In ps, hold slack that grt_crossing.tcl leaves on the paths between clk
+# and clk_csr at the fast corner. In mend-384a the clk leaves of the bridge
+# arrived up to 32 ps later on the extracted parasitics than on the global
+# route's, while the clk_csr leaves arrived 3 ps earlier.
+export SQS_CROSSING_HOLD_MARGIN = 40
+
 # ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------

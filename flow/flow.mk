@@ -8,6 +8,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/sqs/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/sqs/base
 
 # Runs repeat exactly only at a fixed thread count. Detailed routing, which
 # takes most of the flow's time, gets more threads.
@@ -70,7 +71,7 @@ PLACE_KEY     := $(call flow_key,$(GPL_KEY),$(PLACE_INPUTS))
 CTS_KEY       := $(call flow_key,$(PLACE_KEY) $(CTS_SETTINGS),$(CTS_INPUTS))
 GRT_KEY       := $(call flow_key,$(CTS_KEY) $(GRT_SETTINGS),$(FLOW_ROOT)/flow/fastroute.tcl \
                    $(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/grt_repair.tcl \
-                   $(FLOW_ROOT)/flow/grt_hold.tcl)
+                   $(FLOW_ROOT)/flow/grt_hold.tcl $(FLOW_ROOT)/flow/grt_crossing.tcl)
 ROUTE_KEY     := $(call flow_key,$(GRT_KEY) $(ROUTE_SETTINGS),)
 ECO_KEY       := $(call flow_key,$(ROUTE_KEY) $(ECO_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_route.tcl)
 FINAL_KEY     := $(call flow_key,$(ECO_KEY) $(FINAL_SETTINGS),)
@@ -129,7 +130,8 @@ $(FLOW_STAMPS)/cts.$(CTS_KEY): | $(FLOW_STAMPS)/place.$(PLACE_KEY)
 	touch $@
 
 # Global route and antenna repair, slew and capacitance repair on the
-# routed lengths and a second global route, then hold repair on that route.
+# routed lengths and a second global route, then hold repair on that route,
+# and hold between clk and clk_csr in each mode.
 # The ORFS run target tees the log, so each step is judged by the database
 # that it writes.
 $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
@@ -143,6 +145,11 @@ $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
 	mv $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_repaired.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 	test -f $(FLOW_RESULTS)/5_1_grt.odb
+	for mode in func shift capture bist; do \
+	  SQS_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_crossing.tcl \
+	    RUN_LOG_NAME_STEM=5_1_grt_crossing_$$mode || exit 1; \
+	  grep -q "buffers inserted in $$mode" $(FLOW_REPORTS)/5_1_grt_crossing_$$mode.rpt || exit 1; \
+	done
 	touch $@
 
 # Detailed route. Its database is kept as 5_2_drt.odb, because the ECO
