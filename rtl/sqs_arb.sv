@@ -487,8 +487,12 @@ module sqs_arb #(parameter int QUEUES = 512, localparam int QI = $clog2(QUEUES))
       logic [GROUPS-1:0] any_column;
       logic [GROUPS-1:0] rest_column;
       for (int g = 0; g < GROUPS; g++) begin
-        any_column[g]  = group_class_any[g][c];
-        rest_column[g] = group_class_rest[g][c];
+        logic [3:0] any_here;
+        logic [3:0] rest_here;
+        any_here       = group_class_any[g];
+        rest_here      = group_class_rest[g];
+        any_column[g]  = any_here[c];
+        rest_column[g] = rest_here[c];
       end
       class_any[c]               = |any_column;
       class_any_without_admin[c] = |rest_column;
