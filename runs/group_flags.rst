@@ -1,0 +1,134 @@
+.. ==========================================================================
+.. group_flags.rst
+.. Arbiter flags by group and the clk_csr crossing hold
+.. ==========================================================================
+
+=====================================================
+Arbiter flags by group and the clk_csr crossing hold
+=====================================================
+
+1 Runs
+------
+
+The class correction after a keep-alive winner (specification section 4.2)
+made the global route of mend-384a overflow tenfold (runs/mend.rst). Commit
+9acd1b3 gathers the arbiter's flags over every queue per group of 16, and
+commit 52b923f adds a flow step that meets hold between ``clk`` and
+``clk_csr`` on the global route. The following table lists the runs of
+this record.
+
+============== ============================================================ =======
+Run            What it is                                                   Threads
+============== ============================================================ =======
+nocorr-384-t4  commit 4ba64ff with the arbiter change of commit e0a74e1     4
+               reverted (no class correction after a keep-alive winner),
+               synthesis through the first global route, not committed
+group-384a-t4  commit 52b923f, synthesis through the first global route     4
+group-384a     ``make final`` of commit 52b923f                             8, detailed
+                                                                            route 12
+============== ============================================================ =======
+
+Commit 251860a changes only the text of the arbiter for Icarus Verilog.
+Its synthesized netlist (1_2_yosys.v) and database are byte for byte those
+of commit 52b923f, so group-384a is also the layout of commit 251860a.
+
+2 Cause
+-------
+
+The flat reductions of mend-384a (four class flags without the admin
+queue and the admin queue's two-credit flag, each an OR over every queue)
+were factored by synthesis together with the existing class flags on the
+shared decode and class terms, so that the gates of one tree took queues
+from all over the arbiter band. Half-perimeter wire length of every net
+after global placement (flow stage 3_3), from a script run on the three
+databases:
+
+================================== ============ ============ ============
+Figure                             mend-384a    x4           group-384a
+================================== ============ ============ ============
+Total wire length                  1,492,110 um 1,369,380 um 1,096,904 um
+Nets over 50 um                    9,435        8,382        5,604
+Class flop nets over 50 um         531          335          13
+================================== ============ ============ ============
+
+Each group of 16 queues now forms its own class flags with and without
+the admin queue and its own admin flags (enabled with a credit, one
+credit, two credits) as wires marked keep. A kept wire is a boundary that
+ABC does not optimize across, so no gate mixes queues of two groups. The
+flags over all queues are ORs of the 24 group results. The logic function
+and every register are unchanged. The group results of the class flags
+without the admin queue are still ORed into the correction registers of
+every group, as before.
+
+3 First global route at four threads
+------------------------------------
+
+The new form against the arbiter without the correction, both at four
+threads from synthesis through the first global route, with the flow of
+commit 4ba64ff (through this stage the flow of commit 52b923f is the same):
+
+==================================== ================= =================
+Figure                               nocorr-384-t4     group-384a-t4
+==================================== ================= =================
+Synthesized cells                    118,476           121,469
+Synthesized area                     23,884.1 um2      24,194.1 um2
+Worst slack after placement repair   -424.5 ps         -211.5 ps
+Worst slack after the clock tree     -428.6 ps         -200.4 ps
+First global route: overflow         355 (M4 171,      117 (M2 22,
+                                     M6 108)           M4 63, M6 29)
+First global route: wire length      2,215,470 um      2,064,848 um
+Setup at SS on the first global      -740.6 ps         -562.2 ps
+route (flow estimate)
+==================================== ================= =================
+
+The figures of nocorr-384-t4 equal those that the same test gave before
+(355 edges, 2,215,470 um, -740.6 ps). group-384a at eight threads gave the
+same first global route as group-384a-t4, edge for edge. The remaining
+overflow sits in one 20 um column at x 100 to 120 um, from y 60 to 160 um
+(scripts/congestion_map.py; runs/sqs_congestion_group_384.png).
+
+The unit bench of the arbiter (tests/unit/arb_tb.sv), which checks the
+class correction after a keep-alive winner, passes on the new form at 384
+and 512 queues and fails on the arbiter of nocorr-384-t4 (``ARB TB FAIL
+(13 errors)``, the first at cycle 6182, a class left chosen with nothing
+to pick).
+
+4 Hold between clk and clk_csr
+------------------------------
+
+The earlier explanation of the crossing misses of mend-384a, that the
+flow's repair ran with both corners loaded and the generated ``clk_csr``
+took the slow latency, does not hold. On the hold-repaired global route of
+mend-384a, ``scan_lockup_0_98/D`` reads -58.73 ps at the fast corner with
+both corners loaded and with the fast corner alone, with identical clock
+paths. The stock repair stopped on it (``RSZ-0064 Unable to repair all
+hold checks within margin``, at -99.3 ps with its margin), and five
+bridge registers met hold on the global route's parasitics but missed on
+the extracted ones: ``u_csr.wdata_q[27]`` had 25.9 ps on the global route
+and -11.9 ps routed, because its ``clk`` leaf arrived 32 ps later
+(340.3 ps against 372.4 ps at FF) while the launching ``clk_csr`` leaf
+arrived 3 ps earlier.
+
+flow/grt_crossing.tcl runs after the hold repair on the global route,
+once per mode with that mode's constraints. It times only the paths
+between the two clocks and adds BUFx2_ASAP7_75t_R on each missing path's
+own branch after the launching register, until hold at the fast corner
+is at least 40 ps (SQS_CROSSING_HOLD_MARGIN), in up to three rounds with
+an incremental global route after each. Its reports in group-384a (flow
+estimate, worst over the direction):
+
+======= ======= ==================== ==================== ====================
+Mode    Buffers Hold ``clk_csr`` to  Setup ``clk_csr`` to Hold and setup
+                ``clk``, FF          ``clk``, SS          ``clk`` to ``clk_csr``
+======= ======= ==================== ==================== ====================
+func    79      38.5 ps              37.5 ps              55.4 ps, 251.0 ps
+shift   1       41.2 ps              4,215.4 ps           55.4 ps, 4,462.2 ps
+capture 0       41.2 ps              37.5 ps              55.4 ps, 251.0 ps
+bist    0       41.2 ps              37.5 ps              55.4 ps, 251.0 ps
+======= ======= ==================== ==================== ====================
+
+The 79 buffers of func went on 52 branches, in three rounds, in front of
+34 of the bridge's address and data registers, its state register and one
+lockup latch (``scan_lockup_0_160``). After the third round
+``u_csr.wdata_q[10]`` stood at 38.5 ps, and the shift run, which times the
+same paths, added its one buffer there.
