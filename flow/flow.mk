@@ -11,9 +11,13 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/sqs/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/sqs/base
 
 # Runs repeat exactly only at a fixed thread count. Detailed routing, which
-# takes most of the flow's time, gets more threads.
+# takes most of the flow's time, gets more threads where the memory allows:
+# its peak grows with the thread count (28.4 GB at 12 threads in run
+# group-384a), so with less than 34 GB available it runs with 6 threads. The
+# count is part of the route stage's key, since the two counts give different
+# routes; the route's peak memory is written to 5_2_route_memory.txt.
 FLOW_CORES   := 8
-ROUTE_CORES  := 12
+ROUTE_CORES  := $(shell awk '/^MemAvailable:/ { print ($$2 >= 34 * 1048576) ? 12 : 6 }' /proc/meminfo)
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command
@@ -72,7 +76,7 @@ CTS_KEY       := $(call flow_key,$(PLACE_KEY) $(CTS_SETTINGS),$(CTS_INPUTS))
 GRT_KEY       := $(call flow_key,$(CTS_KEY) $(GRT_SETTINGS),$(FLOW_ROOT)/flow/fastroute.tcl \
                    $(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/grt_repair.tcl \
                    $(FLOW_ROOT)/flow/grt_hold.tcl $(FLOW_ROOT)/flow/grt_crossing.tcl)
-ROUTE_KEY     := $(call flow_key,$(GRT_KEY) $(ROUTE_SETTINGS),)
+ROUTE_KEY     := $(call flow_key,$(GRT_KEY) $(ROUTE_SETTINGS) $(ROUTE_CORES),)
 ECO_KEY       := $(call flow_key,$(ROUTE_KEY) $(ECO_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_route.tcl)
 FINAL_KEY     := $(call flow_key,$(ECO_KEY) $(FINAL_SETTINGS),)
 
@@ -156,7 +160,10 @@ $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
 # stage writes the name that the filler stage reads.
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)
 	rm -f $(FLOW_STAMPS)/route.* $(FLOW_RESULTS)/5_2_drt.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	test -n "$(ROUTE_CORES)"
+	mkdir -p $(FLOW_REPORTS)
+	/usr/bin/time -v -o $(FLOW_REPORTS)/5_2_route_memory.txt \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
 	touch $@
 
