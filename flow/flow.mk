@@ -185,12 +185,12 @@ $(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
-# Routed ECO of run mend-384a. The layout of the current RTL is the detailed
-# route of that run ('make route' at commit 9b91859, whose RTL differs only in
-# the reset value of the keep-alive unit's KA_PRESCALE copy), changed by
-# flow/eco_mend.tcl, with filler cells and the final views. The synthesized
-# netlist is resynthesized from the current RTL for the equivalence check.
-# eco-mend-route takes up a detailed route that ran out of attempts.
+# Routed ECO of run mend-384a, outside make signoff and CI. It changes the
+# detailed route of commit 9b91859 ('make route' at that commit) by
+# flow/eco_mend.tcl and checks it against the checkout's RTL, so it runs at
+# commits 89107b0 to 4ba64ff, whose RTL it matches. The current layout does
+# not use it. eco-mend-route takes up a detailed route that ran out of
+# attempts.
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/sqs/base
 
 .PHONY: eco-mend eco-mend-route

@@ -86,6 +86,10 @@ mend-384a          384    detailed route -999   -1,065,877 -59  27,683   102,415
 x4                 384    global route   -605   n/a        -87  2,746    n/a     n/a       mend.rst
 arb-trial          384    global route   -269   -275,400   n/a  12,992   n/a     n/a       mend.rst
 mend-384a-eco      384    sign-off       -1,203 -1,899,000 -76  27,683   102,286 19,237    mend.rst
+nocorr-384-t4      384    global route   -741   n/a        n/a  355      n/a     n/a       group_flags.rst
+group-384a-t4      384    global route   -562   n/a        n/a  117      n/a     n/a       group_flags.rst
+group-384a         384    detailed route -514   n/a        -24  117      27,066  n/a       group_flags.rst
+group-384b         384    detailed route n/a    n/a        n/a  117      27,066  n/a       group_flags.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -207,3 +211,18 @@ are the sign-off run's func mode at SS and its hold the worst over the
 modes at FF, with extracted parasitics, its overflow that of the global
 route of mend-384a, and its DRC count the router's violations after the
 ECO's reroute.
+
+The run nocorr-384-t4 is commit 4ba64ff with the arbiter change of commit
+e0a74e1 reverted, and group-384a-t4 is commit 52b923f, both from synthesis
+through the first global route at four threads. Their WNS is the flow's
+estimate on that route. The run group-384a is ``make final`` of commit
+52b923f, whose WNS and hold are the flow's report after the hold repair on
+the global route, whose overflow is that of the first global route and
+whose DRC count is the router's violations after its fourth pass. Its
+sign-off run did not finish, and its database was not kept. The run
+group-384b is ``make final`` of commit 27fda82 from an empty build folder,
+the layout of the current RTL. Its WNS and TNS are the sign-off run's func
+mode at SS and its hold the worst over the modes at FF, with extracted
+parasitics, its overflow that of its first global route, its DRC count the
+router's violations after the fourth pass, and its cell area the sign-off
+run's, without macros.

@@ -26,11 +26,15 @@ nocorr-384-t4  commit 4ba64ff with the arbiter change of commit e0a74e1     4
 group-384a-t4  commit 52b923f, synthesis through the first global route     4
 group-384a     ``make final`` of commit 52b923f                             8, detailed
                                                                             route 12
+group-384b     ``make final`` of commit 27fda82 from an empty build folder, 8, detailed
+               then the sign-off run and the own checks                     route 12
 ============== ============================================================ =======
 
 Commit 251860a changes only the text of the arbiter for Icarus Verilog.
 Its synthesized netlist (1_2_yosys.v) and database are byte for byte those
-of commit 52b923f, so group-384a is also the layout of commit 251860a.
+of commit 52b923f. Commit 27fda82 sets the detailed route's thread count
+from the memory available and records the route's peak memory; it has the
+RTL of commit 251860a.
 
 2 Cause
 -------
@@ -132,3 +136,34 @@ The 79 buffers of func went on 52 branches, in three rounds, in front of
 lockup latch (``scan_lockup_0_160``). After the third round
 ``u_csr.wdata_q[10]`` stood at 38.5 ps, and the shift run, which times the
 same paths, added its one buffer there.
+
+5 The remaining overflow
+------------------------
+
+The first global route of group-384b, which repeats that of group-384a,
+overflows by 110 in the congestion report's cells, 93 of them in the
+column at x 100 to 120 um from y 60 to 160 um and 13 in the column east
+of it. The column's lower part
+lies over staging bank 1 (x 97.1 to 113.8 um, up to y 86.2 um). The route
+guides that cross the column, by the unit of the register or port that
+drives each net (inserted buffers counted with their source), from a
+script run on the first global route's database (5_1_grt_first.odb):
+
+====== ============ ======= ======= ======= ========================================
+Layer  In column    Arbiter Bridge  Staging Largest arbiter signals
+====== ============ ======= ======= ======= ========================================
+M2     42,587 um    78.7%   6.5%    5.7%    logic, ``q_credits``, ``q_class``,
+                                            ``q_staged``
+M4     30,702 um    73.6%   8.6%    9.1%    logic, ``q_credits``, ``q_head_slot``,
+                                            ``win_onehot``
+M6     23,334 um    64.4%   6.5%    19.6%   logic, ``q_head_slot``, ``win_onehot``
+====== ============ ======= ======= ======= ========================================
+
+Of the 782 um2 of cells placed in the column, 89% are the arbiter's. The
+overflow is therefore the arbiter's, but it comes from the reads of the
+per-queue state (credits, class, staged count and head slot) and the
+winner's one-hot vector, which every earlier layout also carried. The
+class correction's group flags do not appear among the signals that fill
+the column. The arbiter without the correction overflowed by 355 edges
+(nocorr-384-t4), and rowbus-384a, before the correction, by 953 edges in
+one column at x 120 to 140 um through the same band (runs/congestion.rst).
