@@ -89,7 +89,7 @@ mend-384a-eco      384    sign-off       -1,203 -1,899,000 -76  27,683   102,286
 nocorr-384-t4      384    global route   -741   n/a        n/a  355      n/a     n/a       group_flags.rst
 group-384a-t4      384    global route   -562   n/a        n/a  117      n/a     n/a       group_flags.rst
 group-384a         384    detailed route -514   n/a        -24  117      27,066  n/a       group_flags.rst
-group-384b         384    detailed route n/a    n/a        n/a  117      27,066  n/a       group_flags.rst
+group-384b         384    sign-off       -658   -1,215,000 -37  117      27,066  18,406    group_flags.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the

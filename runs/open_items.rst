@@ -13,8 +13,9 @@ Open items and their attempts
 Every item that the routed databases of rowbus-384a (commit addb85e),
 release 1.0 (commit 21415df), pbgr-384a-route (the flow of commit
 35edf3e on the release RTL), cone-384b-route (the flow of commit
-bd2507f on the same RTL) and mend-384a-eco (the layout of the current RTL,
-runs/mend.rst) do not meet is listed below
+bd2507f on the same RTL), mend-384a-eco (runs/mend.rst) and group-384b
+(the layout of the current RTL, runs/group_flags.rst) do not meet is listed
+below
 with the attempts made on it, its best figure and what limits it. An attempt counts here when it changed the design or
 the flow for a cause found in a report, and was measured at global route or
 later. Figures are at SS unless a corner is named. The records named in the
@@ -52,9 +53,12 @@ mend-384a      keep-alive, staging and TAP mends, with the      -346.4     -870.
                class correction after a keep-alive winner                             (ECO)
 arb-trial      that correction from one flag and a registered   -248.2     not        not routed mend.rst section 3
                admin class (runs/patches/arb_admin_mate.patch)             reached
+group-384b     that correction from flags per group of 16,      -211.5     -562.2     -658.2     group_flags.rst
+               committed flow from an empty build folder
 ============== ================================================ ========== ========== ========== ============================
 
-The best routed figure is -812.9 ps (pbgr-384a-route), on the correction
+The best routed figure is -658.2 ps (group-384b, the current RTL). Before
+the class correction it was -812.9 ps (pbgr-384a-route), on the correction
 flag from ``u_stage.write_qid[6]``; release 1.0 reads -941.2 ps on the
 same two loops. ``dsp_tready``, which missed by 490.4 ps in release 1.0,
 reads -269.9 ps at the global route of pbgr-384a and -103.6 ps in
@@ -111,10 +115,14 @@ mend-384a-eco       the same repair, routed, with the crossing    -20.7 ps SS, -
                     hold ECO of flow/eco_mend.tcl                 endpoints, write buffer slots into
                                                                   the staging drain; clk_csr to clk
                                                                   met at FF by 9.7 ps
+group-384b          the same repair, routed, with the crossing    9.0 ps SS, -37.0 ps FF, 176 endpoints, group_flags.rst
+                    hold step of flow/grt_crossing.tcl            write buffer data into staging bank 1;
+                                                                  clk_csr to clk met at FF by 15.3 ps
 =================== ============================================= ====================================== =====================
 
-The best routed figure is -144.0 ps at FF (pbgr-384a-route; -144.6 ps in
-release 1.0),
+The best routed figure is -37.0 ps at FF (group-384b), which meets at SS.
+Before the repair on the global route it was -144.0 ps at FF
+(pbgr-384a-route; -144.6 ps in release 1.0),
 where the clk leaves of the bridge's address registers arrive up to
 212.7 ps after the clk_csr tree. The worst misses are no longer on the
 keep-alive scan links of rowbus-384a. No routed database with a
@@ -154,9 +162,13 @@ clkm6-384a     clock trunks on M6 and M7 at global route      372.4 ps and 84.2 
 cone-384b      (routed, same tree script)                     609.8 ps and 303.6 ps; slew 131.8  routed_cone.rst
                                                               ps at TT on 22 pins; port register
                                                               skew 60.4 ps on 1 of 418
+group-384b     (routed, same tree script)                     412.9 ps and 123.1 ps; slew 118.2  group_flags.rst
+                                                              ps at TT on 106 pins; port register
+                                                              skew met
 ============== ============================================== ================================== =================
 
-The best routed figure is 552.4 ps and 200.8 ps (routed-384). On the RTL
+The best routed figure is 412.9 ps and 123.1 ps (group-384b), on the
+overflow of 117 edges; before it, 552.4 ps and 200.8 ps (routed-384). On the RTL
 of rowbus-384a it was 628.7 ps and 318.9 ps, with the keep-alive time flops
 behind their clock gates as the latest sinks. The current RTL loads these
 flops through an enable, so they hang on the register tree, and release
@@ -232,18 +244,23 @@ mend-384a       keep-alive, staging and TAP mends, class     27,683     102,415 
 x4              mend-384a without that class correction      2,746      not routed (trial)                     mend.rst
 mend-384a-eco   mend-384a with the routed ECO of the         27,683     102,286 violations                     mend.rst
                 prescaler copy and the crossing hold
+group-384b      the class correction from flags per group of 117        27,066 violations, 14 DRC rules        group_flags.rst
+                16, committed flow from an empty build folder           (818 markers), 965 shorts
 =============== ============================================ ========== ====================================== ======================
 
-The best overflow is rowbus-384a's, and the fewest router violations and
-DRC markers are pbgr-384a-route's. Its overflow sits in one column at x 120
-to 140 um, from the staging row's centre gap up through the arbiter band,
+The lowest overflow and the fewest DRC markers are group-384b's, and the
+fewest router violations pbgr-384a-route's. The overflow of pbgr-384a-route
+sits in one column at x 120 to 140 um, from the staging row's centre gap up through the arbiter band,
 mostly on M6 and M4, while M7 carries 11% of its capacity. The remaining violations are end-of-line
 and cut spacing on M2 to M4 in the arbiter band, where global route asked
 for 90 to 99% of the M2 tracks. Lower cell density in the band and more
 router passes were not tried. The class correction after a keep-alive
-winner (commit e0a74e1) raised the overflow tenfold, over staging banks 0
-to 2 and the arbiter band, and the current layout, mend-384a-eco, carries
-that overflow (runs/mend.rst section 3).
+winner (commit e0a74e1) raised the overflow tenfold in its flat form
+(mend-384a). Formed per group of 16 queues, it overflows by 117 edges in
+group-384b, the layout of the current RTL, the lowest of any run, in one
+column at x 100 to 120 um filled by the arbiter's reads of the per-queue
+state (runs/group_flags.rst section 5). Its LVS shorts, 965, are more
+than cone-384b-route's 888.
 
 7 Abstract port timing
 ----------------------
