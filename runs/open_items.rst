@@ -163,8 +163,8 @@ cone-384b      (routed, same tree script)                     609.8 ps and 303.6
                                                               ps at TT on 22 pins; port register
                                                               skew 60.4 ps on 1 of 418
 group-384b     (routed, same tree script)                     412.9 ps and 123.1 ps; slew 118.2  group_flags.rst
-                                                              ps at TT on 106 pins; port register
-                                                              skew met
+                                                              ps at TT on 106 pins; port
+                                                              register skew met
 ============== ============================================== ================================== =================
 
 The best routed figure is 412.9 ps and 123.1 ps (group-384b), on the
@@ -244,8 +244,9 @@ mend-384a       keep-alive, staging and TAP mends, class     27,683     102,415 
 x4              mend-384a without that class correction      2,746      not routed (trial)                     mend.rst
 mend-384a-eco   mend-384a with the routed ECO of the         27,683     102,286 violations                     mend.rst
                 prescaler copy and the crossing hold
-group-384b      the class correction from flags per group of 117        27,066 violations, 14 DRC rules        group_flags.rst
-                16, committed flow from an empty build folder           (818 markers), 965 shorts
+group-384b      the class correction from flags per group    117        27,066 violations, 14 DRC rules        group_flags.rst
+                of 16, committed flow from an empty build               (818 markers), 965 shorts
+                folder
 =============== ============================================ ========== ====================================== ======================
 
 The lowest overflow and the fewest DRC markers are group-384b's, and the
