@@ -258,9 +258,17 @@ remain after the fourth pass. The route stops there by its setting
 - The LVS shorts were not brought below 888. A route with more passes, or
   a lower overflow in the column of section 5, was not tried.
 - The mutant check caught 29 of 30 mutants. The survivor inverts bit 6 of
-  the admin mask in one group's class flag without the admin queue
-  (``class_rest_here``). No bench run reaches a class correction in which
-  that queue's mask decides the flag, and no test was added for it yet.
+  the admin mask in the class flag without the admin queue of one class
+  in one group (``class_rest_here``). The bench run keepalive_class now
+  adds twelve cases that put the admin queue (urgent) and the lone high
+  queue at slot 6 of every group. With that slot's mask inverted for every
+  class of one group, in a copy of the RTL, they fail in each of the 24
+  groups and pass on the RTL, but ``signoff run --only
+  lock,design,bench,coverage,mutants`` after them still reports the same
+  survivor, 29 of 30. The survivor's class is not known; cases with the
+  admin queue and the lone queue in the medium and low classes were not
+  written. The sign-off run of group-384b ran before these cases, and no
+  gate-level simulation has run them.
 - The route at 6 threads, which the flow chooses below 34 GB of free
   memory, was not run, and its peak memory is not known.
 - Setup, hold at FF, clock insertion, skew and slew, signal slew, routing,

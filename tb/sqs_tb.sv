@@ -27,6 +27,10 @@ module sqs_tb;
   localparam int KEEPALIVE_TO_PORT  = 5;    // keep-alive winner in A0 to ka_valid: A1 to A4 and the ka_ register
   localparam int KEEPALIVE_CLASS_WRITE = 8; // stg_ beat to ka_valid of a keep-alive whose A0 ends at that beat's write
   localparam int KEEPALIVE_CLASS_LEAD  = 8; // cycles before dsp_tready rises in which that beat may be placed
+  localparam int KEEPALIVE_CLASS_SLOT  = 6; // slot of its group taken by the admin or high queue
+  localparam int KEEPALIVE_SLOT_FILL   = 60;  // cycles of high queue staging into the full FIFO
+  localparam int KEEPALIVE_SLOT_SETTLE = 200; // cycles for the keep-alive to wait at the full FIFO
+  localparam int KEEPALIVE_SLOT_WATCH  = 8;   // cycles recorded after ka_valid rises
   localparam int CREDIT_TO_PORT     = 11;   // cpl_ beat to dsp_tvalid of an idle queue: C0 to C5, then PICK_TO_PORT
   localparam int STAGE_TO_PORT      = 10;   // stg_ beat to dsp_tvalid of an idle queue: S0 to S2, flags, then PICK_TO_PORT
   localparam int STAGE_WRITE_BEAT   = 6;    // stg_ beat to the dsp_ beat whose A2 read meets that descriptor's S2
@@ -3986,16 +3990,22 @@ module sqs_tb;
   // descriptor.
   task automatic keepalive_class_case(input string label, input int base, input int ctrl, input int delay,
                                       output int measured);
-    int     admin;
-    int     high;
-    int     other;
+    int other;
+    other = (delay >= 0) ? spread_queue(base + 2) : -1;
+    keepalive_class_queues(label, spread_queue(base), spread_queue(base + 1), other, ctrl, delay, 200, 400,
+                           200, measured);
+  endtask
+
+  // One case on given queues. The FIFO is filled for fill cycles, the
+  // keep-alive settles for settle cycles and picks are recorded for watch
+  // cycles after the release.
+  task automatic keepalive_class_queues(input string label, input int admin, input int high, input int other,
+                                        input int ctrl, input int delay, input int fill, input int settle,
+                                        input int watch, output int measured);
     longint released;
     longint rise;
     stage_item_t item;
 
-    admin = spread_queue(base);
-    high  = spread_queue(base + 1);
-    other = (delay >= 0) ? spread_queue(base + 2) : -1;
     measured = -1;
     setup_queue(admin, 0, 1, ctrl, 0);
     setup_queue(high, 1, 63, ctrl + 1, 0);
@@ -4007,13 +4017,13 @@ module sqs_tb;
     stage_queues = '{high};
     stage_rate = 1000;
     stage_mode = 2;
-    wait_cycles(200);
+    wait_cycles(fill);
     stage_mode = 0;
     stage_burst(admin, 2, 0);
     wait_stage_list();
     reg_write(ctrl_reg(ctrl, KA_INTERVAL), 1);
     set_admin(ctrl, admin, 1'b1);
-    wait_cycles(400);
+    wait_cycles(settle);
     if (ka_count_since(ctrl, 0) != 0)
       fail($sformatf("%s: a keep-alive left while the output FIFO was full", label));
 
@@ -4025,7 +4035,7 @@ module sqs_tb;
     released = -1;
     item.qid = other;
     item.gap = 0;
-    for (int step = -KEEPALIVE_CLASS_LEAD; step < 200; step++) begin
+    for (int step = -KEEPALIVE_CLASS_LEAD; step < watch; step++) begin
       @(posedge clk);
       #(0.1);
       if (other >= 0 && step == delay - KEEPALIVE_CLASS_WRITE - 1) begin
@@ -4074,6 +4084,27 @@ module sqs_tb;
       return;
     end
     keepalive_class_case("keepalive_class mirror", 60, 30, delay, unused);
+    keepalive_class_slots(delay);
+  endtask
+
+  // The class flags without the admin queue are gathered per group of 16, so
+  // one slot of every group is taken in turn by the admin queue and by the
+  // lone high queue, two groups to a case.
+  task automatic keepalive_class_slots(input int delay);
+    int groups;
+    int admin;
+    int high;
+    int ctrl;
+    int unused;
+    groups = queues / 16;
+    for (int group = 0; group < groups; group += 2) begin
+      admin = 16 * group + KEEPALIVE_CLASS_SLOT;
+      high  = 16 * ((group + 1) % groups) + KEEPALIVE_CLASS_SLOT;
+      ctrl  = (33 + group / 2) % CONTROLLERS;
+      keepalive_class_queues($sformatf("keepalive_class admin %0d high %0d", admin, high), admin, high, -1,
+                             ctrl, -1, KEEPALIVE_SLOT_FILL, KEEPALIVE_SLOT_SETTLE,
+                             delay + KEEPALIVE_SLOT_WATCH, unused);
+    end
   endtask
 
   // ==========================================================================

@@ -50,7 +50,7 @@ runs/results_by_mode.rst).
 | Completion rate | 1000 per 1000 cycles | 1000 | bench `+test=workload` |
 | Bench | 12 runs pass | 12 of 12 (17 of 17 items), 32 s of simulation in all | `make test` |
 | Coverage | 90% of lines and branches | 100% of lines (1,516), 100% of branches (623, with the scan-only read of the dispatch store excluded) | `make test` |
-| Mutants | 85% of all, 70% in control | 29 of 30 and 20 of 20; the survivor inverts one queue's admin mask in a group's class flag without the admin queue (rtl/sqs_arb.sv, `class_rest_here`), and no bench run yet catches it | `make test` |
+| Mutants | 85% of all, 70% in control | 29 of 30 and 20 of 20; the survivor inverts the admin mask of one queue for one class in a group's class flag without the admin queue (rtl/sqs_arb.sv, `class_rest_here`), and no bench run catches it | `make test` |
 | Gate-level bench | every run on both netlists, four starts | every bench run passes on the synthesized and the final netlist from three random starts and from all ones (24 of 24 items) | group-384b |
 | Credit counts at arbitration | 6 cycles after the completion register | 4 by design (C4), 5 for a queue alone in its class (class flags a cycle old) | bench `+test=limits`, `+test=forward` |
 | BIST report | within 20,000 cycles | 6,661 cycles for a first run, 6,664 for a run that clears a held result (about 6,900 at most, with the wait for the TAP to drop done) | tests/unit/bist_tb.sv, bench `+test=bist` |
@@ -92,7 +92,7 @@ class correction after a keep-alive winner.
 | Slew | 338 pins over the slew limit (340 in group-384b) | pbgr-384a-route | Nets lengthened by the route beyond the 30% margin of the repair on the global route | 4 |
 | Global route overflow | 117 | group-384b | One column at x 100 to 120 um over staging bank 1 and through the arbiter band, on M4, M6 and M2, filled by the arbiter's reads of the per-queue state | 7 |
 | Detailed route, DRC, LVS | 25,327 violations (pbgr-384a-route); 818 DRC markers in 14 rules and 27,066 violations in group-384b; 888 shorts (cone-384b-route), 965 in group-384b | pbgr-384a-route, group-384b, cone-384b-route | M2 to M4 end-of-line and cut spacing and shorts in the arbiter band, left after the route's fourth pass | 4 |
-| Mutant survivor | 29 of 30 mutants caught | group-384b | No bench run reaches a class correction in which one queue's admin mask decides a group's class flag without the admin queue | 0 |
+| Mutant survivor | 29 of 30 mutants caught | group-384b, `make test` | The keep-alive class cases put the admin queue in the urgent class and the lone queue in the high class at slot 6 of every group; they catch that slot's mask inverted for every class of a group, but not for the medium or low class alone, where the survivor may lie | 1 |
 
 The abstract port timing, open on release 1.0, has passed since
 pbgr-384a-route (runs/open_items.rst section 7), and scan capture since
