@@ -12,10 +12,11 @@ FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/sqs/base
 
 # Runs repeat exactly only at a fixed thread count. Detailed routing, which
 # takes most of the flow's time, gets more threads where the memory allows:
-# its peak grows with the thread count (28.4 GB at 12 threads in run
-# group-384a), so with less than 34 GB available it runs with 6 threads. The
-# count is part of the route stage's key, since the two counts give different
-# routes; the route's peak memory is written to 5_2_route_memory.txt.
+# its peak grows with the thread count (about 27 GiB at 12 threads in runs
+# group-384a and group-384b), so with less than 34 GiB available it runs
+# with 6 threads. The count is part of the route stage's key, since the two
+# counts give different routes; the route's peak memory is written to
+# 5_2_route_memory.txt.
 FLOW_CORES   := 8
 ROUTE_CORES  := $(shell awk '/^MemAvailable:/ { print ($$2 >= 34 * 1048576) ? 12 : 6 }' /proc/meminfo)
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))

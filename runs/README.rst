@@ -90,6 +90,7 @@ nocorr-384-t4      384    global route   -741   n/a        n/a  355      n/a    
 group-384a-t4      384    global route   -562   n/a        n/a  117      n/a     n/a       group_flags.rst
 group-384a         384    detailed route -514   n/a        -24  117      27,066  n/a       group_flags.rst
 group-384b         384    sign-off       -658   -1,215,000 -37  117      27,066  18,406    group_flags.rst
+group-384b-drt7    384    detailed route n/a    n/a        n/a  117      12,695  n/a       group_flags.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -225,4 +226,6 @@ the layout of the current RTL. Its WNS and TNS are the sign-off run's func
 mode at SS and its hold the worst over the modes at FF, with extracted
 parasitics, its overflow that of its first global route, its DRC count the
 router's violations after the fourth pass, and its cell area the sign-off
-run's, without macros.
+run's, without macros. The run group-384b-drt7 repeats its route stage with
+three more passes; its DRC count is the router's violations after the
+seventh pass.

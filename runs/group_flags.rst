@@ -190,7 +190,7 @@ Crossing hold                 79 buffers in func, 1 in shift, none in
                               capture and bist (section 4)
 Detailed route, 12 threads    140,738, 69,713, 71,350 and 27,066
                               violations after passes 0 to 3; 1 h 33 min,
-                              peak 28.3 GB (5_2_route_memory.txt)
+                              peak 27.0 GiB (5_2_route_memory.txt)
 ============================= ============================================
 
 7 Sign-off
@@ -255,8 +255,10 @@ remain after the fourth pass. The route stops there by its setting
 8 Not done
 ----------
 
-- The LVS shorts were not brought below 888. A route with more passes, or
-  a lower overflow in the column of section 5, was not tried.
+- The LVS shorts were not brought below 888 in a signed-off layout. A
+  route with more passes was tried as a probe (section 9) and was neither
+  timed nor signed off; a lower overflow in the column of section 5 was
+  not tried.
 - The mutant check caught 29 of 30 mutants. The survivor inverts bit 6 of
   the admin mask in the class flag without the admin queue of one class
   in one group (``class_rest_here``). The bench run keepalive_class now
@@ -269,7 +271,46 @@ remain after the fourth pass. The route stops there by its setting
   admin queue and the lone queue in the medium and low classes were not
   written. The sign-off run of group-384b ran before these cases, and no
   gate-level simulation has run them.
-- The route at 6 threads, which the flow chooses below 34 GB of free
+- The route at 6 threads, which the flow chooses below 34 GiB of free
   memory, was not run, and its peak memory is not known.
 - Setup, hold at FF, clock insertion, skew and slew, signal slew, routing,
   DRC and LVS stay open (signoff/pending).
+
+9 Probe: three more detailed route passes
+-----------------------------------------
+
+Run group-384b-drt7 repeated the route stage of group-384b on a copy of
+its build folder, with ``DETAILED_ROUTE_END_ITERATION = 6`` instead of 3
+and no other change, at 12 threads. The setting is not committed, and the
+route was neither finished to GDS, timed nor signed off. The router's
+violations after each pass:
+
+==== ============ ===============
+Pass group-384b   group-384b-drt7
+==== ============ ===============
+0    140,738      140,738
+1    69,713       69,713
+2    71,350       71,350
+3    27,066       27,066
+4    stopped      18,716
+5    stopped      14,580
+6    stopped      12,695
+==== ============ ===============
+
+The three added passes took 17 minutes (1 h 50 min for the route against
+1 h 33 min) at the same peak of 27.0 GiB. The router's report
+(5_route_drc.rpt) by type after the last pass:
+
+======================== ============ ===============
+Type                     group-384b   group-384b-drt7
+======================== ============ ===============
+End-of-line keep-out     10,000       5,943
+Short                    6,504        3,272
+End-of-line spacing      3,015        1,399
+Metal spacing            2,783        1,150
+Cut spacing              1,488        740
+Cut short                298          151
+======================== ============ ===============
+
+The short markers, from which the LVS shorts come, halve. Whether the LVS
+shorts fall below 888 is not measured.

@@ -106,12 +106,12 @@ The committed flow built it from an empty build folder at commit 27fda82,
 with no hand edit of a database or a hand-off file, and the sign-off run
 and own checks read it at the same RTL:
 
-    make final        # about 3 h 40 min: 8 threads, detailed route 12 (6 below 34 GB free)
+    make final        # about 3 h 40 min: 8 threads, detailed route 12 (6 below 34 GiB free)
     signoff run signoff/sqs.toml -j 8 --record --out build/signoff
     make -k -j2 signoff-checks check-abstract ir-modes
     make results-by-mode RESULTS_RUN=group-384b
 
-The detailed route peaked at 28.3 GB with 12 threads. `make signoff` runs
+The detailed route peaked at 27.0 GiB (28,336,772 KiB) with 12 threads. `make signoff` runs
 the same steps in one command. The routed ECO of the earlier layout
 mend-384a-eco (flow/eco_mend.tcl, flow/eco_mend_route.tcl and
 flow/eco_route.tcl, `make eco-mend`) is not used by this layout. It runs
