@@ -267,10 +267,15 @@ remain after the fourth pass. The route stops there by its setting
   class of one group, in a copy of the RTL, they fail in each of the 24
   groups and pass on the RTL, but ``signoff run --only
   lock,design,bench,coverage,mutants`` after them still reports the same
-  survivor, 29 of 30. The survivor's class is not known; cases with the
-  admin queue and the lone queue in the medium and low classes were not
-  written. The sign-off run of group-384b ran before these cases, and no
-  gate-level simulation has run them.
+  survivor, 29 of 30. The cases put slot 6 of the even groups in the
+  urgent admin role and of the odd groups in the high role, while the
+  mutation inverts the bit for one class of one group. In the mutated
+  netlist the bit feeds the ninth of 24 group terms of the lowest bit of
+  the three class flags that the weighted classes read, so the survivor
+  is most likely group 8 (queue 134) in the high class, which no case
+  covers. Cases with both roles in every group, and with the medium and
+  low classes, were not finished. The sign-off run of group-384b ran
+  before these cases, and no gate-level simulation has run them.
 - The route at 6 threads, which the flow chooses below 34 GiB of free
   memory, was not run, and its peak memory is not known.
 - Setup, hold at FF, clock insertion, skew and slew, signal slew, routing,

@@ -92,7 +92,7 @@ class correction after a keep-alive winner.
 | Slew | 338 pins over the slew limit (340 in group-384b) | pbgr-384a-route | Nets lengthened by the route beyond the 30% margin of the repair on the global route | 4 |
 | Global route overflow | 117 | group-384b | One column at x 100 to 120 um over staging bank 1 and through the arbiter band, on M4, M6 and M2, filled by the arbiter's reads of the per-queue state | 7 |
 | Detailed route, DRC, LVS | 25,327 violations (pbgr-384a-route); 818 DRC markers in 14 rules and 27,066 violations in group-384b; 888 shorts (cone-384b-route), 965 in group-384b | pbgr-384a-route, group-384b, cone-384b-route | M2 to M4 end-of-line and cut spacing and shorts in the arbiter band, left after the route's fourth pass | 4 |
-| Mutant survivor | 29 of 30 mutants caught | group-384b, `make test` | The keep-alive class cases put the admin queue in the urgent class and the lone queue in the high class at slot 6 of every group; they catch that slot's mask inverted for every class of a group, but not for the medium or low class alone, where the survivor may lie | 1 |
+| Mutant survivor | 29 of 30 mutants caught | group-384b, `make test` | The keep-alive class cases put slot 6 of the even groups in the urgent admin role and of the odd groups in the high role, so a mask inverted for one class of one group is caught only in those pairs; the survivor traces to group 8, most likely its high class | 1 |
 
 The abstract port timing, open on release 1.0, has passed since
 pbgr-384a-route (runs/open_items.rst section 7), and scan capture since
