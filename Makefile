@@ -7,7 +7,8 @@ SHELL   := /bin/bash
 CONFIG  := signoff/sqs.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: test ci model formal checks check-backgrounds check-queue-counts check-xprop check-unit early
+.PHONY: test ci model formal checks check-backgrounds check-queue-counts check-xprop check-unit \
+        check-metal-gaps-case early
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -21,7 +22,7 @@ test:
 # Everything CI runs, including the flow through global placement
 ci: test gpl early floorplan-check clock-phase-check
 
-checks: check-backgrounds check-queue-counts check-xprop check-unit
+checks: check-backgrounds check-queue-counts check-xprop check-unit check-metal-gaps-case
 
 check-backgrounds:
 	python3 scripts/check_bist_backgrounds.py
@@ -34,6 +35,10 @@ check-xprop:
 
 check-unit:
 	scripts/unit_tests.sh
+
+# The metal gap check must find exactly the gaps that the case draws
+check-metal-gaps-case:
+	python3 scripts/check_metal_gaps.py --case tests/cases/metal_gaps.txt
 
 # Constraints and taps of every mode on the globally placed database
 early: gpl
@@ -173,14 +178,21 @@ CHECK_RUN   = nice openroad -no_init -no_splash -threads 3 -exit
 CHECK_FINAL = $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: signoff-checks check-slvt check-outline check-clock-slow check-clock-fast check-scan-shift \
-        check-scan-chains check-scan-capture check-bist-tap check-tap
+        check-scan-chains check-scan-capture check-bist-tap check-tap check-metal-gaps
 
 signoff-checks: check-slvt check-outline check-clock-slow check-clock-fast check-clock-pair-slow \
                 check-clock-pair-fast check-scan-shift check-scan-chains check-scan-capture \
-                check-bist-tap check-tap
+                check-bist-tap check-tap check-metal-gaps
 
 check-slvt:
 	SQS_ODB=$(CHECK_FINAL) $(CHECK_RUN) scripts/check_slvt.tcl
+
+# Metal gaps of the final GDS over the whole die, below each layer's smallest
+# spacing at any edge length, where the sign-off deck reads some windows only
+# and drops gaps at short edges
+check-metal-gaps:
+	mkdir -p build/metal_gaps
+	python3 scripts/check_metal_gaps.py $(FLOW_RESULTS)/6_final.gds --report build/metal_gaps/metal_gaps.txt
 
 check-outline:
 	SQS_ODB=$(CHECK_FINAL) SQS_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
