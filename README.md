@@ -157,15 +157,17 @@ runs/results_by_mode.rst. To rebuild the release (about six hours):
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with
-`read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and Python 3. `make
-model` also needs rumur (Debian package `rumur`) and gcc.
+`read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and Python 3 with
+KLayout's module (`klayout`, which CI installs from PyPI where it is
+missing). `make model` also needs rumur (Debian package `rumur`) and gcc.
 
 ## Use
 
 The test command is `make test`: the lock, design, bench, coverage and mutant
 checks of `signoff`, then the BIST background check, the queue-count check,
-the four-state check and the unit testbenches of tests/unit
-(scripts/unit_tests.sh). CI runs `make ci`, which adds synthesis, floorplan and
+the four-state check, the unit testbenches of tests/unit
+(scripts/unit_tests.sh) and the metal gap check on its case
+(tests/cases/metal_gaps.txt), whose four gaps it must find. CI runs `make ci`, which adds synthesis, floorplan and
 global placement, `signoff --early` on the placed database, the
 floorplan and scan check after detailed placement, and the check of the
 `clk` to `clk_csr` phase tolerance in every mode's constraints.
@@ -180,7 +182,7 @@ floorplan and scan check after detailed placement, and the check of the
 | `make eco-mend` | The routed ECO of run mend-384a (flow/eco_mend.tcl), at commits 89107b0 to 4ba64ff only, not used by the current layout: resynthesizes the RTL for the equivalence check, changes the detailed route of commit 9b91859 (runs/mend.rst), routes the changed nets and writes the final views; `make eco-mend-route` takes up a detailed route that ran out of attempts |
 | `make clock-phase-check` | Uncertainty on the paths between `clk` and `clk_csr` in every mode, for setup and hold in both directions, against each clock's own margin plus the 30 ps phase tolerance of integration section 3.1 |
 | `make placed-timing-check` | Worst setup slack after detailed placement in func, capture and bist at SS with estimated parasitics, against -56 ps (five percent of the period) |
-| `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, setup and hold between `clk` and `clk_csr` with the phase tolerance at both corners, one corner loaded (scripts/check_clock_pair.tcl), the chain order against the scan connections, and the netlist simulations of scan shift, scan capture, BIST through the TAP and the TAP (`CHECK_NETLIST` names another netlist) |
+| `make signoff-checks` | Own checks of the final database: SLVT share, outline, clock insertion delay and spread at both corners, setup and hold between `clk` and `clk_csr` with the phase tolerance at both corners, one corner loaded (scripts/check_clock_pair.tcl), the chain order against the scan connections, the netlist simulations of scan shift, scan capture, BIST through the TAP and the TAP (`CHECK_NETLIST` names another netlist), and the gaps on M1 to M7 of the final GDS below each layer's smallest spacing, over the whole die and at any edge length (scripts/check_metal_gaps.py) |
 | `make signoff` | Every stage to GDS from the current RTL, then the whole `signoff` run, the own checks, the hand-off views and their check and the IR drop by mode in four parallel jobs (`SIGNOFF_JOBS`), then the tables by mode; fails if any of them fails. With two more sign-off runs beside it, the 47 GB machine ran out of memory |
 | `make signoff-run` | The whole `signoff` run on the final database, into build/signoff |
 | `make results-by-mode` | Writes runs/results_by_mode.rst (setup and hold by mode and corner, port slack by interface, clock arrival by clock, IR drop by rail and mode) from build/signoff and the IR tables of `make ir-modes` |
