@@ -91,6 +91,7 @@ group-384a-t4      384    global route   -562   n/a        n/a  117      n/a    
 group-384a         384    detailed route -514   n/a        -24  117      27,066  n/a       group_flags.rst
 group-384b         384    sign-off       -658   -1,215,000 -37  117      27,066  18,406    group_flags.rst
 group-384b-drt7    384    detailed route n/a    n/a        n/a  117      12,695  n/a       group_flags.rst
+group-384c         384    final GDS      n/a    n/a        n/a  117      27,066  n/a       metal_gaps.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the

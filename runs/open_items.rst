@@ -261,7 +261,9 @@ winner (commit e0a74e1) raised the overflow tenfold in its flat form
 group-384b, the layout of the current RTL, the lowest of any run, in one
 column at x 100 to 120 um filled by the arbiter's reads of the per-queue
 state (runs/group_flags.rst section 5). Its LVS shorts, 965, are more
-than cone-384b-route's 888.
+than cone-384b-route's 888. Its repeat group-384c, the same layout, has 2,720 gaps
+below the smallest metal spacing over the whole die, outside the deck's
+windows and at short edges that the deck drops (runs/metal_gaps.rst).
 
 7 Abstract port timing
 ----------------------

@@ -64,7 +64,7 @@ runs/results_by_mode.rst).
 | Port register skew | 5% of the period from the mean `clk` arrival | met, 37.5 ps at most | group-384b |
 | Scan | 16 chains, lengths within one | 16 chains of 928 and 929 flops and 4 lockup latches, every link as the chain file lists; shift (977 cycles), capture (2 patterns of 14,856 flops), BIST through the TAP and TAP simulations pass on the final netlist | group-384b |
 | Modes | func, shift, capture, bist | every mode timed at SS, TT and FF; constraints, exceptions, corners and SDC checks pass | group-384b |
-| Routing | no overflow, M1 to M7 | 117 overflowing edges at the first global route, 27,066 router violations after the fourth pass (26,990 as the sign-off run counts them), 14 DRC rules with 818 markers, 965 LVS shorts; not met | group-384b |
+| Routing | no overflow, M1 to M7 | 117 overflowing edges at the first global route, 27,066 router violations after the fourth pass (26,990 as the sign-off run counts them), 14 DRC rules with 818 markers in the 103 of 513 windows that the deck read, 965 LVS shorts; over the whole die 2,720 metal gaps below the layer's smallest spacing on M1 to M7 (scripts/check_metal_gaps.py, which stands in where the deck drops gaps at short edges and corners), with M1.S.1, M3.S.1, M5.AUX.3 and M6.S.1 broken outside the windows; not met | group-384b, group-384c (runs/metal_gaps.rst) |
 | Slew, capacitance | Liberty limits | 340 pins over the slew limit at SS (worst 0.608 ns against 0.32 ns), no driver over its capacitance; slew not met | group-384b |
 | Power | workload at full rate | 70.49 mW at SS, an estimate (macro power as stated) | group-384b |
 | Static IR drop | 3% at 1.25x power (2.4% at the workload) | 2.12% (13.3 mV) on VDD and 1.86% on VSS at the workload; by mode on VDD 0.50% in shift and 0.95% in bist from simulation, 1.08% in func and capture on an assumed activity (scripts/ir_by_mode.tcl) | group-384b |
@@ -91,7 +91,7 @@ class correction after a keep-alive winner.
 | Clock slew at TT | 70.4 ps on 17 pins | mend-384a-eco | Staging entry leaves on long detoured wires (118.2 ps on 106 pins in group-384b, `u_stage.g_entry[6].data[127]`) | 4 |
 | Slew | 338 pins over the slew limit (340 in group-384b) | pbgr-384a-route | Nets lengthened by the route beyond the 30% margin of the repair on the global route | 4 |
 | Global route overflow | 117 | group-384b | One column at x 100 to 120 um over staging bank 1 and through the arbiter band, on M4, M6 and M2, filled by the arbiter's reads of the per-queue state | 7 |
-| Detailed route, DRC, LVS | 25,327 violations (pbgr-384a-route); 818 DRC markers in 14 rules and 27,066 violations in group-384b; 888 shorts (cone-384b-route), 965 in group-384b | pbgr-384a-route, group-384b, cone-384b-route | M2 to M4 end-of-line and cut spacing and shorts in the arbiter band, left after the route's fourth pass | 4 |
+| Detailed route, DRC, LVS | 25,327 violations (pbgr-384a-route); 818 DRC markers in 14 rules and 27,066 violations in group-384b; 888 shorts (cone-384b-route), 965 in group-384b | pbgr-384a-route, group-384b, cone-384b-route | M2 to M4 end-of-line and cut spacing and shorts in the arbiter band, left after the route's fourth pass; the same leftovers give 2,720 metal gaps under the smallest spacing over the whole die (group-384c, runs/metal_gaps.rst), which the sign-off windows and deck do not show | 4 |
 | Mutant survivor | 29 of 30 mutants caught | group-384b, `make test` | The keep-alive class cases put slot 6 of the even groups in the urgent admin role and of the odd groups in the high role, so a mask inverted for one class of one group is caught only in those pairs; the survivor traces to group 8, most likely its high class | 1 |
 
 The abstract port timing, open on release 1.0, has passed since
@@ -193,7 +193,9 @@ floorplan and scan check after detailed placement, and the check of the
 
 Open items stand in signoff/pending with their figures: the sign-off
 command's open checks of group-384b under its own keys, and the clock tree
-under the project's. Items of the project's own floorplan check are listed
+and the metal gaps under the project's. The metal gap row's reason starts
+with 'tool:', because the sign-off deck reads a sample of windows and drops
+gaps at short edges, and scripts/check_metal_gaps.py stands in for it. Items of the project's own floorplan check are listed
 as `floorplan.NAME`, and none is open.
 
 The statement of work estimated about 50,000 placed cells. `QUEUES` is set
