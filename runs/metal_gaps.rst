@@ -99,6 +99,14 @@ M5.AUX.3     105.192, 101.877    concave corners at 101.877 and 101.987
 M6.S.1       115.808, 159.424    7 nm gap, also by projection
 ============ =================== ==========================================
 
+``signoff run --only drc --seed 2`` on group-384c read another 103 of the
+513 windows and found 1,243 markers in 15 rules that stock blocks do not
+break (M4.S.2 530, M5.S.2 166, M4.S.1 147, M4.AUX.3 134, V4.S.1-2-3 122,
+M6.S.2 50, V5.S.1-2-3 27, V6.S.1-2-3 23, V3.S.2 19, M7.S.2 8, V3.S.1 6,
+V3.W.1 5, M3.W.1 2, M5.AUX.3 2 and M6.S.1 2), against 818 in 14 rules at
+the default draw. It reports the M5 bend at (105.19, 101.88) um, but none
+of the M1 and M3 gaps, which touch short edges.
+
 Most gaps lie in the arbiter band and the column of the global route's
 overflow (x 100 to 120 um), and along the west edge, where the staging
 inputs enter. They are misses of the layout, listed in signoff/pending
@@ -112,7 +120,6 @@ under ``metal_gaps`` and in the drc row.
   (runs/group_flags.rst section 9) halved the short markers; a committed
   route of 10 passes (``DETAILED_ROUTE_END_ITERATION = 9``), then timed and
   signed off, is the next step, and was not run here for lack of time.
-- ``signoff run --only drc --seed 2`` was started on group-384c and had not
-  ended when this record was written, so its markers are not given.
+- The layout was not signed off again as a whole.
 - The check does not judge the short-edge rules S.2 to S.5 of M1 to M3
   (25 to 31 nm) or bends, and was not run on any other layout.
