@@ -186,12 +186,14 @@ export SQS_CROSSING_HOLD_MARGIN = 40
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-# Detailed routing starts from a global route that still overflows, so each
-# pass works on about 300,000 violations and takes about 30 minutes with 12
-# threads, and the count stops falling after the second pass. The route ends
-# after pass 3, the fourth, and antenna repair after the route gets one
+# Passes 0 to 2 of the detailed route rip up and route every net; from pass 3
+# on the router reroutes only around the violations left, at the same cost
+# up to pass 9, at twice the cost of a violation from pass 10, and it rips up
+# every net again at pass 17. Whatever is left when the route ends stays in
+# the layout as spacing faults and shorts, so the route runs to the end of
+# the same-cost passes, pass 9. Antenna repair after the route gets one
 # rerouting pass at most.
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 9
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # ------------------------------------------------------------------------------

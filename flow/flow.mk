@@ -10,15 +10,14 @@ FLOW_STAMPS   = $(FLOW_WORK)/stamps
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/sqs/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/sqs/base
 
-# Runs repeat exactly only at a fixed thread count. Detailed routing, which
-# takes most of the flow's time, gets more threads where the memory allows:
-# its peak grows with the thread count (about 27 GiB at 12 threads in runs
-# group-384a and group-384b), so with less than 34 GiB available it runs
-# with 6 threads. The count is part of the route stage's key, since the two
-# counts give different routes; the route's peak memory is written to
-# 5_2_route_memory.txt.
-FLOW_CORES   := 8
-ROUTE_CORES  := $(shell awk '/^MemAvailable:/ { print ($$2 >= 34 * 1048576) ? 12 : 6 }' /proc/meminfo)
+# Runs repeat exactly only at a fixed thread count, so every stage takes the
+# same count on every machine. Detailed routing, which takes most of the
+# flow's time, runs with 12 threads. Its peak memory, written to
+# 5_2_route_memory.txt, is given in the run records; the route stage stops
+# before it routes where less than ROUTE_MEMORY_GIB is available.
+FLOW_CORES       := 8
+ROUTE_CORES      := 12
+ROUTE_MEMORY_GIB := 30
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command
@@ -160,8 +159,8 @@ $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
 # Detailed route. Its database is kept as 5_2_drt.odb, because the ECO
 # stage writes the name that the filler stage reads.
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)
+	$(FLOW_ROOT)/flow/route_memory.sh $(ROUTE_MEMORY_GIB)
 	rm -f $(FLOW_STAMPS)/route.* $(FLOW_RESULTS)/5_2_drt.odb
-	test -n "$(ROUTE_CORES)"
 	mkdir -p $(FLOW_REPORTS)
 	/usr/bin/time -v -o $(FLOW_REPORTS)/5_2_route_memory.txt \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
