@@ -22,7 +22,8 @@ test:
 # Everything CI runs, including the flow through global placement
 ci: test gpl early floorplan-check clock-phase-check
 
-checks: check-backgrounds check-queue-counts check-xprop check-unit check-metal-gaps-case
+checks: check-backgrounds check-queue-counts check-xprop check-unit check-metal-gaps-case \
+        check-route-memory-case
 
 check-backgrounds:
 	python3 scripts/check_bist_backgrounds.py
@@ -39,6 +40,18 @@ check-unit:
 # The metal gap check must find exactly the gaps that the case draws
 check-metal-gaps-case:
 	python3 scripts/check_metal_gaps.py --case tests/cases/metal_gaps.txt
+
+# The route stage's memory stop must stop below the memory it names, pass at
+# or above it, and stop on a memory report it cannot read
+check-route-memory-case:
+	mkdir -p build/route_memory_case
+	printf 'MemTotal:       24000000 kB\nMemAvailable:   23383244 kB\n' > build/route_memory_case/short
+	printf 'MemTotal:       49000000 kB\nMemAvailable:   31457280 kB\n' > build/route_memory_case/enough
+	printf 'MemTotal:       49000000 kB\nMemFree:        31457280 kB\n' > build/route_memory_case/unread
+	! flow/route_memory.sh 30 build/route_memory_case/short 2> build/route_memory_case/short.err
+	grep -q 'needs 30 GiB of available memory' build/route_memory_case/short.err
+	flow/route_memory.sh 30 build/route_memory_case/enough
+	! flow/route_memory.sh 30 build/route_memory_case/unread
 
 # Constraints and taps of every mode on the globally placed database
 early: gpl
