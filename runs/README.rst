@@ -92,6 +92,7 @@ group-384a         384    detailed route -514   n/a        -24  117      27,066 
 group-384b         384    sign-off       -658   -1,215,000 -37  117      27,066  18,406    group_flags.rst
 group-384b-drt7    384    detailed route n/a    n/a        n/a  117      12,695  n/a       group_flags.rst
 group-384c         384    final GDS      n/a    n/a        n/a  117      27,066  n/a       metal_gaps.rst
+pass9-384a         384    sign-off       -659   -1,232,000 -37  117      8,540   18,406    route_passes.rst
 ================== ====== ============== ====== ========== ==== ======== ======= ========= ===================
 
 The runs revert-384a, hybrid-384a, status-384a and hybrid-384b take the
@@ -208,7 +209,7 @@ and arb-trial the same flow with that correction rebuilt from one flag
 route, and their overflow is that route's. The WNS and hold of x4 are the
 first global route's report, and the WNS and TNS of arb-trial the tree
 stage's. The run mend-384a-eco is the routed database of mend-384a with the
-ECO of flow/eco_mend.tcl, the layout of the current RTL. Its WNS and TNS
+ECO of flow/eco_mend.tcl, the layout of the RTL of commits 89107b0 to 4ba64ff. Its WNS and TNS
 are the sign-off run's func mode at SS and its hold the worst over the
 modes at FF, with extracted parasitics, its overflow that of the global
 route of mend-384a, and its DRC count the router's violations after the
@@ -222,11 +223,16 @@ estimate on that route. The run group-384a is ``make final`` of commit
 the global route, whose overflow is that of the first global route and
 whose DRC count is the router's violations after its fourth pass. Its
 sign-off run did not finish, and its database was not kept. The run
-group-384b is ``make final`` of commit 27fda82 from an empty build folder,
-the layout of the current RTL. Its WNS and TNS are the sign-off run's func
+group-384b is ``make final`` of commit 27fda82 from an empty build folder.
+Its WNS and TNS are the sign-off run's func
 mode at SS and its hold the worst over the modes at FF, with extracted
 parasitics, its overflow that of its first global route, its DRC count the
 router's violations after the fourth pass, and its cell area the sign-off
 run's, without macros. The run group-384b-drt7 repeats its route stage with
 three more passes; its DRC count is the router's violations after the
-seventh pass.
+seventh pass. The run group-384c repeats group-384b from an empty build folder
+through the final GDS, stage for stage. The run pass9-384a, the layout of
+the current RTL, is ``make final`` of commit 1010cf0 on the build folder of
+group-384c, with the detailed route ending after its tenth pass. Its
+columns are measured as those of group-384b, except that its DRC count is
+the router's violations after the tenth pass.

@@ -276,8 +276,8 @@ remain after the fourth pass. The route stops there by its setting
   covers. Cases with both roles in every group, and with the medium and
   low classes, were not finished. The sign-off run of group-384b ran
   before these cases, and no gate-level simulation has run them.
-- The route at 6 threads, which the flow chooses below 34 GiB of free
-  memory, was not run, and its peak memory is not known.
+- The route at 6 threads, which the flow of commit 27fda82 chose below
+  34 GiB of free memory, was not run, and its peak memory is not known.
 - Setup, hold at FF, clock insertion, skew and slew, signal slew, routing,
   DRC and LVS stay open (signoff/pending).
 

@@ -32,8 +32,8 @@ mend-384a-eco the routed database of mend-384a with ``make eco-mend``   8
               (flow/eco_mend.tcl), filler cells and the final views
 ============= ========================================================= =========
 
-The layout of the current RTL is mend-384a-eco. It is what ``make
-signoff-run`` and the own checks of section 6 read.
+mend-384a-eco is the layout of the RTL of commits 89107b0 to 4ba64ff. It
+is what ``make signoff-run`` and the own checks of section 6 read there.
 
 2 Run mend-384a
 ---------------

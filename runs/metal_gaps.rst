@@ -115,11 +115,18 @@ under ``metal_gaps`` and in the drc row.
 5 Not done
 ----------
 
-- The faults are not mended. The cause is the route ending after its
-  fourth pass with violations still falling. A probe with passes up to 6
-  (runs/group_flags.rst section 9) halved the short markers; a committed
-  route of 10 passes (``DETAILED_ROUTE_END_ITERATION = 9``), then timed and
-  signed off, is the next step, and was not run here for lack of time.
+- The faults are not mended in this layout. The cause is the route
+  ending after its fourth pass with violations still falling. A probe
+  with passes up to 6 (runs/group_flags.rst section 9) halved the short
+  markers; the committed route of 10 passes (``DETAILED_ROUTE_END_ITERATION
+  = 9``) ran later as pass9-384a (section 6).
 - The layout was not signed off again as a whole.
 - The check does not judge the short-edge rules S.2 to S.5 of M1 to M3
   (25 to 31 nm) or bends, and was not run on any other layout.
+
+6 Later layout
+--------------
+
+The layout of the current RTL, pass9-384a, ends the detailed route after
+its tenth pass; its gaps, and what remains at the places of section 1,
+are given in runs/route_passes.rst section 6.

@@ -13,10 +13,9 @@ Open items and their attempts
 Every item that the routed databases of rowbus-384a (commit addb85e),
 release 1.0 (commit 21415df), pbgr-384a-route (the flow of commit
 35edf3e on the release RTL), cone-384b-route (the flow of commit
-bd2507f on the same RTL), mend-384a-eco (runs/mend.rst) and group-384b
-(the layout of the current RTL, runs/group_flags.rst) do not meet is listed
-below
-with the attempts made on it, its best figure and what limits it. An attempt counts here when it changed the design or
+bd2507f on the same RTL), mend-384a-eco (runs/mend.rst), group-384b
+(runs/group_flags.rst) and pass9-384a (the layout of the current RTL,
+runs/route_passes.rst) do not meet is listed below with the attempts made on it, its best figure and what limits it. An attempt counts here when it changed the design or
 the flow for a cause found in a report, and was measured at global route or
 later. Figures are at SS unless a corner is named. The records named in the
 last column hold the report lines.
@@ -55,6 +54,8 @@ arb-trial      that correction from one flag and a registered   -248.2     not  
                admin class (runs/patches/arb_admin_mate.patch)             reached
 group-384b     that correction from flags per group of 16,      -211.5     -562.2     -658.2     group_flags.rst
                committed flow from an empty build folder
+pass9-384a     group-384b's placement and global route, the     -211.5     -562.2     -659.2     route_passes.rst
+               detailed route to its tenth pass
 ============== ================================================ ========== ========== ========== ============================
 
 The best routed figure is -658.2 ps (group-384b, the current RTL). Before
@@ -76,8 +77,8 @@ of the pick loop's cycle behaviour (a registered class choice or a
 correction flag one cycle later) is an architecture change that needs its
 own review, and none was made. The class correction after a keep-alive
 winner (commit e0a74e1) added about 200 ps to the correction paths at
-placement and tenfold overflow, and the routed layout of the current RTL
-(mend-384a-eco) misses by 1,203.4 ps on the pick loop into the correction
+placement and tenfold overflow, and the routed layout of that RTL
+(mend-384a-eco) missed by 1,203.4 ps on the pick loop into the correction
 registers.
 
 3 Hold
@@ -247,23 +248,31 @@ mend-384a-eco   mend-384a with the routed ECO of the         27,683     102,286 
 group-384b      the class correction from flags per group    117        27,066 violations, 14 DRC rules        group_flags.rst
                 of 16, committed flow from an empty build               (818 markers), 965 shorts
                 folder
+pass9-384a      group-384b's global route, the detailed      117        8,540 violations, 9 DRC rules (179     route_passes.rst
+                route to its tenth pass                                 markers), 415 shorts, 757 metal gaps
 =============== ============================================ ========== ====================================== ======================
 
-The lowest overflow and the fewest DRC markers are group-384b's, and the
-fewest router violations pbgr-384a-route's. The overflow of pbgr-384a-route
+The lowest overflow is that of group-384b and pass9-384a, and the fewest
+router violations, DRC markers and shorts are pass9-384a's. The overflow of pbgr-384a-route
 sits in one column at x 120 to 140 um, from the staging row's centre gap up through the arbiter band,
 mostly on M6 and M4, while M7 carries 11% of its capacity. The remaining violations are end-of-line
 and cut spacing on M2 to M4 in the arbiter band, where global route asked
-for 90 to 99% of the M2 tracks. Lower cell density in the band and more
-router passes were not tried. The class correction after a keep-alive
+for 90 to 99% of the M2 tracks. Lower cell density in the band was not
+tried. The class correction after a keep-alive
 winner (commit e0a74e1) raised the overflow tenfold in its flat form
 (mend-384a). Formed per group of 16 queues, it overflows by 117 edges in
-group-384b, the layout of the current RTL, the lowest of any run, in one
+group-384b and pass9-384a, the lowest of any run, in one
 column at x 100 to 120 um filled by the arbiter's reads of the per-queue
 state (runs/group_flags.rst section 5). Its LVS shorts, 965, are more
 than cone-384b-route's 888. Its repeat group-384c, the same layout, has 2,720 gaps
 below the smallest metal spacing over the whole die, outside the deck's
 windows and at short edges that the deck drops (runs/metal_gaps.rst).
+Those faults and shorts are the router's violations left when the route
+ended after its fourth pass. pass9-384a, the layout of the current RTL,
+ends it after the tenth, the last pass at the same cost of a violation:
+8,540 violations, 179 DRC markers, 415 LVS shorts and 757 metal gaps
+remain, mostly in the arbiter band (runs/route_passes.rst). Passes at a
+raised cost were not tried.
 
 7 Abstract port timing
 ----------------------
