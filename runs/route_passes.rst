@@ -172,7 +172,12 @@ routes and names the memory needed and the memory available. A route
 with fewer threads was not run, so whether it would need less is not
 known. CI runs the stop on three memory reports (``make
 check-route-memory-case``): 22.3 GiB available stops it, 30 GiB passes,
-and a report without a ``MemAvailable`` line stops it.
+and a report without a ``MemAvailable`` line stops it. On this machine,
+with the route's stamp moved aside, ``make route ROUTE_MEMORY_GIB=100``
+stopped the stage before it touched the routed database::
+
+    route_memory: the detailed route needs 100 GiB of available memory (104857600 KiB); this machine has 45.2 GiB (47432264 KiB)
+    make: *** [flow/flow.mk:162: .../stamps/route.324f7b14bcfbbf91] Error 1
 
 6 Faults outside the sign-off windows
 -------------------------------------
