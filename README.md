@@ -105,12 +105,10 @@ meets in group-384b and pass9-384a.
 
 ## Layout of the current RTL
 
-The layout of the current RTL is run pass9-384a (runs/route_passes.rst).
-The committed flow built it at commit 1010cf0: its stages through the
-global route and its repairs had run from an empty build folder in run
-group-384c, and the detailed route, filler and final stages ran on them.
-No database or hand-off file was edited by hand, and the sign-off run and
-own checks read it at the same RTL:
+The stages of pass9-384a through the global route and its repairs ran
+from an empty build folder in run group-384c, and its detailed route,
+filler and final stages ran on them at commit 1010cf0. The sign-off run
+and own checks read it at the same RTL:
 
     make final        # about 4 h from an empty folder: 8 threads, detailed route 12
     signoff run signoff/sqs.toml -j 8 --record --out build/signoff
